@@ -295,8 +295,11 @@ relies on them.
 Errors
 ~~~~~~
 
-A single-bit error in a directory entry is corrected in the lookup,
-written back in that lookup's write slot and counted once. A double-bit
+A single-bit error in a directory entry is corrected in the lookup and
+written back in that lookup's write slot. An upset is counted and logged
+once: a later lookup that reads the set before the repair lands takes the
+repaired entry through the bypass and neither counts nor writes it
+again. The same holds for a double-bit error. A double-bit
 error marks the way poisoned. A poisoned way is never evicted. A GetS or
 GetM whose line is not in a good way of a poisoned set gets the error
 response; so does a PutM, whose data are dropped. A PutS always gets the
@@ -365,7 +368,9 @@ offset             access  contents
 0x04 ``ECC_CORR``  R       single-bit errors corrected since reset
 0x08 ``ECC_UNCORR``R       double-bit errors found since reset
 0x0C ``ECC_LAST``  R       last error: [7:0] set, [9:8] way,
-                           [15:10] syndrome, [16] double, [31] valid
+                           [15:10] syndrome (nonzero; its value depends
+                           on the code's check matrix), [16] double,
+                           [31] valid
 0x10 ``INJ_MASK``  RW      bits to flip in an injected codeword
 0x14 ``INJ_CTRL``  RW      [0] armed, [2:1] way. While armed, the next
                            codeword written to that way has the mask's

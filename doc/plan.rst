@@ -1,0 +1,639 @@
+Poplar-CCU plan
+===============
+
+Poplar-CCU is the MSI coherence controller of the chassis-domain safety
+MCU. It serves four RV32 cores, each with an 8 KB write-back L1 of
+32-byte lines, and four L2 banks. Lines interleave over four home slices,
+and each slice keeps the directory of its quarter of the lines. The block
+runs at 133 MHz on IHP SG13G2. One directory slice, ``ccu_slice``, is
+hardened once and placed four times in the top level, ``ccu_top``, whose
+common fabric sits in a central spine between the slices.
+
+This note is the specification of the block with its floorplan and
+clocking. What is seen at the ports and registers is given in Poplar-CCU
+interface. All areas, pin slots and delays below that no run has
+measured yet are plan estimates, and the floorplan figures will be
+recomputed from the first synthesis.
+
+Names
+-----
+
+These names are fixed by the sign-off limits and are used by all
+scripts and testbenches.
+
+=======================  =================================================
+item                     name
+=======================  =================================================
+levels                   ``ccu_slice``, ``ccu_top``
+slice instances          ``u_slice0`` to ``u_slice3``, slice n is home for
+                         A[6:5] = n
+clocks                   ``clk_main`` (7.5 ns), ``clk_reg`` (30 ns, top
+                         only)
+modes                    ``func``, ``shift``
+resets                   ``rst_main_n``, ``rst_reg_n``
+test ports               ``scan_en``, ``test_mode``, ``scan_in``,
+                         ``scan_out``
+top port prefixes        ``core0_`` to ``core3_``, ``l2b0_`` to ``l2b3_``,
+                         ``cfg_``
+slice port prefixes      ``req_``, ``rpl_``, ``rsp_``, ``rsp_ack_``,
+                         ``rcl_``, ``l2_req_``, ``l2_rsp_``, ``csr_``
+sizing parameter         ``LINE_BUFFERS``, 2 to 6, planned 4
+bench figures            ``slice_grant_cycles``, ``grant_cycles``,
+                         ``contended_grant_cycles``,
+                         ``lookups_per_kcycle``
+=======================  =================================================
+
+Units
+-----
+
+The slice contains:
+
+* ingress registers on the input ports
+* the pending table, eight entries with line-address match and in-order
+  chains per line
+* the lookup pipeline with its transition logic and bypass
+* the SEC-DED encoder and decoder
+* the SRAM wrapper around four ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+  macros, one per way
+* the line buffers (``LINE_BUFFERS``) and the writeback-before-forward
+  sequencer
+* invalidation-ack collection in the table entries
+* the egress arbiter and output registers
+* the ECC log, the error injection register and the lookup counter
+* the register-bus decode
+
+The top contains:
+
+* four core ports, each with input registers, a request queue, a reply
+  buffer and output registers
+* the request crossbar (request and reply lanes, round-robin per slice,
+  a PutM or a recall reply kept whole)
+* the response crossbar (data response, acknowledge and recall lanes,
+  round-robin per core, data bursts kept whole)
+* four L2 port register stages at the south pins
+* the register port with its clock-domain crossing and ``cfg_alarm``
+* the register file with the cycle counter and the snapshot logic
+* the reset synchronizers
+
+The data response, acknowledge and recall lanes run independently, so a
+recall or invalidation can reach a core ahead of a grant that left the
+slice earlier. The rules in Poplar-CCU interface, section Core rules, make
+that order safe.
+
+All slice ports are registered at the slice edge. SRAMs, clock gates and
+synchronizers are instantiated only through their wrappers
+(``ccu_clock_gate``, ``ccu_sync``, ``ccu_reset_sync`` and the SRAM
+wrapper).
+
+Addresses and directory entries
+-------------------------------
+
+A line address is A[31:5]. The home slice is A[6:5], the set is A[14:7]
+and the tag is A[31:15], 17 bits. A slice has 256 sets of four ways, one
+way per SRAM, so the four slices hold 4,096 entries against the 1,024
+lines that the L1s can hold together.
+
+Each entry fills one 32-bit SRAM word. Six SEC-DED check bits (a 5-bit
+Hamming code and an overall parity bit) cover the 26 data bits.
+
+=========  ==========  ===============================================
+bits       field       contents
+=========  ==========  ===============================================
+[2:0]      transient   0 when the line is stable, otherwise the
+                       transaction in progress
+[6:3]      sharers     bit n set when core n holds the line
+[8:7]      state       MSI state, codes below
+[25:9]     tag         A[31:15]
+[31:26]    check       SEC-DED check bits over [25:0]
+=========  ==========  ===============================================
+
+=====  ========  ======================================================
+code   state     meaning
+=====  ========  ======================================================
+0      I         invalid, the way is free
+1      S         held clean by the cores in the sharer vector
+2      M         modified at the one core whose sharer bit is set
+3      poisoned  a double-bit error was found, the way is out of use
+=====  ========  ======================================================
+
+The code is linear, so the Invalid entry (all data bits zero) encodes to
+the all-zero word. The reset sweep writes that word. The non-zero
+transient codes are assigned in Poplar-CCU slice. A way with a non-zero
+transient code belongs to a pending-table entry and is never chosen as a
+victim.
+
+Lookup pipeline
+---------------
+
+A slice starts a lookup every second cycle. Each stage takes one cycle.
+
+=====  ==============================================================
+stage  work
+=====  ==============================================================
+I      pick the oldest ready table entry, or the arriving request when
+       the table is empty, and drive its set through the read/write
+       address multiplexer straight to all four SRAMs
+R      SRAM access (5.2 ns clock-to-output at the slow corner), data
+       captured in flip-flops beside each SRAM
+C      SEC-DED correction of the four entries and bypass of the two
+       previous lookups' updates
+X      tag compare, hit or victim way, transition, table and line
+       buffer updates, output registers loaded
+E      check-bit encoding of the changed entry
+W      write of the changed way, and of the corrected word of any other
+       way that stage C corrected, from registers beside the SRAMs
+=====  ==============================================================
+
+The single SRAM port takes a read or a write in a cycle. A write falls
+five cycles after its read, so while a write is pending a read may
+start only on the cycle parity opposite to the pending writes. With no
+write pending a read starts at once, and the parity follows it. Lookups
+then run back to back every second cycle, and an idle slice starts a
+lookup in the cycle after a request arrives.
+
+The read address is not registered beside the SRAMs, because that
+register would add a cycle to each lookup. The two lookups that follow
+a lookup to the same set therefore read the SRAM before its write lands.
+Stage C replaces a way's entry with the X-stage register when the
+previous lookup changed that set and way, or else with the W-stage
+register when the lookup before that did. The bypass registers are
+loaded one cycle ahead of the next lookup's stage C, so stage X holds
+only the compare and the transition. This bypass is the only way a
+slice sees its last update.
+
+Error handling follows two rules, so that an error is counted once and
+no newer entry is overwritten:
+
+* A lookup that reads a way while an earlier lookup's correction or
+  poison write to it is still pending sees the same error. It handles
+  the error again and writes the same word, which is harmless, but does
+  not count or log it.
+* No correction write is made, and nothing is logged, for a way whose
+  entry the bypass replaced. The newer write already repairs that word.
+
+A double-bit error writes the way back as poisoned, counts once in
+``ECC_UNCORR`` and sets the slice alarm. A request whose line is not in
+a good way of a poisoned set gets the error response, which also ends a
+PutM. A PutS gets the put acknowledge (Poplar-CCU interface, Errors).
+
+After each release of ``rst_main_n`` the slice writes the all-zero word
+to the 1,024 entries, one set per cycle in all four ways, with
+``req_ready`` low. It starts lookups when the sweep ends, 256 cycles
+after the release. ``A_MEN`` is held low while ``test_mode`` is high, so
+scan shift writes nothing. ``A_BM`` is tied high and ``A_DLY`` to 1.
+
+Line buffers and handover
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line buffer holds one line with its address and beat state. A recall
+reply with data (a handover from M, a downgrade to S or the eviction of
+an M line) or an accepted PutM takes a buffer. The sequencer writes the
+line to the L2 bank first and forwards it to the new holder only once
+the L2 path has accepted the last write beat. The line stays pending
+until then, so no L2 read of the line can overtake its writeback. A
+buffer is freed when the L2 write acknowledge has arrived and the last
+forward beat has left, whichever is later.
+
+An arriving PutM takes a buffer only while more than one is free,
+otherwise ``req_ready`` is held low. The request at the head of a line's
+chain can then always get a buffer for its recall. A request that needs
+a buffer when none is free stays in the table and is looked up again.
+``LINE_BUFFERS`` sets how many handovers a slice overlaps. It is set
+from the first synthesis, within 2 to 6, to bring the slice nearest
+16,000 cells.
+
+The message model and the pipeline model (Poplar-CCU protocol models)
+check ownership, data, order and deadlock on these rules at the smallest
+size at which requests collide. Their findings and what they leave out
+are listed there.
+
+Latency and throughput budget
+-----------------------------
+
+Latency is counted as in Poplar-CCU interface, Latency and throughput.
+For a grant with L2 data the bank's time is left out. Both
+uncontended limits are met with no spare cycle, so any register added to
+the path below breaks them.
+
+=============================================  =====  =====
+step (cycles)                                  slice  top
+=============================================  =====  =====
+core port to slice port                               2
+ingress register, table match and stage I      1
+stages R, C and X                              3
+egress register, grant or L2 read valid        1
+slice to L2 port, L2 port to slice                    1 + 1
+L2 data to grant at the slice port             2
+slice port to core port                               2
+total with L2 data (limits 7 and 13)           7      13
+total without data                             5      9
+=============================================  =====  =====
+
+Contended handover
+~~~~~~~~~~~~~~~~~~
+
+With four cores on one Modified line, each handover runs these steps at
+the home slice. The core replies four cycles after the recall and the
+bank acknowledges a write four cycles after its last beat, as the
+specification's 128-cycle limit assumes.
+
+==================================================  ======
+step                                                cycles
+==================================================  ======
+replay lookup of the waiting request                5
+recall out to the owner                             3
+owner's reply                                       4
+reply beats into a line buffer                      6
+writeback beats accepted by the L2 path             5
+forward to the new owner starts                     3
+total per handover                                  26
+==================================================  ======
+
+A requester waits for at most three handovers, because the line passes
+from core to core in arrival order and the last handover is to the
+requester. We allow 28 cycles for each, which covers a wait for the read
+slot and one lost arbitration on the response lane, and add a whole
+uncontended request through the top. The grant then
+comes within about 3 x 28 + 13 = 97 cycles (plan estimate), which leaves
+31 cycles against the limit of 128. The ``contended`` run of the top
+testbench measures it.
+
+Throughput
+~~~~~~~~~~
+
+Four slices at one lookup every second cycle give two lookups per cycle,
+and the target of 2,000 lookups per 1,000 cycles is that peak. No lookup
+slot may be lost over the measured window. Each core's share is 0.5
+lookups per cycle.
+
+A fill takes four beats on the data response lane. The ``workload`` run
+sends from each core the balanced mix of Poplar-CCU interface, Latency
+and throughput, which holds two fills, one PutM, one upgrade and one PutS
+in every five lookups. Two lines enter each L1 and two leave, so the mix can run for any
+length of time. Put acknowledgements and dataless grants travel on the
+narrow acknowledge lane and take no data beats. For the arithmetic below
+each core works on private lines, so no recall or invalidation is
+sent.
+
+Per core, five lookups take ten cycles:
+
+==========================  ===================  ===============
+lane                        beats per 5 lookups  beats per cycle
+==========================  ===================  ===============
+request (core to CCU)       2 + 4 + 1 + 1 = 8    0.8
+data response               2 x 4 = 8            0.8
+acknowledge response        3                    0.3
+recall and reply            0                    0
+==========================  ===================  ===============
+
+Each slice sees the same mix from all cores at 0.5 lookups per cycle.
+Its bank then carries 0.6 request beats per cycle (two reads and four
+write beats in ten cycles) and 0.9 response beats per cycle (eight read
+beats and one write acknowledge).
+
+The earlier mix of one fill, one PutM, one upgrade and one PutS per four
+lookups took one line into the L1 and removed two. At 0.5 lookups per
+cycle a core then loses a line every 8 cycles, so a full 256-line L1 is
+empty after about 2,048 cycles and the rate cannot be held. Balancing it
+with a second fill on a single response channel needs 8 + 3 = 11 beats in
+10 cycles, which is more than one beat per cycle. The separate
+acknowledge lane removes the three dataless messages from the data lane
+and brings the load to 0.8.
+
+The window of eight outstanding requests per core is close to what the
+mix needs. A fill completes about 20 cycles after its request (13, the
+testbench bank's 4 and three more beats), and the other three kinds take
+9 to 14, a mean of about 14 cycles. At 0.5 requests per cycle each core
+then keeps about 7 of its 8 requests outstanding (plan estimate). The
+offered load exceeds what the slices serve by only about 10 %, so the
+``workload`` run sends each core's requests to the four slices in turn
+rather than at random, to keep each slice's table from running dry.
+The mean residency in a pending table must stay under 16 cycles (eight
+entries at 0.5 arrivals per cycle). The mix gives about 10 (plan
+estimate).
+
+A completion lookup, where the design uses one, counts as a lookup and
+lowers the beat rate further. The run reads the lookup rate through the
+snapshot registers and reports the beat use of each lane.
+
+Clocks
+------
+
+==========  =======  =========================  ==============================
+clock       period   edge and pin               use
+==========  =======  =========================  ==============================
+clk_main    7.5 ns   north, spine centre line   slices, fabric, core and L2
+                                                ports, register file
+clk_reg     30 ns    west, at the channel       register port interface only,
+                                                asynchronous to ``clk_main``
+shift mode  40 ns    both clock pins            scan shift, both clocks
+==========  =======  =========================  ==============================
+
+The L2 banks refill from external SDR SDRAM clocked at 66.7 MHz.
+``clk_main`` runs at twice that clock, and the two come from one source
+with aligned edges, so refills reach the CCU without an asynchronous
+crossing. The SDRAM clock stays outside the CCU, and no CCU port is
+timed to it.
+
+Setup uncertainty is 225 ps and hold uncertainty 50 ps in both modes.
+Setup is met at the slow corner (1.08 V, 125 C) with 5 % derates for
+OCV, and hold at both the slow and the fast corner.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``ccu_clock_gate``, with
+``scan_en`` on the test input. The RTL places them on wide register
+groups with one enable, such as the line buffers and the request queues.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released
+synchronously by ``ccu_reset_sync`` in their domain. While
+``test_mode`` is high the synchronizer passes the reset pin straight
+through, so the tester holds the logic released during shift.
+
+* ``rst_main_n`` resets all ``clk_main`` registers, and the cores and
+  L2 banks are reset with it. Transactions in flight are dropped.
+* ``rst_reg_n`` resets the register port interface alone.
+* Each domain's in-reset state is synchronized into the other. While
+  either domain is in reset ``cfg_ack`` stays low and the main side of
+  the register port stays idle.
+* No port accepts a transfer while the logic behind it is in reset.
+
+What happens to a register access that a reset cuts is given in
+Poplar-CCU interface, Resets. The top testbench resets each domain alone
+in mid-traffic and makes an access in the first cycle after the release.
+
+Scan
+----
+
+Full scan uses the kit's scan flip-flops. The chains are balanced by
+length within a domain, and no chain ends on the first stage of a
+synchronizer.
+
+==========  ==========  ============================  ================
+chains      clock       contents                      length (est.)
+==========  ==========  ============================  ================
+0 to 15     clk_main    slice n on chains 4n to 4n+3  about 675 each
+16 to 19    clk_main    top fabric                    close to the
+                                                      slice chains
+20          clk_reg     register port interface       about 100
+==========  ==========  ============================  ================
+
+A slice has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The
+top brings each slice chain to a separate port pair and adds five
+chains for the fabric, one domain per chain, so the top has 21
+``scan_in`` and 21 ``scan_out`` ports. In mode ``shift`` both clocks run at 40 ns, so the
+longest chain shifts in about 27 us.
+
+Clock-domain crossings
+----------------------
+
+The ``cfg_*`` inputs are registered in ``clk_reg`` at the pins. The
+handshake is a level in each direction, so both sides return to zero
+after each transfer. Each crossing goes through ``ccu_sync``, except
+buses that are held stable while a synchronized level qualifies them.
+
+=========================  ===========  ===========  =========================
+signal                     from         to           scheme
+=========================  ===========  ===========  =========================
+request level              clk_reg      clk_main     ``ccu_sync``
+write, address, data       clk_reg      clk_main     held, qualified by the
+                                                     synchronized request
+done level                 clk_main     clk_reg      ``ccu_sync``
+read data                  clk_main     clk_reg      held, qualified by the
+                                                     synchronized done
+main domain in reset       clk_main     clk_reg      ``ccu_sync``
+register domain in reset   clk_reg      clk_main     ``ccu_sync``
+alarm                      clk_main     clk_reg      ``ccu_sync``, drives
+                                                     ``cfg_alarm``
+=========================  ===========  ===========  =========================
+
+The four slice alarms are combined into one ``clk_main`` flip-flop, which
+is synchronized into ``clk_reg``. ``cfg_alarm`` is driven from that
+``clk_reg`` side and is low while ``rst_reg_n`` is asserted. The held
+buses are bounded by ``set_max_delay`` of 7.5 ns with latency ignored,
+and their hold checks are removed, because the two synchronizer stages
+on the qualifying level give them at least two cycles of the receiving
+clock.
+
+Pin counts
+----------
+
+The counts follow the port tables of Poplar-CCU interface.
+
+=============================================  =====  ===================
+group                                          pins   edge
+=============================================  =====  ===================
+core ports, 4 x (99 + 71 + 7 + 36 + 74)        1,148  north, over spine
+L2 ports, 4 x (93 + 68)                        644    south, over spine
+register port                                  84     west, at channel
+clocks and resets                              4      north and west
+scan and test                                  44     west, at channel
+total                                          1,924
+=============================================  =====  ===================
+
+A slice has 539 pins, all on its east edge: 289 for the request, reply,
+response, acknowledge and recall groups, 161 for the L2 group, 77 for
+the register bus, 10 for test and 2 for clock and reset.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice core is a 3:2 tall rectangle at 54 % utilization, counting
+standard cells and SRAMs over the core after scan insertion and before
+timing repair. The estimate of 16,000 cells gives the area as follows.
+
+=============================  ======  ===============  ===========
+item                           count   area each (um2)  area (um2)
+=============================  ======  ===============  ===========
+scan flip-flops                2,700   63.5             171,450
+other cells                    13,300  10.5             139,650
+SRAMs (416.64 x 118.78 um)     4       49,489           197,954
+total                                                   509,054
+=============================  ======  ===============  ===========
+
+* At 54 % the core needs 509,054 / 0.54 = 942,700 um2.
+* A 3:2 tall core of that area is sqrt(942,700 / 1.5) = 793 um wide and
+  1,189 um tall.
+* On the site grid (0.48 um) and the row height (3.78 um) this becomes
+  1,646 sites by 315 rows, 790.08 x 1,190.70 um, at 54.1 %.
+
+Each line buffer holds about 290 flip-flops and adds about 22,000 um2 of
+cells. Over the allowed range of 2 to 6 buffers the core width moves
+between about 755 and 825 um.
+
+The floorplan follows the data flow from the SRAMs to the east edge:
+
+* All slice ports are on the east edge, which faces the spine. The
+  request, reply, response, acknowledge and recall groups take its upper
+  half, the L2 group its lower half, and the register bus, test, clock
+  and reset pins lie between them.
+* The four SRAMs form a column against the west edge, centred in the
+  height. Their pins are in Metal2 on one long edge. Way 0 (R0) sits over
+  way 1 (MX) so that their pin edges face an 80 um channel, and ways 2
+  and 3 repeat the pair 60 um lower. The column is 4 x 118.78 + 80 + 80 +
+  60 = 695 um tall and leaves about 248 um above and below.
+* The stage-R capture flip-flops and the stage-W write registers with
+  their hold buffers sit in the two channels. Placement blockages keep
+  other cells out. A channel holds about 150 flip-flops, about 35 % of
+  its area, and about 150 wires.
+* Correction, the bypass, the resolve logic and the pending table sit
+  in the 373 um strip east of the column. The line buffers and the
+  ingress and egress registers run along the east edge.
+
+Top
+~~~
+
+The top places the slices in a 2x2 array around a central spine.
+
+=============  ==========  ===========
+instance       position    orientation
+=============  ==========  ===========
+``u_slice0``   north-west  R0
+``u_slice1``   north-east  MY
+``u_slice2``   south-west  R0
+``u_slice3``   south-east  MY
+=============  ==========  ===========
+
+Mirroring about the vertical axis turns the east slices' port edge
+toward the spine and keeps the pin order from north to south, so all
+four instances see the same pin sequence.
+
+The spine width is set by vertical wiring and by the core pins, not by
+cell area. A slice covers Metal1 to Metal5, and its TopMetal1 straps are
+its supply pins, so top wires cannot cross a slice. All north-south
+signals run in the spine on Metal2, Metal4 and TopMetal1.
+
+* Across the middle of the die run the request-side groups of the two
+  south slices (2 x 289 = 578), the L2 groups of the two north slices
+  (2 x 161 = 322) and about 40 register-bus, reset and scan wires, about
+  940 signals in all.
+* Vertical tracks have a pitch of 0.48 um on Metal2 and Metal4 and 3.28
+  um on TopMetal1, which is 4.47 tracks per um. After the global
+  router's layer reductions and the top's Metal4 straps about 64 % are
+  usable, 2.9 per um.
+* A 400 um spine gives about 1,150 usable tracks, too few for 940
+  signals and the local wiring of the crossbars. A 550 um spine gives
+  about 1,570, so the crossing signals take about 60 %.
+* The north edge over the spine must take 1,150 pins (the core ports,
+  ``clk_main`` and ``rst_main_n``). 550 um holds about 2,460 pin slots
+  on those three layers, about 1,570 after the router's reductions, so
+  the pins take about 73 %.
+* Even at 25 um2 a cell, the top's 12,000 cells fill less than a
+  quarter of a 550 um spine.
+
+The die follows from the slice outline:
+
+* The slice outline adds 15 um around its core for pin access and the
+  ends of its grid, about 820 x 1,221 um.
+* The width is 2 x 820 + 550 = 2,190 um.
+* The height is 2 x 1,221 + 50 = 2,492 um for two rows and the channel,
+  rounded up to 2,500 um, which leaves about 4 um to the north and south
+  die edges.
+
+The die is about 2,190 x 2,500 um (plan estimate). Global routing
+decides the final spine width.
+
+* Core ports are on the north edge over the spine and the L2 ports on
+  the south edge over the spine. The register port, ``clk_reg``,
+  ``rst_reg_n`` and the test ports are on the west edge at the channel.
+  ``clk_main`` and ``rst_main_n`` enter on the north edge at the spine's
+  centre line.
+* The core ports, request queues and both crossbars sit at the spine's
+  north end. The L2 port registers sit at the south end, with input pins
+  going straight into flip-flops and output flip-flops driving the pins.
+  The register file sits in the middle of the spine.
+* The plain channel between the north and south rows is at most 50 um
+  wide and carries the register port and scan wires from the west edge.
+  About 130 wires use its Metal3 and Metal5 tracks, about 240 in 50 um.
+* The longest slice connection, a north slice's L2 group to the south
+  end of the spine, is about 2.2 mm.
+
+Power grid
+----------
+
+The specification allows 3 % static IR drop per rail. The slice's drop
+and the top's drop add, because the slice's supply pins sit on the top's
+grid. We split the limit as follows:
+
+=============  ======  ==============================================
+level          share   measured from
+=============  ======  ==============================================
+``ccu_slice``  2.0 %   its TopMetal1 supply pins to its cells and SRAMs
+``ccu_top``    1.0 %   the feed points on the east and west die edges
+                       to the top cells and the slices' supply pins
+=============  ======  ==============================================
+
+In the slice, Metal1 rails under the cells are joined by horizontal
+Metal5 straps and by vertical TopMetal1 straps. The Metal5 straps also
+cross the SRAMs' vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``
+and ``VSS!``), and ``VDDARRAY!`` joins the core supply. The TopMetal1
+straps are the slice's supply pins. Slice signals stay on Metal1 to
+Metal5.
+
+The top runs horizontal TopMetal2 straps over the whole die and joins
+them to the slices' TopMetal1 pins, which cross them at right angles.
+The top cells get Metal1 rails and vertical Metal4 straps. Top signals
+go up to TopMetal1. The TopMetal2 straps are fed at their east and west
+ends, so the largest top drop is at the spine, where the crossbars draw
+the most current. The static drop is checked with the activity of the
+``workload`` run.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers.
+The table gives what is left inside the die or the slice after the
+outside budget and the setup uncertainty, before derates.
+
+====================  =========  =======  ============================
+interface             clock      outside  inside
+====================  =========  =======  ============================
+core ports (top)      clk_main   3.4 ns   7.5 - 3.4 - 0.225 = 3.875 ns
+L2 ports (top)        clk_main   4.9 ns   7.5 - 4.9 - 0.225 = 2.375 ns
+``cfg_*`` (top)       clk_reg    15 ns    30 - 15 - 0.225 = 14.775 ns
+slice ports, first    clk_main   4.5 ns   7.5 - 4.5 - 0.225 = 2.775 ns
+====================  =========  =======  ============================
+
+The top's budgets are locked. An L2 port has 2.375 ns inside the die,
+or about 2.26 ns before the 5 % late derate. A scan flip-flop and an
+output buffer take about 0.7 ns at the slow corner, which leaves about
+1.5 ns for wire and no room for logic. The L2 port flip-flops therefore
+sit at the south pins, and the trip to and from a slice takes a separate
+cycle in each direction.
+
+One slice constraint set serves all four instances, the mirrored ones
+included, with no per-instance variant. Its first budget gives each
+slice input and output 4.5 ns outside the slice. That covers a top
+flip-flop, the crossbar and up to 2.2 mm of buffered wire in the worst
+instance, and leaves the slice about 2.8 ns from pin to register. The
+slice registers its ports at the edge, so it uses little of that. Hold
+budgets start at zero outside delay.
+
+Inside the slice the SRAM read stage has about 1.5 ns of setup slack at
+the slow corner, so the capture flip-flops sit at the SRAM output pins.
+SRAM input hold reaches 0.9 ns at the slow corner, so the write
+registers beside the SRAMs get hold buffers. The read address comes
+from stage I logic about 1 mm away with more than 3 ns of setup slack.
+The kit's fast SRAM view is characterized at -55 C against the cells'
+-40 C, so fast-corner hold at the SRAM pins is read from the nearest
+view.
+
+The slice budgets are set once more from flat timing:
+
+#. Run flat timing over both levels with extracted parasitics, all four
+   instances, both corners and both modes.
+#. For each slice port and instance, record the delay outside the
+   slice, the delay inside and the flat slack.
+#. For each port take the worst instance and move the budget so that
+   its flat slack splits evenly between the top and the slice. A
+   negative slack then asks each side for half the repair.
+#. Give ports of one group with near figures one common value, so the
+   set stays short and still holds in all four instances.
+#. Close both levels again on the new set and run flat timing once more.
+
+The budget of each port and its flat slack in each instance, before and
+after the rebudget, are tabulated in the run records.
