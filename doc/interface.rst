@@ -245,6 +245,16 @@ or its owner is recalled to I and the line written back, before the way
 is reused. A request whose set has no stable way waits and is looked up
 again.
 
+The evicted line keeps its tag in its way, in a transient state, until
+the last invalidation acknowledge has arrived or the bank has accepted
+the last beat of its writeback. Only then is the way given to the new
+line. A request to the evicted line that meets it in that transient
+state (a PutM or PutS crossing the recall included) waits and is looked
+up again after the eviction ends, and later requests to that line queue
+behind it. A PutM that crossed the eviction's recall is then
+acknowledged as stale, because the recall was answered from the
+writeback buffer.
+
 Ordering on one line
 ~~~~~~~~~~~~~~~~~~~~
 
