@@ -188,6 +188,8 @@ group              width  dir   fields
                                 snapshot (in); alarm (out)
 test               10     in/   scan_en, test_mode, scan_in[3:0],
                           out   scan_out[3:0]
+clock and reset    2      in    clk_main, rst_main_n (the top's
+                                synchronized main reset)
 =================  =====  ====  =====================================
 
 The slice register bus is synchronous to ``clk_main``. ``csr_valid`` is
@@ -363,7 +365,8 @@ address                    access  contents
 0x0000 ``ID``              R       0x43435531
 0x0004 ``SCRATCH``         RW      free for software, reset 0
 0x0008 ``SNAPSHOT``        W       any write captures ``CYCLES`` and
-                                   every slice's ``LOOKUPS`` together
+                                   every slice's ``LOOKUPS`` on the same
+                                   ``clk_main`` edge
 0x000C ``CYCLES``          R       ``clk_main`` cycles since reset, at
                                    the last snapshot (low 32 bits)
 0x0010 ``ALARM``           R       [3:0] alarm of slice 3 to 0
@@ -393,7 +396,7 @@ Register port handshake
 
 The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` and holds them until ``cfg_ack`` rises. ``cfg_rdata`` is
-valid while ``cfg_ack`` is high. The host then lowers ``cfg_req``, and
+valid while ``cfg_ack`` is high and undefined while it is low. The host then lowers ``cfg_req``, and
 ``cfg_ack`` falls before the next access may start. An access takes
 about 12 ``clk_reg`` cycles end to end.
 
@@ -403,8 +406,11 @@ Resets
 Both resets are asserted asynchronously and released synchronously to
 their own clocks inside the CCU.
 
-* ``rst_main_n`` resets every ``clk_main`` register: the slices, core
-  ports, crossbars, L2 ports, register file and counters. Transactions in
+* ``rst_main_n`` resets every ``clk_main`` register (the slices, core
+  ports, crossbars, L2 ports, register file and counters) except the
+  ``clk_main`` side of the register-port handshake (request synchronizer
+  and done level), which belongs to the register port and is reset by
+  ``rst_reg_n``. Transactions in
   flight are dropped. The cores and the L2 banks are reset with it.
   While it is asserted every ``ready`` output is low, every ``valid``
   output is low and ``cfg_ack`` stays low. After its release each slice

@@ -1,0 +1,205 @@
+Top-level micro-architecture
+============================
+
+``ccu_top`` holds the fabric between the pins and the four directory
+slices. Every channel that enters or leaves the top passes through a
+two-entry register stage at the pins, and every channel between the
+crossbars and a slice passes through another one beside the crossbars.
+The crossbars are the only logic between those stages. The register port
+runs on ``clk_reg`` and reaches the register file on ``clk_main`` through
+a four-phase handshake.
+
+Units
+-----
+
+=====================  ====================================  =========================================
+module                 instances                             contents
+=====================  ====================================  =========================================
+``ccu_core_port``      ``u_core0`` .. ``u_core3``            request and reply stages written from
+                                                             the pins, response, acknowledge and
+                                                             recall stages driving the pins
+``ccu_request_xbar``   ``u_request_xbar``                    request lane and reply lane per slice,
+                                                             round-robin over the cores
+``ccu_slice_link``     ``u_link0`` .. ``u_link3``            request and reply stages toward the
+                                                             slice, response, acknowledge and recall
+                                                             stages from it
+``ccu_response_xbar``  ``u_response_xbar``                   response, acknowledge and recall lanes
+                                                             per core, round-robin over the slices
+``ccu_slice``          ``u_slice0`` .. ``u_slice3``          directory slice n, home for A[6:5] = n
+``ccu_bank_port``      ``u_bank_port0`` .. ``u_bank_port3``  request stage driving the bank pins,
+                                                             response stage written from them
+``ccu_reg_port``       ``u_reg_port``                        ``cfg_*`` pin registers, handshake
+                                                             state, both synchronizers, alarm output
+``ccu_reg_file``       ``u_reg_file``                        access sequencer, local registers,
+                                                             cycle counter, slice register buses
+``ccu_pipe_stage``     one per channel and port              two-entry stage used everywhere above
+``ccu_rr_arbiter``     one per lane                          round-robin arbiter with burst lock
+=====================  ====================================  =========================================
+
+Register stages
+---------------
+
+``ccu_pipe_stage`` has a head register, which drives the output directly,
+and a spare register. A beat that arrives while the head is empty or
+leaving goes straight into the head, so the stage adds one cycle. Its
+ready toward the sender is a flip-flop that is high while the spare is
+empty. The stage therefore runs at one beat per cycle with no path from
+its output ready to its input ready. Ready and valid flip-flops are reset.
+The data registers have no reset and are loaded through ``ccu_clock_gate``
+with ``scan_en`` on the test enable, which replaces one multiplexer per
+bit with one gate per register.
+
+Placement follows the stages:
+
+* The core port stages sit at the north pins, with the crossbars and the
+  slice link stages beside them at the north end of the spine.
+* The L2 port stages sit at the south pins. A bank input reaches a
+  flip-flop through one multiplexer, and a bank output leaves from a
+  flip-flop with only wire in between.
+* Each path that crosses the die (a slice link stage to a south slice, a
+  north slice to the L2 stages) runs from a flip-flop to a flip-flop.
+
+Cycle budget
+------------
+
+We count from the request's handshake at a pin to the first response beat
+at a pin, as the interface specification does.
+
+===============================================================  =====  ======
+step                                                             unit   cycles
+===============================================================  =====  ======
+core port stage, request crossbar, slice link stage              top    2
+ingress register, table match and stage I                        slice  1
+stages R, C and X                                                slice  3
+egress register, L2 read valid                                   slice  1
+L2 port stage to the bank pins                                   top    1
+bank pins to the slice through the L2 port stage                 top    1
+L2 data to grant at the slice port                               slice  2
+slice link stage, response crossbar, core port stage             top    2
+total                                                                   13
+===============================================================  =====  ======
+
+A grant without data leaves out the two L2 rows and the L2 data row and
+takes 9 cycles.
+
+Crossbar arbitration
+--------------------
+
+The request crossbar routes a core's request to the slice in its
+``addr[1:0]`` (A[6:5]) and passes ``addr[26:2]`` and the core number. A
+reply goes to the slice in ``tag[4:3]`` and carries ``tag[2:0]``. The
+response crossbar routes on the ``core`` field of each slice output. A
+recall leaves with the home bits put back, as ``addr`` = {slice address,
+slice number} and ``tag`` = {slice number, table index}.
+
+Each lane has its own ``ccu_rr_arbiter``:
+
+* The arbiter grants the first requester at or after its pointer, and the
+  pointer moves to the next requester after the winner's last beat.
+* A beat without ``last`` locks the lane to its sender until the last beat
+  passes, so a PutM, a recall reply and a data burst are never
+  interleaved. A locked lane waits for its sender rather than serve
+  another.
+* The acknowledge and recall lanes carry single beats and never lock.
+
+A core's request stage holds one request for one slice at a time, so a
+request for a busy slice also blocks that core's requests for the other
+slices. The slices' own tables absorb most of this.
+
+Register port crossing
+----------------------
+
+The reg side keeps a small state machine (idle, request, acknowledge).
+A read of a local register runs as follows:
+
+#. ``clk_reg`` edge 1 samples ``cfg_req`` high.
+#. Edge 2 raises the request level and freezes the address, data and
+   direction registers, which load only while the port is idle.
+#. Two ``clk_main`` edges later the synchronized level starts the
+   register file, which captures the frozen fields on the next edge and
+   finishes on the edge after. A slice register adds the slice bus round
+   trip (``csr_valid``, then ``csr_done`` two cycles later).
+#. The done level returns through two ``clk_reg`` flip-flops. The reg side
+   then loads ``cfg_rdata``, drops its request level and raises
+   ``cfg_ack``, about six ``clk_reg`` edges after the host raised
+   ``cfg_req``.
+#. The main side sees the request fall and clears its done level. The
+   reg side holds ``cfg_ack`` until the host lowers ``cfg_req``, and
+   starts the next access only once the returned done level is low.
+
+Read data stays in the register file's result register until the next
+access, which cannot begin before the reg side has loaded ``cfg_rdata``.
+``cfg_alarm`` is the OR of the four slice alarms, registered on
+``clk_main`` and passed through a two-flip-flop ``ccu_sync`` into
+``clk_reg``. It is the second crossing, and the only other one.
+
+Resets
+------
+
+Each domain has its own ``ccu_reset_sync``. A second pair synchronizes
+each reset pin into the other clock, which gives each side the other
+domain's in-reset state with an asynchronous assertion. ``test_mode``
+bypasses all four, so the tester controls every reset during shift.
+
+Main reset alone:
+
+* Every ``clk_main`` register of the fabric, the register file and the
+  slices is reset, and every ready and valid output is low while
+  ``rst_main_n`` is asserted. Core requests are accepted again one cycle
+  after release and held until the slices finish their sweep.
+* The main-side handshake flip-flops (the request synchronizer and the
+  done level) belong to the register port and are reset by ``rst_reg_n``
+  only. An access whose done level was set before the reset is not
+  repeated, and its ``cfg_ack`` follows once the reg side sees the main
+  domain out of reset. An access without a done level is performed once
+  after release, because the request level is still up.
+* ``cfg_ack`` is reset by the main domain's in-reset state as well, so it
+  is low during a main reset even when the access was already
+  acknowledged.
+
+Register reset alone:
+
+* The reg side and the main-side handshake flip-flops are reset. A
+  register file access already started finishes, but its result is never
+  acknowledged, because the done level is only set while the request is
+  up. An access the main side had not yet started is dropped.
+* The pin address and data registers have no reset and hold their value,
+  so the main side never reads a half-reset field.
+* ``cfg_alarm`` and ``cfg_ack`` are low while ``rst_reg_n`` is asserted.
+
+Scan
+----
+
+Slice n's chains are ``scan_in[4n+3:4n]`` and ``scan_out[4n+3:4n]``.
+Chains 16 to 19 (``clk_main``) and 20 (``clk_reg``) are the top's own.
+The scan insertion step stitches them, so ``scan_out[20:16]`` is tied low
+in the RTL. ``scan_en`` and ``test_mode`` go to every slice.
+
+Decisions
+---------
+
+These points were open and are settled here:
+
+* The core port's input registers and its request queue are one
+  two-entry stage per channel. A deeper queue would not remove the
+  head-of-line blocking above, and the slice's pending table is the
+  real buffer.
+* Every stage has a registered ready, including the core output stages.
+  That costs a spare register per channel but keeps every ready pin and
+  every slice ready on a short path.
+* The main-side handshake state resets with ``rst_reg_n``, so that a
+  main reset never repeats a performed access.
+* ``CYCLES`` is captured one cycle after the ``csr_snapshot`` pulse,
+  because every slice registers the pulse at its edge before it captures
+  ``LOOKUPS``. Both counters are then taken on the same clock edge.
+* A register reset that cuts an access in progress relies on the register
+  file finishing (at most five ``clk_main`` cycles) before the port can
+  raise a new request, which takes more than three ``clk_reg`` cycles.
+
+Size
+----
+
+Yosys (``synth``, then ``abc`` with the slow library) with the slice as a
+black box gives 14,439 cells for the top, of which 6,218 are flip-flops and
+100 are clock gates. This is above the 12,000-cell estimate. The spare
+registers of the two-entry stages account for most of the difference.

@@ -1,0 +1,127 @@
+// Pin-side register stages of one core port.
+module ccu_core_port (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+
+  // REQUEST PINS
+  input  wire        req_valid,
+  output wire        req_ready,
+  input  wire [1:0]  req_op,
+  input  wire [2:0]  req_id,
+  input  wire [26:0] req_addr,
+  input  wire [63:0] req_data,
+  input  wire        req_last,
+
+  // REPLY PINS
+  input  wire        rpl_valid,
+  output wire        rpl_ready,
+  input  wire [1:0]  rpl_kind,
+  input  wire [4:0]  rpl_tag,
+  input  wire [63:0] rpl_data,
+  input  wire        rpl_last,
+
+  // RESPONSE PINS
+  output wire        rsp_valid,
+  input  wire        rsp_ready,
+  output wire        rsp_modified,
+  output wire [2:0]  rsp_id,
+  output wire [63:0] rsp_data,
+  output wire        rsp_last,
+
+  // ACKNOWLEDGE PINS
+  output wire        rsp_ack_valid,
+  input  wire        rsp_ack_ready,
+  output wire [1:0]  rsp_ack_kind,
+  output wire [2:0]  rsp_ack_id,
+
+  // RECALL PINS
+  output wire        rcl_valid,
+  input  wire        rcl_ready,
+  output wire [1:0]  rcl_kind,
+  output wire [26:0] rcl_addr,
+  output wire [4:0]  rcl_tag,
+
+  // CROSSBAR SIDE
+  output wire        request_valid,
+  input  wire        request_ready,
+  output wire [96:0] request_data,    // op, id, addr, data, last
+
+  output wire        reply_valid,
+  input  wire        reply_ready,
+  output wire [71:0] reply_data,      // kind, tag, data, last
+
+  input  wire        response_valid,
+  output wire        response_ready,
+  input  wire [68:0] response_data,   // modified, id, data, last
+
+  input  wire        acknowledge_valid,
+  output wire        acknowledge_ready,
+  input  wire [4:0]  acknowledge_data, // kind, id
+
+  input  wire        recall_valid,
+  output wire        recall_ready,
+  input  wire [33:0] recall_data      // kind, addr, tag
+);
+
+  ccu_pipe_stage #(.WIDTH(97)) u_request (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (req_valid),
+    .in_ready  (req_ready),
+    .in_data   ({req_op, req_id, req_addr, req_data, req_last}),
+    .out_valid (request_valid),
+    .out_ready (request_ready),
+    .out_data  (request_data)
+  );
+
+  ccu_pipe_stage #(.WIDTH(72)) u_reply (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (rpl_valid),
+    .in_ready  (rpl_ready),
+    .in_data   ({rpl_kind, rpl_tag, rpl_data, rpl_last}),
+    .out_valid (reply_valid),
+    .out_ready (reply_ready),
+    .out_data  (reply_data)
+  );
+
+  ccu_pipe_stage #(.WIDTH(69)) u_response (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (response_valid),
+    .in_ready  (response_ready),
+    .in_data   (response_data),
+    .out_valid (rsp_valid),
+    .out_ready (rsp_ready),
+    .out_data  ({rsp_modified, rsp_id, rsp_data, rsp_last})
+  );
+
+  ccu_pipe_stage #(.WIDTH(5)) u_acknowledge (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (acknowledge_valid),
+    .in_ready  (acknowledge_ready),
+    .in_data   (acknowledge_data),
+    .out_valid (rsp_ack_valid),
+    .out_ready (rsp_ack_ready),
+    .out_data  ({rsp_ack_kind, rsp_ack_id})
+  );
+
+  ccu_pipe_stage #(.WIDTH(34)) u_recall (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (recall_valid),
+    .in_ready  (recall_ready),
+    .in_data   (recall_data),
+    .out_valid (rcl_valid),
+    .out_ready (rcl_ready),
+    .out_data  ({rcl_kind, rcl_addr, rcl_tag})
+  );
+
+endmodule
