@@ -299,6 +299,9 @@ relies on them.
   later PutM is acknowledged as stale.
 * A core that evicts a Shared line sends PutS and answers an
   invalidation that meets it with an acknowledge.
+* An invalidation never meets a line in the writeback buffer, because
+  the home lists no copy at a core that answered from it. A core model
+  treats such a message as an error.
 * An error response ends the request. For a PutM it means that the data
   may be lost: the core frees its writeback buffer and reports it.
 * A grant M without data goes only to a core that the directory lists as
@@ -324,6 +327,9 @@ Flow control
 * Each slice has an eight-entry pending table. Every request takes an
   entry; while the table is full the slice holds ``req_ready`` low.
 * A PutM is accepted only while more than one line buffer is free.
+* A PutM keeps its table entry after its put acknowledge until the bank
+  has accepted its last write beat, so one core can hold two entries
+  for one line (the finished PutM and a new request behind it).
 * Replies, L2 responses and register accesses never wait for the table.
 
 Latency and throughput
