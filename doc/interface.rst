@@ -192,6 +192,9 @@ clock and reset    2      in    clk_main, rst_main_n (the top's
                                 synchronized main reset)
 =================  =====  ====  =====================================
 
+The slice does not read ``rpl_core`` or ``rpl_last``: the tag names the
+waiting entry, which knows the core and counts the beats.
+
 The slice register bus is synchronous to ``clk_main``. ``csr_valid`` is
 high for one cycle with ``csr_write``, ``csr_addr`` and ``csr_wdata``;
 ``csr_done`` is high for exactly one cycle, two cycles later, with
@@ -326,7 +329,9 @@ Flow control
 
 * Each slice has an eight-entry pending table. Every request takes an
   entry; while the table is full the slice holds ``req_ready`` low.
-* A PutM is accepted only while more than one line buffer is free.
+* A PutM is accepted only while more than one line buffer is free. A
+  PutM header that arrives while at most one is free is held in the
+  slice's input stage, and ``req_ready`` falls until a buffer frees.
 * A PutM keeps its table entry after its put acknowledge until the bank
   has accepted its last write beat, so one core can hold two entries
   for one line (the finished PutM and a new request behind it).
@@ -383,19 +388,41 @@ address                    access  contents
 offset             access  contents
 =================  ======  ==============================================
 0x00 ``LOOKUPS``   R       lookups started since reset, at the last
-                           snapshot
+                           snapshot; completion lookups and repeated
+                           lookups of waiting requests count
 0x04 ``ECC_CORR``  R       single-bit errors corrected since reset
 0x08 ``ECC_UNCORR``R       double-bit errors found since reset
 0x0C ``ECC_LAST``  R       last error: [7:0] set, [9:8] way,
-                           [15:10] syndrome (nonzero; its value depends
-                           on the code's check matrix), [16] double,
-                           [31] valid
+                           [15:10] syndrome {overall parity, Hamming
+                           syndrome}, [16] double, [31] valid; with
+                           several bad ways in one lookup the lowest
+                           way is logged
 0x10 ``INJ_MASK``  RW      bits to flip in an injected codeword
 0x14 ``INJ_CTRL``  RW      [0] armed, [2:1] way. While armed, the next
-                           codeword written to that way has the mask's
-                           bits flipped, and [0] then clears.
+                           codeword that a lookup writes to that way has
+                           the mask's bits flipped, and [0] then clears.
+                           Sweep writes are never injected.
 0x18 ``ALARM``     RW      [0] alarm; writing 1 to [0] clears it
 =================  ======  ==============================================
+
+Directory codeword
+~~~~~~~~~~~~~~~~~~
+
+``INJ_MASK`` and ``ECC_LAST`` refer to the 32-bit codeword of a
+directory entry.
+
+=========  ===============================================================
+bits       field
+=========  ===============================================================
+[16:0]     tag, A[31:15]
+[18:17]    MSI state: 0 I, 1 S, 2 M, 3 poisoned
+[22:19]    sharer vector, bit n for core n
+[25:23]    transient state, 0 when stable
+[30:26]    Hamming check bits
+[31]       overall parity
+=========  ===============================================================
+
+The Invalid entry written by the reset sweep is the all-zero word.
 
 Register port handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
