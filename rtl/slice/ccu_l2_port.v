@@ -163,9 +163,16 @@ module ccu_l2_port (
     end
   end
 
-  always @(posedge clk) begin
-    if (order_push)
-      order[order_tail*9 +: 9] <= load_read ? {3'd0, rd_core, rd_id, rd_mod} : {wr_buf, 6'd0};
+  wire [8:0] order_record = load_read ? {3'd0, rd_core, rd_id, rd_mod} : {wr_buf, 6'd0};
+
+  // Decode the tail into one write enable per record. A part-select at order_tail*9 becomes a
+  // shift by a negative offset in the Yosys netlist, which Verilator evaluates wrongly.
+  always @(posedge clk) begin : order_write
+    integer e;
+    for (e = 0; e < 8; e = e + 1) begin
+      if (order_push && order_tail == e[2:0])
+        order[e*9 +: 9] <= order_record;
+    end
   end
 
 endmodule
