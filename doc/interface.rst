@@ -250,6 +250,9 @@ or its owner is recalled to I and the line written back, before the way
 is reused. A request whose set has no stable way waits and is looked up
 again.
 
+A PutS or PutM for a line that no way holds never takes or evicts a
+way.
+
 The evicted line keeps its tag in its way, in a transient state, until
 the last invalidation acknowledge has arrived or the bank has accepted
 the last beat of its writeback. Only then is the way given to the new
@@ -304,7 +307,8 @@ relies on them.
   invalidation that meets it with an acknowledge.
 * An invalidation never meets a line in the writeback buffer, because
   the home lists no copy at a core that answered from it. A core model
-  treats such a message as an error.
+  treats such a message as an error, and so is a grant M with data to a
+  core that still holds the line in S.
 * An error response ends the request. For a PutM it means that the data
   may be lost: the core frees its writeback buffer and reports it.
 * A grant M without data goes only to a core that the directory lists as
@@ -318,7 +322,8 @@ written back in that lookup's write slot. An upset is counted and logged
 once: a later lookup that reads the set before the repair lands takes the
 repaired entry through the bypass and neither counts nor writes it
 again. The same holds for a double-bit error. A double-bit
-error marks the way poisoned. A poisoned way is never evicted. A GetS or
+error marks the way poisoned. A poisoned way is never evicted and stays out of use until the next
+reset. A GetS or
 GetM whose line is not in a good way of a poisoned set gets the error
 response; so does a PutM, whose data are dropped. A PutS always gets the
 put acknowledge. Each slice raises its alarm at the first double-bit
@@ -335,6 +340,8 @@ Flow control
 * A PutM keeps its table entry after its put acknowledge until the bank
   has accepted its last write beat, so one core can hold two entries
   for one line (the finished PutM and a new request behind it).
+* A recall reserves its line buffer when it is sent, so its reply is
+  always taken.
 * Replies, L2 responses and register accesses never wait for the table.
 
 Latency and throughput
