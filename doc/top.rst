@@ -3,7 +3,8 @@ Top-level micro-architecture
 
 ``ccu_top`` holds the fabric between the pins and the four directory
 slices. Every channel that enters or leaves the top passes through a
-two-entry register stage at the pins, and every channel between the
+register stage at the pins (two entries, three for core requests), and
+every channel between the
 crossbars and a slice passes through another one beside the crossbars.
 The crossbars are the only logic between those stages. The register port
 runs on ``clk_reg`` and reaches the register file on ``clk_main`` through
@@ -15,9 +16,11 @@ Units
 =====================  ====================================  =========================================
 module                 instances                             contents
 =====================  ====================================  =========================================
-``ccu_core_port``      ``u_core0`` .. ``u_core3``            request and reply stages written from
-                                                             the pins, response, acknowledge and
-                                                             recall stages driving the pins
+``ccu_core_port``      ``u_core0`` .. ``u_core3``            request queue and reply stage written
+                                                             from the pins, response, acknowledge
+                                                             and recall stages driving the pins
+``ccu_request_queue``  ``u_request`` in each core port       three request entries, offered to the
+                                                             crossbar one slice at a time
 ``ccu_request_xbar``   ``u_request_xbar``                    request lane and reply lane per slice,
                                                              round-robin over the cores
 ``ccu_slice_link``     ``u_link0`` .. ``u_link3``            request and reply stages toward the
@@ -102,9 +105,43 @@ Each lane has its own ``ccu_rr_arbiter``:
   another.
 * The acknowledge and recall lanes carry single beats and never lock.
 
-A core's request stage holds one request for one slice at a time, so a
-request for a busy slice also blocks that core's requests for the other
-slices. The slices' own tables absorb most of this.
+Request queue
+-------------
+
+Each core port holds up to three requests in ``ccu_request_queue`` and
+offers one of them to the request crossbar per cycle. Only the oldest
+request of each slice may be offered, so requests to one slice keep
+their order, and an ``ahead`` bit per entry pair records that order. A
+request that was not taken hands the offer to the oldest request of the
+next slice in turn, so a busy lane delays only its own slice. The rest of
+a PutM burst is always offered first, because its lane is locked to the
+port. The offer and the entry valid bits are registers, so the crossbar
+sees the same timing as from a two-entry stage, and ``req_ready`` stays a
+flip-flop that is high while an entry will be free.
+
+In the ``workload`` run the cores move through their line pools almost
+in step and often want the same slice. With a plain two-entry stage the
+request pins stalled about half of all cycles and the slices were
+starved, at 1,048 lookups per 1,000 cycles. The queue raises this to
+about 1,400.
+
+Throughput
+----------
+
+A core has at most eight requests open, and a request stays open from
+its issue to its last response beat. Without contention the mix holds a
+request open for 21 cycles on a fill (one cycle to the handshake, 17 to
+the first beat, three more beats) and 10 cycles on an upgrade, PutS or
+PutM, 14.4 cycles on average. Little's law then gives at most
+8 / 14.4 = 0.56 requests per cycle per core, or 2,222 lookups per 1,000
+cycles, against 2,000 when all four slices start a lookup every second
+cycle. Reaching 2,000 would need every slice busy in every cycle and at
+the same time no more than 1.6 cycles of queueing per request, which
+cannot both hold. At 2,000 the bank response channel of each slice
+would carry 0.9 beats per cycle and each core's response pins 0.8, and
+the queueing of four-beat fills on these channels is what bounds the
+rate. In the ``workload`` run the cores hold 30 of 32 requests open and
+a fill takes 28 to 29 cycles, which accounts for the measured rate.
 
 Register port crossing
 ----------------------
@@ -180,10 +217,10 @@ Decisions
 
 These points were open and are settled here:
 
-* The core port's input registers and its request queue are one
-  two-entry stage per channel. A deeper queue would not remove the
-  head-of-line blocking above, and the slice's pending table is the
-  real buffer.
+* The core port's request queue has three entries and offers one
+  request per cycle. Offering the head of every slice at once to four
+  lanes gains 1 % in the ``workload`` run and costs about 2,300 more
+  cells.
 * Every stage has a registered ready, including the core output stages.
   That costs a spare register per channel but keeps every ready pin and
   every slice ready on a short path.
@@ -200,6 +237,7 @@ Size
 ----
 
 Yosys (``synth``, then ``abc`` with the slow library) with the slice as a
-black box gives 14,439 cells for the top, of which 6,218 are flip-flops and
-100 are clock gates. This is above the 12,000-cell estimate. The spare
-registers of the two-entry stages account for most of the difference.
+black box gives 16,285 cells for the top, of which 6,682 are flip-flops and
+104 are clock gates. This is above the 12,000-cell estimate. The spare
+registers of the two-entry stages account for most of the difference, and
+the request queues for about 1,850 cells.

@@ -64,7 +64,7 @@ module ccu_core_port (
   input  wire [33:0] recall_data      // kind, addr, tag
 );
 
-  ccu_pipe_stage #(.WIDTH(97)) u_request (
+  ccu_request_queue #(.DEPTH(3)) u_request (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),

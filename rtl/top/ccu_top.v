@@ -1317,4 +1317,7 @@ module ccu_top (
   // Chains 16 to 20 are stitched by the scan insertion step, so their outputs stay tied low here.
   assign scan_out[20:16] = 5'd0;
 
+  // word address and the top's own scan inputs
+  wire unused = &{1'b0, cfg_addr[1:0], scan_in[20:16]};
+
 endmodule
