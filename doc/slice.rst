@@ -169,8 +169,8 @@ Handover M to M (GetM on M at another core)
   X reserves a line buffer, marks the way recalling and sends recall to I.
   The reply beats go into the buffer. The first beat makes the entry ready
   for its completion lookup, which writes M at the requester. The buffer is
-  written to L2, and after the bank has accepted the last write beat it is
-  forwarded as grant M with data. The entry retires at that acceptance.
+  written to L2, and after the bank's write acknowledge has arrived it is
+  forwarded as grant M with data. The entry retires at that acknowledge.
 
 Downgrade M to S (GetS on M at another core)
   As the handover, with recall to S and grant S. The completion lookup
@@ -181,8 +181,8 @@ Downgrade M to S (GetS on M at another core)
 PutM
   The header takes a table entry and a line buffer, and the four beats go
   into the buffer. A PutM from the owner writes I, enables the L2 write and
-  is acknowledged. The entry retires when the bank accepts the last write
-  beat, so no L2 read of the line can overtake the writeback.
+  is acknowledged. The entry retires when the bank's write acknowledge
+  arrives, so no L2 read of the line can overtake the writeback.
 
 Stale PutM (any other state)
   Acknowledged, the buffer is marked dropped and frees itself once all four
@@ -196,8 +196,9 @@ Eviction (GetS or GetM miss, no free way)
   The round-robin pointer picks the first stable way at or after it, and
   the pointer moves past it. X marks the way evicting and sends
   invalidations to its sharers, or recall to I with a buffer to an M owner.
-  After the last acknowledge, or after the bank has accepted the writeback,
-  the request is looked up again and takes the freed way as a fill.
+  After the last acknowledge, or after the bank has acknowledged the
+  writeback, the request is looked up again and takes the freed way as a
+  fill.
   Requests for the evicted line find the evicting way and sleep until then.
 
 Error (double-bit error)
@@ -219,10 +220,18 @@ forward bursts.
   are free. Stage X takes the highest free buffer for a recall. When both
   happen in one cycle they cannot meet.
 * A buffer is written to L2 once all four beats are in, as one burst.
-* The forward to the new holder starts only after the L2 port has handed
-  the last write beat to the bank.
+* The forward to the new holder starts only after the L2 write acknowledge
+  has arrived.
 * A buffer is freed when the L2 write acknowledge has arrived and the last
   forward beat has left, or, when dropped, once its four beats are in.
+
+The write acknowledge is the only evidence at the slice that the bank has
+accepted the last write beat. The handshake on ``l2_req`` is not enough,
+because the top's bank port stage can take that beat some cycles before the
+bank does. The forward, the retirement of a PutM or handover entry and the
+end of an eviction therefore all wait for the acknowledge. This adds the
+bank's acknowledge time and the response path back to the slice to every
+handover.
 
 The beat registers are clocked through ``ccu_clock_gate`` with ``scan_en``
 on the test enable, so only the written beat toggles.
@@ -297,9 +306,9 @@ include the four SRAMs and the clock gates).
 =================  ======  ==========
 ``LINE_BUFFERS``   cells   flip-flops
 =================  ======  ==========
-2                  14,474  3,350
-4                  16,085  3,957
-6                  19,696  4,562
+2                  15,014  3,326
+4                  16,100  3,939
+6                  19,804  4,550
 =================  ======  ==========
 
 These figures come before scan insertion and timing repair. The flip-flop

@@ -38,7 +38,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
   }
 
-  set net [[$block findBTerm [format {scan_in\[%d\]} $chain]] getNet]
+  set net [[$block findBTerm [format {scan_in[%d]} $chain]] getNet]
   foreach flop $order {
     [$flop findITerm SCD] connect $net
     set q [$flop findITerm Q]
@@ -50,7 +50,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   # scan_out leaves synthesis tied low, so the tie is dropped and the port moves onto the last flop's output.
-  set port [$block findBTerm [format {scan_out\[%d\]} $chain]]
+  set port [$block findBTerm [format {scan_out[%d]} $chain]]
   set tied [$port getNet]
   $port disconnect
   $port connect $net

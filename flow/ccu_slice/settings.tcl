@@ -1,5 +1,5 @@
 # SYNTHESIS
-set rtl_params {LINE_BUFFERS 4}
+set rtl_params {}                   ;# LINE_BUFFERS keeps its RTL value
 set clock_period_ps 7500
 set macros {RM_IHPSG13_1P_256x32_c2_bm_bist}
 

@@ -93,8 +93,8 @@ proc output_net {inst} {
 
 set listing [open $stage_dir/scan_chains.txt w]
 dict for {chain flops} $chains {
-  set scan_in [$block findBTerm "scan_in\\\[$chain\\\]"]
-  set scan_out [$block findBTerm "scan_out\\\[$chain\\\]"]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "scan ports of chain $chain are missing"
   }

@@ -34,8 +34,6 @@ module ccu_l2_port (
   input  wire [63:0] wr_data,
   input  wire        wr_last,
   output wire        wr_take,
-  output wire        wr_accept,
-  output wire [2:0]  wr_accept_buf,
   output wire        wr_ack,
   output wire [2:0]  wr_ack_buf,
 
@@ -60,7 +58,6 @@ module ccu_l2_port (
   wire       order_room = order_count != 4'd8;
 
   // REQUEST EGRESS
-  // The buffer index rides along with each write beat to mark the buffer written on acceptance.
   wire req_room;
   wire req_write;
   wire req_last;
@@ -76,21 +73,20 @@ module ccu_l2_port (
 
   assign wr_take = load_burst || load_write;
   assign rd_take = load_owed;
-  assign wr_accept = l2_req_valid && l2_req_ready && req_write && req_last;
   assign l2_req_write = req_write;
   assign l2_req_last = req_last;
 
   ccu_egress #(
-    .WIDTH (94)
+    .WIDTH (91)
   ) u_req_egress (
     .clk       (clk),
     .rst_n     (rst_n),
     .load      (load_read || wr_take),
-    .load_data (load_read ? {1'b0, 1'b1, rd_addr, 64'd0, 3'd0} : {1'b1, wr_last, wr_addr, wr_data, wr_buf}),
+    .load_data (load_read ? {1'b0, 1'b1, rd_addr, 64'd0} : {1'b1, wr_last, wr_addr, wr_data}),
     .room      (req_room),
     .valid     (l2_req_valid),
     .ready     (l2_req_ready),
-    .data      ({req_write, req_last, l2_req_addr, l2_req_data, wr_accept_buf})
+    .data      ({req_write, req_last, l2_req_addr, l2_req_data})
   );
 
   // RESPONSE INGRESS

@@ -47,8 +47,6 @@ module ccu_line_buffers #(
   output wire [63:0]             wr_data,
   output wire                    wr_last,
   input  wire                    wr_take,
-  input  wire                    wr_accept,
-  input  wire [2:0]              wr_accept_buf,
   input  wire                    wr_ack,
   input  wire [2:0]              wr_ack_buf,
 
@@ -70,7 +68,6 @@ module ccu_line_buffers #(
   reg [N-1:0]    wr_en;
   reg [N-1:0]    dropped;
   reg [N-1:0]    wr_sent;
-  reg [N-1:0]    wr_done;
   reg [N-1:0]    acked;
   reg [N-1:0]    fwd;
   reg [N-1:0]    fwd_sent;
@@ -109,7 +106,9 @@ module ccu_line_buffers #(
       beat_we[b] = (putm_we && putm_buf == b[2:0]) || (reply_we && reply_buf == b[2:0]);
       freeing[b] = used[b] && ((dropped[b] && beats[b*3 +: 3] == 3'd4) || (acked[b] && (!fwd[b] || fwd_done[b])));
       wr_ready[b] = used[b] && wr_en[b] && !wr_sent[b] && beats[b*3 +: 3] == 3'd4;
-      fwd_ready[b] = used[b] && fwd[b] && wr_done[b] && !fwd_sent[b];
+      // Forward and retire on the write acknowledge, not on the slice's own last-beat handshake.
+      // The top's bank port stage can take that beat well before the bank does.
+      fwd_ready[b] = used[b] && fwd[b] && acked[b] && !fwd_sent[b];
       if (!used[b])
         low_idx = b[2:0];
       if (wr_ready[b])
@@ -135,7 +134,7 @@ module ccu_line_buffers #(
     for (g = 0; g < N; g = g + 1) begin : g_status
       assign complete[g] = beats[g*3 +: 3] == 3'd4;
       assign complete_soon[g] = complete[g] || (beats[g*3 +: 3] == 3'd3 && beat_we[g]);
-      assign written[g] = wr_done[g];
+      assign written[g] = acked[g];
     end
   endgenerate
 
@@ -147,7 +146,6 @@ module ccu_line_buffers #(
       wr_en <= {N{1'b0}};
       dropped <= {N{1'b0}};
       wr_sent <= {N{1'b0}};
-      wr_done <= {N{1'b0}};
       acked <= {N{1'b0}};
       fwd <= {N{1'b0}};
       fwd_sent <= {N{1'b0}};
@@ -170,7 +168,6 @@ module ccu_line_buffers #(
           wr_en[b] <= 1'b0;
           dropped[b] <= 1'b0;
           wr_sent[b] <= 1'b0;
-          wr_done[b] <= 1'b0;
           acked[b] <= 1'b0;
           fwd[b] <= 1'b0;
           fwd_sent[b] <= 1'b0;
@@ -184,7 +181,6 @@ module ccu_line_buffers #(
           wr_en[b] <= 1'b1;
           dropped[b] <= 1'b0;
           wr_sent[b] <= 1'b0;
-          wr_done[b] <= 1'b0;
           acked[b] <= 1'b0;
           fwd[b] <= take_fwd;
           fwd_sent[b] <= 1'b0;
@@ -203,8 +199,6 @@ module ccu_line_buffers #(
 
         if (wr_take && !wr_active && wr_first == b[2:0])
           wr_sent[b] <= 1'b1;
-        if (wr_accept && wr_accept_buf == b[2:0])
-          wr_done[b] <= 1'b1;
         if (wr_ack && wr_ack_buf == b[2:0])
           acked[b] <= 1'b1;
 

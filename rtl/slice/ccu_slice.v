@@ -1,6 +1,6 @@
 // Directory slice of the coherence controller, home for one quarter of the lines.
 module ccu_slice #(
-  parameter LINE_BUFFERS = 4
+  parameter LINE_BUFFERS = 2
 ) (
   input  wire        clk_main,
   input  wire        rst_main_n,
@@ -166,8 +166,6 @@ module ccu_slice #(
   wire [63:0] wr_data;
   wire        wr_last;
   wire        wr_take;
-  wire        wr_accept;
-  wire [2:0]  wr_accept_buf;
   wire        wr_ack;
   wire [2:0]  wr_ack_buf;
   wire        fill_valid;
@@ -438,8 +436,6 @@ module ccu_slice #(
     .wr_data       (wr_data),
     .wr_last       (wr_last),
     .wr_take       (wr_take),
-    .wr_accept     (wr_accept),
-    .wr_accept_buf (wr_accept_buf),
     .wr_ack        (wr_ack),
     .wr_ack_buf    (wr_ack_buf),
     .fwd_valid     (fwd_valid),
@@ -481,8 +477,6 @@ module ccu_slice #(
     .wr_data       (wr_data),
     .wr_last       (wr_last),
     .wr_take       (wr_take),
-    .wr_accept     (wr_accept),
-    .wr_accept_buf (wr_accept_buf),
     .wr_ack        (wr_ack),
     .wr_ack_buf    (wr_ack_buf),
     .fill_valid    (fill_valid),
