@@ -19,6 +19,7 @@ P1      before 608d018  place  -0.87     -54.87    -0.41     not run   n/a  731,
 P2      608d018         place  -0.46     -3.42     -0.46     not run   n/a  681,236 (59 %)
 P3      608d018         place  -0.21     -1.06     -0.45     not run   n/a  676,003 (58 %)
 P4      384eb6a         place  -0.06     -0.22     -0.48     not run   n/a  677,529 (58 %)
+P5      LINE_BUFFERS 2  place  -0.18     -0.68     -0.33     not run   n/a  600,818 (58 %)
 ======  ==============  =====  ========  ========  ========  ========  ===  ==================
 
 Area is cells and SRAMs over the core after placement repair. Hold is
@@ -41,7 +42,18 @@ LINE_BUFFERS   cells   without buffers and ties      flops  clock gates
 =============  ======  ============================  =====  ===========
 
 Each line buffer costs about 1,650 cells and 300 flops. Every setting is
-above the 16,000-cell estimate, and 2 comes nearest (18,127, 13 % over).
+above the 16,000-cell estimate, and 2 comes nearest (18,127, 13 % over),
+so ``LINE_BUFFERS`` is 2. Run P5 is the first at that setting, after the
+handover was made to wait for the bank's write acknowledge: 18,003 logic
+cells, 3,326 flops, core 831.8 x 1,251.2 um.
+
+The setting costs throughput. The top bench's ``workload`` run gives
+1,366 lookups per 1,000 cycles at 4 buffers and 824 at 2, both against
+the specification's 2,000. A PutM may take a buffer only while more than
+one is free, so with two buffers a slice holds one PutM at a time, and a
+PutM keeps its buffer for about 15 cycles until the bank acknowledges the
+write. At one PutM in five lookups this caps a slice near 0.33 lookups per
+cycle. The contended grant is 121 cycles at both settings (limit 128).
 At 4 the core is 880.3 x 1,323.0 um for 627,259 um2 of cells, scan flops
 and SRAMs.
 
