@@ -21,6 +21,7 @@
   "rtl/top/ccu_pipe_stage.v",
   "rtl/top/ccu_reg_file.v",
   "rtl/top/ccu_reg_port.v",
+  "rtl/top/ccu_request_queue.v",
   "rtl/top/ccu_request_xbar.v",
   "rtl/top/ccu_response_xbar.v",
   "rtl/top/ccu_rr_arbiter.v",
