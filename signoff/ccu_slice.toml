@@ -22,3 +22,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# PORT BUDGETS
+# One budget set serves all four placed instances of the slice; the first budget is 4.5 ns outside the slice.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_2"
+load_ff = 20

@@ -1,0 +1,35 @@
+# LANDING CHECKS
+# Each step runs on its own so that one failure does not hide the others; the summary line counts them.
+CI_STEPS := ci-function-slice ci-function-top ci-place-slice ci-floorplan-slice ci-floorplan-bad \
+  ci-early-slice ci-early-top
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function-slice:
+	$(SIGNOFF) run signoff/ccu_slice.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/ci/ccu_slice-function
+
+ci-function-top:
+	$(SIGNOFF) run signoff/ccu_top.toml --only lock,design,bench -j 8 --out $(BUILD)/ci/ccu_top-function
+
+ci-place-slice: place-ccu_slice
+
+ci-floorplan-slice: check-floorplan-ccu_slice
+
+ci-floorplan-bad: check-floorplan-bad
+
+ci-early-slice: $(BUILD)/ccu_slice/5_place.odb
+	$(SIGNOFF) run signoff/ccu_slice.toml --early $< --out $(BUILD)/ci/ccu_slice-early
+
+ci-early-top: synth-ccu_top
+	$(SIGNOFF) run signoff/ccu_top.toml --early $(BUILD)/ccu_top/1_synth.v --out $(BUILD)/ci/ccu_top-early
