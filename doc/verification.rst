@@ -1,0 +1,255 @@
+Verification
+============
+
+We check the design with two self-checking testbenches, one for the
+slice ``ccu_slice`` and one for the top ``ccu_top``. Both are written
+from Poplar-CCU interface alone, which decides what is right, and take
+from the RTL only its port lists. Each bench is one Verilator build that runs once per test name
+(``+test=NAME``), as the sign-off bench check runs it, and prints
+``BENCH PASS`` as its last line only when no check failed.
+
+Bench structure
+---------------
+
+Both benches are built from the same models.
+
+* A core model (``ccu_core_model``) stands for one core. It keeps the
+  state and data of every line it holds, its open requests, its
+  writeback buffer and the recalls it holds, and it obeys the core rules
+  of Poplar-CCU interface (section Core rules). It answers an
+  invalidation or a recall four cycles after accepting it, holds an
+  invalidation while its GetS for that line is open and a recall while
+  its GetM is open, and answers those after the grant and one access.
+  Every time it gains a line in M it writes new data, a word stamped
+  with the core number, a running count and the line address, so stale
+  data never compare equal.
+* An L2 bank model (``ccu_l2_model``) answers in request order: read
+  data four cycles after the read request and a write acknowledge four
+  cycles after the last write beat. Its memory starts as a hash of the
+  line address.
+* A register host (``ccu_reg_host``, top only) runs the four-phase
+  handshake on ``clk_reg``.
+* The reference model (``ccu_ref_model``) scores every message. It is
+  described below.
+
+The top bench connects four core models and four bank models straight
+to the ports. ``clk_main`` takes its period from ``+period_ns`` and
+``clk_reg`` runs at 30 ns, starting 4.3 ns late so that its edges never
+meet those of ``clk_main``. The slice bench connects four core models
+through a small arbiter that keeps a PutM or a recall reply whole, and
+routes responses and recalls by their ``core`` field. Its cores use
+only lines whose home bits A[6:5] are 0, and it drives the register bus
+directly.
+
+The models can run planned requests, random traffic on a pool of lines,
+the balanced workload mix, or a contention mode in which a core asks for
+M again as soon as it has lost the line. The ``ready`` outputs of the
+models can be held low or made random, which some tests use to back up
+a response lane or the L2 write path.
+
+Reference model
+---------------
+
+The reference model keeps a golden value for every line, set when a
+core writes the line in M. It checks the following.
+
+* Every data grant, every recall reply and every L2 write carries the
+  golden value of its line.
+* At every change of a core's state, at most one core holds a line in
+  M, and no core holds it in S while another holds it in M.
+* Every request gets exactly one response, with its own id, on its own
+  core. A GetS gets grant S, a GetM gets grant M with data, or grant M
+  without data only while the core still holds the line in S. A put
+  gets the put acknowledge. An error is allowed only for a line in a set
+  that the test has poisoned, and never for a PutS.
+* A response to an id with no open request, an invalidation to a core
+  that holds the line in neither S nor a GetS or PutS, and a recall to a
+  core without the line in M, an open GetM or an open PutM all fail.
+* Every request completes within 3,000 cycles.
+
+After a PutM is refused with an error, the golden value falls back to
+what L2 holds, because the data may then be lost.
+
+The models also check the channel rules in every cycle. A ``valid``
+that is not accepted must stay high with an unchanged payload, a burst
+has four beats with ``last`` only on the fourth, and a recall tag
+carries the line's home slice. While ``rst_main_n`` is asserted every
+``valid`` and ``ready`` output must be low. In the top bench ``cfg_ack``
+must stay low while either reset is asserted, ``cfg_alarm`` must be low
+while ``rst_reg_n`` is asserted, and both may change only on a
+``clk_reg`` edge. In the slice bench ``csr_done`` must be high in exactly
+the second cycle after each access, with ``csr_rdata`` zero for a write.
+
+Gate-level runs start from random register and memory contents, so no
+output is judged before reset has acted, and no request is sent before
+the directory sweep ends except where a test waits on ``req_ready``.
+
+Figures
+-------
+
+Latency is taken from a request's handshake to the handshake of the
+first beat of its response. For a fill the bank's own time, from its
+read request to its first data beat, is subtracted.
+
+=============================  ===============  =====  ==========================================
+figure                         run              limit  measurement
+=============================  ===============  =====  ==========================================
+``slice_grant_cycles``         slice latency    7      fills S and M and upgrades on an idle
+                                                       slice, after 12 to 19 idle cycles
+``grant_cycles``               top latency      13     fills and upgrades from every core to
+                                                       every slice, one request at a time
+``contended_grant_cycles``     top contended    128    four cores asking for M on one line, in
+                                                       turn on each slice, worst grant
+``lookups_per_kcycle``         top workload     2000   lookup counters over a window of about
+                                                       2,800 cycles, read through SNAPSHOT,
+                                                       CYCLES and LOOKUPS
+=============================  ===============  =====  ==========================================
+
+A run fails when its figure is beyond the limit.
+
+Slice runs
+----------
+
+=============  ============================================================  ============
+run            contents                                                      cases
+=============  ============================================================  ============
+``latency``    slice_grant_cycles over eight arrival phases                  B1, B5
+``bypass``     four allocations in one set at once, three PutS on one line   O1
+               then a GetM, interleaved sets, then a full table of PutS
+               and chained requests released mid-stream, which must keep
+               at least 0.46 lookups per cycle
+``handover``   four cores passing one line, a forward held by the target's   O2, O5, S1
+               ``rsp_ready`` while eight other handovers use the buffers,
+               an invalidation racing a held grant, PutM then GetS with the
+               bank's ``ready`` low
+``buffers``    eight GetMs and eight PutMs on lines in M with every buffer   O3, O4
+               busy, PutM crossing a recall to S then GetM from that core
+``evict``      evictions of S and M ways, a set whose four ways are all      E4 (victim
+               in transactions while the bank is backed up                   choice)
+``ecc``        single error in way 3 corrected by a lookup of another way,   E3, E4, S2,
+               a correction that the bypass replaced, double errors on the   S4
+               requested way, on a victim way and under a PutM, three
+               single errors and one double error through each way's
+               decoder, the log, the alarm and ``csr_alarm``, unmapped
+               addresses while every register is nonzero
+``sweep``      a request waiting for the first cycle after the sweep, after  E2
+               power-on and after a reset in random traffic
+``random``     random traffic of four cores on 14 lines in three sets,
+               random ``ready`` on every lane, idle cycles between PutM
+               beats
+``regs``       register decode, unmapped addresses, LOOKUPS against a known
+               number of PutS, snapshot hold, acknowledges backed up by
+               slow ``rsp_ack_ready``
+``mix``        the balanced workload mix on one slice, for correctness
+               under load (the rate is printed, not judged)
+=============  ============================================================  ============
+
+Top runs
+--------
+
+===============  ==========================================================  ============
+run              contents                                                    cases
+===============  ==========================================================  ============
+``workload``     the balanced mix from every core on 64 lines spread over    B2, S3, O1
+                 the slices, lookups_per_kcycle, beat use of every lane,
+                 mean latency of each request kind
+``latency``      grant_cycles                                                B1
+``contended``    contended_grant_cycles                                      
+``reset_main``   a request held through the sweep from power-on, a main      E1, E2
+                 reset in random traffic that cuts a register read, a
+                 request and an ID read in the first cycle after release, a
+                 write cut by the main reset, three more resets in busy
+                 pipelines
+``reset_reg``    a register reset alone in random traffic cutting a write,   E1
+                 an access in the first cycle after release
+``ecc``          a single error in each way of every slice, the bypassed     E3, E4, S2,
+                 correction on every slice, double errors on three slices,   S4, S5
+                 through INJ_MASK and INJ_CTRL, ALARM bits
+                 of several slices, ``cfg_alarm`` across a register
+                 reset and its clearing, addresses that would alias a
+                 register if a decode bit were lost
+``regs``         ID, SCRATCH, unmapped addresses, address bits [1:0],        E1
+                 every slice's registers, CYCLES against the bench's count,
+                 LOOKUPS per slice
+``random``       same-set bursts on every slice, queued behind puts and      O1
+                 fills so that they are looked up back to back, with a
+                 slow bank, then random traffic on 12 lines of two slices
+                 with random ``ready`` on every lane and idle cycles
+                 between PutM beats
+``review``       on every slice: a forward held by the target core's         O2, O4, S1
+                 ``rsp_ready``, an invalidation overtaking a grant in the
+                 core's response lane, PutM crossing a recall to S then
+                 GetM
+``buffers``      on every slice: PutM against GetM with every buffer busy,   O3, O5
+                 PutM then GetS with the L2 write path backed up, a set
+                 with no stable way, three cores taking eight owned lines
+                 at once, fills behind writebacks, eight handovers while
+                 the bank takes about one write beat in four
+``stream``       a full table on slice 0 released mid-stream, measured       O1
+                 through the snapshot registers
+===============  ==========================================================  ============
+
+Running
+-------
+
+A single line can be followed with ``+trace=LINE`` (the line address
+A[31:5] in hex), which prints every request, response, recall, state
+change, write and L2 write of that line.
+
+``make sim-slice`` and ``make sim-top`` build each bench once with
+Verilator and run every test, with the logs in ``build/bench/NAME/``.
+The bench's own clock-gate model stands in for the kit's cell, whose
+Verilog needs timing checks to drive its delayed pins. The sign-off
+bench check uses the same files and test names.
+
+Results
+-------
+
+The last runs on the RTL, with ``LINE_BUFFERS`` = 2, gave the
+following. Slice coverage was 100 % of lines and branches, and the
+sign-off mutant check of the slice caught 27 of 30 mutants and 18 of 20
+in control logic.
+
+===========================  =======  ======  ====================================
+figure                       result   limit   state
+===========================  =======  ======  ====================================
+``slice_grant_cycles``       7        7       every slice run passes
+``grant_cycles``             13       13      passes
+``contended_grant_cycles``   121      128     passes
+``lookups_per_kcycle``       824      2,000   fails, open
+===========================  =======  ======  ====================================
+
+Every top run passes except ``workload``, which is kept as an open
+item. With two line buffers an arriving PutM is taken only when both
+are free, so a PutM waits at the head of its core's request lane. The
+lane of core 0 stalled in 1,661 of about 3,650 cycles, a fill took
+34 cycles from request to first beat against 17 when the design is
+idle, and the cores held 6.2 open requests on average. The same mix on
+one slice alone gives 0.25 lookups per cycle, half of what the limit
+needs.
+
+What is not covered
+-------------------
+
+* The bench cannot choose the way in which a line is placed. The ECC
+  tests arm one way at a time and fill an empty set until the armed
+  write lands, and the single-error test relies on a set filling every
+  way. A design that never places a first line in some way still gets
+  the checks, but through another way.
+* The ECC syndrome is checked only for being nonzero, since the
+  codeword layout is not part of the interface.
+* A register access cut by ``rst_reg_n`` is checked to be done at most
+  once only through a write whose second copy would be invisible, so a
+  doubled write goes unseen.
+* The order in which a slice picks among ready requests, and the
+  round-robin order of the crossbars, are not checked, because the
+  interface leaves the order between cores free. Only the contended
+  grant limit bounds them.
+* Each single-bit correction is reached in only a few bit positions of
+  each way, so a fault in the correction of one other bit goes unseen.
+* Scan shift, four-state behaviour and gate-level timing are outside
+  these benches.
+* The slice bench uses only home slice 0, and the top bench's tags are
+  checked against the home slice but the index is only echoed.
+* Stale PutS from a core that never held the line are sent only in the
+  throughput tests.

@@ -1,0 +1,1324 @@
+`timescale 1ns/1ps
+
+module ccu_top_tb;
+
+  import ccu_ref_model_pkg::*;
+
+  // CLOCKS AND RESETS
+  real period_ns = 7.5;
+  real reg_period_ns = 30.0;
+  logic clk_main = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_main_n = 1'b1;
+  logic rst_reg_n = 1'b1;
+  logic [63:0] cycle = '0;
+  longint unsigned main_count = 0;               // clk_main cycles since rst_main_n was released
+  string test = "random";
+  bit started = 1'b0;
+  bit alarm_expected = 1'b0;
+  bit alarm_known = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test));
+    forever #(period_ns / 2.0) clk_main = ~clk_main;
+  end
+
+  // clk_reg starts 4.3 ns late, so its edges never meet clk_main's
+  initial begin
+    #4.3;
+    forever #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
+  end
+
+  always @(posedge clk_main) begin
+    cycle <= cycle + 64'd1;
+    main_count <= rst_main_n ? main_count + 1 : 0;
+    if (scoreboard != null) scoreboard.tick(cycle);
+  end
+
+  // PORTS
+  logic [3:0]  core_req_valid;
+  logic [3:0]  core_req_ready;
+  logic [1:0]  core_req_op [4];
+  logic [2:0]  core_req_id [4];
+  logic [26:0] core_req_addr [4];
+  logic [63:0] core_req_data [4];
+  logic [3:0]  core_req_last;
+  logic [3:0]  core_rsp_valid;
+  logic [3:0]  core_rsp_ready;
+  logic [3:0]  core_rsp_modified;
+  logic [2:0]  core_rsp_id [4];
+  logic [63:0] core_rsp_data [4];
+  logic [3:0]  core_rsp_last;
+  logic [3:0]  core_ack_valid;
+  logic [3:0]  core_ack_ready;
+  logic [1:0]  core_ack_kind [4];
+  logic [2:0]  core_ack_id [4];
+  logic [3:0]  core_rcl_valid;
+  logic [3:0]  core_rcl_ready;
+  logic [1:0]  core_rcl_kind [4];
+  logic [26:0] core_rcl_addr [4];
+  logic [4:0]  core_rcl_tag [4];
+  logic [3:0]  core_rpl_valid;
+  logic [3:0]  core_rpl_ready;
+  logic [1:0]  core_rpl_kind [4];
+  logic [4:0]  core_rpl_tag [4];
+  logic [63:0] core_rpl_data [4];
+  logic [3:0]  core_rpl_last;
+  logic [3:0]  bank_req_valid;
+  logic [3:0]  bank_req_ready;
+  logic [3:0]  bank_req_write;
+  logic [24:0] bank_req_addr [4];
+  logic [63:0] bank_req_data [4];
+  logic [3:0]  bank_req_last;
+  logic [3:0]  bank_rsp_valid;
+  logic [3:0]  bank_rsp_ready;
+  logic [3:0]  bank_rsp_write;
+  logic [63:0] bank_rsp_data [4];
+  logic [3:0]  bank_rsp_last;
+  logic        cfg_req;
+  logic        cfg_ack;
+  logic        cfg_write;
+  logic [15:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic [31:0] cfg_rdata;
+  logic        cfg_alarm;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [20:0] scan_in = '0;
+  logic [20:0] scan_out;
+
+  ccu_top dut (
+    .clk_main            (clk_main),
+    .rst_main_n          (rst_main_n),
+    .clk_reg             (clk_reg),
+    .rst_reg_n           (rst_reg_n),
+    .core0_req_valid     (core_req_valid[0]),
+    .core0_req_ready     (core_req_ready[0]),
+    .core0_req_op        (core_req_op[0]),
+    .core0_req_id        (core_req_id[0]),
+    .core0_req_addr      (core_req_addr[0]),
+    .core0_req_data      (core_req_data[0]),
+    .core0_req_last      (core_req_last[0]),
+    .core0_rsp_valid     (core_rsp_valid[0]),
+    .core0_rsp_ready     (core_rsp_ready[0]),
+    .core0_rsp_modified  (core_rsp_modified[0]),
+    .core0_rsp_id        (core_rsp_id[0]),
+    .core0_rsp_data      (core_rsp_data[0]),
+    .core0_rsp_last      (core_rsp_last[0]),
+    .core0_rsp_ack_valid (core_ack_valid[0]),
+    .core0_rsp_ack_ready (core_ack_ready[0]),
+    .core0_rsp_ack_kind  (core_ack_kind[0]),
+    .core0_rsp_ack_id    (core_ack_id[0]),
+    .core0_rcl_valid     (core_rcl_valid[0]),
+    .core0_rcl_ready     (core_rcl_ready[0]),
+    .core0_rcl_kind      (core_rcl_kind[0]),
+    .core0_rcl_addr      (core_rcl_addr[0]),
+    .core0_rcl_tag       (core_rcl_tag[0]),
+    .core0_rpl_valid     (core_rpl_valid[0]),
+    .core0_rpl_ready     (core_rpl_ready[0]),
+    .core0_rpl_kind      (core_rpl_kind[0]),
+    .core0_rpl_tag       (core_rpl_tag[0]),
+    .core0_rpl_data      (core_rpl_data[0]),
+    .core0_rpl_last      (core_rpl_last[0]),
+    .core1_req_valid     (core_req_valid[1]),
+    .core1_req_ready     (core_req_ready[1]),
+    .core1_req_op        (core_req_op[1]),
+    .core1_req_id        (core_req_id[1]),
+    .core1_req_addr      (core_req_addr[1]),
+    .core1_req_data      (core_req_data[1]),
+    .core1_req_last      (core_req_last[1]),
+    .core1_rsp_valid     (core_rsp_valid[1]),
+    .core1_rsp_ready     (core_rsp_ready[1]),
+    .core1_rsp_modified  (core_rsp_modified[1]),
+    .core1_rsp_id        (core_rsp_id[1]),
+    .core1_rsp_data      (core_rsp_data[1]),
+    .core1_rsp_last      (core_rsp_last[1]),
+    .core1_rsp_ack_valid (core_ack_valid[1]),
+    .core1_rsp_ack_ready (core_ack_ready[1]),
+    .core1_rsp_ack_kind  (core_ack_kind[1]),
+    .core1_rsp_ack_id    (core_ack_id[1]),
+    .core1_rcl_valid     (core_rcl_valid[1]),
+    .core1_rcl_ready     (core_rcl_ready[1]),
+    .core1_rcl_kind      (core_rcl_kind[1]),
+    .core1_rcl_addr      (core_rcl_addr[1]),
+    .core1_rcl_tag       (core_rcl_tag[1]),
+    .core1_rpl_valid     (core_rpl_valid[1]),
+    .core1_rpl_ready     (core_rpl_ready[1]),
+    .core1_rpl_kind      (core_rpl_kind[1]),
+    .core1_rpl_tag       (core_rpl_tag[1]),
+    .core1_rpl_data      (core_rpl_data[1]),
+    .core1_rpl_last      (core_rpl_last[1]),
+    .core2_req_valid     (core_req_valid[2]),
+    .core2_req_ready     (core_req_ready[2]),
+    .core2_req_op        (core_req_op[2]),
+    .core2_req_id        (core_req_id[2]),
+    .core2_req_addr      (core_req_addr[2]),
+    .core2_req_data      (core_req_data[2]),
+    .core2_req_last      (core_req_last[2]),
+    .core2_rsp_valid     (core_rsp_valid[2]),
+    .core2_rsp_ready     (core_rsp_ready[2]),
+    .core2_rsp_modified  (core_rsp_modified[2]),
+    .core2_rsp_id        (core_rsp_id[2]),
+    .core2_rsp_data      (core_rsp_data[2]),
+    .core2_rsp_last      (core_rsp_last[2]),
+    .core2_rsp_ack_valid (core_ack_valid[2]),
+    .core2_rsp_ack_ready (core_ack_ready[2]),
+    .core2_rsp_ack_kind  (core_ack_kind[2]),
+    .core2_rsp_ack_id    (core_ack_id[2]),
+    .core2_rcl_valid     (core_rcl_valid[2]),
+    .core2_rcl_ready     (core_rcl_ready[2]),
+    .core2_rcl_kind      (core_rcl_kind[2]),
+    .core2_rcl_addr      (core_rcl_addr[2]),
+    .core2_rcl_tag       (core_rcl_tag[2]),
+    .core2_rpl_valid     (core_rpl_valid[2]),
+    .core2_rpl_ready     (core_rpl_ready[2]),
+    .core2_rpl_kind      (core_rpl_kind[2]),
+    .core2_rpl_tag       (core_rpl_tag[2]),
+    .core2_rpl_data      (core_rpl_data[2]),
+    .core2_rpl_last      (core_rpl_last[2]),
+    .core3_req_valid     (core_req_valid[3]),
+    .core3_req_ready     (core_req_ready[3]),
+    .core3_req_op        (core_req_op[3]),
+    .core3_req_id        (core_req_id[3]),
+    .core3_req_addr      (core_req_addr[3]),
+    .core3_req_data      (core_req_data[3]),
+    .core3_req_last      (core_req_last[3]),
+    .core3_rsp_valid     (core_rsp_valid[3]),
+    .core3_rsp_ready     (core_rsp_ready[3]),
+    .core3_rsp_modified  (core_rsp_modified[3]),
+    .core3_rsp_id        (core_rsp_id[3]),
+    .core3_rsp_data      (core_rsp_data[3]),
+    .core3_rsp_last      (core_rsp_last[3]),
+    .core3_rsp_ack_valid (core_ack_valid[3]),
+    .core3_rsp_ack_ready (core_ack_ready[3]),
+    .core3_rsp_ack_kind  (core_ack_kind[3]),
+    .core3_rsp_ack_id    (core_ack_id[3]),
+    .core3_rcl_valid     (core_rcl_valid[3]),
+    .core3_rcl_ready     (core_rcl_ready[3]),
+    .core3_rcl_kind      (core_rcl_kind[3]),
+    .core3_rcl_addr      (core_rcl_addr[3]),
+    .core3_rcl_tag       (core_rcl_tag[3]),
+    .core3_rpl_valid     (core_rpl_valid[3]),
+    .core3_rpl_ready     (core_rpl_ready[3]),
+    .core3_rpl_kind      (core_rpl_kind[3]),
+    .core3_rpl_tag       (core_rpl_tag[3]),
+    .core3_rpl_data      (core_rpl_data[3]),
+    .core3_rpl_last      (core_rpl_last[3]),
+    .l2b0_req_valid      (bank_req_valid[0]),
+    .l2b0_req_ready      (bank_req_ready[0]),
+    .l2b0_req_write      (bank_req_write[0]),
+    .l2b0_req_addr       (bank_req_addr[0]),
+    .l2b0_req_data       (bank_req_data[0]),
+    .l2b0_req_last       (bank_req_last[0]),
+    .l2b0_rsp_valid      (bank_rsp_valid[0]),
+    .l2b0_rsp_ready      (bank_rsp_ready[0]),
+    .l2b0_rsp_write      (bank_rsp_write[0]),
+    .l2b0_rsp_data       (bank_rsp_data[0]),
+    .l2b0_rsp_last       (bank_rsp_last[0]),
+    .l2b1_req_valid      (bank_req_valid[1]),
+    .l2b1_req_ready      (bank_req_ready[1]),
+    .l2b1_req_write      (bank_req_write[1]),
+    .l2b1_req_addr       (bank_req_addr[1]),
+    .l2b1_req_data       (bank_req_data[1]),
+    .l2b1_req_last       (bank_req_last[1]),
+    .l2b1_rsp_valid      (bank_rsp_valid[1]),
+    .l2b1_rsp_ready      (bank_rsp_ready[1]),
+    .l2b1_rsp_write      (bank_rsp_write[1]),
+    .l2b1_rsp_data       (bank_rsp_data[1]),
+    .l2b1_rsp_last       (bank_rsp_last[1]),
+    .l2b2_req_valid      (bank_req_valid[2]),
+    .l2b2_req_ready      (bank_req_ready[2]),
+    .l2b2_req_write      (bank_req_write[2]),
+    .l2b2_req_addr       (bank_req_addr[2]),
+    .l2b2_req_data       (bank_req_data[2]),
+    .l2b2_req_last       (bank_req_last[2]),
+    .l2b2_rsp_valid      (bank_rsp_valid[2]),
+    .l2b2_rsp_ready      (bank_rsp_ready[2]),
+    .l2b2_rsp_write      (bank_rsp_write[2]),
+    .l2b2_rsp_data       (bank_rsp_data[2]),
+    .l2b2_rsp_last       (bank_rsp_last[2]),
+    .l2b3_req_valid      (bank_req_valid[3]),
+    .l2b3_req_ready      (bank_req_ready[3]),
+    .l2b3_req_write      (bank_req_write[3]),
+    .l2b3_req_addr       (bank_req_addr[3]),
+    .l2b3_req_data       (bank_req_data[3]),
+    .l2b3_req_last       (bank_req_last[3]),
+    .l2b3_rsp_valid      (bank_rsp_valid[3]),
+    .l2b3_rsp_ready      (bank_rsp_ready[3]),
+    .l2b3_rsp_write      (bank_rsp_write[3]),
+    .l2b3_rsp_data       (bank_rsp_data[3]),
+    .l2b3_rsp_last       (bank_rsp_last[3]),
+    .cfg_req             (cfg_req),
+    .cfg_ack             (cfg_ack),
+    .cfg_write           (cfg_write),
+    .cfg_addr            (cfg_addr),
+    .cfg_wdata           (cfg_wdata),
+    .cfg_rdata           (cfg_rdata),
+    .cfg_alarm           (cfg_alarm),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // CORE MODELS
+  for (genvar c = 0; c < 4; c++) begin : g_core
+    ccu_core_model #(.CORE(c)) u_core (
+      .clk           (clk_main),
+      .rst_n         (rst_main_n),
+      .cycle         (cycle),
+      .req_valid     (core_req_valid[c]),
+      .req_ready     (core_req_ready[c]),
+      .req_op        (core_req_op[c]),
+      .req_id        (core_req_id[c]),
+      .req_addr      (core_req_addr[c]),
+      .req_data      (core_req_data[c]),
+      .req_last      (core_req_last[c]),
+      .rsp_valid     (core_rsp_valid[c]),
+      .rsp_ready     (core_rsp_ready[c]),
+      .rsp_modified  (core_rsp_modified[c]),
+      .rsp_id        (core_rsp_id[c]),
+      .rsp_data      (core_rsp_data[c]),
+      .rsp_last      (core_rsp_last[c]),
+      .rsp_ack_valid (core_ack_valid[c]),
+      .rsp_ack_ready (core_ack_ready[c]),
+      .rsp_ack_kind  (core_ack_kind[c]),
+      .rsp_ack_id    (core_ack_id[c]),
+      .rcl_valid     (core_rcl_valid[c]),
+      .rcl_ready     (core_rcl_ready[c]),
+      .rcl_kind      (core_rcl_kind[c]),
+      .rcl_addr      (core_rcl_addr[c]),
+      .rcl_tag       (core_rcl_tag[c]),
+      .rpl_valid     (core_rpl_valid[c]),
+      .rpl_ready     (core_rpl_ready[c]),
+      .rpl_kind      (core_rpl_kind[c]),
+      .rpl_tag       (core_rpl_tag[c]),
+      .rpl_data      (core_rpl_data[c]),
+      .rpl_last      (core_rpl_last[c])
+    );
+  end
+
+  // L2 BANKS
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    ccu_l2_model #(.BANK(b)) u_bank (
+      .clk       (clk_main),
+      .rst_n     (rst_main_n),
+      .cycle     (cycle),
+      .req_valid (bank_req_valid[b]),
+      .req_ready (bank_req_ready[b]),
+      .req_write (bank_req_write[b]),
+      .req_addr  (bank_req_addr[b]),
+      .req_data  (bank_req_data[b]),
+      .req_last  (bank_req_last[b]),
+      .rsp_valid (bank_rsp_valid[b]),
+      .rsp_ready (bank_rsp_ready[b]),
+      .rsp_write (bank_rsp_write[b]),
+      .rsp_data  (bank_rsp_data[b]),
+      .rsp_last  (bank_rsp_last[b])
+    );
+  end
+
+  // REGISTER HOST
+  ccu_reg_host u_host (
+    .clk_reg   (clk_reg),
+    .rst_reg_n (rst_reg_n),
+    .cfg_req   (cfg_req),
+    .cfg_ack   (cfg_ack),
+    .cfg_write (cfg_write),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_rdata (cfg_rdata)
+  );
+
+  // ACCESS TO THE MODELS
+  `define ON_CORE(c, action) \
+    case (c) \
+      0: g_core[0].u_core.action; \
+      1: g_core[1].u_core.action; \
+      2: g_core[2].u_core.action; \
+      default: g_core[3].u_core.action; \
+    endcase
+
+  `define ON_BANK(b, action) \
+    case (b) \
+      0: g_bank[0].u_bank.action; \
+      1: g_bank[1].u_bank.action; \
+      2: g_bank[2].u_bank.action; \
+      default: g_bank[3].u_bank.action; \
+    endcase
+
+  function automatic logic [26:0] line_at(int slice, int set, int tag);
+    return {17'(tag), 8'(set), 2'(slice)};
+  endfunction
+
+  function automatic void plan(int core, logic [1:0] op, logic [26:0] line);
+    `ON_CORE(core, plan(op, line))
+  endfunction
+
+  function automatic bit core_idle(int core);
+    case (core)
+      0: return g_core[0].u_core.idle();
+      1: return g_core[1].u_core.idle();
+      2: return g_core[2].u_core.idle();
+      default: return g_core[3].u_core.idle();
+    endcase
+  endfunction
+
+  function automatic bit bank_idle(int bank);
+    case (bank)
+      0: return g_bank[0].u_bank.answers.size() == 0 && !g_bank[0].u_bank.answer_active;
+      1: return g_bank[1].u_bank.answers.size() == 0 && !g_bank[1].u_bank.answer_active;
+      2: return g_bank[2].u_bank.answers.size() == 0 && !g_bank[2].u_bank.answer_active;
+      default: return g_bank[3].u_bank.answers.size() == 0 && !g_bank[3].u_bank.answer_active;
+    endcase
+  endfunction
+
+  function automatic longint unsigned bank_read_time(int bank);
+    case (bank)
+      0: return g_bank[0].u_bank.last_read_time;
+      1: return g_bank[1].u_bank.last_read_time;
+      2: return g_bank[2].u_bank.last_read_time;
+      default: return g_bank[3].u_bank.last_read_time;
+    endcase
+  endfunction
+
+  function automatic bit all_idle();
+    for (int k = 0; k < 4; k++) begin
+      if (!core_idle(k) || !bank_idle(k)) return 1'b0;
+    end
+    return scoreboard.open_count() == 0;
+  endfunction
+
+  task automatic settle(int limit = 3000);
+    int waited = 0;
+    while (!all_idle()) begin
+      @(posedge clk_main);
+      waited++;
+      if (waited > limit) begin
+        scoreboard.fail($sformatf("traffic still open after %0d cycles", limit));
+        break;
+      end
+    end
+    @(posedge clk_main);
+  endtask
+
+  task automatic pause(int cycles);
+    repeat (cycles) @(posedge clk_main);
+  endtask
+
+  function automatic int last_result(int core, output longint unsigned latency);
+    int kind;
+    kind = -1;
+    latency = 0;
+    case (core)
+      0: if (g_core[0].u_core.result_kind.size() != 0) begin kind = g_core[0].u_core.result_kind[$]; latency = g_core[0].u_core.result_latency[$]; end
+      1: if (g_core[1].u_core.result_kind.size() != 0) begin kind = g_core[1].u_core.result_kind[$]; latency = g_core[1].u_core.result_latency[$]; end
+      2: if (g_core[2].u_core.result_kind.size() != 0) begin kind = g_core[2].u_core.result_kind[$]; latency = g_core[2].u_core.result_latency[$]; end
+      default: if (g_core[3].u_core.result_kind.size() != 0) begin kind = g_core[3].u_core.result_kind[$]; latency = g_core[3].u_core.result_latency[$]; end
+    endcase
+    return kind;
+  endfunction
+
+  task automatic expect_result(int core, int kind, string what);
+    longint unsigned latency;
+    int seen;
+    seen = last_result(core, latency);
+    if (seen != kind) scoreboard.fail($sformatf("%s: core %0d result %0d, expected %0d (0 S, 1 M, 2 upgrade, 3 put, 4 error)", what, core, seen, kind));
+  endtask
+
+  task automatic set_modes(int mode, int permille);
+    for (int c = 0; c < 4; c++) begin
+      `ON_CORE(c, mode = mode)
+      `ON_CORE(c, issue_permille = permille)
+    end
+  endtask
+
+  task automatic clear_pools();
+    for (int c = 0; c < 4; c++) begin
+      `ON_CORE(c, pool.delete())
+    end
+  endtask
+
+  task automatic set_readiness(int core_permille, int bank_permille);
+    for (int k = 0; k < 4; k++) begin
+      `ON_CORE(k, rsp_ready_permille = core_permille)
+      `ON_CORE(k, ack_ready_permille = core_permille)
+      `ON_CORE(k, rcl_ready_permille = core_permille)
+      `ON_BANK(k, ready_permille = bank_permille)
+    end
+  endtask
+
+  // REGISTERS
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_SCRATCH = 16'h0004;
+  localparam logic [15:0] REG_SNAPSHOT = 16'h0008;
+  localparam logic [15:0] REG_CYCLES = 16'h000C;
+  localparam logic [15:0] REG_ALARM = 16'h0010;
+
+  function automatic logic [15:0] slice_reg(int slice, int offset);
+    return 16'h1000 + 16'(slice * 'h100) + 16'(offset);
+  endfunction
+
+  task automatic snapshot(output logic [31:0] cycles, output logic [31:0] lookups [4]);
+    u_host.write_word(REG_SNAPSHOT, 32'h1);
+    u_host.read_word(REG_CYCLES, cycles);
+    for (int n = 0; n < 4; n++) u_host.read_word(slice_reg(n, 'h00), lookups[n]);
+  endtask
+
+  // HANDSHAKE OUTPUTS IN RESET
+  int main_reset_cycles = 0;
+  always @(posedge clk_main) begin
+    if (!rst_main_n) begin
+      main_reset_cycles <= main_reset_cycles + 1;
+      if (main_reset_cycles >= 1 && (core_req_ready != 0 || core_rpl_ready != 0 || core_rsp_valid != 0 || core_ack_valid != 0 ||
+                                     core_rcl_valid != 0 || bank_req_valid != 0 || bank_rsp_ready != 0))
+        scoreboard.fail($sformatf("handshake output high in main reset: req_ready %b rpl_ready %b rsp_valid %b ack_valid %b rcl_valid %b l2 req_valid %b l2 rsp_ready %b",
+                                  core_req_ready, core_rpl_ready, core_rsp_valid, core_ack_valid, core_rcl_valid, bank_req_valid, bank_rsp_ready));
+    end else begin
+      main_reset_cycles <= 0;
+    end
+  end
+
+  // cfg_ack never rises while either domain is in reset, and is low from the third clk_reg edge
+  int reg_side_main_reset = 0;
+  logic ack_before;
+  always @(posedge clk_reg) begin
+    reg_side_main_reset <= rst_main_n ? 0 : reg_side_main_reset + 1;
+    ack_before <= cfg_ack;
+    if (started) begin
+      if (!rst_reg_n && (cfg_ack || cfg_alarm)) scoreboard.fail($sformatf("cfg_ack %0b cfg_alarm %0b while rst_reg_n is asserted", cfg_ack, cfg_alarm));
+      if (!rst_main_n && cfg_ack && (!ack_before || reg_side_main_reset >= 3)) scoreboard.fail("cfg_ack high while rst_main_n is asserted");
+      if (rst_reg_n && alarm_known && cfg_alarm != alarm_expected) scoreboard.fail($sformatf("cfg_alarm is %0b, expected %0b", cfg_alarm, alarm_expected));
+    end
+  end
+
+  // cfg_ack and cfg_alarm come from clk_reg registers, so they move only on a clk_reg edge or a reset
+  realtime reg_edge_time;
+  realtime reset_edge_time;
+  always @(posedge clk_reg) reg_edge_time = $realtime;
+  always @(rst_main_n or rst_reg_n) reset_edge_time = $realtime;
+  always @(cfg_ack or cfg_alarm) begin
+    if (started && rst_reg_n && $realtime != reg_edge_time && $realtime != reset_edge_time)
+      scoreboard.fail($sformatf("cfg_ack or cfg_alarm changed at %0t, away from any clk_reg edge", $realtime));
+  end
+
+  // RESET CONTROL
+  task automatic main_reset(int cycles);
+    #(period_ns * 0.37);
+    rst_main_n = 1'b0;
+    scoreboard.reset_all();
+    repeat (cycles) @(posedge clk_main);
+    #(period_ns * 0.61);
+    rst_main_n = 1'b1;
+  endtask
+
+  task automatic reg_reset(int cycles);
+    #(reg_period_ns * 0.43);
+    rst_reg_n = 1'b0;
+    repeat (cycles) @(posedge clk_reg);
+    #(reg_period_ns * 0.19);
+    rst_reg_n = 1'b1;
+  endtask
+
+  // The slices sweep their directories for 256 cycles after rst_main_n
+  task automatic wait_sweep();
+    while (main_count < 300) @(posedge clk_main);
+  endtask
+
+  // LATENCY
+  longint unsigned worst_grant = 0;
+
+  task automatic measure(int core, int slice, bit fill, string what);
+    longint unsigned latency;
+    void'(last_result(core, latency));
+    if (fill) latency = latency - bank_read_time(slice);
+    if (latency > worst_grant) worst_grant = latency;
+    if (latency > 13) scoreboard.fail($sformatf("%s for core %0d on slice %0d granted after %0d cycles, limit 13", what, core, slice, latency));
+  endtask
+
+  task automatic test_latency();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int k = 0; k < 4; k++) begin
+        int core;
+        logic [26:0] line;
+        core = (slice + k) % 4;
+        line = line_at(slice, 20 + k, 1);
+        pause(12 + k + slice);
+        plan(core, OP_GETS, line);
+        settle();
+        expect_result(core, 0, "fill S");
+        measure(core, slice, 1'b1, "fill S");
+        pause(15 + k);
+        plan((core + 1) % 4, OP_GETM, line_at(slice, 40 + k, 1));
+        settle();
+        expect_result((core + 1) % 4, 1, "fill M");
+        measure((core + 1) % 4, slice, 1'b1, "fill M");
+        pause(13 + 2 * k);
+        plan(core, OP_GETM, line);
+        settle();
+        expect_result(core, 2, "upgrade");
+        measure(core, slice, 1'b0, "upgrade");
+      end
+    end
+    $display("FIGURE grant_cycles %0d", worst_grant);
+  endtask
+
+  // Four cores keep asking for M on one line, so every grant follows up to three handovers
+  task automatic test_contended();
+    longint unsigned worst;
+    worst = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      logic [26:0] line;
+      line = line_at(slice, 50 + slice, 7);
+      plan(slice, OP_GETM, line);
+      settle();
+      for (int c = 0; c < 4; c++) begin
+        `ON_CORE(c, max_grant_latency = 0)
+        `ON_CORE(c, pool.push_back(line))
+      end
+      set_modes(3, 1000);
+      pause(900);
+      set_modes(0, 1000);
+      settle();
+      clear_pools();
+      for (int c = 0; c < 4; c++) begin
+        longint unsigned latency;
+        int grants;
+        case (c)
+          0: begin latency = g_core[0].u_core.max_grant_latency; grants = g_core[0].u_core.grants_done; end
+          1: begin latency = g_core[1].u_core.max_grant_latency; grants = g_core[1].u_core.grants_done; end
+          2: begin latency = g_core[2].u_core.max_grant_latency; grants = g_core[2].u_core.grants_done; end
+          default: begin latency = g_core[3].u_core.max_grant_latency; grants = g_core[3].u_core.grants_done; end
+        endcase
+        $display("slice %0d core %0d: %0d grants so far, worst %0d cycles", slice, c, grants, latency);
+        if (latency > worst) worst = latency;
+      end
+    end
+    $display("FIGURE contended_grant_cycles %0d", worst);
+    if (worst > 128) scoreboard.fail($sformatf("contended grant after %0d cycles, limit 128", worst));
+  endtask
+
+  // SUSTAINED WORKLOAD
+  task automatic test_workload();
+    logic [31:0] cycles_start;
+    logic [31:0] cycles_end;
+    logic [31:0] lookups_start [4];
+    logic [31:0] lookups_end [4];
+    longint unsigned beats_start [4][7];
+    longint unsigned beats_end [4][7];
+    longint unsigned window_start;
+    longint unsigned window_end;
+    longint unsigned total;
+    longint unsigned rate;
+    longint unsigned open_sum = 0;
+
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 16; i++) begin
+        `ON_CORE(c, pool.push_back(line_at((i / 2) % 4, 16 * c + i, 100 + c)))
+      end
+    end
+    set_modes(2, 1000);
+    pause(300);
+    snapshot(cycles_start, lookups_start);
+    window_start = cycle;
+    for (int k = 0; k < 4; k++) begin
+      for (int channel = 0; channel < 7; channel++) beats_start[k][channel] = channel < 5 ? core_beats(k, channel) : bank_beats(k, channel - 5);
+    end
+    for (int step = 0; step < 2600; step++) begin
+      @(posedge clk_main);
+      open_sum += scoreboard.open_count();
+    end
+    u_host.write_word(REG_SNAPSHOT, 32'h1);
+    window_end = cycle;
+    for (int k = 0; k < 4; k++) begin
+      for (int channel = 0; channel < 7; channel++) beats_end[k][channel] = channel < 5 ? core_beats(k, channel) : bank_beats(k, channel - 5);
+    end
+    u_host.read_word(REG_CYCLES, cycles_end);
+    for (int n = 0; n < 4; n++) u_host.read_word(slice_reg(n, 'h00), lookups_end[n]);
+    set_modes(0, 1000);
+    settle();
+
+    total = 0;
+    for (int n = 0; n < 4; n++) begin
+      $display("slice %0d: %0d lookups", n, lookups_end[n] - lookups_start[n]);
+      total += lookups_end[n] - lookups_start[n];
+    end
+    if (cycles_end - cycles_start == 0) begin
+      scoreboard.fail("CYCLES did not advance between snapshots");
+      rate = 0;
+    end else begin
+      rate = total * 1000 / (cycles_end - cycles_start);
+    end
+    $display("%0d lookups in %0d cycles, %0.1f requests open on average", total, cycles_end - cycles_start, real'(open_sum) / 2600.0);
+    for (int k = 0; k < 4; k++) begin
+      $display("beats per cycle, core %0d: req %0.2f rsp %0.2f ack %0.2f rcl %0.2f rpl %0.2f, bank %0d: req %0.2f rsp %0.2f", k,
+               real'(beats_end[k][0] - beats_start[k][0]) / real'(window_end - window_start),
+               real'(beats_end[k][1] - beats_start[k][1]) / real'(window_end - window_start),
+               real'(beats_end[k][2] - beats_start[k][2]) / real'(window_end - window_start),
+               real'(beats_end[k][3] - beats_start[k][3]) / real'(window_end - window_start),
+               real'(beats_end[k][4] - beats_start[k][4]) / real'(window_end - window_start), k,
+               real'(beats_end[k][5] - beats_start[k][5]) / real'(window_end - window_start),
+               real'(beats_end[k][6] - beats_start[k][6]) / real'(window_end - window_start));
+    end
+    for (int op = 0; op < 4; op++) begin
+      longint unsigned sum;
+      int count;
+      sum = 0;
+      count = 0;
+      for (int c = 0; c < 4; c++) begin
+        case (c)
+          0: foreach (g_core[0].u_core.result_op[i]) if (g_core[0].u_core.result_op[i] == op) begin sum += g_core[0].u_core.result_latency[i]; count++; end
+          1: foreach (g_core[1].u_core.result_op[i]) if (g_core[1].u_core.result_op[i] == op) begin sum += g_core[1].u_core.result_latency[i]; count++; end
+          2: foreach (g_core[2].u_core.result_op[i]) if (g_core[2].u_core.result_op[i] == op) begin sum += g_core[2].u_core.result_latency[i]; count++; end
+          default: foreach (g_core[3].u_core.result_op[i]) if (g_core[3].u_core.result_op[i] == op) begin sum += g_core[3].u_core.result_latency[i]; count++; end
+        endcase
+      end
+      if (count != 0) $display("%s: %0d requests, mean %0.1f cycles to the response", op_name(2'(op)), count, real'(sum) / real'(count));
+    end
+    $display("core 0 request lane: %0d cycles stalled, %0d idle, %0d open", g_core[0].u_core.req_stalls, g_core[0].u_core.req_idle, g_core[0].u_core.open_count);
+    $display("FIGURE lookups_per_kcycle %0d", rate);
+    if (rate < 2000) scoreboard.fail($sformatf("%0d lookups per 1,000 cycles, limit 2000", rate));
+  endtask
+
+  function automatic longint unsigned core_beats(int core, int channel);
+    longint unsigned counts [5];
+    case (core)
+      0: counts = '{g_core[0].u_core.req_beats, g_core[0].u_core.rsp_beats, g_core[0].u_core.ack_beats, g_core[0].u_core.rcl_beats, g_core[0].u_core.rpl_beats};
+      1: counts = '{g_core[1].u_core.req_beats, g_core[1].u_core.rsp_beats, g_core[1].u_core.ack_beats, g_core[1].u_core.rcl_beats, g_core[1].u_core.rpl_beats};
+      2: counts = '{g_core[2].u_core.req_beats, g_core[2].u_core.rsp_beats, g_core[2].u_core.ack_beats, g_core[2].u_core.rcl_beats, g_core[2].u_core.rpl_beats};
+      default: counts = '{g_core[3].u_core.req_beats, g_core[3].u_core.rsp_beats, g_core[3].u_core.ack_beats, g_core[3].u_core.rcl_beats, g_core[3].u_core.rpl_beats};
+    endcase
+    return counts[channel];
+  endfunction
+
+  function automatic longint unsigned bank_beats(int bank, int channel);
+    longint unsigned counts [2];
+    case (bank)
+      0: counts = '{g_bank[0].u_bank.req_beats, g_bank[0].u_bank.rsp_beats};
+      1: counts = '{g_bank[1].u_bank.req_beats, g_bank[1].u_bank.rsp_beats};
+      2: counts = '{g_bank[2].u_bank.req_beats, g_bank[2].u_bank.rsp_beats};
+      default: counts = '{g_bank[3].u_bank.req_beats, g_bank[3].u_bank.rsp_beats};
+    endcase
+    return counts[channel];
+  endfunction
+
+  // RANDOM TRAFFIC
+  task automatic random_traffic(int cycles, int permille);
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 12; k++) begin
+        `ON_CORE(c, pool.push_back(line_at(k % 2 == 0 ? 1 : 3, 60 + k % 3, k % 6)))
+      end
+    end
+    set_modes(1, permille);
+    pause(cycles);
+    set_modes(0, 1000);
+    clear_pools();
+  endtask
+
+  // Back-to-back lookups in one set, both bypass distances, while the bank answers slowly.
+  // Each burst queues behind a stream of puts and fills, so the slice's table is full when it arrives
+  // and its requests are looked up next to each other.
+  task automatic filler(int slice, int round);
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 6; k++) begin
+        plan(c, k % 3 == 2 ? OP_GETS : OP_PUTS, line_at(slice, 140 + 6 * c + k, 90 + round));
+      end
+    end
+  endtask
+
+  task automatic set_bursts(int slice);
+    int set;
+    for (int round = 0; round < 2; round++) begin
+      set = 40 + 24 * round;
+      filler(slice, round);
+      for (int c = 0; c < 4; c++) plan(c, OP_GETS, line_at(slice, set, 10 + c));
+      settle();
+      filler(slice, round + 2);
+      for (int c = 0; c < 4; c++) plan((c + 1) % 4, OP_GETM, line_at(slice, set, 10 + c));
+      settle();
+      for (int c = 0; c < 3; c++) plan(c, OP_GETS, line_at(slice, set + 8, 20));
+      settle();
+      filler(slice, round + 4);
+      for (int c = 0; c < 3; c++) plan(c, OP_PUTS, line_at(slice, set + 8, 20));
+      plan(3, OP_GETM, line_at(slice, set + 8, 20));
+      settle();
+      filler(slice, round + 6);
+      plan(0, OP_GETS, line_at(slice, set + 16, 30));
+      plan(1, OP_GETS, line_at(slice, set + 17, 30));
+      plan(2, OP_GETS, line_at(slice, set + 16, 31));
+      plan(3, OP_GETM, line_at(slice, set + 17, 31));
+      settle();
+      plan(0, OP_GETM, line_at(slice, set + 16, 31));
+      plan(1, OP_GETM, line_at(slice, set + 16, 30));
+      plan(2, OP_GETM, line_at(slice, set + 17, 30));
+      plan(3, OP_GETS, line_at(slice, set + 17, 31));
+      settle();
+    end
+  endtask
+
+  task automatic test_random();
+    set_readiness(1000, 400);
+    for (int slice = 0; slice < 4; slice++) set_bursts(slice);
+    set_readiness(700, 700);
+    for (int c = 0; c < 4; c++) begin
+      `ON_CORE(c, beat_gap_permille = 300)
+    end
+    random_traffic(4000, 400);
+    settle();
+    set_readiness(1000, 1000);
+  endtask
+
+  // REVIEW CASES ON HANDOVERS
+  task automatic test_review();
+    for (int slice = 0; slice < 4; slice++) begin
+      int other;
+      other = (slice + 1) % 4;
+
+      // buffer held while the target core refuses its grant
+      plan(0, OP_GETM, line_at(slice, 61, 1));
+      for (int k = 0; k < 8; k++) plan(2, OP_GETM, line_at(slice, 62 + k, 1));
+      settle();
+      g_core[1].u_core.hold_rsp = 1'b1;
+      plan(1, OP_GETM, line_at(slice, 61, 1));
+      pause(20);
+      for (int k = 0; k < 8; k++) plan(3, OP_GETM, line_at(slice, 62 + k, 1));
+      pause(150);
+      g_core[1].u_core.hold_rsp = 1'b0;
+      settle();
+      expect_result(1, 1, "grant after the held forward");
+
+      // invalidation racing ahead of a grant that waits in the core's response lane
+      g_core[0].u_core.hold_rsp = 1'b1;
+      for (int k = 0; k < 3; k++) plan(0, OP_GETS, line_at(other, 71, 2 + k));
+      plan(0, OP_GETS, line_at(slice, 70, 2));
+      pause(40);
+      plan(1, OP_GETM, line_at(slice, 70, 2));
+      pause(60);
+      g_core[0].u_core.hold_rsp = 1'b0;
+      settle();
+      expect_result(1, 1, "GetM after a held GetS grant");
+
+      // PutM crossing a recall to S, then GetM from the same core
+      for (int k = 0; k < 2; k++) begin
+        logic [26:0] line;
+        line = line_at(slice, 90 + k, 4);
+        plan(2, OP_GETM, line);
+        settle();
+        plan(2, OP_PUTM, line);
+        plan(3, OP_GETS, line);
+        settle();
+        plan(2, OP_GETM, line);
+        settle();
+        expect_result(2, 1, "GetM after a stale PutM");
+      end
+
+      // ownership round robin with readers mixed in
+      for (int round = 0; round < 2; round++) begin
+        for (int c = 0; c < 4; c++) plan(c, (c + round) % 2 == 0 ? OP_GETM : OP_GETS, line_at(slice, 99, 9));
+        settle();
+      end
+    end
+  endtask
+
+  // REVIEW CASES ON LINE BUFFERS
+  task automatic test_buffers();
+    for (int slice = 0; slice < 4; slice++) begin
+      // PutM against GetM with every buffer busy
+      for (int k = 0; k < 8; k++) plan(0, OP_GETM, line_at(slice, 80 + k, 3));
+      settle();
+      g_core[1].u_core.hold_rsp = 1'b1;
+      for (int k = 0; k < 8; k++) plan(1, OP_GETM, line_at(slice, 80 + k, 3));
+      pause(8);
+      for (int k = 0; k < 8; k++) plan(0, OP_PUTM, line_at(slice, 80 + k, 3));
+      pause(200);
+      g_core[1].u_core.hold_rsp = 1'b0;
+      settle();
+
+      // PutM then GetS from another core with the L2 write path backed up
+      for (int k = 0; k < 4; k++) plan(3, OP_GETM, line_at(slice, 110 + k, 6));
+      settle();
+      `ON_BANK(slice, hold_ready = 1'b1)
+      for (int k = 0; k < 4; k++) plan(3, OP_PUTM, line_at(slice, 110 + k, 6));
+      pause(10);
+      for (int k = 0; k < 4; k++) plan(k % 3, OP_GETS, line_at(slice, 110 + k, 6));
+      pause(80);
+      `ON_BANK(slice, hold_ready = 1'b0)
+      settle();
+
+      // eviction with every way busy
+      for (int k = 0; k < 4; k++) plan(0, OP_GETM, line_at(slice, 101, k));
+      settle();
+      `ON_BANK(slice, hold_ready = 1'b1)
+      for (int k = 0; k < 4; k++) plan(1, OP_GETM, line_at(slice, 101, k));
+      pause(30);
+      plan(2, OP_GETS, line_at(slice, 101, 9));
+      pause(80);
+      `ON_BANK(slice, hold_ready = 1'b0)
+      settle();
+      for (int k = 5; k < 12; k++) plan(k % 4, OP_GETS, line_at(slice, 101, k));
+      settle();
+
+      // three cores take eight owned lines at once, so requests sleep and wake on buffers
+      for (int k = 0; k < 8; k++) plan(0, OP_GETM, line_at(slice, 130 + k, 7));
+      settle();
+      for (int c = 1; c < 4; c++) begin
+        for (int k = 0; k < 8; k++) plan(c, OP_GETM, line_at(slice, 130 + (k + 3 * c) % 8, 7));
+      end
+      settle();
+
+      // fills that find the L2 request lane busy with writebacks
+      for (int k = 0; k < 4; k++) plan(3, OP_GETM, line_at(slice, 140 + k, 8));
+      settle();
+      `ON_BANK(slice, ready_permille = 500)
+      for (int k = 0; k < 4; k++) plan(3, OP_PUTM, line_at(slice, 140 + k, 8));
+      for (int c = 0; c < 3; c++) begin
+        for (int k = 0; k < 3; k++) plan(c, OP_GETS, line_at(slice, 150 + 3 * c + k, 8));
+      end
+      settle();
+      `ON_BANK(slice, ready_permille = 1000)
+    end
+
+    // handovers while the bank takes write beats slowly
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int k = 0; k < 8; k++) plan(0, OP_GETM, line_at(slice, 120 + k, 6));
+      settle();
+      `ON_BANK(slice, ready_permille = 250)
+      for (int k = 0; k < 8; k++) plan(1 + k % 3, OP_GETM, line_at(slice, 120 + k, 6));
+      settle();
+      `ON_BANK(slice, ready_permille = 1000)
+    end
+  endtask
+
+  // READ SLOT UNDER A FULL TABLE
+  task automatic test_stream();
+    logic [31:0] cycles_start;
+    logic [31:0] cycles_end;
+    logic [31:0] lookups_start [4];
+    logic [31:0] lookups_end [4];
+    real rate;
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 90; k++) begin
+        if (k % 4 == 3) plan(c, OP_PUTS, line_at(0, 200 + k % 8, 40));
+        else if (k % 8 == 1) plan(c, OP_GETS, line_at(0, 160 + k % 40, 40 + c));
+        else plan(c, OP_PUTS, line_at(0, k + 4 * c, 50 + c));
+      end
+    end
+    pause(30);
+    snapshot(cycles_start, lookups_start);
+    snapshot(cycles_end, lookups_end);
+    rate = real'(lookups_end[0] - lookups_start[0]) / real'(cycles_end - cycles_start);
+    $display("slice 0: %0d lookups in %0d cycles with a full table", lookups_end[0] - lookups_start[0], cycles_end - cycles_start);
+    if (rate < 0.46) scoreboard.fail($sformatf("%0.3f lookups per cycle with a full table", rate));
+    settle(5000);
+  endtask
+
+  // REGISTER PORT
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [31:0] cycles_start;
+    logic [31:0] cycles_end;
+    logic [31:0] lookups_start [4];
+    logic [31:0] lookups_end [4];
+    longint unsigned low;
+    longint unsigned high;
+    logic [15:0] unmapped [$] = '{16'h0014, 16'h0018, 16'h0020, 16'h0100, 16'h0FFC, 16'h101C, 16'h1020, 16'h10FC, 16'h1400, 16'h2000, 16'h8000, 16'hFFFC};
+
+    u_host.expect_word(REG_ID, 32'hFFFF_FFFF, 32'h4343_5531, "ID");
+    u_host.expect_word(16'h0003, 32'hFFFF_FFFF, 32'h4343_5531, "ID with address bits [1:0] set");
+    u_host.expect_word(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after reset");
+    u_host.write_word(REG_SCRATCH, 32'hC3A5_5A3C);
+    u_host.expect_word(REG_SCRATCH, 32'hFFFF_FFFF, 32'hC3A5_5A3C, "SCRATCH");
+    u_host.write_word(16'h0006, 32'h0F1E_2D3C);
+    u_host.expect_word(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0F1E_2D3C, "SCRATCH written with address bits [1:0] set");
+    u_host.write_word(REG_ID, 32'h0);
+    u_host.expect_word(REG_ID, 32'hFFFF_FFFF, 32'h4343_5531, "ID after a write");
+    u_host.expect_word(REG_ALARM, 32'hFFFF_FFFF, 32'h0, "ALARM after reset");
+    foreach (unmapped[i]) begin
+      u_host.write_word(unmapped[i], 32'hFFFF_FFFF);
+      u_host.expect_word(unmapped[i], 32'hFFFF_FFFF, 32'h0, "unmapped address");
+    end
+    u_host.expect_word(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0F1E_2D3C, "SCRATCH after unmapped writes");
+    for (int n = 0; n < 4; n++) begin
+      u_host.expect_word(slice_reg(n, 'h04), 32'hFFFF_FFFF, 0, "ECC_CORR after reset");
+      u_host.expect_word(slice_reg(n, 'h08), 32'hFFFF_FFFF, 0, "ECC_UNCORR after reset");
+      u_host.expect_word(slice_reg(n, 'h0C), 32'hFFFF_FFFF, 0, "ECC_LAST after reset");
+      u_host.expect_word(slice_reg(n, 'h18), 32'hFFFF_FFFF, 0, "slice ALARM after reset");
+      u_host.write_word(slice_reg(n, 'h10), 32'h1111_1111 * (n + 1));
+      u_host.write_word(slice_reg(n, 'h14), 32'(2 * n));
+    end
+    for (int n = 0; n < 4; n++) begin
+      u_host.expect_word(slice_reg(n, 'h10), 32'hFFFF_FFFF, 32'h1111_1111 * (n + 1), "INJ_MASK");
+      u_host.expect_word(slice_reg(n, 'h14), 32'h7, 32'(2 * n), "INJ_CTRL");
+      u_host.write_word(slice_reg(n, 'h14), 32'h0);
+      u_host.write_word(slice_reg(n, 'h10), 32'h0);
+    end
+
+    // CYCLES lies between the request and the acknowledge of the snapshot write
+    low = main_count;
+    u_host.write_word(REG_SNAPSHOT, 32'h0);
+    high = main_count;
+    u_host.read_word(REG_CYCLES, value);
+    if (value + 8 < low || value > high) scoreboard.fail($sformatf("CYCLES %0d outside the snapshot access, %0d to %0d", value, low, high));
+
+    // each slice counts its own lookups
+    snapshot(cycles_start, lookups_start);
+    for (int n = 0; n < 4; n++) begin
+      for (int k = 0; k < n + 3; k++) plan(k % 4, OP_PUTS, line_at(n, 150 + k, 2));
+    end
+    settle();
+    snapshot(cycles_end, lookups_end);
+    for (int n = 0; n < 4; n++) begin
+      if (lookups_end[n] - lookups_start[n] != n + 3) scoreboard.fail($sformatf("slice %0d LOOKUPS rose by %0d over %0d PutS", n, lookups_end[n] - lookups_start[n], n + 3));
+    end
+    if (cycles_end <= cycles_start) scoreboard.fail("CYCLES did not advance");
+    $display("register accesses: %0d, longest %0d clk_reg cycles", u_host.accesses, u_host.longest);
+  endtask
+
+  // RESETS
+  task automatic test_reset_main();
+    logic [31:0] value;
+    bit ok;
+    u_host.write_word(REG_SCRATCH, 32'h5A5A_0001);
+
+    // main reset in mid-traffic, cutting a register read
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 12; k++) begin
+        `ON_CORE(c, pool.push_back(line_at(k % 4, 60 + k % 3, k % 5)))
+      end
+    end
+    set_modes(1, 500);
+    pause(500);
+    fork
+      begin
+        u_host.access(1'b0, REG_SCRATCH, '0, value, ok, 200);
+        if (!ok) scoreboard.fail("read cut by rst_main_n was dropped");
+        else if (value != 32'h5A5A_0001 && value != 32'h0) scoreboard.fail($sformatf("read cut by rst_main_n returns %08h", value));
+      end
+      begin
+        repeat (3) @(posedge clk_reg);
+        main_reset(40);
+      end
+    join
+    set_modes(0, 1000);
+    settle();
+
+    // a request and a register access in the first cycle after release
+    u_host.expect_word(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after main reset");
+    pause(400);
+    main_reset(6);
+    fork
+      begin
+        plan(0, OP_GETM, line_at(0, 7, 3));
+        plan(1, OP_GETS, line_at(1, 7, 3));
+        plan(2, OP_GETM, line_at(2, 7, 3));
+      end
+      begin
+        logic [31:0] id;
+        u_host.access(1'b0, REG_ID, '0, id, ok, 80);
+        if (!ok || id != 32'h4343_5531) scoreboard.fail($sformatf("ID read in the first cycle after main reset returns %08h", id));
+      end
+    join
+    settle(800);
+    expect_result(0, 1, "GetM in the first cycle after main reset");
+    expect_result(1, 0, "GetS in the first cycle after main reset");
+
+    // a write whose main side is cut, then counters after reset
+    fork
+      begin
+        u_host.access(1'b1, REG_SCRATCH, 32'h0000_BEEF, value, ok, 200);
+        if (!ok) scoreboard.fail("write cut by rst_main_n was dropped");
+      end
+      begin
+        repeat (2) @(posedge clk_reg);
+        main_reset(10);
+      end
+    join
+    u_host.read_word(REG_SCRATCH, value);
+    if (value != 32'h0 && value != 32'h0000_BEEF) scoreboard.fail($sformatf("SCRATCH %08h after a write cut by rst_main_n", value));
+    wait_sweep();
+
+    // resets at other points of busy pipelines
+    for (int round = 0; round < 3; round++) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int k = 0; k < 12; k++) begin
+          `ON_CORE(c, pool.push_back(line_at(k % 4, 60 + k % 3, k % 5)))
+        end
+      end
+      set_modes(1, 1000);
+      pause(150 + 7 * round);
+      main_reset(2 + round);
+      set_modes(0, 1000);
+      clear_pools();
+      wait_sweep();
+    end
+    random_traffic(600, 400);
+    settle();
+  endtask
+
+  task automatic test_reset_reg();
+    logic [31:0] value;
+    bit ok;
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 12; k++) begin
+        `ON_CORE(c, pool.push_back(line_at(k % 4, 60 + k % 3, k % 5)))
+      end
+    end
+    set_modes(1, 400);
+    u_host.write_word(REG_SCRATCH, 32'h1234_0001);
+
+    // a write cut by rst_reg_n is done at most once and never acknowledged
+    fork
+      begin
+        u_host.access(1'b1, REG_SCRATCH, 32'h1234_0002, value, ok);
+        if (ok) scoreboard.fail("write cut by rst_reg_n was acknowledged");
+      end
+      begin
+        repeat (4) @(posedge clk_reg);
+        reg_reset(5);
+      end
+    join
+    u_host.access(1'b0, REG_ID, '0, value, ok);
+    if (!ok || value != 32'h4343_5531) scoreboard.fail($sformatf("ID read in the first cycle after rst_reg_n returns %08h", value));
+    u_host.read_word(REG_SCRATCH, value);
+    if (value != 32'h1234_0001 && value != 32'h1234_0002) scoreboard.fail($sformatf("SCRATCH %08h after a cut write", value));
+
+    // reset while idle, then an access in the first cycle after release
+    reg_reset(3);
+    u_host.access(1'b1, REG_SCRATCH, 32'h1234_0003, value, ok);
+    if (!ok) scoreboard.fail("write in the first cycle after rst_reg_n did not complete");
+    u_host.expect_word(REG_SCRATCH, 32'hFFFF_FFFF, 32'h1234_0003, "SCRATCH after rst_reg_n");
+    pause(300);
+    set_modes(0, 1000);
+    clear_pools();
+    settle();
+  endtask
+
+  // DIRECTORY ECC THROUGH THE REGISTER PORT
+  task automatic inject(int slice, int way, logic [31:0] mask);
+    u_host.write_word(slice_reg(slice, 'h10), mask);
+    u_host.write_word(slice_reg(slice, 'h14), {29'd0, 2'(way), 1'b1});
+  endtask
+
+  task automatic injected(int slice, output bit done);
+    logic [31:0] value;
+    u_host.read_word(slice_reg(slice, 'h14), value);
+    done = !value[0];
+  endtask
+
+  // The bench cannot choose a way, so it arms one way at a time and fills an empty set until the armed write lands
+  task automatic inject_on_fill(int slice, int core, logic [1:0] op, int first_set, logic [31:0] mask, output logic [26:0] line);
+    bit done;
+    line = '0;
+    for (int way = 0; way < 4; way++) begin
+      inject(slice, way, mask);
+      line = line_at(slice, first_set + way, 0);
+      plan(core, op, line);
+      settle();
+      injected(slice, done);
+      if (done) return;
+      u_host.write_word(slice_reg(slice, 'h14), 32'h0);
+    end
+    scoreboard.fail("no armed injection landed on a fill of an empty set");
+  endtask
+
+  task automatic check_last_error(int slice, int set, int way, bit double, string what);
+    logic [31:0] value;
+    u_host.read_word(slice_reg(slice, 'h0C), value);
+    if (value[31] != 1'b1 || value[16] != double || (way >= 0 && value[9:8] != 2'(way)) || value[7:0] != 8'(set) || value[15:10] == 6'd0)
+      scoreboard.fail($sformatf("%s: ECC_LAST %08h, expected set %0d way %0d double %0b", what, value, set, way, double));
+  endtask
+
+  task automatic test_ecc();
+    logic [26:0] line;
+    int set;
+    int hit;
+    bit done;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      // a single error in each way, corrected by a lookup that changes another way
+      for (int way = 0; way < 4; way++) begin
+        set = 120 + way;
+        hit = -1;
+        inject(slice, way, 32'h1 << ((8 + 5 * slice + 7 * way) % 32));
+        if (way == 3) u_host.expect_word(slice_reg(slice, 'h14), 32'h7, 32'h7, "INJ_CTRL armed");
+        for (int k = 0; k < 4; k++) begin
+          plan(0, OP_GETS, line_at(slice, set, k));
+          settle();
+          if (hit < 0) begin
+            injected(slice, done);
+            if (done) hit = k;
+          end
+        end
+        if (hit < 0) scoreboard.fail($sformatf("injection into way %0d of slice %0d never landed while the set filled", way, slice));
+        plan(1, OP_GETS, line_at(slice, set, (hit + 1) % 4));
+        settle();
+        u_host.expect_word(slice_reg(slice, 'h04), 32'hFFFF_FFFF, way + 1, "ECC_CORR after one more upset");
+        check_last_error(slice, set, way, 1'b0, "single error");
+        for (int k = 0; k < 4; k++) plan(3, OP_GETM, line_at(slice, set, k));
+        settle();
+      end
+      u_host.expect_word(slice_reg(slice, 'h04), 32'hFFFF_FFFF, 4, "ECC_CORR after the corrected ways are read again");
+
+      // correction of a way that the previous lookup changed
+      inject_on_fill(slice, 0, OP_GETS, 124, 32'h1 << (16 + 3 * slice), line);
+      plan(1, OP_GETM, line);
+      pause(1);
+      plan(2, OP_GETS, line + 27'h400);
+      settle();
+      plan(2, OP_GETS, line);
+      settle();
+      u_host.expect_word(slice_reg(slice, 'h04), 32'hFFFF_FFFF, 5, "ECC_CORR after the bypassed correction");
+    end
+
+    // double error in the requested line's way raises the alarm
+    alarm_known = 1'b0;
+    inject_on_fill(1, 0, OP_GETS, 128, 32'h0000_0003, line);
+    set = line[9:2];
+    scoreboard.allow_errors(line);
+    plan(1, OP_GETS, line);
+    settle();
+    expect_result(1, 4, "GetS on a poisoned way");
+    plan(1, OP_GETM, line + 27'h400);
+    settle();
+    expect_result(1, 4, "GetM missing a poisoned set");
+    plan(0, OP_PUTS, line);
+    settle();
+    expect_result(0, 3, "PutS in a poisoned set");
+    u_host.expect_word(slice_reg(1, 'h08), 32'hFFFF_FFFF, 1, "ECC_UNCORR after one double error");
+    check_last_error(1, set, -1, 1'b1, "double error");
+    u_host.expect_word(slice_reg(1, 'h18), 32'h1, 1, "slice ALARM after a double error");
+    u_host.expect_word(REG_ALARM, 32'hF, 32'h2, "ALARM after a double error in slice 1");
+    if (!cfg_alarm) scoreboard.fail("cfg_alarm low after a double error");
+
+    // cfg_alarm is low in a register-port reset and returns after it
+    reg_reset(4);
+    repeat (6) @(posedge clk_reg);
+    if (!cfg_alarm) scoreboard.fail("cfg_alarm low after rst_reg_n while slice 1 alarm is set");
+
+    u_host.write_word(slice_reg(1, 'h18), 32'h1);
+    repeat (6) @(posedge clk_reg);
+    alarm_expected = 1'b0;
+    alarm_known = 1'b1;
+    u_host.expect_word(REG_ALARM, 32'hF, 32'h0, "ALARM after clearing");
+
+    // PutM into a poisoned set
+    inject_on_fill(3, 2, OP_GETM, 132, 32'h0000_0810, line);
+    alarm_known = 1'b0;
+    scoreboard.allow_errors(line);
+    plan(2, OP_PUTM, line);
+    settle();
+    expect_result(2, 4, "PutM into a poisoned set");
+    plan(3, OP_GETS, line);
+    settle();
+    expect_result(3, 4, "GetS after the PutM error");
+    u_host.expect_word(REG_ALARM, 32'hF, 32'h8, "ALARM after a double error in slice 3");
+    if (!cfg_alarm) scoreboard.fail("cfg_alarm low after the double error in slice 3");
+
+    // double error in a victim way
+    set = 136;
+    hit = -1;
+    scoreboard.allow_errors(line_at(0, set, 0));
+    inject(0, 2, 32'h8000_0001);
+    for (int k = 0; k < 4; k++) begin
+      plan(0, OP_GETS, line_at(0, set, k));
+      settle();
+      if (hit < 0) begin
+        injected(0, done);
+        if (done) hit = k;
+      end
+    end
+    if (hit < 0) scoreboard.fail("injection into way 2 never landed while the set filled");
+    plan(1, OP_GETS, line_at(0, set, 4));
+    settle();
+    expect_result(1, 4, "miss in a set whose victim way is poisoned");
+    if (hit > 0) begin
+      plan(2, OP_GETS, line_at(0, set, 0));
+      settle();
+      expect_result(2, 0, "hit in a good way of a poisoned set");
+    end
+    u_host.expect_word(slice_reg(0, 'h08), 32'hFFFF_FFFF, 1, "ECC_UNCORR in slice 0");
+    check_last_error(0, set, 2, 1'b1, "double error in the victim way");
+    u_host.expect_word(REG_ALARM, 32'hF, 32'h9, "ALARM with slices 0 and 3 set");
+    u_host.write_word(slice_reg(3, 'h18), 32'h1);
+    u_host.expect_word(REG_ALARM, 32'hF, 32'h1, "ALARM after clearing slice 3");
+    if (!cfg_alarm) scoreboard.fail("cfg_alarm low while slice 0 alarm is set");
+    u_host.write_word(slice_reg(0, 'h18), 32'h1);
+    repeat (6) @(posedge clk_reg);
+    alarm_expected = 1'b0;
+    alarm_known = 1'b1;
+    u_host.expect_word(REG_ALARM, 32'hF, 32'h0, "ALARM after clearing every slice");
+    unmapped_sweep();
+  endtask
+
+  // Unmapped addresses read 0 while the registers they could alias hold nonzero values
+  task automatic unmapped_sweep();
+    logic [15:0] aliases [$] = '{16'h0014, 16'h001C, 16'h010C, 16'h0204, 16'h0404, 16'h0804, 16'h080C, 16'h300C, 16'h500C, 16'h900C, 16'h140C, 16'h180C};
+    logic [31:0] cycles;
+    logic [31:0] lookups [4];
+    u_host.write_word(REG_SCRATCH, 32'hA5A5_0F0F);
+    snapshot(cycles, lookups);
+    for (int n = 0; n < 4; n++) begin
+      u_host.write_word(slice_reg(n, 'h10), 32'hFFFF_FFFF);
+      u_host.write_word(slice_reg(n, 'h14), 32'h6);
+      aliases.push_back(slice_reg(n, 'h2C));
+      aliases.push_back(slice_reg(n, 'h4C));
+      aliases.push_back(slice_reg(n, 'h8C));
+      aliases.push_back(slice_reg(n, 'h90));
+    end
+    foreach (aliases[i]) u_host.expect_word(aliases[i], 32'hFFFF_FFFF, 0, "unmapped address while the registers are set");
+    for (int n = 0; n < 4; n++) begin
+      u_host.write_word(slice_reg(n, 'h14), 32'h0);
+      u_host.write_word(slice_reg(n, 'h10), 32'h0);
+    end
+  endtask
+
+  // RUN
+  initial begin
+    scoreboard = new;
+    #1;
+    rst_main_n = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (8) @(posedge clk_main);
+    #(period_ns * 0.3);
+    started = 1'b1;
+    rst_main_n = 1'b1;
+    #(reg_period_ns * 0.7);
+    rst_reg_n = 1'b1;
+    if (test == "reset_main") begin
+      plan(3, OP_GETM, line_at(3, 3, 3));
+    end
+    wait_sweep();
+
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "contended": test_contended();
+      "reset_main": test_reset_main();
+      "reset_reg": test_reset_reg();
+      "ecc": test_ecc();
+      "regs": test_regs();
+      "random": test_random();
+      "review": test_review();
+      "buffers": test_buffers();
+      "stream": test_stream();
+      default: scoreboard.fail($sformatf("unknown test %s", test));
+    endcase
+    settle();
+
+    $display("requests %0d, grants %0d, acknowledges %0d, recalls %0d, L2 writes %0d, register accesses %0d",
+             scoreboard.requests, scoreboard.grants, scoreboard.acks, scoreboard.recalls, scoreboard.l2_writes, u_host.accesses);
+    if (scoreboard.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #(period_ns * 80000);
+    $display("BENCH FAIL watchdog at cycle %0d", cycle);
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
