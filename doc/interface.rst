@@ -197,8 +197,9 @@ waiting entry, which knows the core and counts the beats.
 
 The slice register bus is synchronous to ``clk_main``. ``csr_valid`` is
 high for one cycle with ``csr_write``, ``csr_addr`` and ``csr_wdata``;
-``csr_done`` is high for exactly one cycle, two cycles later, with
-``csr_rdata`` (zero for a write). A new access is issued only after
+``csr_done`` is high for exactly one cycle, the second cycle after the
+one in which ``csr_valid`` is high, with ``csr_rdata`` (zero for a
+write). A new access is issued only after
 ``csr_done``. ``csr_snapshot`` is a one-cycle pulse that captures the
 lookup counter. ``csr_alarm`` is high while the slice's alarm is set.
 
@@ -292,8 +293,9 @@ relies on them.
   the core has a GetS outstanding for that line, it holds the
   invalidation until the grant arrives, completes one access to the
   line, and then drops the line and acknowledges. A core that holds the
-  line in S and waits for an upgrade (GetM) acknowledges at once and
-  drops its copy.
+  line in S and waits for an upgrade (GetM) does not hold the
+  invalidation: it drops its copy and acknowledges four cycles after
+  accepting it.
 * A recall is answered four cycles after it is accepted, with the line's
   four beats (recall to S keeps the line in S, recall to I drops it). If
   the core has a GetM outstanding for that line, it holds the recall
@@ -364,6 +366,12 @@ core request to grant, four cores on one M line  128      ``contended_grant_cycl
 lookups per 1,000 cycles, run ``workload``       >= 2000  ``lookups_per_kcycle``
 ===============================================  =======  =========
 
+With eight requests open per core, 2,000 lookups per 1,000 cycles needs
+a mean time from request to last response beat of at most 16 cycles,
+while an idle fill already takes 17 from request to first beat. The rate
+can therefore only be reached with every slot used and little queueing.
+The way that a new line takes in a set with free ways is not specified.
+
 The contended figure holds with recall replies four cycles after the
 recall and L2 write acknowledges four cycles after the last write beat.
 The ``workload`` run sends, from every core, a balanced mix on addresses
@@ -374,8 +382,9 @@ through the snapshot registers.
 Registers
 ---------
 
-All registers are 32 bits wide. Reads of unmapped addresses return 0,
-and writes to them are ignored.
+All registers are 32 bits wide. Reads of unmapped addresses and of
+undefined bits return 0. Writes to unmapped addresses and to read-only
+registers are ignored.
 
 =========================  ======  ======================================
 address                    access  contents
@@ -459,6 +468,9 @@ their own clocks inside the CCU.
   requests during that sweep and holds them until the slices start.
 * ``rst_reg_n`` resets the register port interface. ``cfg_ack`` is low
   while it is asserted.
+* When ``rst_main_n`` is asserted during an access, ``cfg_ack`` falls
+  within three ``clk_reg`` cycles and does not rise before the main
+  domain has left reset.
 * A register access whose ``clk_main`` side has not yet been performed
   when ``rst_main_n`` is asserted is performed once after the main domain
   leaves reset. An access whose ``clk_main`` side was performed keeps its

@@ -207,8 +207,14 @@ Results
 
 The last runs on the RTL, with ``LINE_BUFFERS`` = 2, gave the
 following. Slice coverage was 100 % of lines and branches, and the
-sign-off mutant check of the slice caught 27 of 30 mutants and 18 of 20
-in control logic.
+sign-off mutant check of the slice caught 27 of 30 mutants and 19 of 20
+in control logic. The same check on the top, run without ``workload``
+because that run fails with no mutant, caught 23 of 30 and 17 of 20,
+against bars of 26 and 14. Of the top's survivors, one lies on the
+``test_mode`` path of a reset synchronizer and one only rewrites an
+entry with its own value, and the others change the order among ready
+requests, one correction bit of one way, or cases that the runs reach
+too rarely (the id of a delayed L2 read, a wake that meets a lookup).
 
 ===========================  =======  ======  ====================================
 figure                       result   limit   state
