@@ -12,7 +12,7 @@ set_load 0.020 [all_outputs]
 # The cfg request and done levels cross through two-flop synchronizers, and address, data and read data are
 # held while they are qualified. One clk_main period bounds every crossing path, which is less than the two
 # edges either synchronizer takes, so qualified data always settles first. Hold across the asynchronous pair
-# has no meaning and is cut; clock groups would also remove the setup bound.
+# has no meaning and is cut. Clock groups are not used, because they would remove the setup bound too.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_main]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_main] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_main]

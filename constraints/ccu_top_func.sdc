@@ -56,7 +56,7 @@ set_output_delay {*}$reg_outside -max 15.0 [get_ports {scan_out[20]}]
 set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[20]}]
 
 # RESETS
-# Both resets are asserted asynchronously and reach only the first stages of their synchronizers in this
+# Both resets are asserted asynchronously and reach only the reset synchronizers of both domains in this
 # mode. The bound keeps the release within one clk_main period, and a hold check against an asynchronous
 # edge has no meaning.
 set_input_delay -clock clk_main 0.0 [get_ports rst_main_n]

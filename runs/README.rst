@@ -193,3 +193,222 @@ On eight threads, ``make place-ccu_slice`` from RTL takes about 4.5 to
 with repair 3.5 to 4.5 minutes. The last run of the final scripts on
 384eb6a repeated P4 exactly. A second ``make`` with unchanged inputs, or
 with inputs whose dates alone changed, runs no tool.
+
+Top level
+---------
+
+The top ``ccu_top`` is taken through synthesis, floorplan, power grid,
+scan and placement by ``make place-ccu_top``. The slice enters as a hard
+macro through the views that ``make abstract-ccu_slice`` writes from a
+placed slice database: a LEF abstract and a Liberty view for each corner,
+each in a session of its own and from the slice SDC without its port
+driver. Figures are at the slow corner in mode ``func``, with 5 % derates,
+225 ps of setup uncertainty, ideal clocks at both levels and placement
+estimates of the wire parasitics. The slice views come from a slice
+without a clock tree, so every figure that crosses a slice pin is an
+estimate.
+
+Run table
+~~~~~~~~~
+
+=====  =======  ============  =====  ========  ========  =======  ===========  ===  ========================
+run    top RTL  slice views   stage  WNS (ns)  TNS (ns)  hold ns  overflow     DRC  cell area um2 (spine)
+=====  =======  ============  =====  ========  ========  =======  ===========  ===  ========================
+T1     0c4bb24  stand-in      place  -3.46     -43.09    n/a      not run      n/a  604,589 (44.7 %)
+T2     0c4bb24  stand-in      gpl    n/a       n/a       n/a      not run      n/a  n/a
+T3     0c4bb24  P3            gpl    n/a       n/a       n/a      not run      n/a  n/a
+T4     0c4bb24  P3            place  -16.23    -13,592   -15.85   not run      n/a  597,054 (39.0 %)
+T5     0c4bb24  P3            place  +1.33     0         +0.26    327,222      n/a  583,613 (38.2 %)
+T6     db71d4f  P3            place  -9.12     -3,659    +0.35    not run      n/a  651,553 (42.3 %)
+T7     db71d4f  P3            place  -1.08     -7.49     +0.35    413,565      n/a  661,360 (43.0 %)
+S1     db71d4f  P3            place  -0.97     -17.14    +0.33    236,143      n/a  656,323 (33.8 %)
+T8     db71d4f  P3            place  -0.72     -13.21    +0.35    403,766      n/a  752,412 (48.8 %)
+T9     db71d4f  P5            place  -0.65     -12.04    +0.34    420,495      n/a  744,191 (50.8 %)
+=====  =======  ============  =====  ========  ========  =======  ===========  ===  ========================
+
+The slice views come from slice runs P3 (899.52 x 1,341.9 um, four line
+buffers) and P5 (852.0 x 1,273.86 um, two line buffers). T1 and T2 ran on
+stand-in slices and only served to build the flow. T2 stopped in
+legalization (DPL-0036) and T3 in global placement (RSZ-2008). T1 to T6
+have no timing repair. T6 adds the request queues of db71d4f, T7 timing
+repair and T8 a limit on wire length in the electrical repair. S1 is T7
+with a 700 um spine. Overflow is the total after global routing with ten
+congestion iterations and the slice flow's layer adjustments. Hold is for
+reference only.
+
+Floorplan
+~~~~~~~~~
+
+The die follows from the slice size. With slice P5 the die is
+2,274.24 x 2,619.54 um, the spine 550.08 um wide, the channel between the
+rows 49.14 um, and the strips between the slices and the die edge 10.08
+um (sides) and 11.34 um (north and south). With P3 the die was
+2,369.28 x 2,755.62 um. Both slices are larger than the plan's
+790 x 1,190 um core, so the die is larger than its 2,190 x 2,500 um.
+
+Slice views
+~~~~~~~~~~~
+
+The slice netlist carries its bus ports as scalars named like bus bits
+(``req_data\[0\]``). With views of those names, 31 of the 541 pins of each
+slice instance connected in the top, because the top binds the bus ports
+of the slice RTL. The view session now renames the ports to bus bits in a
+copy of the database and writes the views from that copy, which then carry
+27 buses.
+
+The first views from the placed slice gave T4::
+
+    -16.605   -9.330   macro clock tree delay
+     -2.834  -12.164   library setup time
+                       -16.231   slack (VIOLATED)
+
+Without its tree, the slice's clock port and clock gates drive their flops
+unbuffered, and ``write_timing_model`` recorded 13.8 to 23.4 ns of clock
+insertion in its clock tree path arcs. The data arcs of the view are
+measured against an ideal clock. While the slice clock port still drives
+more than 100 pins, the view session drops the two clock tree path arcs,
+so the slice enters the top with an ideal clock, as the top's own flops do
+before their tree.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+Inclusive regions hold the named registers of each group during global
+placement: core ports and both crossbars in the northern 560 um of the
+spine, the L2 port registers in the southern 190 um, and the register file
+and register port in a 100 um band centred on the channel. Synthesis is
+flat, so only registers keep their module names, and the unnamed logic
+follows them freely.
+
+* With a 200 um middle band on a stand-in slice, global placement diverged
+  (``GPL-0307 RePlAce divergence detected``) in that sparse region. A
+  100 um band converged in 413 iterations.
+* T2 stopped in legalization with ``DPL-0034 Detailed placement failed on
+  the following 1306 instances``, all of them unnamed gates and buffers.
+  The legalizer keeps every cell that is not a member out of a region, and
+  global placement had put them inside. The regions are now removed after
+  global placement, before repair and legalization.
+
+Where the flops of each group landed in T9 (centre y in um, with the core
+from 11.34 to 2,608.2 and the channel from 1,285.2 to 1,334.34):
+
+======================================================  =====  ================  ======
+group                                                   flops  10 % to 90 %      median
+======================================================  =====  ================  ======
+core ports (``u_core*``, ``core*``)                     2,724  2,081 to 2,523    2,311
+crossbars (``u_request_xbar*``, ``u_response_xbar*``)   100    2,187 to 2,315    2,251
+L2 port registers (``u_bank_port*``, ``l2b*``)          1,008  28 to 187         108
+register file and port                                  120    1,264 to 1,321    1,291
+slice links (``u_link*``, ``slice*``), no region        2,124  539 to 1,624      1,079
+======================================================  =====  ================  ======
+
+Timing-driven placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+T3 stopped inside ``global_placement -timing_driven``, in its own
+buffering pass::
+
+    [CRITICAL RSZ-2008] buffering pin fanout3026/X: wire step options empty
+
+It stopped on the same buffer in a second run, and not with a stand-in
+slice. The final global placement is routability-driven only, and the
+electrical and timing repair follow once the chains are stitched.
+
+Timing at placement
+~~~~~~~~~~~~~~~~~~~
+
+T6 brought the request queues of db71d4f, and with them paths of about 30
+gates from a queue's ``offer`` register through the crossbar arbitration
+(-9.12 ns before repair). Timing repair, as in the slice flow, took T7 to
+-1.08 ns. In T7 a slice's ``scan_out`` pin drove 900 um of wire to the
+west pins unbuffered (0.26 pF, 1.6 ns of slew, -0.42 ns), because a slice
+output pin carries no slew limit. T8 splits every wire over 500 um in the
+electrical repair, at the cost of 9,105 buffers. T9 takes the smaller
+slice of run P5. Its misses are control paths of the top RTL:
+
+===========================================================  ==============================================  =======
+from                                                         to                                              slack
+===========================================================  ==============================================  =======
+``u_request_xbar.g_slice[3].u_reply_arbiter.back[0]``        ``...u_reply_arbiter.pointer[1]``               -0.647
+``u_link0.response_valid``                                   ``u_response_xbar.g_core[2]`` arbiter pointer   -0.559
+``core2_req_valid`` (3.4 ns outside)                         ``u_core2.u_request.offer[0]``                  -0.544
+``l2b2_rsp_valid`` (4.9 ns outside)                          ``u_bank_port2.u_response.spare_valid``         -0.425
+``u_core1.u_request.offer[0]``                               ``u_core2.u_request.pointer[0]``                -0.387
+===========================================================  ==============================================  =======
+
+Mode ``shift`` at 40 ns had no violation in T5 (setup 5.74 ns on the
+register crossing bound, hold 0.31 ns).
+
+Global routing and the spine width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing (Metal2 to TopMetal1, ten congestion iterations) overflows
+on every run so far. The slices block Metal1 to Metal5, so the top routes
+in the spine, the channel and the edge strips, with only TopMetal1 over
+the slices.
+
+==========================  ======  =======  ========  ========  ==========
+run and adjustments         spine   Metal2   Metal4    total     overflow
+==========================  ======  =======  ========  ========  ==========
+T7, 0.65 / 0.5 / 0.15       550 um  200 %    98 %      89 %      413,565
+S1, 0.65 / 0.5 / 0.15       700 um  129 %    75 %      64 %      236,143
+T8, 0.65 / 0.5 / 0.15       550 um  177 %    105 %     86 %      403,766
+T8, 0.3 / 0.3 / 0.1         550 um  113 %    81 %      68 %      301,144
+T9, 0.65 / 0.5 / 0.15       550 um  185 %    112 %     92 %      420,495
+==========================  ======  =======  ========  ========  ==========
+
+The columns give demand over capacity on Metal2 and Metal4 and in total.
+In the T5 report the largest overflows sat in vertical gcells at the
+spine's north end, where the core pins, queues and crossbars meet, and
+over the north slices, where nets detour on TopMetal1. A 700 um spine cut
+the overflow by 43 % and the lighter adjustments by 25 %, and neither came
+near a routable top, so the spine width alone does not settle it. The
+demand at the north end has to come down (fewer signals between the core
+ports and the slices, or crossbars nearer the slices), or the top has to
+gain tracks over the slices. The spine width stays open.
+
+Scan
+~~~~
+
+The chains are stitched after global placement: chains 16 to 19 take the
+``clk_main`` flops in four equal parts of a north-to-south serpentine, and
+chain 20 the 91 ``clk_reg`` flops. ``signoff run --only crossings`` on the
+placed T8 database passed 6 of 6 items with the crossing entries given to
+the integrator, so no chain ends on a synchronizer's first stage.
+
+Early sign-off
+~~~~~~~~~~~~~~
+
+``signoff run signoff/ccu_top.toml --early build/ccu_top/1_synth.v`` on
+db71d4f gave SIGNOFF PARTIAL (lock, sdc 21 of 21, constrained 12 of 12,
+exceptions 3 of 3), without a slice timing view. With the views of slice
+P3 named under ``[[macro]]`` in a copy of the configuration, the paths into
+the slices were judged too (constrained 19 of 19), with the same verdict.
+
+Flow stops
+~~~~~~~~~~
+
+Each stop was seen to fail once on the top netlist, from a copy of the
+scripts or inputs with one change.
+
+============================================  ======================================================
+change                                        stop
+============================================  ======================================================
+``u_slice3`` removed from the netlist         ``expected four slice macros, found 3``
+``scan_out*`` left out of the west pins       ``pin groups hold 1903 of 1924 signal ports``
+TopMetal2 straps not extended to the edges    ``no TopMetal2 strap of VDD reaches both side edges``
+south region named by the old ``u_l2_port*``  ``region south_end: no register matches u_l2_port*``
+============================================  ======================================================
+
+The scan stitch stops on a flop without a scan twin and on a chain count
+that misses a scan flop, and the view session on a view without its two
+clock tree path arcs. These three stops have not been seen to fail on a
+bad input.
+
+Not run
+~~~~~~~
+
+No clock tree, detailed routing, static drop or power analysis has run at
+the top, and the TopMetal2 strap sizes rest on a hand estimate. The scan
+chains have not been shifted in simulation. ``runs/ccu_top_place.png``
+shows T9.

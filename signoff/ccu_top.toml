@@ -19,9 +19,31 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "ccu_slice"
-lef = "build/ccu_slice/ccu_slice.lef"
+lef = "build/ccu_top/slice_views/ccu_slice.lef"
 gds = "build/ccu_slice/6_final.gds"
-lib = { slow = "build/ccu_slice/ccu_slice_slow.lib", typical = "build/ccu_slice/ccu_slice_typ.lib", fast = "build/ccu_slice/ccu_slice_fast.lib" }
+lib = { slow = "build/ccu_top/slice_views/ccu_slice_slow_1p08V_125C.lib", typical = "build/ccu_top/slice_views/ccu_slice_typ_1p20V_25C.lib", fast = "build/ccu_top/slice_views/ccu_slice_fast_1p32V_m40C.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_port.done_main", "alarm"]
+reason = "register request and done levels of the four-phase handshake, and the slice alarm into clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_write", "access_addr", "access_wdata"]
+reason = "clk_reg address and data, held while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_rdata"]
+reason = "clk_main read data, held while the synchronized done level is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_main_n", "rst_reg_n"]
+modes = ["func"]
+reason = "raw resets reach only their synchronizers in each domain"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

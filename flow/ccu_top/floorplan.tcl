@@ -77,7 +77,7 @@ foreach name $slices {
 # A halo keeps cells off the slice edges so that the slice pins stay reachable.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-puts "FLOORPLAN die $die_width x $die_height um, slice $slice_width x $slice_height um"
+puts [format "FLOORPLAN die %.2f x %.2f um, slice %.2f x %.2f um" $die_width $die_height $slice_width $slice_height]
 puts "FLOORPLAN spine [format %.2f $spine] um, channel [format %.2f $channel] um, edge [format %.2f $edge_x] / [format %.2f $edge_y] um"
 
 source [file dirname [info script]]/pins.tcl

@@ -60,8 +60,8 @@ add_region middle [expr {$channel_centre - $middle_band / 2}] [expr {$channel_ce
 # their edge sections, and the second pass places with the pins in their final slots.
 global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
 source $flow_dir/ccu_top/pins.tcl
-# Timing-driven mode is left out: its buffering pass stops on this die with RSZ-2008 (wire step options
-# empty) on a fanout buffer it has just inserted. Repair follows after the chains are stitched.
+# Timing-driven mode is left out, because its buffering pass stops on this die with RSZ-2008 (wire step
+# options empty) on a fanout buffer that it has just inserted. Repair follows once the chains are stitched.
 global_placement -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 foreach group [$block getGroups] {
@@ -77,35 +77,48 @@ write_db $stage_dir/5_1_place_global.odb
 
 # REPAIR
 # buffer_ports leaves out the inputs that carry case analysis in sign-off, so those get a buffer of their own.
+# Slice output pins carry no slew limit, so without a wire length limit a slice pin would drive a wire
+# across the die unrepaired.
 estimate_parasitics -placement
 buffer_ports
 foreach name {scan_en test_mode} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm $name] getNet] getName] -buffer_name ${name}_port_buffer
 }
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 global_connect
 
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
-check_placement -verbose
-check_supplies
 
-# REPORTS
-# The checks and reports are taken in functional mode at the slow corner, as sign-off times it.
+# TIMING REPAIR
+# Setup is repaired in functional mode at the slow corner, as sign-off times it.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+  > $stage_dir/5_place_setup_unrepaired.rpt
+puts [format "PLACE before timing repair: setup WNS %.3f ns, TNS %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+repair_timing -setup
+detailed_placement
+global_connect
+
+# CHECKS
+check_placement -verbose
+check_supplies
+estimate_parasitics -placement
 check_constrained
+
+# REPORTS
 report_design_area
 report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
-  > $stage_dir/5_place_setup.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $stage_dir/5_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $stage_dir/5_place_hold.rpt
-puts [format "PLACE setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+puts [format "PLACE after timing repair: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

@@ -23,5 +23,6 @@ set middle_band 100.0
 set middle_members {u_reg_file* u_reg_port*}
 set max_routing_layer TopMetal1
 set place_density 0.60
+set max_wire_length 500.0           ;# um, for the electrical repair
 set scan_stripe 50.0               ;# band height of the serpentine that orders each chain
 set sync_first_stage {*.stage1*}
