@@ -1,197 +1,220 @@
 Poplar-CCU design review
 ========================
 
-The plan was reviewed before any design work by reviewers who had only
-the requirements and the plan. The first review worked in three parts,
-covering ordinary operation (O), limits, errors and mode changes (E) and
-budgets (B). The PutM deadlock turned up in two parts and is kept once, as O3. A
-second review of the plan added five cases, listed as S1 to S5. Each
-case below held for the plan as written, and each fix is now in
-Poplar-CCU plan or Poplar-CCU interface.
+The plan was reviewed against the requirements before design work. The
+first review worked in three parts, covering ordinary operation (O),
+limits, errors and mode changes (E) and budgets (B). The PutM deadlock
+turned up in two parts and is kept once, as O3. A second review of the
+plan added five cases, S1 to S5. Two more cases were found during
+design, D1 by the message model and D2 by the top bench. Each case held
+for the design as then written, and each fix is now in Poplar-CCU plan
+or Poplar-CCU interface.
 
-The last column names the testbench runs, protocol models and flow runs
-that cover each case. The testbenches and models are being written, and
-the slice and top global routes have not run yet, so no row is closed by
-a result so far.
+The last two columns name the checks that cover each case and their
+state. Bench runs are named by bench and ``+test`` name (Verification,
+Slice runs and Top runs). Model runs are the variants of the message and
+pipeline models with the fix removed, each of which must stop on the
+error given (Protocol models, Runs). Every model run behaves as
+expected. Every bench run on the RTL passes except the top's
+``workload``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 9 30 16
+   :widths: 5 33 28 24 10
 
    * - id
      - failing case
-     - severity
      - fix
      - covered by
+     - state
    * - O1
      - With reads allowed in any cycle without a due write, an entry that
        becomes ready on the write parity reads there and moves its
        write to the other parity. A full table then reads every third
        cycle, 1.33 lookups per cycle for the die.
-     - serious
-     - While a write is pending, reads start only on the parity opposite
-       to the pending writes. With none pending, a read starts at once.
-     - pipeline model, slice ``+test=bypass``, top ``+test=workload``
-       (``lookups_per_kcycle``)
+     - A lookup starts only when no lookup is in stage R, X or W. With
+       the pipeline empty it starts at once.
+     - ``pipeline-o1`` (read slot lost), ``pipeline-port`` (read and
+       write share the SRAM port), slice ``bypass``, top ``random`` and
+       ``stream``
+     - passing
    * - O2
      - The L2 write acknowledge arrives while the response port is held
        by another burst. A new recall reply takes the buffer, and the
        forward sends a line made of two lines.
-     - serious
      - A buffer is freed only after both the L2 acknowledge and the last
        forward beat.
-     - message model, slice ``+test=handover`` with the new holder's
-       ``rsp_ready`` held low
+     - ``message-o2`` (forwarded line not yet held by L2), slice
+       ``handover``, top ``review``
+     - passing
    * - O3
      - With two buffers, two GetMs wait for buffers, two PutMs for their
        lines take the freed buffers behind them, and no writeback can
        start again.
-     - serious
      - An arriving PutM takes a buffer only while more than one is free,
        otherwise ``req_ready`` is held low.
-     - pipeline model at ``LINE_BUFFERS`` = 2, slice ``+test=buffers``
+     - ``message-o3`` (liveness), slice ``buffers``, top ``buffers``
+     - passing
    * - O4
      - Core 0 answers a recall to S from its writeback buffer. The
        directory records S at cores 0 and 1, drops the stale PutM, and
        later grants core 0 M without data for a line it no longer holds.
-     - serious
      - A reply from the writeback buffer is marked, and the home records
        no copy for it. A dataless grant goes only to a listed holder.
-     - message model, top ``+test=review``
+     - ``message-o4`` (unexpected invalidation), slice ``buffers``, top
+       ``review``
+     - passing
    * - O5
      - A PutM's entry is freed at stage X while its write beats queue.
        A GetS to the line misses, and its L2 read reaches the in-order
        bank first and returns old data.
-     - serious
-     - The line stays pending until the L2 path accepts the last write
+     - The line stays pending until the bank has taken the last write
        beat.
-     - message model, slice ``+test=handover`` with the L2 write path
-       backed up
+     - ``message-o5`` (L2 read overtakes a writeback), slice
+       ``handover``, top ``buffers``
+     - passing
    * - E1
      - A completion toggle reset on one side of the register crossing
        gives a false ``cfg_ack`` or a lag of one access, and a cut write
        is done twice.
-     - serious
      - Inputs registered in ``clk_reg``, a level handshake in both
        directions, each domain's reset state crossed, ``cfg_ack`` low
        while either is in reset. The outcome of a cut access is
        specified.
-     - top ``+test=reset_main``, ``+test=reset_reg``, ``+test=regs``
+     - top ``reset_main``, ``reset_reg``, ``regs``
+     - passing, but a write doubled by ``rst_reg_n`` would go unseen
    * - E2
      - After power-up random SRAM words decode as double errors in
        about 93 % of sets, transient states survive a reset in
        mid-traffic, and scan shift writes random words.
-     - serious
      - A sweep writes the Invalid word to all 1,024 entries with
        ``req_ready`` low. ``A_MEN`` is off in test mode. Cores and L2
        banks are reset with the main domain.
-     - slice ``+test=sweep``, top ``+test=reset_main``, gate-level runs
-       from random memory contents
+     - slice ``sweep``, top ``reset_main``
+     - passing on RTL, gate-level runs not yet made
    * - E3
      - Only one way was written per slot, so a single-bit error in a way
        that the lookup does not change could not be repaired, and
        injection could not show a data-bit repair.
-     - moderate
      - Every corrected way is written back in the same slot, each upset
        is counted once, and injection can flip any of the 32 bits.
-     - slice ``+test=ecc`` (inject into way 3, change way 0, check both
-       ways and the log)
+     - ``pipeline-count`` (one upset counted twice), slice ``ecc``, top
+       ``ecc``
+     - passing
    * - E4
      - Treating a double-bit error as a miss grants M while the real
        owner still holds M. Holding the request instead fills the
        table.
-     - serious
      - The way is marked poisoned with the unused state code and is
        never a victim. A request that misses the good ways of that set
        gets the error response. ``cfg_alarm`` is raised.
-     - message model, slice ``+test=ecc``, top ``+test=ecc``
+     - ``message-e4`` (single writer, multiple readers), slice ``ecc``
+       and ``evict``, top ``ecc``
+     - passing
    * - B1
      - A read-address register beside the SRAMs adds a cycle, so a fill
        grant takes 8 cycles at the slice and 14 at the top.
-     - serious
      - The read address goes straight from stage I through the
        read/write multiplexer. Only write data, write address and
        ``A_WEN`` are registered beside the SRAMs.
-     - slice ``+test=latency`` (``slice_grant_cycles``), top
-       ``+test=latency`` (``grant_cycles``), slice placed timing
+     - slice ``latency`` (``slice_grant_cycles`` 7), top ``latency``
+       (``grant_cycles`` 13)
+     - passing
    * - B2
      - With one lookup per request, fills and victims, each core's
        response channel needs 1.25 beats per cycle, which caps the die
        at 1.6 lookups per cycle.
-     - serious
-     - A workload mix with beat and outstanding-request budgets. The
-       four-lookup mix chosen here was later replaced, see S3.
-     - top ``+test=workload``
+     - A workload mix with beat and outstanding-request budgets, later
+       replaced by the balanced mix of S3.
+     - top ``workload`` (``lookups_per_kcycle``)
+     - failing, 824 against 2,000, open
    * - B3
      - The spine budget undercounted pins. 1,196 core pins and about 936
        signals across the middle meet about 1,150 usable tracks in a
        400 um spine.
-     - moderate
      - Spine about 550 um, pins recounted, and the reply carries a table
        index instead of an address.
-     - top global route (overflow and pin placement), not yet run
+     - global route of the top after its clock tree
+     - not yet covered, that route has not run. Trial global routes of
+       the placed top (runs T5 to T9) overflow.
    * - B4
      - The 60 um SRAM pin channels hold 46 % cells and about 150 wires.
        40 um channels have failed global route in this kit.
-     - moderate
-     - 80 um channels, kept for the SRAM-side registers by placement
-       blockages. ``A_BM`` is tied high.
-     - slice global route with no overflow in the channels, not yet run
+     - 80 um channels with partial placement blockages. ``A_BM`` is
+       tied high.
+     - global route of the slice, with no overflow in the channels
+     - not yet covered, the slice's global route has not run
    * - B5
      - A lone request behind an earlier lookup waits for the read slot
        and takes 8 cycles.
-     - moderate
      - An uncontended request is defined as one whose slice has no
        lookup in flight and no write pending.
-     - slice ``+test=latency`` over every arrival phase after an idle
-       slice
+     - slice ``latency`` over eight arrival phases
+     - passing
    * - S1
-     - Core 0's GetS grant waits in its response lane behind other
-       bursts. Core 1's GetM sends an invalidation on the idle recall
-       lane, which arrives first. Core 0 acknowledges, then installs the
-       late grant and keeps stale data in S.
-     - serious
-     - A core holds an invalidation while it has a GetS outstanding for
-       that line, and a recall while it has a GetM outstanding, until
-       the grant arrives. A core waiting for an upgrade acknowledges an
-       invalidation at once and drops its copy.
-     - message model, top ``+test=review``
+     - Core 0's GetS grant waits in its response lane. Core 1's GetM
+       sends an invalidation on the idle recall lane, which arrives
+       first. Core 0 acknowledges, then installs the late grant and
+       keeps stale data in S.
+     - Core rule. A core holds an invalidation while its GetS for the
+       line is open, and a recall while its GetM is open, until the
+       grant. A core waiting for an upgrade acknowledges at once.
+     - ``message-invalidate`` (single writer, multiple readers), slice
+       ``handover``, top ``review``
+     - passing
    * - S2
      - Lookup B reads a set before lookup A's write lands. Stage C
        corrects an old upset in way 0, the bypass then supplies A's
-       update, and B writes the old corrected word back over it. The
-       owner recorded by A is lost.
-     - serious
-     - No correction write or log count for a way that the bypass
-       replaced. The newer write already repairs the word.
-     - pipeline model, slice ``+test=ecc`` with back-to-back lookups to
-       one set
+       update, and B writes the old corrected word back over it.
+     - In stage C, no correction write or count for a way that the
+       bypass replaced.
+     - ``pipeline-correction`` (lookup misses its set's last update),
+       slice ``ecc``, top ``ecc``
+     - passing
    * - S3
-     - The four-lookup mix adds one line to the L1 and removes two, so a
-       full L1 is empty after about 2,048 cycles. A balanced mix on one
-       response channel needs 1.1 beats per cycle.
-     - serious
-     - Put acknowledgements and dataless grants move to a narrow
-       acknowledge lane. The balanced five-lookup mix then needs 0.8
-       beats per cycle each way.
-     - top ``+test=workload`` (``lookups_per_kcycle`` and the beat use
-       of each lane)
+     - The four-lookup mix adds one line to the L1 and removes two, and a
+       balanced mix on one response channel needs 1.1 beats per cycle.
+     - The balanced five-lookup mix, with put acknowledgements and
+       dataless grants on the narrow ``rsp_ack`` lane. The mix then
+       needs 0.8 beats per cycle each way.
+     - top ``workload`` (``lookups_per_kcycle`` and the beat use of each
+       lane)
+     - lanes covered, rate failing at 824 against 2,000, open
    * - S4
-     - A PutM to a line whose way was poisoned gets the error response.
-       The core waits for a put acknowledge that never comes and keeps
-       its writeback buffer busy.
-     - serious
-     - An error response ends a PutM, and the core frees its buffer and
-       reports possible data loss. A PutS always gets the put
+     - A PutM into a poisoned set gets the error response, and the core
+       waits for a put acknowledge that never comes.
+     - The error response ends the PutM. The core frees its writeback
+       buffer and reports possible data loss. A PutS always gets the put
        acknowledge.
-     - message model, slice ``+test=ecc``, top ``+test=ecc``
+     - ``message-put-error`` (error response leaves the PutM open),
+       slice ``ecc``, top ``ecc``
+     - passing
    * - S5
      - ``cfg_alarm`` is set in ``clk_main`` and leaves on the ``clk_reg``
-       port with no synchronizer, so it can change at the receiver's
-       sampling edge.
-     - serious
-     - The slice alarms are combined in one ``clk_main`` flip-flop,
-       synchronized into ``clk_reg`` by ``ccu_sync``, and drive
-       ``cfg_alarm`` from there. The path is listed as a crossing.
-     - sign-off crossing check of the top, top ``+test=ecc`` reading
-       ``cfg_alarm``
+       port with no synchronizer.
+     - The slice alarms are combined in one ``clk_main`` flip-flop and
+       synchronized into ``clk_reg`` by ``ccu_sync``, which drives
+       ``cfg_alarm``. The path is listed as a crossing.
+     - top ``ecc`` (``cfg_alarm`` across a register reset), sign-off
+       crossing check of the placed top (run T8)
+     - passing, routed top not yet checked
+   * - D1
+     - A request for a line under eviction has no chain to wait in. It
+       is looked up at once and sends a second recall or invalidation,
+       or the way is cleared early and the request's L2 read overtakes
+       the writeback.
+     - The evicted line keeps its tag in the evicting state until the
+       eviction ends, and requests that meet it wait and are looked up
+       again.
+     - ``message-victim-wait`` (second recall in flight),
+       ``message-victim-hold`` (L2 read overtakes a writeback), slice
+       ``evict``
+     - passing
+   * - D2
+     - The forward of a handover started once the top's bank port stage
+       had taken the last write beat. The new owner received the line
+       and wrote it before the bank held the old data.
+     - The forward waits for the bank's write acknowledge.
+     - top ``buffers`` (eight handovers while the bank takes about one
+       write beat in four)
+     - passing

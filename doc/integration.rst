@@ -4,17 +4,32 @@ Poplar-CCU integration notes
 Poplar-CCU is delivered as one hard block, ``ccu_top``. It contains four
 placed copies of the hardened directory slice ``ccu_slice``
 (``u_slice0`` to ``u_slice3``) in a 2x2 array, with the core ports,
-crossbars, L2 port registers and register file in a central spine. The
-die is about 2,190 x 2,500 um (plan estimate, derived in Poplar-CCU
-plan, section Floorplan). All ports are synchronous to ``clk_main``
-except the ``cfg_*`` port, which runs on ``clk_reg``. The port behaviour
-is specified in Poplar-CCU interface.
+crossbars, L2 port registers and register file in a central spine. With
+the slice of run P5 the floorplan gives a die of 2,274.24 x 2,619.54 um,
+which is still subject to the top's global route. All ports are
+synchronous to ``clk_main`` except the ``cfg_*`` port, which runs on
+``clk_reg``. The port behaviour is specified in Poplar-CCU interface.
+
+The slices are built with ``LINE_BUFFERS`` = 2, the setting whose cell
+count comes nearest the slice estimate. A slice then holds one PutM at a
+time, and the top bench's ``workload`` run reaches 824 lookups per 1,000
+cycles against the specification's 2,000. The uncontended and contended
+latency limits are met (13 and 121 cycles against 13 and 128).
 
 Hand-off views
 --------------
 
 The Makefile builds every view from a clean checkout with the installed
-tools. None of them has been built yet.
+tools. ``make views-ccu_slice`` writes the slice views from the routed
+slice:
+
+* ``build/ccu_slice/ccu_slice.lef``, the abstract
+* ``build/ccu_slice/ccu_slice_slow.lib``, ``ccu_slice_typ.lib`` and
+  ``ccu_slice_fast.lib``, the timing models
+
+None of the views has been built from a routed database yet. The top's
+placement runs so far used slice views written from the placed slice
+without its clock tree.
 
 =========  ========================================================
 view       contents
@@ -116,12 +131,14 @@ synchronizers and disables the SRAMs, so shift writes no directory
 entry. In functional use ``scan_en`` and ``test_mode`` are held low.
 
 =========  ==========  =============================  ================
-chains     clock       logic                          length (est.)
+chains     clock       logic                          length
 =========  ==========  =============================  ================
-0 to 15    clk_main    slice n on chains 4n to 4n+3   about 675
-16 to 19   clk_main    top fabric                     close to 675
-20         clk_reg     register port interface        about 100
+0 to 15    clk_main    slice n on chains 4n to 4n+3   about 830
+16 to 19   clk_main    top fabric                     about 1,650
+20         clk_reg     register port interface        91
 =========  ==========  =============================  ================
+
+The longest chain shifts in about 66 us.
 
 Scan does not reach the SRAM arrays.
 
@@ -144,6 +161,10 @@ What the chip must provide
   the limits on outstanding requests, the holding of invalidations and
   recalls while a grant is due, and keeping an evicted line in the
   writeback buffer until the put acknowledge or an error arrives.
+* A core side that takes two response lanes. Data grants arrive on
+  ``coreN_rsp_*``, while put acknowledgements, grants without data and
+  error responses arrive on the narrow ``coreN_rsp_ack_*`` lane. The two
+  lanes are not ordered against each other or against the recalls.
 * L2 banks as in Poplar-CCU interface, section Top ports. Bank B serves
   the lines with A[6:5] = B, answers in request order with four read
   beats or one write acknowledge, and holds a beat while ``ready`` is
@@ -157,13 +178,19 @@ What the chip must provide
 Open items
 ----------
 
-* No view has been built and no flow run has reached global routing.
-  The die size, spine width and pin positions are plan estimates until
-  the top's global route has run.
-* The slice budgets, and with them the slice views, change once after
-  the first flat run.
+* The top has not been taken through clock tree and routing. Trial
+  global routes of the placed top overflow in every run so far, so the
+  spine width, the die size and the pin positions may still change.
+* No full sign-off run has been made on either level.
+* The crossing entries of the top sign-off configuration have passed
+  the crossing check on the placed top only, and are checked again on
+  the routed top.
+* The slice budgets are set once more after the first flat run, and the
+  slice views change with them.
+* The throughput limit is not met (824 of 2,000 lookups per 1,000
+  cycles).
+* The static drop has not been analysed. It uses the activity of the
+  ``workload`` run.
 * The kit's fast SRAM view is characterized at -55 C, not at the cells'
   -40 C.
-* The static IR figure needs the activity of the ``workload`` run,
-  which has not run yet.
 * The directory SRAMs have no test access at the block boundary.

@@ -11,9 +11,8 @@ common fabric sits in a central spine between the slices.
 
 This note is the specification of the block with its floorplan and
 clocking. What is seen at the ports and registers is given in Poplar-CCU
-interface. All areas, pin slots and delays below that no run has
-measured yet are plan estimates, and the floorplan figures will be
-recomputed from the first synthesis.
+interface. A figure that a run has measured names that run, and every
+other area, pin slot and delay below is a plan estimate.
 
 Names
 -----
@@ -37,7 +36,7 @@ top port prefixes        ``core0_`` to ``core3_``, ``l2b0_`` to ``l2b3_``,
                          ``cfg_``
 slice port prefixes      ``req_``, ``rpl_``, ``rsp_``, ``rsp_ack_``,
                          ``rcl_``, ``l2_req_``, ``l2_rsp_``, ``csr_``
-sizing parameter         ``LINE_BUFFERS``, 2 to 6, planned 4
+sizing parameter         ``LINE_BUFFERS``, 2 to 6, set to 2
 bench figures            ``slice_grant_cycles``, ``grant_cycles``,
                          ``contended_grant_cycles``,
                          ``lookups_per_kcycle``
@@ -48,7 +47,8 @@ Units
 
 The slice contains:
 
-* ingress registers on the input ports
+* ingress registers on the input ports and a two-entry request skid
+  buffer
 * the pending table, eight entries with line-address match and in-order
   chains per line
 * the lookup pipeline with its transition logic and bypass
@@ -58,22 +58,30 @@ The slice contains:
 * the line buffers (``LINE_BUFFERS``) and the writeback-before-forward
   sequencer
 * invalidation-ack collection in the table entries
-* the egress arbiter and output registers
+* the L2 port with its response order queue
+* the egress stages, each an output register with a spare slot
 * the ECC log, the error injection register and the lookup counter
 * the register-bus decode
 
 The top contains:
 
-* four core ports, each with input registers, a request queue, a reply
-  buffer and output registers
+* four core ports, each with a three-entry request queue, a reply stage
+  and the response, acknowledge and recall stages at the pins
 * the request crossbar (request and reply lanes, round-robin per slice,
   a PutM or a recall reply kept whole)
 * the response crossbar (data response, acknowledge and recall lanes,
   round-robin per core, data bursts kept whole)
+* four slice links, the register stages between the crossbars and each
+  slice
 * four L2 port register stages at the south pins
 * the register port with its clock-domain crossing and ``cfg_alarm``
 * the register file with the cycle counter and the snapshot logic
 * the reset synchronizers
+
+The request queue keeps a separate order for each slice. It offers the
+crossbar the oldest request of one slice at a time and passes the offer
+to the next slice when the request is not taken, so requests to one
+slice keep their order and a busy slice delays only its own requests.
 
 The data response, acknowledge and recall lanes run independently, so a
 recall or invalidation can reach a core ahead of a grant that left the
@@ -99,12 +107,12 @@ Hamming code and an overall parity bit) cover the 26 data bits.
 =========  ==========  ===============================================
 bits       field       contents
 =========  ==========  ===============================================
-[2:0]      transient   0 when the line is stable, otherwise the
-                       transaction in progress
-[6:3]      sharers     bit n set when core n holds the line
-[8:7]      state       MSI state, codes below
-[25:9]     tag         A[31:15]
-[31:26]    check       SEC-DED check bits over [25:0]
+[16:0]     tag         A[31:15]
+[18:17]    state       MSI state, codes below
+[22:19]    sharers     bit n set when core n holds the line
+[25:23]    transient   0 none, 1 invalidating, 2 recalling, 3 evicting
+[30:26]    check       Hamming check bits
+[31]       parity      overall parity
 =========  ==========  ===============================================
 
 =====  ========  ======================================================
@@ -117,10 +125,15 @@ code   state     meaning
 =====  ========  ======================================================
 
 The code is linear, so the Invalid entry (all data bits zero) encodes to
-the all-zero word. The reset sweep writes that word. The non-zero
-transient codes are assigned in Poplar-CCU slice. A way with a non-zero
-transient code belongs to a pending-table entry and is never chosen as a
-victim.
+the all-zero word. The reset sweep writes that word. A way with a
+non-zero transient code belongs to a transaction and is never chosen as
+a victim.
+
+An evicted line keeps its tag in its way in the evicting state until the
+last invalidation acknowledge has arrived or the bank has acknowledged
+its writeback. Only then is the way given to the new line. A request
+that meets the line in that state waits and is looked up again after the
+eviction ends, and later requests to the line chain behind it.
 
 Lookup pipeline
 ---------------
@@ -131,50 +144,47 @@ A slice starts a lookup every second cycle. Each stage takes one cycle.
 stage  work
 =====  ==============================================================
 I      pick the oldest ready table entry, or the arriving request when
-       the table is empty, and drive its set through the read/write
+       it is not chained, and drive its set through the read/write
        address multiplexer straight to all four SRAMs
 R      SRAM access (5.2 ns clock-to-output at the slow corner), data
        captured in flip-flops beside each SRAM
-C      SEC-DED correction of the four entries and bypass of the two
-       previous lookups' updates
-X      tag compare, hit or victim way, transition, table and line
-       buffer updates, output registers loaded
-E      check-bit encoding of the changed entry
+C      SEC-DED correction of the four ways, bypass, tag compare, hit
+       or victim way and the write-back decision for each way
+X      transition, table and line buffer updates, output registers
+       loaded
+E      check-bit encoding of every written way
 W      write of the changed way, and of the corrected word of any other
        way that stage C corrected, from registers beside the SRAMs
 =====  ==============================================================
 
-The single SRAM port takes a read or a write in a cycle. A write falls
-five cycles after its read, so while a write is pending a read may
-start only on the cycle parity opposite to the pending writes. With no
-write pending a read starts at once, and the parity follows it. Lookups
-then run back to back every second cycle, and an idle slice starts a
-lookup in the cycle after a request arrives.
+The single SRAM port takes a read or a write in a cycle, and every
+lookup in flight holds the write slot five cycles after its read,
+whether or not it writes. A lookup may therefore start only when no
+lookup is in stage R, X or W. Lookups then sit at even distances and
+their writes all fall on the other parity. With the pipeline empty a
+lookup starts at once, so an idle slice starts a lookup in the cycle
+after a request arrives.
 
 The read address is not registered beside the SRAMs, because that
-register would add a cycle to each lookup. The two lookups that follow
-a lookup to the same set therefore read the SRAM before its write lands.
-Stage C replaces a way's entry with the X-stage register when the
-previous lookup changed that set and way, or else with the W-stage
-register when the lookup before that did. The bypass registers are
-loaded one cycle ahead of the next lookup's stage C, so stage X holds
-only the compare and the transition. This bypass is the only way a
-slice sees its last update.
+register would add a cycle to each lookup. The lookups 2 and 4 cycles
+behind a lookup read its set before its write lands. Every write of
+stage X (update, correction or poison mark) is kept for all four ways,
+unencoded, in the X-stage register, and the previous content moves to a
+second register when the next update arrives. Idle cycles do not clear
+them. Stage C takes a way from the newer register when its set and way
+match, else from the older, else from the decoder. This bypass is the
+only way a slice sees its last update.
 
-Error handling follows two rules, so that an error is counted once and
-no newer entry is overwritten:
-
-* A lookup that reads a way while an earlier lookup's correction or
-  poison write to it is still pending sees the same error. It handles
-  the error again and writes the same word, which is harmless, but does
-  not count or log it.
-* No correction write is made, and nothing is logged, for a way whose
-  entry the bypass replaced. The newer write already repairs that word.
+A way that the bypass replaced is neither written back nor counted,
+because the newer write already carries the corrected word. An upset is
+therefore counted and logged once, and no correction write lands over a
+newer update.
 
 A double-bit error writes the way back as poisoned, counts once in
-``ECC_UNCORR`` and sets the slice alarm. A request whose line is not in
-a good way of a poisoned set gets the error response, which also ends a
-PutM. A PutS gets the put acknowledge (Poplar-CCU interface, Errors).
+``ECC_UNCORR`` and sets the slice alarm. A poisoned way is never hit and
+never a victim. A request whose line is not in a good way of a poisoned
+set gets the error response, which also ends a PutM. A PutS gets the put
+acknowledge (Poplar-CCU interface, Errors).
 
 After each release of ``rst_main_n`` the slice writes the all-zero word
 to the 1,024 entries, one set per cycle in all four ways, with
@@ -188,24 +198,31 @@ Line buffers and handover
 A line buffer holds one line with its address and beat state. A recall
 reply with data (a handover from M, a downgrade to S or the eviction of
 an M line) or an accepted PutM takes a buffer. The sequencer writes the
-line to the L2 bank first and forwards it to the new holder only once
-the L2 path has accepted the last write beat. The line stays pending
-until then, so no L2 read of the line can overtake its writeback. A
-buffer is freed when the L2 write acknowledge has arrived and the last
-forward beat has left, whichever is later.
+line to the L2 bank first and forwards it to the new holder only after
+the bank's write acknowledge has arrived. The handshake on ``l2_req``
+is not enough, because the top's bank port stage can take the last beat
+some cycles before the bank does. The line stays pending until the
+acknowledge, so no L2 read of the line can overtake its writeback. A
+buffer is freed when the acknowledge has arrived and the last forward
+beat has left, whichever is later.
 
-An arriving PutM takes a buffer only while more than one is free,
-otherwise ``req_ready`` is held low. The request at the head of a line's
-chain can then always get a buffer for its recall. A request that needs
-a buffer when none is free stays in the table and is looked up again.
-``LINE_BUFFERS`` sets how many handovers a slice overlaps. It is set
-from the first synthesis, within 2 to 6, to bring the slice nearest
-16,000 cells.
+An arriving PutM takes a buffer only while more than one is free.
+Otherwise its header waits in the slice's input stage and ``req_ready``
+falls until a buffer is freed. The request at the head of a line's
+chain can then always get a buffer for its recall, which is reserved
+when the recall is sent. A request that needs a buffer when none is free
+sleeps in the table and is looked up again when a buffer is freed.
 
-The message model and the pipeline model (Poplar-CCU protocol models)
-check ownership, data, order and deadlock on these rules at the smallest
-size at which requests collide. Their findings and what they leave out
-are listed there.
+``LINE_BUFFERS`` is 2. Each buffer costs about 1,650 cells and 300
+flip-flops, and every setting is above the 16,000-cell estimate of the
+slice. Two buffers come nearest, with 18,127 logic cells in synthesis
+against 21,354 at four, and 18,003 logic cells and 3,326 flip-flops in
+slice run P5. The cost in throughput is given under Throughput below.
+
+The message model and the pipeline model (Protocol models) check
+ownership, data, order and deadlock on these rules at the smallest size
+at which requests collide. Their findings and what they leave out are
+listed there.
 
 Latency and throughput budget
 -----------------------------
@@ -229,34 +246,43 @@ total with L2 data (limits 7 and 13)           7      13
 total without data                             5      9
 =============================================  =====  =====
 
+The slice bench's ``latency`` run measures ``slice_grant_cycles`` = 7,
+and the top bench's ``latency`` run measures ``grant_cycles`` = 13.
+
 Contended handover
 ~~~~~~~~~~~~~~~~~~
 
-With four cores on one Modified line, each handover runs these steps at
-the home slice. The core replies four cycles after the recall and the
-bank acknowledges a write four cycles after its last beat, as the
-specification's 128-cycle limit assumes.
+With four cores asking for M on one line, the line passes from core to
+core in arrival order. The recall for the next handover is already
+waiting at the owner when its grant arrives, and the owner answers it
+after one access. The bank acknowledges a write four cycles after its
+last beat, as the specification's 128-cycle limit assumes. One handover
+then runs as follows, from the grant at one owner to the grant at the
+next. The split is a plan estimate, and the total matches the top
+bench's ``contended`` run, in which the grants of one line come 32
+cycles apart.
 
-==================================================  ======
-step                                                cycles
-==================================================  ======
-replay lookup of the waiting request                5
-recall out to the owner                             3
-owner's reply                                       4
-reply beats into a line buffer                      6
-writeback beats accepted by the L2 path             5
-forward to the new owner starts                     3
-total per handover                                  26
-==================================================  ======
+===================================================  ======
+step                                                 cycles
+===================================================  ======
+owner's access, then its reply to the held recall    3
+reply beats through the top into a line buffer       6
+write burst through the bank port stage to the bank  10
+bank's write acknowledge                             4
+acknowledge back to the slice through the top        3
+forward through the top to the new owner             6
+total per handover                                   32
+===================================================  ======
 
-A requester waits for at most three handovers, because the line passes
-from core to core in arrival order and the last handover is to the
-requester. We allow 28 cycles for each, which covers a wait for the read
-slot and one lost arbitration on the response lane, and add a whole
-uncontended request through the top. The grant then
-comes within about 3 x 28 + 13 = 97 cycles (plan estimate), which leaves
-31 cycles against the limit of 128. The ``contended`` run of the top
-testbench measures it.
+Waiting for the write acknowledge adds the bank's time and the return
+path to every handover. The longest wait is that of a core that asks
+again as soon as it has answered a recall. Its request joins the chain
+behind the other three cores, so its grant follows the rest of the
+handover that its own reply started (about 29 cycles) and three whole
+handovers, about 29 + 3 x 32 = 125 cycles from its reply (plan
+estimate). The ``contended`` run measures 121 cycles from the request's
+handshake, against the limit of 128. A cycle added to the handover path
+adds about four to this wait, so at most one more cycle fits.
 
 Throughput
 ~~~~~~~~~~
@@ -269,11 +295,11 @@ lookups per cycle.
 A fill takes four beats on the data response lane. The ``workload`` run
 sends from each core the balanced mix of Poplar-CCU interface, Latency
 and throughput, which holds two fills, one PutM, one upgrade and one PutS
-in every five lookups. Two lines enter each L1 and two leave, so the mix can run for any
-length of time. Put acknowledgements and dataless grants travel on the
-narrow acknowledge lane and take no data beats. For the arithmetic below
-each core works on private lines, so no recall or invalidation is
-sent.
+in every five lookups. Two lines enter each L1 and two leave, so the mix
+can run for any length of time. Put acknowledgements and dataless grants
+travel on the narrow acknowledge lane (``rsp_ack``) and take no data
+beats. For the arithmetic below each core works on private lines, so no
+recall or invalidation is sent.
 
 Per core, five lookups take ten cycles:
 
@@ -289,32 +315,25 @@ recall and reply            0                    0
 Each slice sees the same mix from all cores at 0.5 lookups per cycle.
 Its bank then carries 0.6 request beats per cycle (two reads and four
 write beats in ten cycles) and 0.9 response beats per cycle (eight read
-beats and one write acknowledge).
+beats and one write acknowledge). On a single response lane the three
+dataless messages would raise the data lane to 1.1 beats per cycle,
+which is why the acknowledge lane exists.
 
-The earlier mix of one fill, one PutM, one upgrade and one PutS per four
-lookups took one line into the L1 and removed two. At 0.5 lookups per
-cycle a core then loses a line every 8 cycles, so a full 256-line L1 is
-empty after about 2,048 cycles and the rate cannot be held. Balancing it
-with a second fill on a single response channel needs 8 + 3 = 11 beats in
-10 cycles, which is more than one beat per cycle. The separate
-acknowledge lane removes the three dataless messages from the data lane
-and brings the load to 0.8.
+The window of eight open requests per core bounds the rate as well.
+Without contention a fill is open for about 21 cycles and the other kinds
+for about 10, so the mix would need every slice busy in every cycle and
+almost no queueing at the same time (Top-level micro-architecture,
+Throughput). A completion lookup, where the design uses one, counts as a
+lookup.
 
-The window of eight outstanding requests per core is close to what the
-mix needs. A fill completes about 20 cycles after its request (13, the
-testbench bank's 4 and three more beats), and the other three kinds take
-9 to 14, a mean of about 14 cycles. At 0.5 requests per cycle each core
-then keeps about 7 of its 8 requests outstanding (plan estimate). The
-offered load exceeds what the slices serve by only about 10 %, so the
-``workload`` run sends each core's requests to the four slices in turn
-rather than at random, to keep each slice's table from running dry.
-The mean residency in a pending table must stay under 16 cycles (eight
-entries at 0.5 arrivals per cycle). The mix gives about 10 (plan
-estimate).
-
-A completion lookup, where the design uses one, counts as a lookup and
-lowers the beat rate further. The run reads the lookup rate through the
-snapshot registers and reports the beat use of each lane.
+The line buffers bound it further. With ``LINE_BUFFERS`` = 2 an arriving
+PutM needs both buffers free, so a slice holds one PutM at a time, and
+the PutM keeps its buffer for about 15 cycles until the bank acknowledges
+the write. At one PutM in five lookups this caps a slice near 0.33
+lookups per cycle, and waiting PutMs hold the core request lanes. The
+top bench's ``workload`` run gives 824 lookups per 1,000 cycles against
+the limit of 2,000 (1,366 with four buffers). The throughput limit is
+not met and stays open.
 
 Clocks
 ------
@@ -341,7 +360,8 @@ OCV, and hold at both the slow and the fast corner.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``ccu_clock_gate``, with
 ``scan_en`` on the test input. The RTL places them on wide register
-groups with one enable, such as the line buffers and the request queues.
+groups with one enable, such as the beats of a line buffer and the data
+registers of the top's register stages.
 
 Resets
 ------
@@ -366,24 +386,26 @@ in mid-traffic and makes an access in the first cycle after the release.
 Scan
 ----
 
-Full scan uses the kit's scan flip-flops. The chains are balanced by
-length within a domain, and no chain ends on the first stage of a
+Full scan uses the kit's scan flip-flops. The chains of one block and
+domain are of equal length, and no chain ends on the first stage of a
 synchronizer.
 
 ==========  ==========  ============================  ================
-chains      clock       contents                      length (est.)
+chains      clock       contents                      length
 ==========  ==========  ============================  ================
-0 to 15     clk_main    slice n on chains 4n to 4n+3  about 675 each
-16 to 19    clk_main    top fabric                    close to the
-                                                      slice chains
-20          clk_reg     register port interface       about 100
+0 to 15     clk_main    slice n on chains 4n to 4n+3  about 830 each
+16 to 19    clk_main    top fabric                    about 1,650 each
+20          clk_reg     register port interface       91
 ==========  ==========  ============================  ================
+
+The lengths follow from the flip-flop counts of slice run P5 (3,326) and
+of the top's synthesis (6,682, of which 91 are on ``clk_reg``).
 
 A slice has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The
 top brings each slice chain to a separate port pair and adds five
 chains for the fabric, one domain per chain, so the top has 21
-``scan_in`` and 21 ``scan_out`` ports. In mode ``shift`` both clocks run at 40 ns, so the
-longest chain shifts in about 27 us.
+``scan_in`` and 21 ``scan_out`` ports. In mode ``shift`` both clocks
+run at 40 ns, so the longest chain shifts in about 66 us.
 
 Clock-domain crossings
 ----------------------
@@ -444,7 +466,8 @@ Slice
 
 The slice core is a 3:2 tall rectangle at 54 % utilization, counting
 standard cells and SRAMs over the core after scan insertion and before
-timing repair. The estimate of 16,000 cells gives the area as follows.
+timing repair. The estimate of 16,000 cells gave the area as follows
+(plan estimate).
 
 =============================  ======  ===============  ===========
 item                           count   area each (um2)  area (um2)
@@ -461,9 +484,10 @@ total                                                   509,054
 * On the site grid (0.48 um) and the row height (3.78 um) this becomes
   1,646 sites by 315 rows, 790.08 x 1,190.70 um, at 54.1 %.
 
-Each line buffer holds about 290 flip-flops and adds about 22,000 um2 of
-cells. Over the allowed range of 2 to 6 buffers the core width moves
-between about 755 and 825 um.
+Slice run P5 has 18,003 logic cells and 3,326 flip-flops, and its core
+at the same rule is 831.8 x 1,251.2 um at 53.8 % (57.7 % after
+placement repair). The core grows with the cell count, and the rest of
+the floorplan is unchanged.
 
 The floorplan follows the data flow from the SRAMs to the east edge:
 
@@ -476,10 +500,14 @@ The floorplan follows the data flow from the SRAMs to the east edge:
   way 1 (MX) so that their pin edges face an 80 um channel, and ways 2
   and 3 repeat the pair 60 um lower. The column is 4 x 118.78 + 80 + 80 +
   60 = 695 um tall and leaves about 248 um above and below.
-* The stage-R capture flip-flops and the stage-W write registers with
-  their hold buffers sit in the two channels. Placement blockages keep
-  other cells out. A channel holds about 150 flip-flops, about 35 % of
-  its area, and about 150 wires.
+* Each pin channel has a partial placement blockage that lets other
+  logic fill at most 25 % of it, so the SRAM pins keep their routing
+  room. The blockages are made soft after global placement, because the
+  legalizer treats any other blockage as closed.
+* The stage-R capture flip-flops and the stage-W write registers are
+  placed by the timing-driven placer, not held in the channels. In run
+  P5 the capture flip-flops sit 10 to 300 um from the SRAM outputs, and
+  the SRAM read keeps 1.17 ns of setup slack.
 * Correction, the bypass, the resolve logic and the pending table sit
   in the 373 um strip east of the column. The line buffers and the
   ingress and egress registers run along the east edge.
@@ -522,8 +550,10 @@ signals run in the spine on Metal2, Metal4 and TopMetal1.
   ``clk_main`` and ``rst_main_n``). 550 um holds about 2,460 pin slots
   on those three layers, about 1,570 after the router's reductions, so
   the pins take about 73 %.
-* Even at 25 um2 a cell, the top's 12,000 cells fill less than a
-  quarter of a 550 um spine.
+* The top's own logic synthesizes to about 16,300 cells against the
+  12,000 estimated, most of the difference being the spare registers of
+  the register stages and the request queues. Even at 25 um2 a cell
+  that fills less than a third of a 550 um spine.
 
 The die follows from the slice outline:
 
@@ -534,8 +564,11 @@ The die follows from the slice outline:
   rounded up to 2,500 um, which leaves about 4 um to the north and south
   die edges.
 
-The die is about 2,190 x 2,500 um (plan estimate). Global routing
-decides the final spine width.
+The die is about 2,190 x 2,500 um (plan estimate). With the slice of run
+P5 (outline 852.0 x 1,273.86 um) the top floorplan gives 2,274.24 x
+2,619.54 um. The global route of the top has overflowed in every run so
+far, including one with a 700 um spine, so the spine width is still
+open (run records).
 
 * Core ports are on the north edge over the spine and the L2 ports on
   the south edge over the spine. The register port, ``clk_reg``,
@@ -543,8 +576,9 @@ decides the final spine width.
   ``clk_main`` and ``rst_main_n`` enter on the north edge at the spine's
   centre line.
 * The core ports, request queues and both crossbars sit at the spine's
-  north end. The L2 port registers sit at the south end, with input pins
-  going straight into flip-flops and output flip-flops driving the pins.
+  north end. The L2 port registers sit at the south end. A bank input
+  reaches a flip-flop through one multiplexer, and a bank output leaves
+  from a flip-flop with only wire in between.
   The register file sits in the middle of the spine.
 * The plain channel between the north and south rows is at most 50 um
   wide and carries the register port and scan wires from the west edge.
@@ -567,12 +601,13 @@ level          share   measured from
                        to the top cells and the slices' supply pins
 =============  ======  ==============================================
 
-In the slice, Metal1 rails under the cells are joined by horizontal
-Metal5 straps and by vertical TopMetal1 straps. The Metal5 straps also
-cross the SRAMs' vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``
-and ``VSS!``), and ``VDDARRAY!`` joins the core supply. The TopMetal1
-straps are the slice's supply pins. Slice signals stay on Metal1 to
-Metal5.
+In the slice, the Metal1 rails under the cells join the vertical
+TopMetal1 straps directly. Horizontal Metal5 straps form a macro grid
+over the SRAMs only, where they cross the SRAMs' vertical Metal4 supply
+pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and ``VDDARRAY!`` joins the
+core supply. A Metal5 strap field over the whole core left the rails
+without a via stack to TopMetal1. The TopMetal1 straps are the slice's
+supply pins. Slice signals stay on Metal1 to Metal5.
 
 The top runs horizontal TopMetal2 straps over the whole die and joins
 them to the slices' TopMetal1 pins, which cross them at right angles.
@@ -613,8 +648,9 @@ instance, and leaves the slice about 2.8 ns from pin to register. The
 slice registers its ports at the edge, so it uses little of that. Hold
 budgets start at zero outside delay.
 
-Inside the slice the SRAM read stage has about 1.5 ns of setup slack at
-the slow corner, so the capture flip-flops sit at the SRAM output pins.
+Inside the slice the SRAM read stage keeps 1.17 ns of setup slack at
+the slow corner in run P5, so the capture flip-flops need not sit at the
+SRAM output pins.
 SRAM input hold reaches 0.9 ns at the slow corner, so the write
 registers beside the SRAMs get hold buffers. The read address comes
 from stage I logic about 1 mm away with more than 3 ns of setup slack.

@@ -212,7 +212,7 @@ A PutM is acknowledged only once its fourth beat is in the slice.
 Line buffers
 ------------
 
-There are ``LINE_BUFFERS`` buffers (2 to 6, default 4). Each holds four
+There are ``LINE_BUFFERS`` buffers (2 to 6, set to 2). Each holds four
 64-bit beats, the line address, a beat count and the state of its write and
 forward bursts.
 
@@ -300,8 +300,10 @@ We had to settle these points, which the plan leaves open.
 Size
 ----
 
-A quick Yosys mapping on the slow library gives the counts below (cells
-include the four SRAMs and the clock gates).
+A quick Yosys mapping on the slow library, with ABC's default script,
+gives the counts below (cells include the four SRAMs and the clock
+gates). The flow's synthesis maps for delay and gives more cells; its
+counts, which set ``LINE_BUFFERS`` to 2, are in the run records.
 
 =================  ======  ==========
 ``LINE_BUFFERS``   cells   flip-flops

@@ -1,6 +1,6 @@
 // Line buffers with the writeback-before-forward sequencer.
 module ccu_line_buffers #(
-  parameter LINE_BUFFERS = 4
+  parameter LINE_BUFFERS = 2
 ) (
   input  wire                    clk,
   input  wire                    rst_n,

@@ -1,6 +1,6 @@
 // Pending table: request ingress, line chains, lookup selection and the recall and acknowledge senders.
 module ccu_pend_table #(
-  parameter LINE_BUFFERS = 4
+  parameter LINE_BUFFERS = 2
 ) (
   input  wire                    clk,
   input  wire                    rst_n,
