@@ -36,7 +36,7 @@ not been done yet. Figures are from the commits and runs named below.
 | slice start utilization | 54 % | 53.8 % (57.7 % placed) | run P5 |
 | setup, hold, IR, DRC, LVS at sign-off | see signoff/ | not run | |
 
-Open items are listed with their figures in `tb/pending` and
+Open items are listed with their figures in
 `signoff/pending`. The workload miss is explained in runs/README.rst:
 with `LINE_BUFFERS` = 2, the setting whose cell count comes nearest the
 estimate, a slice holds one PutM at a time.
