@@ -91,14 +91,20 @@ Crossbar arbitration
 The request crossbar routes a core's request to the slice in its
 ``addr[1:0]`` (A[6:5]) and passes ``addr[26:2]`` and the core number. A
 reply goes to the slice in ``tag[4:3]`` and carries ``tag[2:0]``. The
-response crossbar routes on the ``core`` field of each slice output. A
-recall leaves with the home bits put back, as ``addr`` = {slice address,
-slice number} and ``tag`` = {slice number, table index}.
+response crossbar routes on the ``core`` field of each slice output. The
+slice link stores that field of a response one-hot, so the response lanes
+select on a flip-flop rather than on a compare. A recall leaves with the
+home bits put back, as ``addr`` = {slice address, slice number} and
+``tag`` = {slice number, table index}.
 
 Each lane has its own ``ccu_rr_arbiter``:
 
-* The arbiter grants the first requester at or after its pointer, and the
-  pointer moves to the next requester after the winner's last beat.
+* The arbiter grants the first requester after the last winner. It keeps
+  a mask of the requesters after the winner, picks the first masked
+  request, and falls back to the first request when none is masked.
+* The mask moves on every taken beat. Inside a locked message the grant
+  is the same on every beat, so the mask ends as if it moved on the last
+  beat alone, and ``last`` reaches only the lock.
 * A beat without ``last`` locks the lane to its sender until the last beat
   passes, so a PutM, a recall reply and a data burst are never
   interleaved. A locked lane waits for its sender rather than serve
@@ -118,6 +124,22 @@ a PutM burst is always offered first, because its lane is locked to the
 port. The offer and the entry valid bits are registers, so the crossbar
 sees the same timing as from a two-entry stage, and ``req_ready`` stays a
 flip-flop that is high while an entry will be free.
+
+Two late inputs reach the offer registers through a short path:
+
+* The crossbar's ready arrives after the arbitration of every lane. The
+  next offer is computed for both values of ``taken`` and the ready
+  selects between them at the end.
+* ``req_valid`` and ``req_addr[1:0]`` arrive from the pins. Each of the
+  two results is computed once without the arriving request and once
+  with it as the head of its slice, and the pins select at the end. The
+  arriving request is a head when no staying entry holds its slice, which
+  is one lookup in a four-bit vector.
+
+The round-robin pointer is one-hot. The offered entry's ``addr[1:0]`` and
+``last`` are kept in registers of their own beside the offer, so the
+crossbar routes and locks without going through the entry multiplexer.
+The duplicated next-state logic costs about 190 cells per queue.
 
 In the ``workload`` run the cores move through their line pools almost
 in step and often want the same slice. With a plain two-entry stage the
@@ -237,7 +259,7 @@ Size
 ----
 
 Yosys (``synth``, then ``abc`` with the slow library) with the slice as a
-black box gives 16,285 cells for the top, of which 6,682 are flip-flops and
+black box gives 17,089 cells for the top, of which 6,738 are flip-flops and
 104 are clock gates. This is above the 12,000-cell estimate. The spare
 registers of the two-entry stages account for most of the difference, and
-the request queues for about 1,850 cells.
+the request queues for about 2,600 cells.

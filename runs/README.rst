@@ -224,6 +224,7 @@ T7     db71d4f  P3            place  -1.08     -7.49     +0.35    413,565      n
 S1     db71d4f  P3            place  -0.97     -17.14    +0.33    236,143      n/a  656,323 (33.8 %)
 T8     db71d4f  P3            place  -0.72     -13.21    +0.35    403,766      n/a  752,412 (48.8 %)
 T9     db71d4f  P5            place  -0.65     -12.04    +0.34    420,495      n/a  744,191 (50.8 %)
+T10    arbiter  P5            place  -0.05     -0.21     n/a      not run      n/a  754,143 (51.5 %)
 =====  =======  ============  =====  ========  ========  =======  ===========  ===  ========================
 
 The slice views come from slice runs P3 (899.52 x 1,341.9 um, four line
@@ -412,3 +413,33 @@ No clock tree, detailed routing, static drop or power analysis has run at
 the top, and the TopMetal2 strap sizes rest on a hand estimate. The scan
 chains have not been shifted in simulation. ``runs/ccu_top_place.png``
 shows T9.
+
+T10: control paths at the spine's north end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T9 missed by 0.65 ns on the request crossbar's arbiters (endpoint
+``locked``), the per-slice request queue's ``offer`` and ``pointer``
+(fed by ``coreN_req_valid`` and ``coreN_req_addr[1:0]`` through 8 to 10
+gate levels) and the response lanes' core select. The RTL was changed at
+those causes: the arbiter keeps a one-hot owner and picks from a mask of
+the requesters after the last winner, the queue keeps a one-hot pointer
+and works out its next offer for both values of ``taken`` so that the
+pins and the crossbar ready only pick among results at the last mux, and
+the response ``core`` field is stored one-hot.
+
+=====  =================  ==================  ====================
+run    WNS before repair  WNS / TNS after     placed cell area
+=====  =================  ==================  ====================
+T9     -5.418             -0.647 / -12.04     744,191 um2
+T10    -6.119             -0.046 / -0.211     754,143 um2
+=====  =================  ==================  ====================
+
+The worst remaining paths are a core port's reply stage fed by the reply
+crossbar's ready (-0.046 ns), the request crossbar's data select to
+``slice2_req_addr`` (-0.038 ns) and two pin paths into the queue's new
+registers. Placement noise moves WNS by about 0.05 ns between runs. The
+flow's synthesis of the top grows from 18,491 to 19,295 cells without
+buffers and ties. The top bench gives the same figures as before, and
+200,000 random cycles of the old and new queue and arbiter side by side
+showed no difference. T10 ran in a scratch build folder from the same
+scripts; global route was not run.

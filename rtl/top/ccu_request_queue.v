@@ -18,77 +18,137 @@ module ccu_request_queue #(
   reg  [DEPTH-1:0]       valid;
   reg  [DEPTH-1:0]       offer;       // entry driving the output
   reg  [DEPTH*DEPTH-1:0] ahead;       // [DEPTH i + j]: entry j holds an older request for the slice of entry i
-  reg  [1:0]             pointer;     // index of the last offered entry
+  reg  [DEPTH-1:0]       last_offer;  // one-hot, entry offered last
+  reg  [1:0]             offer_home;  // copy of the offered entry's addr[1:0]
+  reg                    offer_last;  // copy of the offered entry's last
   reg                    in_burst;
   reg  [1:0]             burst_home;
   wire [97*DEPTH-1:0]    entry;
 
   // OUTPUT
+  // The crossbar routes and locks on the slice and last bits, so they come from their own copies
+  // rather than through the entry multiplexer.
   wire taken = out_valid && out_ready;
 
   assign out_valid = |offer;
 
+  reg [96:0] offer_data;
+
   always @(*) begin : select
     integer i;
-    out_data = 97'd0;
+    offer_data = 97'd0;
     for (i = 0; i < DEPTH; i = i + 1)
-      out_data = out_data | ({97{offer[i]}} & entry[97*i +: 97]);
+      offer_data = offer_data | ({97{offer[i]}} & entry[97*i +: 97]);
+    out_data = {offer_data[96:67], offer_home, offer_data[64:1], offer_last};
   end
 
-  // NEXT STATE
-  wire [DEPTH-1:0] leave = offer & {DEPTH{taken}};
-  wire [DEPTH-1:0] first_free = ~valid & (valid + {{(DEPTH-1){1'b0}}, 1'b1});
-  wire [DEPTH-1:0] allocate = {DEPTH{in_valid && in_ready}} & first_free;
-  wire [DEPTH-1:0] valid_next = (valid & ~leave) | allocate;
-  wire             burst_next = taken ? !out_data[0] : in_burst;
-  wire [1:0]       burst_home_next = taken ? out_data[66:65] : burst_home;
-
-  reg [DEPTH*DEPTH-1:0] ahead_next;
-  reg [DEPTH-1:0]       same_home;
-  reg [2*DEPTH-1:0]     home_next;
-  reg [DEPTH-1:0]       head_next;
-  reg [DEPTH-1:0]       burst_pick;
-
-  always @(*) begin : heads
-    integer i;
-    for (i = 0; i < DEPTH; i = i + 1) begin
-      same_home[i] = valid[i] && entry[97*i + 65 +: 2] == in_data[66:65];
-      home_next[2*i +: 2] = allocate[i] ? in_data[66:65] : entry[97*i + 65 +: 2];
-    end
-    for (i = 0; i < DEPTH; i = i + 1) begin
-      if (allocate[i])
-        ahead_next[DEPTH*i +: DEPTH] = same_home & ~leave;
-      else
-        ahead_next[DEPTH*i +: DEPTH] = ahead[DEPTH*i +: DEPTH] & ~leave;
-      head_next[i] = valid_next[i] && (ahead_next[DEPTH*i +: DEPTH] & valid_next) == {DEPTH{1'b0}};
-      burst_pick[i] = burst_next && head_next[i] && home_next[2*i +: 2] == burst_home_next;
-    end
-  end
-
-  // The rest of a burst goes first, because its lane waits for this port. Otherwise a request that was
-  // not taken hands the output to the next slice's request, so a busy slice never holds up the others.
-  wire [DEPTH-1:0] others = head_next & ~(offer & ~leave);
-  wire [DEPTH-1:0] choice = |burst_pick ? burst_pick : (|others ? others : head_next);
-
-  reg [DEPTH-1:0] offer_next;
-  reg [1:0]       pointer_next;
-
-  always @(*) begin : round_robin
+  // ROUND ROBIN AFTER THE LAST OFFER
+  function [DEPTH-1:0] rotate_pick;
+    input [DEPTH-1:0] choice;
+    input [DEPTH-1:0] pointer;
     integer c;
     integer k;
     integer j;
-    offer_next = {DEPTH{1'b0}};
-    pointer_next = pointer;
-    for (c = 0; c < DEPTH; c = c + 1) begin
-      for (k = DEPTH; k >= 1; k = k - 1) begin
-        j = (c + k) % DEPTH;
-        if (pointer == c[1:0] && choice[j]) begin
-          offer_next = {{(DEPTH-1){1'b0}}, 1'b1} << j;
-          pointer_next = j[1:0];
+    begin
+      rotate_pick = {DEPTH{1'b0}};
+      for (c = 0; c < DEPTH; c = c + 1) begin
+        for (k = DEPTH; k >= 1; k = k - 1) begin
+          j = (c + k) % DEPTH;
+          if (pointer[c] && choice[j])
+            rotate_pick = {{(DEPTH-1){1'b0}}, 1'b1} << j;
         end
       end
     end
+  endfunction
+
+  // ENTRY VALID AND ORDER
+  wire [DEPTH-1:0] leave = offer & {DEPTH{taken}};
+  wire [DEPTH-1:0] first_free = ~valid & (valid + {{(DEPTH-1){1'b0}}, 1'b1});
+  wire             push = in_valid && in_ready;
+  wire [DEPTH-1:0] allocate = {DEPTH{push}} & first_free;
+  wire [1:0]       in_home = in_data[66:65];
+
+  reg [DEPTH*DEPTH-1:0] ahead_next;
+  reg [DEPTH-1:0]       same_home;
+  reg [2*DEPTH-1:0]     home;
+  reg [DEPTH-1:0]       last;
+
+  always @(*) begin : order
+    integer i;
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      home[2*i +: 2] = entry[97*i + 65 +: 2];
+      last[i] = entry[97*i];
+      same_home[i] = valid[i] && !leave[i] && home[2*i +: 2] == in_home;
+    end
+    for (i = 0; i < DEPTH; i = i + 1)
+      ahead_next[DEPTH*i +: DEPTH] = allocate[i] ? same_home : ahead[DEPTH*i +: DEPTH] & ~leave;
   end
+
+  // NEXT OFFER FOR EITHER TAKEN
+  // The offer is worked out for both values of taken, which arrives late through the crossbar, and
+  // for an arriving request that is a head or a burst, which arrives late from the pins. Those
+  // signals only select among the results.
+  genvar t;
+  generate
+    for (t = 0; t < 2; t = t + 1) begin : g_taken
+      wire [DEPTH-1:0] staying = t ? valid & ~offer : valid;
+      wire [DEPTH-1:0] kept = t ? {DEPTH{1'b0}} : offer;
+      wire             burst = t ? !offer_last : in_burst;
+      wire [1:0]       burst_slice = t ? offer_home : burst_home;
+      reg  [DEPTH-1:0] head_stay;
+      reg  [DEPTH-1:0] burst_stay;
+      reg  [3:0]       held;          // slice with a staying entry
+
+      always @(*) begin : heads
+        integer i;
+        held = 4'd0;
+        for (i = 0; i < DEPTH; i = i + 1) begin
+          head_stay[i] = staying[i] && (ahead[DEPTH*i +: DEPTH] & staying) == {DEPTH{1'b0}};
+          burst_stay[i] = burst && head_stay[i] && home[2*i +: 2] == burst_slice;
+          held = held | ({4{staying[i]}} & (4'd1 << home[2*i +: 2]));
+        end
+      end
+
+      // The arriving request is a head when no staying entry has its slice.
+      wire new_head = push && !held[in_home];
+      wire new_burst = new_head && burst && in_home == burst_slice;
+
+      // The rest of a burst goes first, because its lane waits for this port. Otherwise a request that
+      // was not taken hands the output to the next slice's request, so a busy slice never holds up the
+      // others.
+      wire [DEPTH-1:0] head_new = head_stay | first_free;
+      wire [DEPTH-1:0] choice_stay = |burst_stay ? burst_stay : (|(head_stay & ~kept) ? head_stay & ~kept : head_stay);
+      wire [DEPTH-1:0] choice_new = |burst_stay ? burst_stay : (|(head_new & ~kept) ? head_new & ~kept : head_new);
+      wire [DEPTH-1:0] pick_stay = rotate_pick(choice_stay, last_offer);
+      wire [DEPTH-1:0] pick_new = rotate_pick(choice_new, last_offer);
+      wire [DEPTH-1:0] pointer_stay = |choice_stay ? pick_stay : last_offer;
+
+      reg [1:0] home_stay;
+      reg [1:0] home_new;
+      reg       last_stay;
+      reg       last_new;
+
+      always @(*) begin : picked
+        integer i;
+        home_stay = 2'd0;
+        home_new = |(first_free & pick_new) ? in_home : 2'd0;
+        last_stay = 1'b0;
+        last_new = |(first_free & pick_new) & in_data[0];
+        for (i = 0; i < DEPTH; i = i + 1) begin
+          home_stay = home_stay | ({2{pick_stay[i]}} & home[2*i +: 2]);
+          home_new = home_new | ({2{pick_new[i] & !first_free[i]}} & home[2*i +: 2]);
+          last_stay = last_stay | (pick_stay[i] & last[i]);
+          last_new = last_new | (pick_new[i] & !first_free[i] & last[i]);
+        end
+      end
+
+      wire [DEPTH-1:0] offer_next = new_burst ? first_free : (new_head ? pick_new : pick_stay);
+      wire [DEPTH-1:0] last_offer_next = new_burst ? first_free : (new_head ? pick_new : pointer_stay);
+      wire [1:0]       offer_home_next = new_burst ? in_home : (new_head ? home_new : home_stay);
+      wire             offer_last_next = new_burst ? in_data[0] : (new_head ? last_new : last_stay);
+      wire             in_ready_next = push ? !(&(staying | first_free)) : !(&staying);
+    end
+  endgenerate
 
   // CONTROL REGISTERS
   always @(posedge clk or negedge rst_n) begin
@@ -96,18 +156,30 @@ module ccu_request_queue #(
       valid <= {DEPTH{1'b0}};
       offer <= {DEPTH{1'b0}};
       ahead <= {(DEPTH*DEPTH){1'b0}};
-      pointer <= 2'd0;
+      last_offer <= {{(DEPTH-1){1'b0}}, 1'b1};
+      offer_home <= 2'd0;
+      offer_last <= 1'b0;
       in_burst <= 1'b0;
       burst_home <= 2'd0;
       in_ready <= 1'b0;
     end else begin
-      valid <= valid_next;
-      offer <= offer_next;
+      valid <= (valid & ~leave) | allocate;
       ahead <= ahead_next;
-      pointer <= pointer_next;
-      in_burst <= burst_next;
-      burst_home <= burst_home_next;
-      in_ready <= !(&valid_next);
+      if (taken) begin
+        offer <= g_taken[1].offer_next;
+        last_offer <= g_taken[1].last_offer_next;
+        offer_home <= g_taken[1].offer_home_next;
+        offer_last <= g_taken[1].offer_last_next;
+        in_burst <= !offer_last;
+        burst_home <= offer_home;
+        in_ready <= g_taken[1].in_ready_next;
+      end else begin
+        offer <= g_taken[0].offer_next;
+        last_offer <= g_taken[0].last_offer_next;
+        offer_home <= g_taken[0].offer_home_next;
+        offer_last <= g_taken[0].offer_last_next;
+        in_ready <= g_taken[0].in_ready_next;
+      end
     end
   end
 

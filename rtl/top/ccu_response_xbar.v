@@ -6,7 +6,7 @@ module ccu_response_xbar (
   // SLICE SIDE, ONE FIELD PER SLICE
   input  wire [3:0]   response_valid,
   output wire [3:0]   response_ready,
-  input  wire [283:0] response_data,     // core, modified, id, data, last
+  input  wire [291:0] response_data,     // core one-hot, modified, id, data, last
 
   input  wire [3:0]   acknowledge_valid,
   output wire [3:0]   acknowledge_ready,
@@ -30,7 +30,6 @@ module ccu_response_xbar (
   output wire [135:0] core_recall_data       // kind, addr[26:0], tag[4:0]
 );
 
-  wire [7:0]   response_target;
   wire [7:0]   acknowledge_target;
   wire [7:0]   recall_target;
   wire [135:0] recall_routed;
@@ -45,7 +44,6 @@ module ccu_response_xbar (
       localparam [1:0] SLICE = s;
       wire [31:0] recall = recall_data[32*s +: 32];
 
-      assign response_target[2*s +: 2] = response_data[71*s + 69 +: 2];
       assign acknowledge_target[2*s +: 2] = acknowledge_data[7*s + 5 +: 2];
       assign recall_target[2*s +: 2] = recall[31:30];
 
@@ -75,7 +73,7 @@ module ccu_response_xbar (
       integer k;
 
       for (s = 0; s < 4; s = s + 1) begin : g_want
-        assign response_wanted[s] = response_valid[s] & (response_target[2*s +: 2] == CORE);
+        assign response_wanted[s] = response_valid[s] & response_data[73*s + 69 + n];
         assign acknowledge_wanted[s] = acknowledge_valid[s] & (acknowledge_target[2*s +: 2] == CORE);
         assign recall_wanted[s] = recall_valid[s] & (recall_target[2*s +: 2] == CORE);
       end
@@ -85,7 +83,7 @@ module ccu_response_xbar (
         acknowledge_pick = 5'd0;
         recall_pick = 34'd0;
         for (k = 0; k < 4; k = k + 1) begin
-          response_pick = response_pick | ({69{response_win[k]}} & response_data[71*k +: 69]);
+          response_pick = response_pick | ({69{response_win[k]}} & response_data[73*k +: 69]);
           acknowledge_pick = acknowledge_pick | ({5{acknowledge_win[k]}} & acknowledge_data[7*k +: 5]);
           recall_pick = recall_pick | ({34{recall_win[k]}} & recall_routed[34*k +: 34]);
         end

@@ -8,34 +8,27 @@ module ccu_rr_arbiter (
   output wire [3:0] grant
 );
 
-  reg       locked;
-  reg [3:0] owner;
-  reg [1:0] pointer;
+  reg [3:0] owner;     // requester holding the lane until its last beat
+  reg [3:0] after;     // requesters after the last winner
 
-  // ROTATE, PICK, ROTATE BACK
-  wire [7:0] request_twice = {request, request};
-  wire [3:0] rotated = request_twice[{1'b0, pointer} +: 4];
-  wire [3:0] first = rotated & (~rotated + 4'd1);
-  wire [7:0] first_twice = {first, first};
-  wire [2:0] back = 3'd4 - {1'b0, pointer};
-  wire [3:0] pick = first_twice[back +: 4];
+  // PICK
+  wire [3:0] late = request & after;
+  wire [3:0] late_first = {late[3] & ~|late[2:0], late[2] & ~|late[1:0], late[1] & ~late[0], late[0]};
+  wire [3:0] early_first = {request[3] & ~|request[2:0], request[2] & ~|request[1:0], request[1] & ~request[0], request[0]};
+  wire [3:0] pick = |late ? late_first : early_first;
 
-  assign grant = locked ? (request & owner) : pick;
+  assign grant = |owner ? (request & owner) : pick;
 
-  wire [1:0] grant_index = {grant[3] | grant[2], grant[3] | grant[1]};
-
-  // LOCK AND POINTER
+  // LOCK AND PRIORITY
+  // The priority mask moves on every taken beat rather than on the last one only. Inside a message the
+  // grant is the owner on every beat, so the mask ends the same, and last stays off this path.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      locked <= 1'b0;
       owner <= 4'd0;
-      pointer <= 2'd0;
+      after <= 4'b1111;
     end else if (advance) begin
-      locked <= !last;
-      owner <= grant;
-      if (last) begin
-        pointer <= grant_index + 2'd1;
-      end
+      owner <= last ? 4'd0 : grant;
+      after <= {|grant[2:0], |grant[1:0], grant[0], 1'b0};
     end
   end
 

@@ -15,7 +15,7 @@ module ccu_slice_link (
 
   output wire        response_valid,
   input  wire        response_ready,
-  output wire [70:0] response_data,   // core, modified, id, data, last
+  output wire [72:0] response_data,   // core one-hot, modified, id, data, last
 
   output wire        acknowledge_valid,
   input  wire        acknowledge_ready,
@@ -91,13 +91,14 @@ module ccu_slice_link (
   );
 
   // FROM THE SLICE
-  ccu_pipe_stage #(.WIDTH(71)) u_response (
+  // The response carries its core one-hot, so the crossbar selects on a flip-flop rather than a compare.
+  ccu_pipe_stage #(.WIDTH(73)) u_response (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (rsp_valid),
     .in_ready  (rsp_ready),
-    .in_data   ({rsp_core, rsp_modified, rsp_id, rsp_data, rsp_last}),
+    .in_data   ({4'd1 << rsp_core, rsp_modified, rsp_id, rsp_data, rsp_last}),
     .out_valid (response_valid),
     .out_ready (response_ready),
     .out_data  (response_data)

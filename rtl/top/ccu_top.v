@@ -449,7 +449,7 @@ module ccu_top (
   wire [287:0]   lane_reply_data;
   wire [3:0]   link_response_valid;
   wire [3:0]   link_response_ready;
-  wire [283:0]   link_response_data;
+  wire [291:0]   link_response_data;
   wire [3:0]   link_acknowledge_valid;
   wire [3:0]   link_acknowledge_ready;
   wire [27:0]    link_acknowledge_data;
@@ -699,7 +699,7 @@ module ccu_top (
     .reply_data        (lane_reply_data[71:0]),
     .response_valid    (link_response_valid[0]),
     .response_ready    (link_response_ready[0]),
-    .response_data     (link_response_data[70:0]),
+    .response_data     (link_response_data[72:0]),
     .acknowledge_valid (link_acknowledge_valid[0]),
     .acknowledge_ready (link_acknowledge_ready[0]),
     .acknowledge_data  (link_acknowledge_data[6:0]),
@@ -753,7 +753,7 @@ module ccu_top (
     .reply_data        (lane_reply_data[143:72]),
     .response_valid    (link_response_valid[1]),
     .response_ready    (link_response_ready[1]),
-    .response_data     (link_response_data[141:71]),
+    .response_data     (link_response_data[145:73]),
     .acknowledge_valid (link_acknowledge_valid[1]),
     .acknowledge_ready (link_acknowledge_ready[1]),
     .acknowledge_data  (link_acknowledge_data[13:7]),
@@ -807,7 +807,7 @@ module ccu_top (
     .reply_data        (lane_reply_data[215:144]),
     .response_valid    (link_response_valid[2]),
     .response_ready    (link_response_ready[2]),
-    .response_data     (link_response_data[212:142]),
+    .response_data     (link_response_data[218:146]),
     .acknowledge_valid (link_acknowledge_valid[2]),
     .acknowledge_ready (link_acknowledge_ready[2]),
     .acknowledge_data  (link_acknowledge_data[20:14]),
@@ -861,7 +861,7 @@ module ccu_top (
     .reply_data        (lane_reply_data[287:216]),
     .response_valid    (link_response_valid[3]),
     .response_ready    (link_response_ready[3]),
-    .response_data     (link_response_data[283:213]),
+    .response_data     (link_response_data[291:219]),
     .acknowledge_valid (link_acknowledge_valid[3]),
     .acknowledge_ready (link_acknowledge_ready[3]),
     .acknowledge_data  (link_acknowledge_data[27:21]),
