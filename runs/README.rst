@@ -224,7 +224,7 @@ T7     db71d4f  P3            place  -1.08     -7.49     +0.35    413,565      n
 S1     db71d4f  P3            place  -0.97     -17.14    +0.33    236,143      n/a  656,323 (33.8 %)
 T8     db71d4f  P3            place  -0.72     -13.21    +0.35    403,766      n/a  752,412 (48.8 %)
 T9     db71d4f  P5            place  -0.65     -12.04    +0.34    420,495      n/a  744,191 (50.8 %)
-T10    arbiter  P5            place  -0.05     -0.21     n/a      not run      n/a  754,143 (51.5 %)
+T10    cd69ccd  P5            place  -0.05     -0.21     n/a      not run      n/a  754,143 (51.5 %)
 =====  =======  ============  =====  ========  ========  =======  ===========  ===  ========================
 
 The slice views come from slice runs P3 (899.52 x 1,341.9 um, four line
