@@ -29,12 +29,20 @@ not been done yet. Figures are from the commits and runs named below.
 | slice input to grant, uncontended | 7 cycles | 7 | slice bench `+test=latency` |
 | core request to grant, uncontended | 13 cycles | 13 | top bench `+test=latency` |
 | four cores on one Modified line | 128 cycles | 121 | top bench `+test=contended` |
-| lookups per 1,000 cycles, spread addresses | 2,000 | 824 (open) | top bench `+test=workload` |
-| slice cells, estimate | 16,000 | 18,003 logic cells, 3,326 flops | synthesis, run P5 |
-| top cells, estimate | 12,000 | about 16,300 (quick synthesis) | see doc/top.rst |
-| slice placed WNS at the slow corner | -0.375 ns (5 %) | -0.18 ns, TNS -0.68 ns | runs/README.rst, P5 |
+| lookups per 1,000 cycles, spread addresses | at least 2,000 | 824 (open) | top bench `+test=workload` |
+| slice cells, estimate | 16,000 | 18,003 without buffers and ties, 3,326 flip-flops | synthesis of run P5 |
+| top cells, estimate | 12,000 | 19,295 without buffers and ties (open) | synthesis of run T10 |
+| slice WNS at placement, slow corner | no worse than -0.375 ns | -0.18 ns, TNS -0.68 ns | run P5 |
+| top WNS at placement, slow corner | | -0.046 ns, TNS -0.21 ns (estimate) | run T10 |
 | slice start utilization | 54 % | 53.8 % (57.7 % placed) | run P5 |
-| setup, hold, IR, DRC, LVS at sign-off | see signoff/ | not run | |
+| top global route | no overflow | overflows at the spine's north end (open) | run T9 |
+| setup, hold, IR, DRC, LVS at sign-off | signoff/*.limits.toml | not run | |
+
+The bench figures come from commit cd69ccd, the slice placement (P5)
+from the slice RTL of commit 835b115 and the top placement (T10) from
+commit cd69ccd. The top's figures rest on slice views taken from a
+slice without a clock tree, so they are estimates. Run records are in
+runs/README.rst.
 
 Open items are listed with their figures in
 `signoff/pending`. The workload miss is explained in runs/README.rst:
