@@ -106,3 +106,77 @@ early-%: $(BUILD)/%/5_place.odb
 image-%: $(BUILD)/%/5_place.odb
 	STAGE_DIR=$(<D) STAGE=5_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init flow/image.tcl > $(<D)/image.log 2>&1
 	@ls $(<D)/5_place.png
+
+# CLOCK TREE
+$(BUILD)/%/6_cts.stamp: $(BUILD)/%/5_place.odb flow/cts.tcl $(FLOW_COMMON) $$(wildcard constraints/$$**.sdc) FORCE
+	$(call stamp,,SYNTHESIS CONSTRAINTS CTS)
+
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/6_cts.stamp
+	$(call openroad_stage,cts)
+	@grep -E "^(tns|wns|worst slack)|^Design area" $(@D)/cts.log
+
+# GLOBAL ROUTE
+$(BUILD)/%/7_grt.stamp: $(BUILD)/%/6_cts.odb flow/grt.tcl $(FLOW_COMMON) $$(wildcard constraints/$$**.sdc) FORCE
+	$(call stamp,,SYNTHESIS CONSTRAINTS PLACEMENT CTS ROUTING)
+
+$(BUILD)/%/7_grt.odb: $(BUILD)/%/7_grt.stamp
+	$(call openroad_stage,grt)
+	@grep -E "^(tns|wns|worst slack)|^Design area|^Total|GRT-0101" $(@D)/grt.log
+
+# DETAILED ROUTE
+$(BUILD)/%/8_route.stamp: $(BUILD)/%/7_grt.odb flow/drt.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,,SYNTHESIS ROUTING)
+
+$(BUILD)/%/8_route.odb: $(BUILD)/%/8_route.stamp
+	$(call openroad_stage,drt)
+	@grep -E "DRT-0199|^Design area" $(@D)/drt.log | tail -2
+
+# FILL, EXTRACTION AND FINAL TIMING
+$(BUILD)/%/6_final.stamp: $(BUILD)/%/8_route.odb flow/finish.tcl $(FLOW_COMMON) $$(wildcard constraints/$$**.sdc) FORCE
+	$(call stamp,,SYNTHESIS CONSTRAINTS CTS FINISH)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.stamp
+	$(call openroad_stage,finish)
+	@grep -E "^(tns|wns|worst slack)|^Design area" $(@D)/finish.log
+
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb ;
+
+# GDS
+KLAYOUT ?= klayout
+
+$(BUILD)/%/6_final.gds.stamp: $(BUILD)/%/6_final.def flow/gds.py FORCE
+	$(call stamp,,)
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.gds.stamp
+	$(KLAYOUT) -b -rd design=$* -rd def_file=$(@D)/6_final.def -rd out_file=$@ -r flow/gds.py > $(@D)/gds.log 2>&1 || \
+	  { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session with its own corner alone. The abstract comes from the slow session.
+VIEW_CORNERS := slow typ fast
+VIEW_LIBS := $(foreach design,$(FLOW_DESIGNS),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(design)/$(design)_$(corner).lib))
+
+$(BUILD)/%/views.sdc: constraints/$$*_func.sdc constraints/$$*.sdc
+	sed -e '\|^source constraints/$*.sdc|{r constraints/$*.sdc' -e 'd;}' $< | grep -v "^set_driving_cell" > $@
+
+$(BUILD)/%/views.stamp: $(BUILD)/%/6_final.odb $(BUILD)/%/views.sdc flow/views.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,,SYNTHESIS CTS)
+
+$(VIEW_LIBS): $(BUILD)/%.lib: $$(@D)/views.stamp
+	DESIGN=$(notdir $(@D)) STAGE_DIR=$(@D) CORNER=$(lastword $(subst _, ,$*)) $(OPENROAD) -no_init -exit flow/views.tcl \
+	  > $(@D)/views_$(lastword $(subst _, ,$*)).log 2>&1 || { tail -20 $(@D)/views_$(lastword $(subst _, ,$*)).log; exit 1; }
+
+$(foreach design,$(FLOW_DESIGNS),$(BUILD)/$(design)/$(design).lef): $(BUILD)/%.lef: $(BUILD)/%_slow.lib ;
+
+.SECONDARY: $(foreach design,$(FLOW_DESIGNS),$(addprefix $(BUILD)/$(design)/, 5_place.odb 6_cts.stamp 6_cts.odb \
+  7_grt.stamp 7_grt.odb 8_route.stamp 8_route.odb 6_final.stamp 6_final.odb 6_final.def 6_final.v 6_final.gds.stamp \
+  views.sdc views.stamp))
+
+# STAGE TARGETS AFTER PLACEMENT
+cts-%: $(BUILD)/%/6_cts.odb ;
+grt-%: $(BUILD)/%/7_grt.odb ;
+route-%: $(BUILD)/%/8_route.odb ;
+final-%: $(BUILD)/%/6_final.odb ;
+gds-%: $(BUILD)/%/6_final.gds ;
+views-%: $(BUILD)/%/$$*.lef $$(foreach corner,$(VIEW_CORNERS),$(BUILD)/%/$$*_$$(corner).lib) $(BUILD)/%/6_final.v ;

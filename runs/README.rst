@@ -20,6 +20,11 @@ P2      608d018         place  -0.46     -3.42     -0.46     not run   n/a  681,
 P3      608d018         place  -0.21     -1.06     -0.45     not run   n/a  676,003 (58 %)
 P4      384eb6a         place  -0.06     -0.22     -0.48     not run   n/a  677,529 (58 %)
 P5      LINE_BUFFERS 2  place  -0.18     -0.68     -0.33     not run   n/a  600,818 (58 %)
+C1      LINE_BUFFERS 2  CTS    stopped   n/a       n/a       not run   n/a  n/a
+C2      LINE_BUFFERS 2  CTS    -0.47     -2.45     0.05      not run   n/a  642,946 (62 %)
+C3      LINE_BUFFERS 2  CTS    -0.18     -1.34     0.05      not run   n/a  642,161 (62 %)
+G1      LINE_BUFFERS 2  GRT    -4.11     -2771.26  -0.17     569       n/a  642,161 (62 %)
+G2      LINE_BUFFERS 2  GRT    -2.78     -369.09   -0.34     460       n/a  651,129 (63 %)
 ======  ==============  =====  ========  ========  ========  ========  ===  ==================
 
 Area is cells and SRAMs over the core after placement repair. Hold is
@@ -443,3 +448,98 @@ buffers and ties. The top bench gives the same figures as before, and
 200,000 random cycles of the old and new queue and arbiter side by side
 showed no difference. T10 ran in a scratch build folder from the same
 scripts; global route was not run.
+
+Clock tree
+----------
+
+``make cts-ccu_slice`` builds the tree on the P5 database with two
+corners loaded: slow, and fast with the SRAM's -55 C view. From run C1
+on, setup in the table is at the slow corner and hold is the worse of
+the two corners. Leaves are clustered eight sinks at a time within
+60 um, because the kit's fanout limit of 8 binds the tree too, and trunk
+buffers stand 100 um apart. Once the tree is built the SDC is read again
+with ``clock_tree_built`` set, so that the port budgets count from the
+mean arrival at the registers.
+
+C1 asked for ``-balance_levels``, which this build reports as obsolete,
+and stopped::
+
+    [ERROR CTS-0118] No phyiscal master cell found for dummy cell sg13g2_inv_8.
+
+The tree is now built without dummy loads. C2 then repaired setup with
+the full move set, and hold after it. Setup went from -0.41 ns to
+-0.22 ns, but the worst path after hold repair was -0.47 ns into
+``u_lookup.x_fix_data[6]``, behind 28 ``rebuffer`` cells
+(``sg13g2_buf_1``) in series, 3.3 ns in all, which the setup repair had
+strung on one leg of the input multiplexer. C3 removes every rebuffer
+cell that sits in such a chain (31 were left from placement) and repairs
+setup without new buffers.
+
+======  =================  ================  ===========  ========
+run     WNS after tree     WNS after repair  hold (ns)    area um2
+======  =================  ================  ===========  ========
+C2      -0.41              -0.47             0.05         642,946
+C3      -0.41              -0.18             0.05         642,161
+======  =================  ================  ===========  ========
+
+Hold repair adds 356 buffers on 303 endpoints, the worst before repair
+being ``u_way0.u_ram/A_DIN[21]`` at -0.48 ns. The registers see the
+clock 1.70 to 1.97 ns after the port at the slow corner, and nine in ten
+of them within 1.78 to 1.87 ns. ``report_clock_skew`` gives 1.36 ns
+because it pairs a register with the input pin of a clock gate.
+
+Global routing
+--------------
+
+``make grt-ccu_slice`` routes the C3 database on Metal2 to Metal5. The
+first probes, on the same database without the input diodes, compared
+layer adjustments:
+
+=============================  ============================  =========  ==========
+adjustments M2 / M3 / M4, M5   overflow M2 / M3 / M4 / M5    total      run time
+=============================  ============================  =========  ==========
+0.65 / 0.5 / 0.15              1,117 / 173 / 2,626 / 80      3,996      8 min 46 s
+0.35 / 0.3 / 0.1               884 / 120 / 1,229 / 38        2,271      2 min 20 s
+0.35 / 0.3 / 0.1, 200 rounds   1,678 / 2 / 3,146 / 3         4,829      stopped
+=============================  ============================  =========  ==========
+
+The third probe stopped itself after 71 of 200 rounds. The router's
+``-use_cugr`` option gave 12,455. With the lower adjustments the
+overflow east of the SRAM column is gone, and 2,162 of the 2,271 units
+lie over the SRAMs, where Metal2 and Metal4 have no free track. They
+come from 102 nets that cross an SRAM vertically. These nets join cells
+in the pin channels and in the 60 um gap between way 1 and way 2, which
+has no keep-out, to logic north and south of the column. For example,
+the capture flop ``sram_read_data[32]`` is placed at y = 1,071 um, north
+of way 0, while its data comes through a buffer in the channel at
+y = 810 um. Of the 786 connections to SRAM signal pins, 153 reach a cell
+on the far side of the SRAM. The router never takes the detour of about
+600 um around the east side of the column, whatever the number of
+rounds. The stage therefore routes with ``-allow_congestion``, so that
+the overflow is reported, and the cure belongs to placement: the
+SRAM-side registers and the logic that they talk to must sit on the pin
+side, and the gap needs a keep-out like the channels.
+
+Timing at global route is far from the placement figure. G1 read::
+
+    tns max -2771.26
+    wns max -4.11
+
+The worst path runs from ``u_table.valid[7]`` to
+``u_table.handover[7]`` through nets of 0.17 to 0.29 pF with slews of
+2.1 to 2.3 ns. Their pins are spread over 600 um (``net8996`` from
+y = 519 um to y = 1,135 um), and the routed lengths are about twice
+what the placement estimate assumed. ``repair_design`` inserted 385
+buffers in 283 nets (171 slew and 143 capacitance violations) and left
+-3.88 ns on 1,858 endpoints. Setup repair at that distance was not
+tried. Incremental routing after the repairs ran for over ten minutes
+on one thread and was stopped, as was the first round of antenna repair
+after six minutes. The stage now repairs slew, capacitance and hold,
+routes again from scratch and leaves antenna repair to detailed routing.
+G1 is the first route of that stage, G2 its end (9 min 37 s). In G2,
+setup is at -2.78 ns, slews still reach 3.84 ns on some nets and
+1.69 ns at ``u_way3.u_ram/A_DIN[2]`` (limit 0.6 ns), and hold is
+-0.34 ns at the fast corner, because the repairs were judged on the
+first route. Detailed routing was started from G2 to have a layout for
+the GDS and the views, knowing that G2 misses both goals of global
+routing.

@@ -19,3 +19,25 @@ set place_density 0.65
 set scan_chains 4
 set scan_stripe 20.0               ;# row height of the serpentine that orders each chain
 set sync_first_stage {*.stage1}
+
+# CTS
+# Each corner names its cell and SRAM views. The kit characterizes the fast SRAM at -55 C, the nearest to -40 C.
+set corner_views {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cluster_size 8                 ;# the kit's fanout limit binds the leaves
+set cluster_diameter 60
+set buffer_distance 100
+set hold_margin 0.05
+
+# ROUTING
+set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+set antenna_rounds 1
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rc_spread {slow 1.12 typ 1.0 fast 0.88}

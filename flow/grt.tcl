@@ -1,0 +1,90 @@
+source [file dirname [info script]]/common.tcl
+
+read_db $stage_dir/6_cts.odb
+define_corners slow fast
+dict for {corner files} $corner_views {
+  if {$corner ni {slow fast}} continue
+  lassign $files cells srams
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  foreach macro $macros {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$srams.lib
+  }
+}
+set ::clock_tree_built 1
+read_constraints
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# INPUT DIODES
+# The slice's abstract carries no antenna figures, so wires of the top can charge an input gate here while every
+# antenna check passes. Each input net gets a diode beside the cell that it drives.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster $antenna_diode]
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  set sink [lindex [$net getITerms] 0]
+  if {$sink eq ""} continue
+  set inst [odb::dbInst_create $block $diode input_diode_[incr count]]
+  $inst setLocation {*}[[$sink getInst] getLocation]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+puts "$count input diodes"
+detailed_placement
+global_connect
+
+# GLOBAL ROUTE
+set_routing_layers -signal Metal2-$max_routing_layer -clock Metal2-$max_routing_layer
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+# Nets between the SRAM channels and the logic north and south of the column cross the SRAMs, where no vertical
+# track is free, and the router leaves them there. The stage goes on with that overflow so that it is reported.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $stage_dir/7_grt_congestion_first.rpt -verbose
+
+estimate_parasitics -global_routing
+puts "before timing repair"
+report_tns
+report_wns
+report_worst_slack -min
+
+# ELECTRICAL AND HOLD REPAIR
+# Routed lengths put setup at about -3.9 ns, far beyond what repair here can recover, so only slew, capacitance and
+# hold are repaired before the nets are routed afresh. Incremental routing spent over ten minutes on one thread
+# around the overflow.
+repair_design -slew_margin 20 -cap_margin 20
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_connect
+
+# SECOND GLOBAL ROUTE
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $stage_dir/7_grt_congestion.rpt -verbose
+
+# ANTENNAS
+# Repair waits for detailed routing. Here every diode reroutes its net incrementally around the overflow, and the
+# first round had not ended after six minutes.
+check_antennas -report_file $stage_dir/7_grt_antennas.rpt
+
+# CHECKS
+check_supplies
+check_constrained
+
+# REPORTS
+estimate_parasitics -global_routing
+puts "after timing repair"
+report_design_area
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $stage_dir/7_grt_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $stage_dir/7_grt_hold.rpt
+
+write_db $stage_dir/7_grt.odb
