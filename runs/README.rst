@@ -25,6 +25,7 @@ C2      LINE_BUFFERS 2  CTS    -0.47     -2.45     0.05      not run   n/a  642,
 C3      LINE_BUFFERS 2  CTS    -0.18     -1.34     0.05      not run   n/a  642,161 (62 %)
 G1      LINE_BUFFERS 2  GRT    -4.11     -2771.26  -0.17     569       n/a  642,161 (62 %)
 G2      LINE_BUFFERS 2  GRT    -2.78     -369.09   -0.34     460       n/a  651,129 (63 %)
+D1      LINE_BUFFERS 2  DRT    stopped   n/a       n/a       460       7253 651,129 (63 %)
 ======  ==============  =====  ========  ========  ========  ========  ===  ==================
 
 Area is cells and SRAMs over the core after placement repair. Hold is
@@ -543,3 +544,22 @@ setup is at -2.78 ns, slews still reach 3.84 ns on some nets and
 first route. Detailed routing was started from G2 to have a layout for
 the GDS and the views, knowing that G2 misses both goals of global
 routing.
+
+Detailed routing
+----------------
+
+D1 ran ``make route-ccu_slice`` on G2. Pin access warned on 332 SRAM
+pins (``DRT-0418 Term u_way0.u_ram/A_ADDR[4] has no pins on routing
+grid``), since the Metal2 tracks at 0.48 um do not pass through them.
+The router's passes took about 5 and 10 minutes::
+
+    [INFO DRT-0199]   Number of violations = 16319.
+    [INFO DRT-0199]   Number of violations = 7253.
+
+At that rate the run would have needed well over an hour, so it was
+stopped in its third pass. No routed database, fill, parasitics, GDS or
+hand-off view has been written from this flow yet, and ``flow/finish.tcl``,
+``flow/gds.py`` and ``flow/views.tcl`` have not run. The next step is
+the placement fix named under global routing, which should also remove
+most of the violations, since they gather where the guides cross the
+SRAMs.
