@@ -21,8 +21,9 @@ the east edge.
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full
-size and placed; clock tree, routing, GDS and a full sign-off run have
-not been done yet. Figures are from the commits and runs named below.
+size and placed. The slice has a clock tree and a global route, which
+still overflows over the SRAM column; detailed routing, GDS, the
+hand-off views and a full sign-off run have not been done yet. Figures are from the commits and runs named below.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,6 +36,7 @@ not been done yet. Figures are from the commits and runs named below.
 | slice WNS at placement, slow corner | no worse than -0.375 ns | -0.18 ns, TNS -0.68 ns | run P5 |
 | top WNS at placement, slow corner | | -0.046 ns, TNS -0.21 ns (estimate) | run T10 |
 | slice start utilization | 54 % | 53.8 % (57.7 % placed) | run P5 |
+| slice global route | no overflow | 460 overflows, WNS -2.78 ns (open) | run G2 |
 | top global route | no overflow | overflows at the spine's north end (open) | run T9 |
 | setup, hold, IR, DRC, LVS at sign-off | signoff/*.limits.toml | not run | |
 
