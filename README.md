@@ -43,11 +43,11 @@ hand-off views and a full sign-off run have not been done yet. Figures are from 
 The bench figures come from commit cd69ccd, the slice placement (P5)
 from the slice RTL of commit 835b115 and the top placement (T10) from
 commit cd69ccd. The top's figures rest on slice views taken from a
-slice without a clock tree, so they are estimates. Run records are in
-runs/README.rst.
+slice without a clock tree, so they are estimates. The run records are under
+runs/.
 
 Open items are listed with their figures in
-`signoff/pending`. The workload miss is explained in runs/README.rst:
+`signoff/pending`. The workload miss is explained in the run records:
 with `LINE_BUFFERS` = 2, the setting whose cell count comes nearest the
 estimate, a slice holds one PutM at a time.
 
