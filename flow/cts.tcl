@@ -39,7 +39,7 @@ remove_rebuffer_chains
 
 # SETUP REPAIR
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 detailed_placement
 
 # HOLD REPAIR

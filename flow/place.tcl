@@ -54,10 +54,10 @@ puts "before timing repair"
 report_tns
 report_wns
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $stage_dir/5_place_setup_unrepaired.rpt
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 remove_rebuffer_chains
 estimate_parasitics -placement
-repair_timing -setup -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 detailed_placement
 global_connect
 

@@ -12,8 +12,13 @@ FLOW_HOME ?= /opt/orfs/flow
 # written from the slice database named by SLICE_DB. With SLICE_DB empty, the views already in SLICE_VIEWS are used
 # as they stand and the slice flow is never entered.
 SLICE_BUILD ?= $(BUILD)/ccu_slice
-SLICE_VIEW_STAGE ?= 5_place
+SLICE_VIEW_STAGE ?= 6_final
 SLICE_DB ?= $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb
+SLICE_SPEF_DIR ?= $(dir $(SLICE_DB))
+
+# A view of the routed slice reads the SPEF of its own corner, which the slice's final stage writes beside its
+# database (ccu_slice_slow.spef for slow_1p08V_125C).
+slice_spef = $(if $(filter %6_final.odb,$(SLICE_DB)),$(SLICE_SPEF_DIR)ccu_slice_$(firstword $(subst _, ,$(1))).spef)
 SLICE_VIEWS ?= $(BUILD)/ccu_top/slice_views
 SLICE_LEF ?= $(SLICE_VIEWS)/ccu_slice.lef
 SLICE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -59,8 +64,10 @@ $(SLICE_VIEWS)/ccu_slice_ports.odb: $(SLICE_DB) flow/ccu_top/slice_abstract.tcl
 	SLICE_DB=$< PORTS_DB=$@ $(OPENROAD) -no_init -exit flow/ccu_top/slice_abstract.tcl > $(SLICE_VIEWS)/ports.log 2>&1 \
 	  || { tail -n 30 $(SLICE_VIEWS)/ports.log; exit 1; }
 
-$(SLICE_VIEWS)/ccu_slice_%.lib: $(SLICE_VIEWS)/ccu_slice_ports.odb $(SLICE_VIEWS)/ccu_slice_views.sdc flow/ccu_top/slice_timing.tcl
+$(SLICE_VIEWS)/ccu_slice_%.lib: $(SLICE_VIEWS)/ccu_slice_ports.odb $(SLICE_VIEWS)/ccu_slice_views.sdc flow/ccu_top/slice_timing.tcl \
+    $$(call slice_spef,$$*)
 	PORTS_DB=$< SDC=$(SLICE_VIEWS)/ccu_slice_views.sdc CORNER=$* OUT=$@ LEF=$(SLICE_VIEWS)/ccu_slice.lef FLOW_HOME=$(FLOW_HOME) \
+	  SPEF="$(call slice_spef,$*)" \
 	  $(OPENROAD) -no_init -exit flow/ccu_top/slice_timing.tcl > $(SLICE_VIEWS)/timing_$*.log 2>&1 \
 	  || { tail -n 30 $(SLICE_VIEWS)/timing_$*.log; exit 1; }
 

@@ -18,6 +18,7 @@ set max_routing_layer Metal5
 set place_density 0.65
 set max_transition 0.8              ;# ns, the flow's own slew target; the library allows 2.51 ns
 set preplace_scripts {sram_registers.tcl}
+set setup_margin 0.5               ;# ns, global route read 1.1 ns worse than the placement estimate (run G7)
 set scan_chains 4
 set scan_stripe 20.0               ;# row height of the serpentine that orders each chain
 set sync_first_stage {*.stage1}
@@ -38,7 +39,7 @@ set hold_margin 0.05
 # ROUTING
 set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
-set antenna_rounds 1
+set antenna_rounds 2
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

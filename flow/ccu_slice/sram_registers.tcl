@@ -11,6 +11,7 @@ proc is_flop {inst} {
 }
 
 set rows_per_sram 4
+set enable_buffer sg13g2_buf_4
 set srams [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   set inst
@@ -79,7 +80,8 @@ foreach sram $srams {
       lappend rows [list [expr {[$box yMin] - [$sram_box yMax]}] $row]
     }
   }
-  set rows [lmap entry [lrange [lsort -integer -index 0 $rows] 0 [expr {$rows_per_sram - 1}]] {lindex $entry 1}]
+  set channel_rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+  set rows [lrange $channel_rows 0 [expr {$rows_per_sram - 1}]]
 
   # Spread the registers, in the order of their pins, over the rows
   set order [lsort -integer -stride 2 -index 1 $targets]
@@ -104,5 +106,28 @@ foreach sram $srams {
     incr index
   }
   puts "$name: [dict size $targets] registers placed beside its pins"
+
+  # Memory enable buffer
+  # One test-mode inverter drives the memory enable of all four SRAMs, and over the routed column its slew broke the
+  # SRAM's pin limit (0.74 ns against 0.595 ns). Each SRAM gets its own buffer in the next row beside the pin.
+  set enable_pin [$sram findITerm A_MEN]
+  set pin_box [$enable_pin getBBox]
+  set row [lindex $channel_rows $rows_per_sram]
+  set origin [lindex [$row getOrigin] 0]
+  set site [[$row getSite] getWidth]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set x [expr {$origin + (($x - $origin) / $site) * $site}]
+  set enable_net [$enable_pin getNet]
+  set way [lindex [split $name .] 0]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $enable_buffer] ${way}_enable_buffer]
+  set buffered_net [odb::dbNet_create $block ${way}_enable]
+  $enable_pin disconnect
+  $enable_pin connect $buffered_net
+  [$buffer findITerm A] connect $enable_net
+  [$buffer findITerm X] connect $buffered_net
+  $buffer setOrient [expr {[$row getOrient] eq "R0" ? "R0" : "MX"}]
+  $buffer setLocation $x [lindex [$row getOrigin] 1]
+  $buffer setPlacementStatus FIRM
+  lappend preplaced $buffer
 }
 puts "$shared registers serve more than one SRAM and are placed freely"

@@ -34,8 +34,8 @@ top = layout.cell(design)
 
 # CELL LAYOUTS
 # The DEF reader leaves an abstract for each master. Those are emptied, marked as ghost cells and filled from the
-# kit's cell layouts and the slice's own GDS. A cell that is already filled keeps its first layout, so the standard
-# cells that the slice GDS carries again are not drawn twice.
+# kit's cell layouts. The slice's GDS is copied in as a tree of its own, because its via cells can carry the same
+# names as the top's with other shapes, and a merge by name would draw the top's vias inside the slice.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
@@ -43,7 +43,14 @@ for cell in layout.each_cell():
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 layout.read(os.path.join(cells, "gds", "sg13g2_stdcell.gds"), merge)
-layout.read(slice_gds, merge)
+
+slice_layout = pya.Layout()
+slice_layout.read(slice_gds)
+if slice_layout.dbu != layout.dbu:
+    sys.exit(f"ERROR: {slice_gds} has a database unit of {slice_layout.dbu}, the top {layout.dbu}")
+slice_cell = layout.cell("ccu_slice")
+slice_cell.ghost_cell = False
+slice_cell.copy_tree(slice_layout.cell("ccu_slice"))
 
 # TOP CELL ALONE
 output = pya.Layout()

@@ -15,7 +15,17 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
 }
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed slice is read with its own extracted parasitics for this corner and its built clock tree, so the view
+# carries the tree's insertion delay. A placed slice gets placement estimates.
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set_propagated_clock [all_clocks]
+  report_parasitic_annotation -report_unannotated
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ccu_slice_$corner -cell_name ccu_slice $::env(OUT)
 
 # IDEAL CLOCK BEFORE THE TREE
