@@ -52,7 +52,8 @@
    "+test=sweep",
    "+test=random",
    "+test=regs",
-   "+test=mix"
+   "+test=mix",
+   "+test=table"
   ]
  },
  "spec": "doc/plan.rst",

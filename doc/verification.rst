@@ -142,6 +142,10 @@ run            contents                                                      cas
                slow ``rsp_ack_ready``
 ``mix``        the balanced workload mix on one slice, for correctness
                under load (the rate is printed, not judged)
+``table``      one core owns twelve lines in M and holds ``rcl_ready`` low,
+               twelve GetS and GetM from the other cores wait on the
+               recalls, and the slice must take at most eight of them and
+               answer none until the recalls are released
 =============  ============================================================  ============
 
 Top runs
@@ -237,11 +241,18 @@ needs.
 What is not covered
 -------------------
 
-* Four mutants of the slice survive the slice bench in sign-off run SO1
-  (the check passes within its limit): the clock pin of one line
-  buffer's clock gate inverted, the pending table's count of kept
-  headers, the read of a modified line after ``buf_ok`` in stage X, and
-  the response path's ``prefer_fwd``. Each needs a sharper test.
+* Three mutants of the slice survive the slice bench, and none of them
+  can be caught at the ports with checks that the interface allows. The
+  inverted clock pin of one line buffer's beat-0 clock gate stores the
+  same value, because the buffer's write data and enables come from
+  registers and a beat is read only once the whole line has landed. The
+  read flag that stage X sets for a GetM that recalls an owner is used
+  only with an L2 read, which that case never sends (the sign-off prover
+  timed out on it rather than proving it equal). The response path's
+  ``prefer_fwd`` only decides whether a fill or a forward for another
+  request leaves first, an order that the interface leaves free. The
+  fourth survivor of run SO1, the pending table's count of kept
+  headers, is caught by the ``table`` run.
 * The bench cannot choose the way in which a line is placed. The ECC
   tests arm one way at a time and fill an empty set until the armed
   write lands, and the single-error test relies on a set filling every

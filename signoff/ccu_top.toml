@@ -1,10 +1,15 @@
 include = "signoff/ccu_top.limits.toml"
 design = "designs/ccu_top.json"
 
+# The build folders can be named on the command line (-D stage=... -D slice=...) to judge a saved copy of a run.
+[vars]
+stage = "build/ccu_top"
+slice = "build/ccu_slice"
+
 [files]
-synth = "build/ccu_top/1_synth.v"
-odb = "build/ccu_top/6_final.odb"
-gds = "build/ccu_top/6_final.gds"
+synth = "$stage/1_synth.v"
+odb = "$stage/6_final.odb"
+gds = "$stage/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,9 +24,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "ccu_slice"
-lef = "build/ccu_top/slice_views/ccu_slice.lef"
-gds = "build/ccu_slice/6_final.gds"
-lib = { slow = "build/ccu_top/slice_views/ccu_slice_slow_1p08V_125C.lib", typical = "build/ccu_top/slice_views/ccu_slice_typ_1p20V_25C.lib", fast = "build/ccu_top/slice_views/ccu_slice_fast_1p32V_m40C.lib" }
+lef = "$stage/slice_views/ccu_slice.lef"
+gds = "$slice/6_final.gds"
+lib = { slow = "$stage/slice_views/ccu_slice_slow_1p08V_125C.lib", typical = "$stage/slice_views/ccu_slice_typ_1p20V_25C.lib", fast = "$stage/slice_views/ccu_slice_fast_1p32V_m40C.lib" }
 
 # CROSSINGS
 [[crossing]]

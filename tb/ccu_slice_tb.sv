@@ -1014,6 +1014,38 @@ module ccu_slice_tb;
     $display("lookups per cycle under the balanced mix: %0.3f, core 0 request lane stalled %0d cycles", rate, g_core[0].u_core.req_stalls);
   endtask
 
+  // Requests taken at the slice port, one per last beat
+  int requests_taken = 0;
+
+  always @(posedge clk_main) begin
+    if (rst_main_n && req_valid && req_ready && req_last) requests_taken <= requests_taken + 1;
+  end
+
+  // Requests that wait on a held recall keep their entries, so the slice takes eight of them at most
+  task automatic test_table();
+    int taken_start;
+    int answers_start;
+    int taken;
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 12; k++) plan(0, OP_GETM, line_at(200 + k, 20 + round));
+      settle();
+
+      // owner holds every recall
+      `ON_CORE(0, rcl_ready_permille = 0)
+      taken_start = requests_taken;
+      answers_start = scoreboard.grants + scoreboard.acks;
+      for (int k = 0; k < 12; k++) plan(1 + (k + round) % 3, (k + round) % 2 ? OP_GETM : OP_GETS, line_at(200 + k, 20 + round));
+      pause(120);
+      taken = requests_taken - taken_start;
+      $display("table round %0d: %0d requests taken while the recalls are held", round, taken);
+      if (scoreboard.grants + scoreboard.acks != answers_start) scoreboard.fail("a request was answered before its recall");
+      if (taken > 8) scoreboard.fail($sformatf("%0d requests taken while eight wait on held recalls", taken));
+
+      `ON_CORE(0, rcl_ready_permille = 1000)
+      settle();
+    end
+  endtask
+
   // RUN
   initial begin
     scoreboard = new;
@@ -1042,6 +1074,7 @@ module ccu_slice_tb;
       "random": test_random();
       "regs": test_regs();
       "mix": test_mix();
+      "table": test_table();
       default: scoreboard.fail($sformatf("unknown test %s", test));
     endcase
     settle();
