@@ -546,31 +546,30 @@ signals run in the spine on Metal2, Metal4 and TopMetal1.
   router's layer reductions and the top's Metal4 straps about 64 % are
   usable, 2.9 per um.
 * A 400 um spine gives about 1,150 usable tracks, too few for 940
-  signals and the local wiring of the crossbars. A 550 um spine gives
-  about 1,570, so the crossing signals take about 60 %.
+  signals and the local wiring of the crossbars. The first plan took
+  550 um, about 1,570 tracks, but every global route of the top
+  overflowed at that width (run records). The spine is 650.40 um, which
+  gives about 1,860 tracks, so the crossing signals take about half.
 * The north edge over the spine must take 1,150 pins (the core ports,
-  ``clk_main`` and ``rst_main_n``). 550 um holds about 2,460 pin slots
-  on those three layers, about 1,570 after the router's reductions, so
-  the pins take about 73 %.
-* The top's own logic synthesizes to about 16,300 cells against the
+  ``clk_main`` and ``rst_main_n``). 650 um holds about 2,900 pin slots
+  on Metal4 and TopMetal1, about 1,860 after the router's reductions,
+  so the pins take about 62 %.
+* The top's own logic synthesizes to about 19,300 cells against the
   12,000 estimated, most of the difference being the spare registers of
   the register stages and the request queues. Even at 25 um2 a cell
-  that fills less than a third of a 550 um spine.
+  that fills less than a third of the spine.
 
 The die follows from the slice outline:
 
-* The slice outline adds 15 um around its core for pin access and the
-  ends of its grid, about 820 x 1,221 um.
-* The width is 2 x 820 + 550 = 2,190 um.
-* The height is 2 x 1,221 + 50 = 2,492 um for two rows and the channel,
-  rounded up to 2,500 um, which leaves about 4 um to the north and south
-  die edges.
+* The routed slice is 850.56 x 1,270.08 um.
+* The width is two slices, the 650.40 um spine between them and an
+  edge strip of 10.08 um on each side, 2,371.68 um.
+* The height is two slices, the 49.14 um channel between the rows and
+  an edge strip of 11.34 um at each end, 2,611.98 um.
 
-The die is about 2,190 x 2,500 um (plan estimate). With the slice of run
-P5 (outline 852.0 x 1,273.86 um) the top floorplan gives 2,274.24 x
-2,619.54 um. The global route of the top has overflowed in every run so
-far, including one with a 700 um spine, so the spine width is still
-open (run records).
+The die is 2,371.68 x 2,611.98 um in the top floorplan of run T16,
+against about 2,190 x 2,500 um in the first estimate. The top's global
+route has no overflow at this spine width (runs TG3 and TG4).
 
 * Core ports are on the north edge over the spine and the L2 ports on
   the south edge over the spine. The register port, ``clk_reg``,

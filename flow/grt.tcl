@@ -61,7 +61,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_buffering
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_connect

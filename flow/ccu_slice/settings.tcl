@@ -40,6 +40,7 @@ set hold_margin 0.05
 set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
 set antenna_rounds 2
+set route_hold_margin 0.15        ;# ns, SRAM address hold read 0.09 ns worse extracted than at global route (run F2)
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
