@@ -61,7 +61,14 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_buffering
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $route_hold_margin
+
+# The SRAM inputs lost up to 0.21 ns of hold between this repair and extraction, where the clock reaches way 0 over
+# the tree's longest branch, so their clock pins carry a wider hold margin (on top of the SDC's 0.05 ns) while hold
+# is repaired.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == [lindex $macros 0]"] -filter "name == A_CLK"]
+set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
+repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $sram_clock_pins
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_connect

@@ -16,7 +16,7 @@ set pin_layer Metal3
 # PLACEMENT
 set max_routing_layer Metal5
 set place_density 0.65
-set max_transition 0.8              ;# ns, the flow's own slew target; the library allows 2.51 ns
+set max_transition 0.5              ;# ns, the flow's own slew target; the library allows 2.51 ns (0.8 left a buffer at 0.85 ns on 0.27 pF in F4)
 set preplace_scripts {sram_registers.tcl}
 set setup_margin 0.5               ;# ns, global route read 1.1 ns worse than the placement estimate (run G7)
 set scan_chains 4
@@ -39,8 +39,8 @@ set hold_margin 0.05
 # ROUTING
 set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
-set antenna_rounds 2
-set route_hold_margin 0.15        ;# ns, SRAM address hold read 0.09 ns worse extracted than at global route (run F2)
+set antenna_rounds 3
+set sram_hold_margin 0.25          ;# ns over hold_margin at the SRAM inputs, which lost up to 0.21 ns from global route to extraction (run F3)
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
