@@ -334,77 +334,56 @@ once more to ``runs/budget_table_after.rst``.
 Runs so far
 ~~~~~~~~~~~
 
-The top had no routed database or SPEF when the script was written, so
-no flat run with extracted parasitics at both levels has been made and
-``runs/budget_table_before.rst`` does not exist yet. We ran
-``make budget-table`` with ``TOP_SPEF=none`` on:
-
-* the slice flow's first routed database (``6_final.v``, routed with no
-  violations), with its extracted slow and fast SPEFs
-* the top netlist written from the placed top in ``build/ccu_top``
-  (stage ``5_place``), which has no clock tree
-
-Every figure below is an estimate. The top's ``clk_main`` has no tree,
-so its port driver reaches 538 flip-flops, the clock gates and the four
-slice clock pins on one net, with 5.2 ns of slew at the slow corner.
-That sets the top's own figures and most hold figures across the slice
-pins. The slice's inside slack also moves with it. Alone the slice
-gives -0.422 ns, as its flow's final report does, while in the flat
-session the same path sees 1.42 ns of skew between its launch and its
-SRAM capture and gives -1.144 ns. A run with the top's placement
-estimate as its SPEF adds the wire of that clock net and gives -14.9 ns
-of setup, so we do not use it.
+The first flat run with extracted parasitics at both levels (run FL1,
+``make budget-table``, 17 minutes on four threads) read the routed top
+of run TF3 and the routed slice of run F1, whose views the top was
+built on, each with the SPEF that its own final stage extracted. Every
+driver was annotated, and 2,136 nets were joined across the slice pins.
+The mean arrival of ``clk_main`` at the slow corner was 3.588 ns over
+all 19,867 registers and 3.952 ns over the top's own 6,647.
 
 =====================  ========  =========  ========  =========
 session                setup ns  setup TNS  hold ns   hold TNS
 =====================  ========  =========  ========  =========
-flat, slow, func       -2.073    -289.9     -2.525    -15,042.9
-flat, fast, func       0.573     0          -1.268    -9,399.7
-flat, slow, shift      5.938     0          -2.525    -14,510.4
-flat, fast, shift      6.951     0          -1.268    -9,081.3
+flat, slow, func       -0.651    -46.9      -0.381    -9.5
+flat, fast, func       1.530     0          -0.170    -13.0
+flat, slow, shift      6.096     0          -0.381    -9.5
+flat, fast, shift      6.976     0          -0.170    -13.0
 slice alone, slow      -0.422    -5.2       0.136     0
 slice alone, fast      1.754     0          0.008     0
 =====================  ========  =========  ========  =========
 
-Worst slack per group, setup at the slow corner and hold at the fast
-corner, in ``func``:
+Worst slack per group in ``func``, setup at the slow corner and hold at
+the fast corner:
 
 ========  ============  ========  =========  ===========  =======  ========
 instance  setup inside  setup in  setup out  hold inside  hold in  hold out
 ========  ============  ========  =========  ===========  =======  ========
-u_slice0  -1.144        0.680     1.541      -0.607       -0.902   -0.459
-u_slice1  -1.144        0.565     1.568      -0.607       -0.902   -0.459
-u_slice2  -1.144        0.680     1.645      -0.607       -0.967   -0.582
-u_slice3  -1.144        0.565     1.545      -0.607       -0.967   -0.582
-top       -2.073                             -1.268
+u_slice0  -0.422        1.004     0.944      0.005        0.270    0.093
+u_slice1  -0.422        0.541     0.609      0.021        0.375    -0.028
+u_slice2  -0.422        0.219     0.685      0.021        0.352    -0.097
+u_slice3  -0.422        -0.266    0.523      0.020        0.388    -0.136
+top       -0.651                             -0.170
 ========  ============  ========  =========  ===========  =======  ========
 
-The mean arrival of ``clk_main`` over all 19,811 registers is 5.992 ns
-at the slow corner, against 5.696 ns over the top's own 6,591. The setup
-rows by group of this run's budget table read:
+The slice's inside slack is the same in all four instances and equals
+the slice alone, so its tree arrives in every placed context as its
+views promised. The top's own paths set the setup figure (the reply
+lane into ``slice2_rpl_data``, run records). The pin misses are the
+scan inputs of the south-east slice in ``func`` (-0.266 ns, through the
+long wire from the west edge) and hold at the outputs of the south
+slices, mostly L2 request and recall bits that reach their top register
+over a short wire.
 
-=============================  =====  ==========  ==========  ========
-group                          slice  flat worst  top margin  proposed
-=============================  =====  ==========  ==========  ========
-register bus, in               0.22   3.80        2.82        3.20
-register bus, out              1.50   1.54        -0.35       5.40
-L2 bank, out                   1.69   1.84        0.09        5.30
-L2 bank, in                    0.30   3.43        2.76        3.25
-core response and recall, out  1.32   1.79        0.16        5.10
-core response and recall, in   0.16   4.39        4.10        2.55
-core request and reply, in     0.28   3.17        2.17        3.55
-core request and reply, out    1.71   1.90        0.19        5.25
-reset, in                      1.77   5.28        3.51        3.65
-test, in                       1.43   0.56        -0.86       5.65
-test, out                      1.79   1.93        0.12        5.35
-=============================  =====  ==========  ==========  ========
+The table is in ``runs/budget_table_before.rst``. Its proposed column
+applies the rule above. The largest moves are the test pins (4.5 ns to
+about 6.1 ns outside, since the top's scan wire takes 1.7 ns more than
+the slice leaves it), the register bus outputs (5.85 ns), and the
+minimum budgets of the L2 and recall outputs (-0.25 ns, which asks the
+slice for a later launch or the top for hold buffers).
 
-These proposals are not to be applied. With the top's wires left out
-its margins are too large, and without its tree the slice clocks arrive
-later than a balanced top would deliver them. The script was first
-brought up on the slice's global-route database with estimated
-parasitics, with the same result in form.
-
-Not run yet: flat timing with extracted parasitics at both levels, the
-rebudget itself and the table after it. ``make budget-table`` took
-14 minutes on four threads with the placed top.
+The rebudget has not been applied. The flat run used slice F1, while
+the slice was then routed again (F4), and both levels have to close on
+the new set in new layout runs, which have not been made. The rule is
+to be applied once to the flat table of the slice and top that are
+handed over, and ``runs/budget_table_after.rst`` does not exist yet.

@@ -510,6 +510,9 @@ The floorplan follows the data flow from the SRAMs to the east edge:
   until global placement ends. Registers shared by several SRAMs are
   left to the placer. The rest of each channel is ordinary placement
   area.
+* Each SRAM's ``A_MEN`` has its own buffer in the fifth row beside the
+  pin. With one driver for the four pins, the routed slew broke the
+  SRAM's limit of 0.595 ns (run SO1).
 * Correction, the bypass, the resolve logic and the pending table sit
   in the channels and in the 405 um strip east of the column. The line buffers and the
   ingress and egress registers run along the east edge.

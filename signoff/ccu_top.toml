@@ -28,6 +28,12 @@ lef = "$stage/slice_views/ccu_slice.lef"
 gds = "$slice/6_final.gds"
 lib = { slow = "$stage/slice_views/ccu_slice_slow_1p08V_125C.lib", typical = "$stage/slice_views/ccu_slice_typ_1p20V_25C.lib", fast = "$stage/slice_views/ccu_slice_fast_1p32V_m40C.lib" }
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "register accesses are word aligned, so the two low address bits carry nothing that the register port needs"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
