@@ -334,56 +334,61 @@ once more to ``runs/budget_table_after.rst``.
 Runs so far
 ~~~~~~~~~~~
 
-The first flat run with extracted parasitics at both levels (run FL1,
-``make budget-table``, 17 minutes on four threads) read the routed top
-of run TF3 and the routed slice of run F1, whose views the top was
-built on, each with the SPEF that its own final stage extracted. Every
-driver was annotated, and 2,136 nets were joined across the slice pins.
-The mean arrival of ``clk_main`` at the slow corner was 3.588 ns over
-all 19,867 registers and 3.952 ns over the top's own 6,647.
+The first flat run with extracted parasitics at both levels (FL1) read
+the routed top of run TF3 with the routed slice F1 whose views it was
+built on. FL2 repeats it on the pair that is handed over, the top TF4
+and the signed-off slice F5 (``make budget-table``, 14 minutes on four
+threads). Each read the SPEF that each level's own final stage
+extracted. Every driver was annotated, and 2,136 nets were joined
+across the slice pins. In FL2 the mean arrival of ``clk_main`` at the
+slow corner was 3.576 ns over all 19,867 registers and 3.952 ns over
+the top's own 6,647.
 
 =====================  ========  =========  ========  =========
-session                setup ns  setup TNS  hold ns   hold TNS
+FL2 session            setup ns  setup TNS  hold ns   hold TNS
 =====================  ========  =========  ========  =========
-flat, slow, func       -0.651    -46.9      -0.381    -9.5
-flat, fast, func       1.530     0          -0.170    -13.0
-flat, slow, shift      6.096     0          -0.381    -9.5
-flat, fast, shift      6.976     0          -0.170    -13.0
-slice alone, slow      -0.422    -5.2       0.136     0
-slice alone, fast      1.754     0          0.008     0
+flat, slow, func       -0.651    -26.8      -0.387    -8.7
+flat, fast, func       1.536     0          -0.175    -13.1
+flat, slow, shift      6.096     0          -0.387    -8.7
+slice alone, slow      0.087     0          0.225     0
+slice alone, fast      1.816     0          0.056     0
 =====================  ========  =========  ========  =========
 
 Worst slack per group in ``func``, setup at the slow corner and hold at
-the fast corner:
+the fast corner (FL2):
 
 ========  ============  ========  =========  ===========  =======  ========
 instance  setup inside  setup in  setup out  hold inside  hold in  hold out
 ========  ============  ========  =========  ===========  =======  ========
-u_slice0  -0.422        1.004     0.944      0.005        0.270    0.093
-u_slice1  -0.422        0.541     0.609      0.021        0.375    -0.028
-u_slice2  -0.422        0.219     0.685      0.021        0.352    -0.097
-u_slice3  -0.422        -0.266    0.523      0.020        0.388    -0.136
-top       -0.651                             -0.170
+u_slice0  0.087         0.406     0.771      0.053        0.269    0.081
+u_slice1  0.087         0.185     0.552      0.068        0.398    -0.050
+u_slice2  0.087         -0.313    0.516      0.069        0.384    -0.107
+u_slice3  0.087         -0.339    0.421      0.067        0.394    -0.156
+top       -0.651                             -0.175
 ========  ============  ========  =========  ===========  =======  ========
 
 The slice's inside slack is the same in all four instances and equals
 the slice alone, so its tree arrives in every placed context as its
-views promised. The top's own paths set the setup figure (the reply
-lane into ``slice2_rpl_data``, run records). The pin misses are the
-scan inputs of the south-east slice in ``func`` (-0.266 ns, through the
-long wire from the west edge) and hold at the outputs of the south
-slices, mostly L2 request and recall bits that reach their top register
-over a short wire.
+views promised. FL1 gave the same top figures and -0.422 ns inside the
+slice, which was F1's own miss. The flow's extraction reads the slice
+0.2 ns more pessimistic than sign-off (+0.087 against +0.283 ns).
 
-The table is in ``runs/budget_table_before.rst``. Its proposed column
-applies the rule above. The largest moves are the test pins (4.5 ns to
-about 6.1 ns outside, since the top's scan wire takes 1.7 ns more than
-the slice leaves it), the register bus outputs (5.85 ns), and the
-minimum budgets of the L2 and recall outputs (-0.25 ns, which asks the
-slice for a later launch or the top for hold buffers).
+* The top's own paths set the setup figure (the reply lane into
+  ``slice2_rpl_data``, run records).
+* The input misses of the south slices are their scan inputs in
+  ``func`` (-0.34 ns), over the long wire from the west edge.
+* The hold misses at the slice outputs are mostly L2 request and recall
+  bits that reach their top register over a short wire, and the top's
+  own hold misses are core inputs with a minimum delay of 0 ns.
 
-The rebudget has not been applied. The flat run used slice F1, while
-the slice was then routed again (F4), and both levels have to close on
-the new set in new layout runs, which have not been made. The rule is
-to be applied once to the flat table of the slice and top that are
-handed over, and ``runs/budget_table_after.rst`` does not exist yet.
+The table is in ``runs/budget_table_before.rst`` (FL2). Its proposed
+column applies the rule above. The largest moves are the test pins (4.5
+ns to 5.90 and 6.05 ns outside, since the top's scan wire takes 1.7 ns
+more than the slice leaves it), the register bus outputs (5.75 ns), and
+the minimum budgets of the L2 and recall outputs (-0.25 ns, which asks
+the slice for a later launch or the top for hold buffers).
+
+The rebudget has not been applied. Applied as proposed, the scan inputs
+would leave both sides 0.28 ns short, and both levels then have to close
+on the new set in new layout runs, which have not been made. So
+``runs/budget_table_after.rst`` does not exist yet.

@@ -14,22 +14,26 @@ own Yosys and OpenROAD Tcl, driven by make.
 
 ![ccu_slice after detailed routing](runs/ccu_slice_route.png)
 
-The picture is the routed slice (run F1): the four SRAMs form a column
+The picture is the routed slice (run F5): the four SRAMs form a column
 over the west edge with their two pin channels, and every port is on
-the east edge.
+the east edge. `runs/ccu_top_route.png` shows the routed top with its
+four slices and the spine.
 
 ## Status
 
-The design is **not signed off**. The slice is routed to GDS and has a
-full sign-off run (SO1): DRC, LVS, routing, grid, static drop,
-equivalence, crossings, gate simulation, coverage and mutants pass, and
-three items miss (below and in `signoff/pending`). The top is placed,
-clocked and routed with no overflow and no routing violation, but on the
-views of an earlier placed slice without a clock tree, so its figures
-are estimates. It has to be placed again on the routed slice's views,
-and its GDS, sign-off and the flat timing with extracted parasitics have
-not been done. Figures are from the commits
-and runs named below.
+The design is **not signed off**. The slice is: its sign-off run SO5
+on layout F5 ended with SIGNOFF PASS (29 checks). The top is routed to
+GDS on the routed slice's views and merged with the slice's GDS (TF4),
+and its sign-off runs ST1 and ST2 pass DRC, LVS of its own cells,
+equivalence, crossings, routing, electrical, placement, grid and
+constraints, but miss setup by 0.47 ns, clock slew at the typical
+corner and six antenna nets. The throughput run `workload` misses its
+limit, and the top's coverage, mutants, power and static drop cannot
+be judged while it fails. Flat timing across both levels with
+extracted parasitics has run (FL1, FL2), and the port budget table
+before the rebudget is in `runs/budget_table_before.rst`. The rebudget
+has not been applied. Every miss stands in `signoff/pending` with its
+figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,33 +43,36 @@ and runs named below.
 | lookups per 1,000 cycles, spread addresses | at least 2,000 | 824 (open) | top bench `+test=workload` |
 | slice cells, estimate | 16,000 | 17,940 without buffers and ties, 3,301 flip-flops | synthesis of a8b83d7 |
 | top cells, estimate | 12,000 | 19,295 without buffers and ties (open) | synthesis of run T10 |
-| slice start utilization | 54 % | 57 % placed, 62 % routed | runs P10, F1 |
-| slice global route | no overflow | 0 overflow | run G7 |
-| slice detailed route | no violation | 0 violations, 1 antenna net over its ratio (open) | runs D2, SO1 |
-| slice setup, slow corner, extracted | 0 ns | -0.178 ns, 12 endpoints (open) | run SO1 |
-| slice hold, fast corner, extracted | 0 ns | +0.046 ns | run SO1 |
-| slice slew at the SRAM `A_MEN` pins | 0.595 ns | 0.741 ns (open) | run SO1 |
-| slice DRC and LVS | clean | clean | run SO1 |
-| slice static drop | 2.0 % | passes | run SO1 |
-| top WNS at placement, slow corner | no worse than -0.375 ns | -0.09 ns, TNS -0.17 ns (estimate) | run T15 |
-| top global route | no overflow | 0 overflow (estimate) | run TG3 |
-| top detailed route | no violation | 0 violations, 2 antenna nets (estimate, P5 slice views) | run TD2 |
-| top setup after extraction, slow corner | 0 ns | -0.77 ns, TNS -54.8 ns (estimate) | run TF2 |
-| top setup, hold, IR, DRC, LVS | signoff/ccu_top.limits.toml | not run | |
+| slice start utilization | 54 % | 58 % placed, 63 % routed | runs P12, F5 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run SO5 |
+| slice setup, slow corner, extracted | 0 ns | +0.283 ns | run SO5 |
+| slice hold, fast corner, extracted | 0 ns | +0.088 ns | run SO5 |
+| slice static drop | 2.0 % | 0.07 % (light traffic) | run SO5 |
+| slice DRC, LVS, antennas | clean | clean | run SO5 |
+| top global route | no overflow | 0 overflow | run TG4 |
+| top detailed route | no violation | 0 violations | run TD3 |
+| top setup, slow corner, extracted | 0 ns | -0.474 ns, 79 endpoints (open) | run ST1 |
+| top hold, fast corner, extracted | 0 ns | +0.007 ns | run ST1 |
+| top DRC and LVS | clean | clean | runs ST1, ST2 |
+| top antennas | none | 6 nets, worst ratio 304 (open) | run ST1 |
+| top clock slew, typical corner | 150 ps | 318.6 ps at 37 pins (open) | run ST1 |
+| top static drop | 1.0 % | not judged while `workload` fails (open) | |
+| flat setup, slow corner | 0 ns | -0.651 ns (top's own paths) | run FL2 |
+| flat hold, fast corner | 0 ns | -0.175 ns | run FL2 |
 
 The bench figures come from commit cd69ccd (slice bench unchanged at
-a8b83d7), the slice layout runs from the slice RTL of commit a8b83d7 and
-the top runs (T15, TG3, TD2, TF2) from the top RTL of commit cd69ccd. The top's figures rest on
-slice views taken from a slice without a clock tree, so they are
-estimates. The run records are under runs/.
+a8b83d7 but for the added `table` run), the slice layout runs from the
+slice RTL of commit a8b83d7 and the top runs from the top RTL of commit
+cd69ccd. The top was placed and routed on the views of slice F1 (TF3)
+and finished again on the views and GDS of slice F5 (TF4), whose
+abstract is identical. The run records are under runs/.
 
 The RTL is frozen at commit a8b83d7. Later RTL changes need a reason
 from a report, a review or a failing test, and CI judges coverage from
 then on.
 
-Open items are listed with their figures in
-`signoff/pending`. The workload miss is explained in the run records:
-with `LINE_BUFFERS` = 2, the setting whose cell count comes nearest the
+The workload miss is explained in the run records: with
+`LINE_BUFFERS` = 2, the setting whose cell count comes nearest the
 estimate, a slice holds one PutM at a time.
 
 ## Layout of the repository
