@@ -4,11 +4,9 @@ Poplar-CCU integration notes
 Poplar-CCU is delivered as one hard block, ``ccu_top``. It contains four
 placed copies of the hardened directory slice ``ccu_slice``
 (``u_slice0`` to ``u_slice3``) in a 2x2 array, with the core ports,
-crossbars, L2 port registers and register file in a central spine. With
-the slice of run P5 the floorplan gives a die of 2,274.24 x 2,619.54 um,
-which is still subject to the top's global route. All ports are
-synchronous to ``clk_main`` except the ``cfg_*`` port, which runs on
-``clk_reg``. The port behaviour is specified in Poplar-CCU interface.
+crossbars, L2 port registers and register file in a central spine. The
+die is 2,371.68 x 2,611.98 um. All ports are synchronous to
+``clk_main`` except the ``cfg_*`` port, which runs on ``clk_reg``. The port behaviour is specified in Poplar-CCU interface.
 
 The slices are built with ``LINE_BUFFERS`` = 2, the setting whose cell
 count comes nearest the slice estimate. A slice then holds one PutM at a
@@ -20,16 +18,15 @@ Hand-off views
 --------------
 
 The Makefile builds every view from a clean checkout with the installed
-tools. ``make views-ccu_slice`` writes the slice views from the routed
-slice:
-
-* ``build/ccu_slice/ccu_slice.lef``, the abstract
-* ``build/ccu_slice/ccu_slice_slow.lib``, ``ccu_slice_typ.lib`` and
-  ``ccu_slice_fast.lib``, the timing models
-
-None of the views has been built from a routed database yet. The top's
-placement runs so far used slice views written from the placed slice
-without its clock tree.
+tools. ``make abstract-ccu_slice`` writes the slice views that the top
+reads, from the routed slice: its abstract, and a Liberty view for each
+corner that reads the slice's own SPEF of that corner and propagates
+its built tree, each corner in a session of its own. ``make
+views-ccu_top`` writes the top's abstract (``build/ccu_top/ccu_top.lef``)
+and its Liberty views (``build/ccu_top/ccu_top_CORNER.lib``) the same
+way, from an SDC without the port driver. The top's final stage writes
+its netlist, DEF, SDC and SPEF, and ``make gds-ccu_top`` merges the
+slice's GDS into the top's.
 
 =========  ========================================================
 view       contents

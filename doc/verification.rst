@@ -211,8 +211,8 @@ Results
 
 The last runs on the RTL, with ``LINE_BUFFERS`` = 2, gave the
 following. Slice coverage was 100 % of lines and branches, and the
-sign-off mutant check of the slice caught 27 of 30 mutants and 19 of 20
-in control logic. The same check on the top, run without ``workload``
+sign-off mutant check of the slice caught 28 of 30 mutants and 19 of 20
+in control logic (run SO5). The same check on the top, run without ``workload``
 because that run fails with no mutant, caught 23 of 30 and 17 of 20,
 against bars of 26 and 14. Of the top's survivors, one lies on the
 ``test_mode`` path of a reset synchronizer and one only rewrites an
@@ -383,10 +383,13 @@ command                           what it does
 Check results
 ~~~~~~~~~~~~~
 
-The routed netlists do not exist yet, so the netlist runs used the
-placed slice of run P5 and the placed top of run T9 (top RTL of
-db71d4f, slice views of P5), both without a clock tree. The RTL runs
-are on the RTL of commit 90363be.
+The first netlist runs used the placed slice of run P5 and the placed
+top of run T9 (top RTL of db71d4f, slice views of P5), both without a
+clock tree, and the RTL runs the RTL of commit 90363be. The checks were
+run again on the final netlists of slice F5 and top TF4, with the
+results in the run records (every chain and both four-state runs pass:
+chains of 825 to 826 flops in the slice, 1,661 to 1,662 and 91 at the
+top).
 
 ==========================  ========  ================================================  ==========
 check                       input     result                                            time

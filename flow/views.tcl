@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 set sdc_files [list $stage_dir/views.sdc]
 read_constraints
 read_spef $stage_dir/${design}_$corner.spef
+set_propagated_clock [all_clocks]
 
 # TIMING VIEW
 report_clock_latency

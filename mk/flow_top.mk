@@ -181,6 +181,26 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.gds.stamp
 	  -rd slice_gds=$(SLICE_GDS) -r flow/ccu_top/gds.py > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/gds.log
 
+# HAND-OFF VIEWS
+# The top's abstract and its Liberty views, each corner in a session of its own. The abstract comes from the slow
+# session.
+TOP_VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: views-ccu_top
+views-ccu_top: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_BUILD)/ccu_top_$(corner).lib) $(TOP_BUILD)/ccu_top.lef \
+  $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.gds
+
+$(TOP_BUILD)/views.sdc: $(TOP_SDC_FUNC) constraints/ccu_top_common.sdc
+	sed -e '\|^source constraints/ccu_top_common.sdc|{r constraints/ccu_top_common.sdc' -e 'd;}' $< \
+	  | grep -v "^set_driving_cell" > $@
+
+$(TOP_BUILD)/ccu_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/views.sdc $(SLICE_VIEWS)/ccu_slice_%.lib flow/ccu_top/views.tcl
+	STAGE_DIR=$(TOP_BUILD) CORNER=$* SDC=$(TOP_BUILD)/views.sdc SLICE_VIEWS=$(SLICE_VIEWS) \
+	  $(OPENROAD) -no_init -exit flow/ccu_top/views.tcl > $(TOP_BUILD)/views_$*.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/views_$*.log; exit 1; }
+
+$(TOP_BUILD)/ccu_top.lef: $(TOP_BUILD)/ccu_top_slow_1p08V_125C.lib ;
+
 # LAYOUT PICTURE
 image-ccu_top-%: $(TOP_BUILD)/%.odb
 	STAGE_DIR=$(TOP_BUILD) STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init flow/image.tcl > $(TOP_BUILD)/image.log 2>&1

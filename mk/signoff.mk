@@ -1,7 +1,7 @@
 # FULL SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off command on each and then the project's own checks. Every step runs
 # even when an earlier one fails, and the summary line counts them. It takes hours and stays out of CI.
-SIGNOFF_STEPS := signoff-ccu_slice views-for-top signoff-ccu_top check-floorplan-ccu_slice check-floorplan-ccu_top \
+SIGNOFF_STEPS := signoff-ccu_slice views-for-top signoff-ccu_top views-ccu_top check-floorplan-ccu_slice check-floorplan-ccu_top \
   clock-report-ccu_slice clock-report-ccu_top scan-shift-ccu_slice scan-shift-ccu_top reset-x-ccu_slice reset-x-ccu_top \
   reset-x-gate-ccu_slice reset-x-gate-ccu_top flat-timing budget-table
 

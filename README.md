@@ -107,6 +107,7 @@ only) and the `signoff` command, which is the project's sign-off.
 | `make eco-ccu_slice` | repair of the routed slice on its extracted wires (not in the chain, see run E1) |
 | `make views-ccu_slice`, `make abstract-ccu_slice` | the slice's LEF abstract and a Liberty view per corner, each corner in a session of its own |
 | `make place-ccu_top` | top from RTL through placement, with the slice's abstract |
+| `make gds-ccu_top`, `make views-ccu_top` | top through clock tree, routing, finish and the merged GDS; its abstract and a Liberty view per corner |
 | `make signoff` | both levels to GDS, the sign-off command on each and every check below (hours, outside CI) |
 | `make sim-slice`, `make sim-top` | the benches under Verilator |
 | `make model` | the Murphi models (outside CI, about 8 minutes) |
