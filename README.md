@@ -23,7 +23,9 @@ four slices and the spine.
 
 The design is **not signed off**. The slice is: its sign-off run SO6
 on layout F6, built on the port budgets after the rebudget, ended with
-SIGNOFF PASS (29 checks), as SO5 had on F5 with the first budgets. The top is routed to
+SIGNOFF PASS (29 checks), as SO5 had on F5 with the first budgets; SO7
+rebuilt F6 from the committed files on a new machine and gave the same
+figures and verdict. The top is routed to
 GDS and merged with the slice's GDS. Its last complete sign-off (ST4,
 layout TF4) passes DRC, LVS of its own cells, equivalence, crossings,
 routing, electrical, placement, grid and constraints. On the slice F6
