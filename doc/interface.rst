@@ -35,7 +35,7 @@ port                width  meaning
 ``valid``           1      beat valid
 ``ready``           1      beat accepted (output)
 ``op``              2      0 GetS, 1 GetM, 2 PutS, 3 PutM
-``id``              3      request identifier, echoed in the response
+``id``              4      request identifier, echoed in the response
 ``addr``            27     line address A[31:5]
 ``data``            64     write-back data (PutM), else ignored
 ``last``            1      last beat (PutM: fourth beat; others: 1)
@@ -52,7 +52,7 @@ port                width  meaning
 ``valid``           1      beat valid
 ``ready``           1      beat accepted (input)
 ``modified``        1      0 grant S with data, 1 grant M with data
-``id``              3      identifier of the request
+``id``              4      identifier of the request
 ``data``            64     line data
 ``last``            1      fourth beat
 ==================  =====  =========================================
@@ -66,7 +66,7 @@ port                width  meaning
 ``ready``           1      accepted (input)
 ``kind``            2      0 grant M without data, 1 put acknowledge,
                            2 error
-``id``              3      identifier of the request
+``id``              4      identifier of the request
 ==================  =====  =========================================
 
 Every request receives exactly one response: a data grant on
@@ -171,14 +171,16 @@ three-bit table index.
 =================  =====  ====  =====================================
 group              width  dir   fields
 =================  =====  ====  =====================================
-``req_``           99     in    valid, ready (out), core[1:0], op[1:0],
-                                id[2:0], addr[24:0], data[63:0], last
+``req_``           35     in    valid, ready (out), core[1:0], op[1:0],
+                                id[3:0], addr[24:0]
+``wdat_``          73     in    valid, ready (out), core[1:0], id[3:0],
+                                data[63:0], last
 ``rpl_``           74     in    valid, ready (out), core[1:0],
                                 kind[1:0], tag[2:0], data[63:0], last
-``rsp_``           73     out   valid, ready (in), core[1:0], modified,
-                                id[2:0], data[63:0], last
-``rsp_ack_``       9      out   valid, ready (in), core[1:0],
-                                kind[1:0], id[2:0]
+``rsp_``           74     out   valid, ready (in), core[1:0], modified,
+                                id[3:0], data[63:0], last
+``rsp_ack_``       10     out   valid, ready (in), core[1:0],
+                                kind[1:0], id[3:0]
 ``rcl_``           34     out   valid, ready (in), core[1:0],
                                 kind[1:0], addr[24:0], tag[2:0]
 ``l2_req_``        93     out   valid, ready (in), write, addr[24:0],
@@ -193,6 +195,15 @@ test               10     in/   scan_en, test_mode, scan_in[3:0],
 clock and reset    2      in    clk_main, rst_main_n (the top's
                                 synchronized main reset)
 =================  =====  ====  =====================================
+
+Every request reaches the slice as one header on ``req_``. The four data
+beats of a PutM come on their own lane, ``wdat_``, with the core and id
+of their header. The beats of one burst are consecutive on the lane, and
+the bursts of one core come in the order of its PutM headers. A burst
+may be offered before its header has been accepted. The slice takes a
+burst only after its header has been accepted and a line buffer has been
+given to it, and bursts are taken in lane order. ``req_ready`` never
+depends on ``wdat_``, so a header never waits behind data beats.
 
 The slice does not read ``rpl_core`` or ``rpl_last``: the tag names the
 waiting entry, which knows the core and counts the beats.
@@ -288,7 +299,7 @@ Core rules
 The cores (and the testbench's core models) obey these rules. The design
 relies on them.
 
-* At most eight requests outstanding, at most one per line.
+* At most sixteen requests outstanding, at most one per line.
 * A core always accepts responses, acknowledges and recalls; it may
   delay ``ready`` but never makes it depend on its own requests.
 * An invalidation is acknowledged four cycles after it is accepted. If
@@ -337,13 +348,16 @@ Flow control
 ~~~~~~~~~~~~
 
 * Each slice has an eight-entry pending table. Every request takes an
-  entry; while the table is full the slice holds ``req_ready`` low.
-* A PutM is accepted only while more than one line buffer is free. A
-  PutM header that arrives while at most one is free is held in the
-  slice's input stage, and ``req_ready`` falls until a buffer frees.
-* A PutM keeps its table entry after its put acknowledge until the bank
-  has accepted its last write beat, so one core can hold two entries
-  for one line (the finished PutM and a new request behind it).
+  entry; while the table and the header queue ahead of it are full the
+  slice holds ``req_ready`` low. Line buffers never hold a header back.
+* A PutM burst is taken into a line buffer while more than one buffer is
+  free. A PutM that heads its line's chain may take the last free
+  buffer when no lookup is in stage X and no recall waits for a buffer.
+* A buffer that forwards nothing is freed once the in-order L2 path has
+  accepted its last write beat. Its table entry keeps the line pending
+  until the bank's write acknowledge, so one core can hold two entries
+  for one line (the finished PutM and a new request behind it). A stale
+  PutM frees its buffer and its entry when its put acknowledge is sent.
 * A recall reserves its line buffer when it is sent, so its reply is
   always taken.
 * Replies, L2 responses and register accesses never wait for the table.
@@ -368,10 +382,11 @@ core request to grant, four cores on one M line  128      ``contended_grant_cycl
 lookups per 1,000 cycles, run ``workload``       >= 2000  ``lookups_per_kcycle``
 ===============================================  =======  =========
 
-With eight requests open per core, 2,000 lookups per 1,000 cycles needs
-a mean time from request to last response beat of at most 16 cycles,
-while an idle fill already takes 17 from request to first beat. The rate
-can therefore only be reached with every slot used and little queueing.
+With sixteen requests open per core, 2,000 lookups per 1,000 cycles
+needs a mean time from request to last response beat of at most 32
+cycles. An idle fill takes 17 cycles from request to first beat, so the
+rate needs every slice to start a lookup in every second cycle with
+little queueing on the lanes.
 The way that a new line takes in a set with free ways is not specified.
 
 The contended figure holds with recall replies four cycles after the
