@@ -20,11 +20,11 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_main]
 
-# core request and reply
-set_input_delay {*}$outside -max 4.60 [get_ports -filter "direction == input" {req_* rpl_*}]
-set_input_delay {*}$outside -min 0.10 [get_ports -filter "direction == input" {req_* rpl_*}]
-set_output_delay {*}$outside -max 4.85 [get_ports {req_ready rpl_ready}]
-set_output_delay {*}$outside -min -0.15 [get_ports {req_ready rpl_ready}]
+# core request, PutM data and reply
+set_input_delay {*}$outside -max 4.60 [get_ports -filter "direction == input" {req_* wdat_* rpl_*}]
+set_input_delay {*}$outside -min 0.10 [get_ports -filter "direction == input" {req_* wdat_* rpl_*}]
+set_output_delay {*}$outside -max 4.85 [get_ports {req_ready wdat_ready rpl_ready}]
+set_output_delay {*}$outside -min -0.15 [get_ports {req_ready wdat_ready rpl_ready}]
 
 # core response, acknowledge and recall
 set_input_delay {*}$outside -max 3.40 [get_ports {rsp_ready rsp_ack_ready rcl_ready}]

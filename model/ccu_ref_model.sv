@@ -53,6 +53,8 @@ package ccu_ref_model_pkg;
     int unsigned recalls;
     int unsigned l2_writes;
     int unsigned state_checks;
+    longint unsigned closed;
+    longint unsigned closed_cycles;          // issue to the last response beat, summed
 
     line_t golden [logic [26:0]];
     line_t l2_copy [logic [26:0]];
@@ -62,10 +64,10 @@ package ccu_ref_model_pkg;
     bit tracing;
     logic [26:0] traced;                     // line whose events are printed, from +trace=
 
-    bit open_valid [4][8];
-    logic [1:0] open_op [4][8];
-    logic [26:0] open_line [4][8];
-    longint unsigned open_since [4][8];
+    bit open_valid [4][16];
+    logic [1:0] open_op [4][16];
+    logic [26:0] open_line [4][16];
+    longint unsigned open_since [4][16];
 
     function new();
       tracing = $value$plusargs("trace=%h", traced);
@@ -89,7 +91,7 @@ package ccu_ref_model_pkg;
       holders.delete();
       poisoned_set.delete();
       for (int c = 0; c < 4; c++) begin
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < 16; i++) begin
           open_valid[c][i] = 1'b0;
         end
       end
@@ -172,9 +174,13 @@ package ccu_ref_model_pkg;
     endfunction
 
     // REQUESTS AND RESPONSES
-    function void request(int core, logic [2:0] id, logic [1:0] op, logic [26:0] line);
+    function void request(int core, logic [3:0] id, logic [1:0] op, logic [26:0] line);
       if (open_valid[core][id]) begin
         fail($sformatf("core %0d reuses open id %0d", core, id));
+      end
+      for (int i = 0; i < 16; i++) begin
+        if (open_valid[core][i] && open_line[core][i] == line)
+          fail($sformatf("core %0d sends a second request for line %07h, id %0d still open", core, line, i));
       end
       open_valid[core][id] = 1'b1;
       open_op[core][id] = op;
@@ -185,13 +191,13 @@ package ccu_ref_model_pkg;
     endfunction
 
     function bit has_open(int core, logic [26:0] line, logic [1:0] op);
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < 16; i++) begin
         if (open_valid[core][i] && open_line[core][i] == line && open_op[core][i] == op) return 1'b1;
       end
       return 1'b0;
     endfunction
 
-    function bit open_check(string what, int core, logic [2:0] id);
+    function bit open_check(string what, int core, logic [3:0] id);
       if (!open_valid[core][id]) begin
         fail($sformatf("%s to core %0d id %0d, which has no open request", what, core, id));
         return 1'b0;
@@ -199,7 +205,13 @@ package ccu_ref_model_pkg;
       return 1'b1;
     endfunction
 
-    function void data_grant(int core, logic [2:0] id, logic modified, line_t data);
+    function void retire(int core, logic [3:0] id);
+      open_valid[core][id] = 1'b0;
+      closed++;
+      closed_cycles += now - open_since[core][id];
+    endfunction
+
+    function void data_grant(int core, logic [3:0] id, logic modified, line_t data);
       logic [26:0] line;
       if (!open_check("data grant", core, id)) return;
       line = open_line[core][id];
@@ -210,11 +222,11 @@ package ccu_ref_model_pkg;
         default: fail($sformatf("core %0d %s %07h answered with a data grant", core, op_name(open_op[core][id]), line));
       endcase
       check_data("grant", core, line, data);
-      open_valid[core][id] = 1'b0;
+      retire(core, id);
       grants++;
     endfunction
 
-    function void ack(int core, logic [2:0] id, logic [1:0] kind);
+    function void ack(int core, logic [3:0] id, logic [1:0] kind);
       logic [26:0] line;
       logic [1:0] op;
       if (!open_check("acknowledge", core, id)) return;
@@ -245,7 +257,7 @@ package ccu_ref_model_pkg;
         end
         default: fail($sformatf("core %0d id %0d: acknowledge kind 3", core, id));
       endcase
-      open_valid[core][id] = 1'b0;
+      retire(core, id);
     endfunction
 
     // RECALLS
@@ -284,7 +296,7 @@ package ccu_ref_model_pkg;
     function void tick(longint unsigned cycle);
       now = cycle;
       for (int c = 0; c < 4; c++) begin
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < 16; i++) begin
           if (open_valid[c][i] && cycle - open_since[c][i] > bound) begin
             fail($sformatf("core %0d %s %07h id %0d open for %0d cycles", c, op_name(open_op[c][i]), open_line[c][i], i, bound));
             open_valid[c][i] = 1'b0;
@@ -296,7 +308,7 @@ package ccu_ref_model_pkg;
     function int open_count();
       int count = 0;
       for (int c = 0; c < 4; c++) begin
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < 16; i++) begin
           if (open_valid[c][i]) count++;
         end
       end

@@ -46,7 +46,7 @@ close $channel
 proc group_of {bit} {
   set way $::direction($bit)
   switch -glob -- $bit {
-    req_* - rpl_* { set name "core request and reply" }
+    req_* - wdat_* - rpl_* { set name "core request and reply" }
     rsp_* - rcl_* { set name "core response and recall" }
     l2_* { set name "L2 bank" }
     csr_* { set name "register bus" }

@@ -194,10 +194,10 @@ proc span {patterns} {
   }
   return [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
 }
-set core_side [span {req_* rpl_* rsp_* rcl_*}]
+set core_side [span {req_* wdat_* rpl_* rsp_* rcl_*}]
 set l2_side [span {l2_*}]
 set test_side [span {csr_* scan_* test_mode}]
-verdict {[llength $core_side] && [lindex $core_side 0] > $middle} "request, reply, response and recall pins in the upper half"
+verdict {[llength $core_side] && [lindex $core_side 0] > $middle} "request, PutM data, reply, response and recall pins in the upper half"
 verdict {[llength $l2_side] && [lindex $l2_side 1] < $middle} "L2 pins in the lower half"
 verdict {[llength $test_side] && [llength $core_side] && [llength $l2_side] && [lindex $test_side 0] > [lindex $l2_side 1] && [lindex $test_side 1] < [lindex $core_side 0]} "register bus and scan pins between the groups"
 

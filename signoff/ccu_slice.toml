@@ -43,6 +43,11 @@ input_ns = [0.10, 4.60]
 output_ns = [-0.15, 4.85]
 
 [[timing.port]]
+name = "wdat_*"
+input_ns = [0.10, 4.60]
+output_ns = [-0.15, 4.85]
+
+[[timing.port]]
 name = "rpl_*"
 input_ns = [0.10, 4.60]
 output_ns = [-0.15, 4.85]

@@ -76,7 +76,7 @@ proc place_band {names y_high y_low} {
   }
 }
 
-set core_side [ports_of {req_* rpl_* rsp_valid rsp_ready rsp_core* rsp_modified rsp_id* rsp_data* rsp_last rsp_ack_* rcl_*}]
+set core_side [ports_of {req_* wdat_* rpl_* rsp_valid rsp_ready rsp_core* rsp_modified rsp_id* rsp_data* rsp_last rsp_ack_* rcl_*}]
 set middle_side [ports_of {csr_* clk_main rst_main_n scan_en test_mode scan_in* scan_out*}]
 set l2_side [ports_of {l2_req_* l2_rsp_*}]
 set placed [llength [concat $core_side $middle_side $l2_side]]
