@@ -129,7 +129,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.stamp
 cts-ccu_top: $(TOP_BUILD)/6_cts.odb
 
 $(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_place.odb $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC_ALL) \
-    flow/common.tcl $(TOP_SETTINGS) flow/ccu_top/corners.tcl flow/ccu_top/cts.tcl FORCE
+    flow/common.tcl $(TOP_SETTINGS) flow/ccu_top/corners.tcl flow/ccu_top/cts.tcl flow/ccu_top/clock_tree.tcl FORCE
 	$(call top_stamp,,SYNTHESIS CONSTRAINTS CTS)
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp

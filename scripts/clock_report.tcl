@@ -90,7 +90,7 @@ proc arrival {pin} {
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
 }
 
-# Buffers and inverters between a clock pin and its port, through clock gates.
+# Buffers, inverters and delay cells between a clock pin and its port, through clock gates.
 proc depth {pin} {
   set net [[sta::sta_to_db_pin $pin] getNet]
   set count 0
@@ -108,7 +108,7 @@ proc depth {pin} {
     dict set ::tree_drivers [string map {\\ {}} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] 1
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    if {[regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} $master]} {
       incr count
       set net [[$inst findITerm A] getNet]
     } elseif {[string match sg13g2_*lgcp_* $master]} {

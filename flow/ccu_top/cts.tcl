@@ -25,11 +25,7 @@ set slice_latency [view_latency $::env(SLICE_LIB)]
 puts [format "CTS slice insertion delay in the slow view: %.3f ns" $slice_latency]
 
 # CLOCK TREE
-# The trunks take default wires, because with the tree's double-spaced rule global routing of the spine did not
-# converge in 30 rounds and began to drop the rule net by net (GRT-0273).
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-  -distance_between_buffers $buffer_distance -dont_use_dummy_load -repair_clock_nets -apply_ndr none
+source $flow_dir/ccu_top/clock_tree.tcl
 
 # CLOCK FANOUT
 # On the small gated nets of the L2 response stages the builder hangs 16 branches on the root buffer, past the

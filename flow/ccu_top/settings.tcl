@@ -28,6 +28,18 @@ set cluster_size 8                 ;# the kit's fanout limit binds the leaves
 set cluster_diameter 60
 set buffer_distance 100
 set hold_margin 0.05
+set trunk_buffer sg13g2_buf_16
+set tap_buffer sg13g2_buf_16
+set trunk_step 350.0               ;# um between trunk buffers
+set root_offset 15.0               ;# um from the clock pin to the root buffer
+set tap_offset 15.0                ;# um from a slice clock pin to its tap
+set delay_offset 10.0
+set coarse_cell sg13g2_dlygate4sd1_1
+set coarse_delay 0.45              ;# ns, about one coarse cell at the slow corner
+set fine_cell sg13g2_buf_4
+set fine_delay 0.12
+set delay_limit 12                 ;# rounds of the balance
+set tap_bands 4                    ;# taps of each register branch along the spine
 
 # ROUTING
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
