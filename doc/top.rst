@@ -2,13 +2,13 @@ Top-level micro-architecture
 ============================
 
 ``ccu_top`` holds the fabric between the pins and the four directory
-slices. Every channel that enters or leaves the top passes through a
-register stage at the pins (two entries, three for core requests), and
-every channel between the
-crossbars and a slice passes through another one beside the crossbars.
-The crossbars are the only logic between those stages. The register port
-runs on ``clk_reg`` and reaches the register file on ``clk_main`` through
-a four-phase handshake.
+slices. The core ports, the two crossbars and the slice links sit at the
+north end of the spine, beside the core pins. The L2 bank ports sit at the
+south pins. Along the spine, between a slice link and a slice and between
+a slice and its bank port, every lane runs from a flip-flop to a flip-flop
+with only wire and repeaters in between. The register port runs on
+``clk_reg`` and reaches the register file on ``clk_main`` through a
+four-phase handshake.
 
 Units
 -----
@@ -16,51 +16,118 @@ Units
 =====================  ====================================  =========================================
 module                 instances                             contents
 =====================  ====================================  =========================================
-``ccu_core_port``      ``u_core0`` .. ``u_core3``            request queue and reply stage written
-                                                             from the pins, response, acknowledge
-                                                             and recall stages driving the pins
-``ccu_request_queue``  ``u_request`` in each core port       three request entries, offered to the
-                                                             crossbar one slice at a time
-``ccu_request_xbar``   ``u_request_xbar``                    request lane and reply lane per slice,
-                                                             round-robin over the cores
-``ccu_slice_link``     ``u_link0`` .. ``u_link3``            request and reply stages toward the
-                                                             slice, response, acknowledge and recall
-                                                             stages from it
-``ccu_response_xbar``  ``u_response_xbar``                   response, acknowledge and recall lanes
-                                                             per core, round-robin over the slices
+``ccu_core_port``      ``u_core0`` .. ``u_core3``            request queues and reply queue written
+                                                             from the pins, response, acknowledge and
+                                                             recall stages driving the pins
+``ccu_request_queue``  ``u_request`` in each core port       one header queue and one PutM data queue
+                                                             per slice, pin ready
+``ccu_request_xbar``   ``u_request_xbar``                    header, data and reply lane per slice,
+                                                             Get credits, PutM burst order
+``ccu_slice_link``     ``u_link0`` .. ``u_link3``            send registers toward the slice, capture
+                                                             registers and per-core queues from it
+``ccu_spine_send``     ``u_header``, ``u_data`` and          register driving slice pins, loaded on the
+                       ``u_reply`` in each link,             slice's ready or while empty
+                       ``u_response`` in each bank port
+``ccu_spine_receive``  ``u_response``, ``u_acknowledge``,    capture register and one queue per
+                       ``u_recall`` in each link             destination core
+``ccu_response_xbar``  ``u_response_xbar``                   response, acknowledge and recall lane per
+                                                             core, round robin over the slices
 ``ccu_slice``          ``u_slice0`` .. ``u_slice3``          directory slice n, home for A[6:5] = n
-``ccu_bank_port``      ``u_bank_port0`` .. ``u_bank_port3``  request stage driving the bank pins,
-                                                             response stage written from them
+``ccu_bank_port``      ``u_bank_port0`` .. ``u_bank_port3``  request stage between slice and bank pins,
+                                                             response queue and send register
 ``ccu_reg_port``       ``u_reg_port``                        ``cfg_*`` pin registers, handshake
                                                              state, both synchronizers, alarm output
 ``ccu_reg_file``       ``u_reg_file``                        access sequencer, local registers,
                                                              cycle counter, slice register buses
-``ccu_pipe_stage``     one per channel and port              two-entry stage used everywhere above
-``ccu_rr_arbiter``     one per lane                          round-robin arbiter with burst lock
+``ccu_fifo``           every queue above                     one-hot FIFO, optionally popped one cycle
+                                                             after its offer
+``ccu_pipe_stage``     core output stages, bank request      two-entry stage with registered ready
+``ccu_lane_arbiter``   header and reply lanes                round robin with burst lock, committed one
+                                                             cycle late
+``ccu_rr_arbiter``     response crossbar lanes               round robin with burst lock
 =====================  ====================================  =========================================
 
 Register stages
 ---------------
 
 ``ccu_pipe_stage`` has a head register, which drives the output directly,
-and a spare register. A beat that arrives while the head is empty or
-leaving goes straight into the head, so the stage adds one cycle. Its
-ready toward the sender is a flip-flop that is high while the spare is
-empty. The stage therefore runs at one beat per cycle with no path from
-its output ready to its input ready. Ready and valid flip-flops are reset.
-The data registers have no reset and are loaded through ``ccu_clock_gate``
-with ``scan_en`` on the test enable, which replaces one multiplexer per
-bit with one gate per register.
+and a spare register. Its ready toward the sender is a flip-flop that is
+high while the spare is empty, so the stage runs at one beat per cycle
+with no path from its output ready to its input ready. Ready and valid
+flip-flops are reset. Data registers have no reset and are loaded through
+``ccu_clock_gate`` with ``scan_en`` on the test enable. The core pin
+stages are unchanged from the first pass.
 
-Placement follows the stages:
+Two further stages keep the spine free of logic.
 
-* The core port stages sit at the north pins, with the crossbars and the
-  slice link stages beside them at the north end of the spine.
-* The L2 port stages sit at the south pins. A bank input reaches a
-  flip-flop through one multiplexer, and a bank output leaves from a
-  flip-flop with only wire in between.
-* Each path that crosses the die (a slice link stage to a south slice, a
-  north slice to the L2 stages) runs from a flip-flop to a flip-flop.
+* A send register (``ccu_spine_send``) drives the slice pins from its
+  flip-flops. Its data loads through a clock gate whose enable is the
+  slice's ready, ORed with a local empty flag, so a slice whose ready
+  waits for ``valid`` is still served. Because the register reloads only
+  on edges where its beat was taken or it was empty, the sender learns in
+  the next cycle (``loaded``) that its offer left. The queues feeding the
+  register therefore pop one cycle after their offer, and the arbiters
+  move their pointers on the same late commit.
+* A capture register (``ccu_spine_receive``) takes the slice's valid,
+  core and data straight into flip-flops. Its ready toward the slice is a
+  flip-flop worked out from registers alone. A beat that may arrive at the
+  next edge must find room in its destination queue in the cycle after,
+  so the ready drops when the queue of the known core (inside a burst) or
+  of any core (at a message start) is full. A captured beat for a core
+  whose queue is empty is offered to the response crossbar directly.
+
+Placement
+~~~~~~~~~
+
+The floorplan places the launch and the capture register of every spine
+lane at the ends given below. ``N`` is the slice and bank number. The
+other end of each lane is a register inside the slice.
+
+================  ==================================================  ==================================
+lane              top register (north end for slice lanes, south      slice side
+                  end for bank lanes)
+================  ==================================================  ==================================
+``req_``          ``u_linkN.u_header.out_valid``, ``out_data``        pins of ``u_sliceN``
+``req_ready``     ``u_linkN.u_header.u_gate``, ``ready_seen``,        ready flop in the slice
+                  ``out_valid``, ``empty``
+``wdat_``         ``u_linkN.u_data.out_valid``, ``out_data``          pins of ``u_sliceN``
+``wdat_ready``    ``u_linkN.u_data.u_gate``, ``ready_seen``,          ready flop in the slice
+                  ``out_valid``, ``empty``
+``rpl_``          ``u_linkN.u_reply.out_valid``, ``out_data``         pins of ``u_sliceN``
+``rpl_ready``     ``u_linkN.u_reply.u_gate``, ``ready_seen``,         ready flop in the slice
+                  ``out_valid``, ``empty``
+``rsp_``          ``u_linkN.u_response.capture_core``,                egress register in the slice
+                  ``capture_data``, ``arrived_valid``
+``rsp_ready``     ``u_linkN.u_response.in_ready``                     slice egress logic
+``rsp_ack_``      ``u_linkN.u_acknowledge.capture_core``,             acknowledge register in the slice
+                  ``capture_data``, ``arrived_valid``; ready from
+                  ``in_ready``
+``rcl_``          ``u_linkN.u_recall.capture_core``,                  recall register in the slice
+                  ``capture_data``, ``arrived_valid``; ready from
+                  ``in_ready``
+``l2_req_``       ``u_bank_portN.u_request.out_data``,                L2 egress register in the slice
+                  ``spare_data``, ``out_valid``, ``spare_valid``;
+                  ready from ``in_ready``
+``l2_rsp_``       ``u_bank_portN.u_response.out_valid``,              pins of ``u_sliceN``
+                  ``out_data``
+``l2_rsp_ready``  ``u_bank_portN.u_response.u_gate``,                 ready flop in the slice
+                  ``ready_seen``, ``out_valid``, ``empty``
+================  ==================================================  ==================================
+
+Two kinds of lane keep a little logic at their capture end, placed
+beside the capture register:
+
+* A slice ready reaches its send register through one OR (clock gate
+  enable) and one AND-OR (valid and empty flags), each with a local flop
+  as the other input. The interface lets a ready wait for ``valid``, and
+  the slice's ``wdat_ready`` does, so the register must load while empty
+  whatever the ready.
+* The bank request stage both captures the slice's ``l2_req_`` beat and
+  drives the bank pins, since the budget gives the L2 request one cycle.
+  The slice data passes one multiplexer whose select is the local spare
+  flag, and the slice valid reaches the two valid flags through two
+  gates. Its data registers load whenever a slot is free
+  (``EAGER``), so the slice valid never reaches a clock gate.
 
 Cycle budget
 ------------
@@ -71,99 +138,144 @@ at a pin, as the interface specification does.
 ===============================================================  =====  ======
 step                                                             unit   cycles
 ===============================================================  =====  ======
-core port stage, request crossbar, slice link stage              top    2
+header queue, request crossbar, header send register             top    2
 ingress register, table match and stage I                        slice  1
 stages R, C and X                                                slice  3
 egress register, L2 read valid                                   slice  1
-L2 port stage to the bank pins                                   top    1
-bank pins to the slice through the L2 port stage                 top    1
+bank request stage to the bank pins                              top    1
+bank pins to the slice through the response send register        top    1
 L2 data to grant at the slice port                               slice  2
-slice link stage, response crossbar, core port stage             top    2
+capture register, response crossbar, core response stage         top    2
 total                                                                   13
 ===============================================================  =====  ======
 
 A grant without data leaves out the two L2 rows and the L2 data row and
-takes 9 cycles.
+takes 9 cycles. The bench measures 13 for ``grant_cycles`` and 118 for
+``contended_grant_cycles`` (limit 128).
+
+Request queues
+--------------
+
+Each core port splits its request pins into four header queues and four
+PutM data queues, one of each per slice. Every request leaves its header
+({op, id, A[31:7]}) in the queue of its home slice. The four beats of a
+PutM go to that slice's data queue, so a header never waits behind data
+beats. A header queue holds four headers and a data queue five beats, one
+burst and the first beat of the next PutM.
+
+Requests of one core to one slice keep their issue order, from the pins
+to the slice's ``req_`` port. Requests to different slices are
+independent, so a full slice holds only that core's requests for it.
+
+``req_ready`` is a flip-flop. Inside a PutM it needs one free slot in the
+PutM's data queue. Before a new request it needs a free slot in every
+header queue and in every data queue, because the request may go to any
+slice. The fifth data slot means that a burst waiting for its header to
+be accepted does not stop the pins by itself. The pins stop when one of
+the core's header queues holds four requests, or when a second PutM meets
+a full data queue of its slice.
 
 Crossbar arbitration
 --------------------
 
-The request crossbar routes a core's request to the slice in its
-``addr[1:0]`` (A[6:5]) and passes ``addr[26:2]`` and the core number. A
-reply goes to the slice in ``tag[4:3]`` and carries ``tag[2:0]``. The
-response crossbar routes on the ``core`` field of each slice output. The
-slice link stores that field of a response one-hot, so the response lanes
-select on a flip-flop rather than on a compare. A recall leaves with the
-home bits put back, as ``addr`` = {slice address, slice number} and
+Header lanes
+~~~~~~~~~~~~
+
+Each slice has a round-robin arbiter over the cores, and every core offers
+the heads of all four of its header queues at once, one to each lane.
+Because each queue has its own read port, a core can hand a header to
+every slice in the same cycle, so a core never has to pick between
+slices and no matching across lanes is needed. An iSLIP-like match would
+only help if a core could send one request per cycle.
+
+The arbiters commit one cycle late. ``ccu_lane_arbiter`` registers the
+requester it granted and, when ``loaded`` shows that the send register
+took the beat, pops that requester's queue and moves its round-robin
+mask and burst lock. Until then the same head is offered again.
+
+Get credits
+~~~~~~~~~~~
+
+A GetS or GetM of core n leaves for slice s only while core n has fewer
+than two Gets open at s. A Get is open from its header's commit to the
+last beat of its data grant, or to its acknowledge, leaving link s. The
+link's response queue for core n holds two bursts, so every data grant
+that a slice sends finds room, and a core that holds ``rsp_ready`` low
+never stops a slice's response lane. Puts take no credit.
+
+Data lanes
+~~~~~~~~~~
+
+A PutM burst is offered only after the slice has accepted its header.
+The link keeps a copy of the header register's PutM flag, core and id,
+and reports an accepted PutM when the register reloads. The crossbar
+writes {core, id} into an eight-entry order queue per slice and serves
+bursts in that order, one whole burst at a time. Every burst on a data
+lane therefore belongs to a header that is already in the slice, and it
+can always be taken once a line buffer is free. A core holds at most two
+PutMs per slice in its data queue, so the order queue never fills. A
+burst reaches the slice pins three cycles after its header was accepted.
+
+Reply lanes
+~~~~~~~~~~~
+
+Each core has one reply queue of three entries (an entry is freed one
+cycle after the send register took it). A reply goes to the slice in
+``tag[4:3]`` and carries ``tag[2:0]``. Each slice's reply lane is a
+round-robin arbiter over the cores with a burst lock, so the four beats
+of a recall reply are never interleaved.
+
+Response crossbar
+~~~~~~~~~~~~~~~~~
+
+Each core has a ``ccu_rr_arbiter`` for each of its three output lanes,
+over the four links' queues for that core. A beat without ``last`` locks
+the lane to its slice until the last beat passes. A recall leaves with
+the home bits put back, as ``addr`` = {slice address, slice number} and
 ``tag`` = {slice number, table index}.
 
-Each lane has its own ``ccu_rr_arbiter``:
+Response buffering
+------------------
 
-* The arbiter grants the first requester after the last winner. It keeps
-  a mask of the requesters after the winner, picks the first masked
-  request, and falls back to the first request when none is masked.
-* The mask moves on every taken beat. Inside a locked message the grant
-  is the same on every beat, so the mask ends as if it moved on the last
-  beat alone, and ``last`` reaches only the lock.
-* A beat without ``last`` locks the lane to its sender until the last beat
-  passes, so a PutM, a recall reply and a data burst are never
-  interleaved. A locked lane waits for its sender rather than serve
-  another.
-* The acknowledge and recall lanes carry single beats and never lock.
+Each slice link keeps a queue per destination core behind each capture
+register:
 
-Request queue
--------------
+=================  ==============  ====================================
+lane               depth per core  reason
+=================  ==============  ====================================
+``rsp_``           8 beats         two bursts, the Get credits
+``rsp_ack_``       2 messages      one message and one in flight
+``rcl_``           1 message       room for one recall per core
+=================  ==============  ====================================
 
-Each core port holds up to three requests in ``ccu_request_queue`` and
-offers one of them to the request crossbar per cycle. Only the oldest
-request of each slice may be offered, so requests to one slice keep
-their order, and an ``ahead`` bit per entry pair records that order. A
-request that was not taken hands the offer to the oldest request of the
-next slice in turn, so a busy lane delays only its own slice. The rest of
-a PutM burst is always offered first, because its lane is locked to the
-port. The offer and the entry valid bits are registers, so the crossbar
-sees the same timing as from a two-entry stage, and ``req_ready`` stays a
-flip-flop that is high while an entry will be free.
+We chose queues at the links over a response crossbar with speedup into
+per-core buffers. Both need the same storage for the same guarantee, but
+a link queue has one writer and one reader, while a per-core buffer fed
+by four links needs four write ports. The queues alone do not keep a
+slice's lane free when a core with many fills stops taking them, so the
+Get credits bound the bursts in flight per core and slice to what the
+queue holds.
 
-Two late inputs reach the offer registers through a short path:
-
-* The crossbar's ready arrives after the arbitration of every lane. The
-  next offer is computed for both values of ``taken`` and the ready
-  selects between them at the end.
-* ``req_valid`` and ``req_addr[1:0]`` arrive from the pins. Each of the
-  two results is computed once without the arriving request and once
-  with it as the head of its slice, and the pins select at the end. The
-  arriving request is a head when no staying entry holds its slice, which
-  is one lookup in a four-bit vector.
-
-The round-robin pointer is one-hot. The offered entry's ``addr[1:0]`` and
-``last`` are kept in registers of their own beside the offer, so the
-crossbar routes and locks without going through the entry multiplexer.
-The duplicated next-state logic costs about 190 cells per queue.
-
-In the ``workload`` run the cores move through their line pools almost
-in step and often want the same slice. With a plain two-entry stage the
-request pins stalled about half of all cycles and the slices were
-starved, at 1,048 lookups per 1,000 cycles. The queue raises this to
-about 1,400.
+The acknowledge and recall queues give every core room for one message
+beyond the one being captured. A core that holds its acknowledge or
+recall ready low for longer can still stop that lane of a slice.
 
 Throughput
 ----------
 
-A core has at most eight requests open, and a request stays open from
-its issue to its last response beat. Without contention the mix holds a
-request open for 21 cycles on a fill (one cycle to the handshake, 17 to
-the first beat, three more beats) and 10 cycles on an upgrade, PutS or
-PutM, 14.4 cycles on average. Little's law then gives at most
-8 / 14.4 = 0.56 requests per cycle per core, or 2,222 lookups per 1,000
-cycles, against 2,000 when all four slices start a lookup every second
-cycle. Reaching 2,000 would need every slice busy in every cycle and at
-the same time no more than 1.6 cycles of queueing per request, which
-cannot both hold. At 2,000 the bank response channel of each slice
-would carry 0.9 beats per cycle and each core's response pins 0.8, and
-the queueing of four-beat fills on these channels is what bounds the
-rate. In the ``workload`` run the cores hold 30 of 32 requests open and
-a fill takes 28 to 29 cycles, which accounts for the measured rate.
+A core has at most sixteen requests open. Without contention the
+``workload`` mix holds a request open for 14.4 cycles on average (a fill
+21, an upgrade, PutS or PutM 10), so the window alone would allow
+64 / 14.4 = 4.4 requests per cycle. The bound is now the slices' lookup
+rate, one lookup every second cycle each, or 2,000 per 1,000 cycles. At
+that rate the specification allows a mean open time of 32 cycles, which
+leaves room for the queueing that a slice needs to stay busy.
+
+The fabric adds no cycle to an uncontended request and moves a header,
+a PutM beat and a reply per slice in every cycle. The Get credits limit a
+core to eight Gets in flight, two per slice. At 2,000 lookups per 1,000
+cycles a core has about five Gets open, so the credits can hold back a
+core whose Gets bunch on one slice.
 
 Register port crossing
 ----------------------
@@ -239,13 +351,17 @@ Decisions
 
 These points were open and are settled here:
 
-* The core port's request queue has three entries and offers one
-  request per cycle. Offering the head of every slice at once to four
-  lanes gains 1 % in the ``workload`` run and costs about 2,300 more
-  cells.
-* Every stage has a registered ready, including the core output stages.
-  That costs a spare register per channel but keeps every ready pin and
-  every slice ready on a short path.
+* Header lanes arbitrate per slice over cores that offer all their heads
+  at once. The per-slice queues give each core four read ports, which
+  makes a cross-lane match unnecessary.
+* PutM bursts go in the order in which the slice accepted their headers.
+  A burst offered before its header was accepted could sit at the head
+  of a data lane while the slice's table is full of PutMs whose bursts
+  wait behind it.
+* Response room is kept at the links, with Get credits, rather than in
+  per-core buffers with speedup (see Response buffering).
+* Every stage has a registered ready, and every ready toward a slice is a
+  flip-flop.
 * The main-side handshake state resets with ``rst_reg_n``, so that a
   main reset never repeats a performed access.
 * ``CYCLES`` is captured one cycle after the ``csr_snapshot`` pulse,
@@ -259,7 +375,27 @@ Size
 ----
 
 Yosys (``synth``, then ``abc`` with the slow library) with the slice as a
-black box gives 17,089 cells for the top, of which 6,738 are flip-flops and
-104 are clock gates. This is above the 12,000-cell estimate. The spare
-registers of the two-entry stages account for most of the difference, and
-the request queues for about 2,600 cells.
+black box gives 57,105 cells for the top without buffers and ties, of
+which 23,398 are flip-flops and 436 are clock gates. A run of the same
+script without flattening gives the split below (its total is higher,
+because optimization stops at the module boundaries).
+
+=====================  =========  ======  ==========  ===========
+unit                   instances  cells   flip-flops  cells, all
+=====================  =========  ======  ==========  ===========
+``ccu_core_port``      4          5,364   2,350       21,456
+of which queues        4          4,426   1,896       17,704
+``ccu_request_xbar``   1          8,516   720         8,516
+``ccu_slice_link``     4          6,822   2,845       27,288
+``ccu_response_xbar``  1          4,784   96          4,784
+``ccu_bank_port``      4          1,132   395         4,528
+``ccu_reg_port``       1          107     90          107
+``ccu_reg_file``       1          686     188         686
+``ccu_reset_sync``     4          6       2           24
+total                                                 67,389
+=====================  =========  ======  ==========  ===========
+
+The first pass gave 19,295 cells. The increase is storage that the
+amendment needs: the PutM data queues (20 beats per core port), the
+header queues (16 per core port), and the response queues at the links
+(two bursts per core and slice, 5,656 cells per link).

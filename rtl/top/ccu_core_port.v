@@ -1,94 +1,126 @@
-// Pin-side register stages of one core port.
+// Pin-side queues and register stages of one core port.
 module ccu_core_port (
-  input  wire        clk,
-  input  wire        rst_n,
-  input  wire        scan_en,
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
 
   // REQUEST PINS
-  input  wire        req_valid,
-  output wire        req_ready,
-  input  wire [1:0]  req_op,
-  input  wire [2:0]  req_id,
-  input  wire [26:0] req_addr,
-  input  wire [63:0] req_data,
-  input  wire        req_last,
+  input  wire         req_valid,
+  output wire         req_ready,
+  input  wire [1:0]   req_op,
+  input  wire [3:0]   req_id,
+  input  wire [26:0]  req_addr,
+  input  wire [63:0]  req_data,
+  input  wire         req_last,
 
   // REPLY PINS
-  input  wire        rpl_valid,
-  output wire        rpl_ready,
-  input  wire [1:0]  rpl_kind,
-  input  wire [4:0]  rpl_tag,
-  input  wire [63:0] rpl_data,
-  input  wire        rpl_last,
+  input  wire         rpl_valid,
+  output reg          rpl_ready,
+  input  wire [1:0]   rpl_kind,
+  input  wire [4:0]   rpl_tag,
+  input  wire [63:0]  rpl_data,
+  input  wire         rpl_last,
 
   // RESPONSE PINS
-  output wire        rsp_valid,
-  input  wire        rsp_ready,
-  output wire        rsp_modified,
-  output wire [2:0]  rsp_id,
-  output wire [63:0] rsp_data,
-  output wire        rsp_last,
+  output wire         rsp_valid,
+  input  wire         rsp_ready,
+  output wire         rsp_modified,
+  output wire [3:0]   rsp_id,
+  output wire [63:0]  rsp_data,
+  output wire         rsp_last,
 
   // ACKNOWLEDGE PINS
-  output wire        rsp_ack_valid,
-  input  wire        rsp_ack_ready,
-  output wire [1:0]  rsp_ack_kind,
-  output wire [2:0]  rsp_ack_id,
+  output wire         rsp_ack_valid,
+  input  wire         rsp_ack_ready,
+  output wire [1:0]   rsp_ack_kind,
+  output wire [3:0]   rsp_ack_id,
 
   // RECALL PINS
-  output wire        rcl_valid,
-  input  wire        rcl_ready,
-  output wire [1:0]  rcl_kind,
-  output wire [26:0] rcl_addr,
-  output wire [4:0]  rcl_tag,
+  output wire         rcl_valid,
+  input  wire         rcl_ready,
+  output wire [1:0]   rcl_kind,
+  output wire [26:0]  rcl_addr,
+  output wire [4:0]   rcl_tag,
 
   // CROSSBAR SIDE
-  output wire        request_valid,
-  input  wire        request_ready,
-  output wire [96:0] request_data,    // op, id, addr, data, last
+  output wire [3:0]   header_valid,      // one field per slice
+  output wire [123:0] header_data,       // op, id, addr[26:2]
+  input  wire [3:0]   header_pop,
 
-  output wire        reply_valid,
-  input  wire        reply_ready,
-  output wire [71:0] reply_data,      // kind, tag, data, last
+  output wire [3:0]   data_valid,
+  output wire [259:0] data_data,         // data, last
+  input  wire [3:0]   data_pop,
 
-  input  wire        response_valid,
-  output wire        response_ready,
-  input  wire [68:0] response_data,   // modified, id, data, last
+  output wire         reply_valid,
+  output wire [71:0]  reply_data,        // kind, tag, data, last
+  input  wire         reply_pop,
 
-  input  wire        acknowledge_valid,
-  output wire        acknowledge_ready,
-  input  wire [4:0]  acknowledge_data, // kind, id
+  input  wire         response_valid,
+  output wire         response_ready,
+  input  wire [69:0]  response_data,     // modified, id, data, last
 
-  input  wire        recall_valid,
-  output wire        recall_ready,
-  input  wire [33:0] recall_data      // kind, addr, tag
+  input  wire         acknowledge_valid,
+  output wire         acknowledge_ready,
+  input  wire [5:0]   acknowledge_data,  // kind, id
+
+  input  wire         recall_valid,
+  output wire         recall_ready,
+  input  wire [33:0]  recall_data        // kind, addr, tag
 );
 
-  ccu_request_queue #(.DEPTH(3)) u_request (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (req_valid),
-    .in_ready  (req_ready),
-    .in_data   ({req_op, req_id, req_addr, req_data, req_last}),
-    .out_valid (request_valid),
-    .out_ready (request_ready),
-    .out_data  (request_data)
+  // REQUESTS
+  ccu_request_queue u_request (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .in_valid     (req_valid),
+    .in_ready     (req_ready),
+    .in_op        (req_op),
+    .in_id        (req_id),
+    .in_addr      (req_addr),
+    .in_data      (req_data),
+    .in_last      (req_last),
+    .header_valid (header_valid),
+    .header_data  (header_data),
+    .header_pop   (header_pop),
+    .data_valid   (data_valid),
+    .data_data    (data_data),
+    .data_pop     (data_pop)
   );
 
-  ccu_pipe_stage #(.WIDTH(72)) u_reply (
+  // REPLIES
+  // Three entries, because an entry is freed only in the cycle after the lane register took it.
+  wire reply_full;
+  wire reply_room;
+
+  ccu_fifo #(
+    .WIDTH (72),
+    .DEPTH (3),
+    .LATE  (1)
+  ) u_reply (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_valid  (rpl_valid),
-    .in_ready  (rpl_ready),
-    .in_data   ({rpl_kind, rpl_tag, rpl_data, rpl_last}),
+    .push      (rpl_valid && rpl_ready),
+    .push_data ({rpl_kind, rpl_tag, rpl_data, rpl_last}),
+    .full      (reply_full),
+    .room      (reply_room),
     .out_valid (reply_valid),
-    .out_ready (reply_ready),
-    .out_data  (reply_data)
+    .out_data  (reply_data),
+    .pop       (reply_pop)
   );
 
-  ccu_pipe_stage #(.WIDTH(69)) u_response (
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      rpl_ready <= 1'b0;
+    else
+      rpl_ready <= reply_room;
+  end
+
+  wire unused = &{1'b0, reply_full};
+
+  // RESPONSES, ACKNOWLEDGES AND RECALLS
+  ccu_pipe_stage #(.WIDTH(70)) u_response (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -100,7 +132,7 @@ module ccu_core_port (
     .out_data  ({rsp_modified, rsp_id, rsp_data, rsp_last})
   );
 
-  ccu_pipe_stage #(.WIDTH(5)) u_acknowledge (
+  ccu_pipe_stage #(.WIDTH(6)) u_acknowledge (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),

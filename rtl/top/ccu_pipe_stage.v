@@ -1,6 +1,7 @@
 // Two-entry register stage whose ready toward the sender comes straight from a flip-flop.
 module ccu_pipe_stage #(
-  parameter WIDTH = 8
+  parameter WIDTH = 8,
+  parameter EAGER = 0     // data registers load whenever a slot is free, so in_valid reaches the valid flops only
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -22,9 +23,9 @@ module ccu_pipe_stage #(
   wire pop = out_valid & out_ready;
 
   // HEAD AND SPARE LOADS
-  wire head_load = (push & (!out_valid | pop)) | (pop & spare_valid);
-  wire spare_load = push & out_valid & !pop;
-  wire spare_valid_next = spare_valid ? !pop : spare_load;
+  wire head_load = EAGER ? (pop | !out_valid) : ((push & (!out_valid | pop)) | (pop & spare_valid));
+  wire spare_load = (EAGER ? in_ready : push) & out_valid & !pop;
+  wire spare_valid_next = spare_valid ? !pop : (push & out_valid & !pop);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

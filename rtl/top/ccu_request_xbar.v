@@ -1,101 +1,219 @@
-// Request and reply crossbar from the four core ports to the four slice links.
-module ccu_request_xbar (
-  input  wire         clk,
-  input  wire         rst_n,
+// Header, PutM data and reply lanes from the four core ports to the four slice links.
+module ccu_request_xbar #(
+  parameter GET_CREDITS = 2     // Gets of one core in flight at one slice, bursts its link queue holds
+) (
+  input  wire          clk,
+  input  wire          rst_n,
+  input  wire          scan_en,
+
+  // CORE SIDE, [4 n + s] FOR CORE n AND SLICE s
+  input  wire [15:0]   header_valid,
+  input  wire [495:0]  header_data,      // op, id, addr[26:2]
+  output wire [15:0]   header_pop,
+
+  input  wire [15:0]   data_valid,
+  input  wire [1039:0] data_data,        // data, last
+  output wire [15:0]   data_pop,
 
   // CORE SIDE, ONE FIELD PER CORE
-  input  wire [3:0]   request_valid,
-  output wire [3:0]   request_ready,
-  input  wire [387:0] request_data,   // op, id, addr[26:0], data, last
-
-  input  wire [3:0]   reply_valid,
-  output wire [3:0]   reply_ready,
-  input  wire [287:0] reply_data,     // kind, tag[4:0], data, last
+  input  wire [3:0]    reply_valid,
+  input  wire [287:0]  reply_data,       // kind, tag[4:0], data, last
+  output wire [3:0]    reply_pop,
 
   // SLICE SIDE, ONE FIELD PER SLICE
-  output wire [3:0]   lane_request_valid,
-  input  wire [3:0]   lane_request_ready,
-  output wire [387:0] lane_request_data,  // core, op, id, addr[26:2], data, last
+  output wire [3:0]    lane_header_valid,
+  output wire [131:0]  lane_header_data, // core, op, id, addr[26:2]
+  input  wire [3:0]    lane_header_loaded,
+  input  wire [3:0]    lane_putm_accepted,
+  input  wire [23:0]   lane_putm_source, // core, id
 
-  output wire [3:0]   lane_reply_valid,
-  input  wire [3:0]   lane_reply_ready,
-  output wire [287:0] lane_reply_data     // core, kind, tag[2:0], data, last
+  output wire [3:0]    lane_data_valid,
+  output wire [283:0]  lane_data_data,   // core, id, data, last
+  input  wire [3:0]    lane_data_loaded,
+
+  output wire [3:0]    lane_reply_valid,
+  output wire [287:0]  lane_reply_data,  // core, kind, tag[2:0], data, last
+  input  wire [3:0]    lane_reply_loaded,
+
+  // RESPONSES LEAVING THE LINKS, [4 s + n]
+  input  wire [15:0]   grant_done,
+  input  wire [63:0]   grant_done_id,
+  input  wire [15:0]   acknowledge_done,
+  input  wire [63:0]   acknowledge_done_id
 );
 
-  wire [387:0] request_routed;
-  wire [287:0] reply_routed;
-  wire [7:0]   request_home;
-  wire [7:0]   reply_home;
-  wire [15:0]  request_grant;   // [4 s + n]: slice s takes core n
-  wire [15:0]  reply_grant;
+  localparam COUNT_BITS = $clog2(GET_CREDITS + 1);
 
-  // SLICE FORMAT PER CORE
+  wire [15:0] reply_commit;   // [4 s + n]
+
   genvar n;
   generate
     for (n = 0; n < 4; n = n + 1) begin : g_core
-      wire [96:0] request = request_data[97*n +: 97];
-      wire [71:0] reply = reply_data[72*n +: 72];
-      localparam [1:0] CORE = n;
-
-      assign request_home[2*n +: 2] = request[66:65];
-      assign request_routed[97*n +: 97] = {CORE, request[96:92], request[91:67], request[64:0]};
-
-      assign reply_home[2*n +: 2] = reply[69:68];
-      assign reply_routed[72*n +: 72] = {CORE, reply[71:70], reply[67:65], reply[64:0]};
-
-      assign request_ready[n] = |({request_grant[12 + n], request_grant[8 + n], request_grant[4 + n], request_grant[n]} & lane_request_ready);
-      assign reply_ready[n] = |({reply_grant[12 + n], reply_grant[8 + n], reply_grant[4 + n], reply_grant[n]} & lane_reply_ready);
+      assign reply_pop[n] = reply_commit[n] | reply_commit[4 + n] | reply_commit[8 + n] | reply_commit[12 + n];
     end
   endgenerate
 
-  // ARBITRATION AND SELECT PER SLICE
   genvar s;
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_slice
-      wire [3:0] request_wanted;
-      wire [3:0] reply_wanted;
-      wire [3:0] request_win = request_grant[4*s +: 4];
-      wire [3:0] reply_win = reply_grant[4*s +: 4];
-      reg  [96:0] request_pick;
-      reg  [71:0] reply_pick;
       localparam [1:0] SLICE = s;
-      integer k;
 
-      for (n = 0; n < 4; n = n + 1) begin : g_want
-        assign request_wanted[n] = request_valid[n] & (request_home[2*n +: 2] == SLICE);
-        assign reply_wanted[n] = reply_valid[n] & (reply_home[2*n +: 2] == SLICE);
+      // HEADER LANE
+      // Round robin over the cores. Each core offers the heads of all four of its header queues at once, one
+      // to each lane, so a core never has to choose between slices.
+      wire [3:0] header_wanted = {header_valid[12 + s], header_valid[8 + s], header_valid[4 + s], header_valid[s]};
+      wire [3:0] header_request;
+      wire [3:0] header_grant;
+      wire [3:0] header_commit;
+      reg  [32:0] header_pick;
+      reg  [3:0]  granted_get;
+      reg  [3:0]  granted_id;
+
+      // GET CREDITS
+      // A GetS or GetM leaves only while its core has fewer than GET_CREDITS Gets open at this slice, so the
+      // link queue of that core can always take their data grants and a core that holds off its responses
+      // never stops the slice's response lane. A Get is open from its commit until its data grant's last beat
+      // or its acknowledge leaves the link.
+      for (n = 0; n < 4; n = n + 1) begin : g_credit
+        wire        put = header_data[124*n + 31*s + 30];
+        reg  [15:0] open_ids;
+        reg  [COUNT_BITS-1:0] open_count;
+        wire        opened = header_commit[n] && granted_get[n];
+        wire [15:0] opened_hot = {15'd0, opened} << granted_id;
+        wire [3:0]  grant_id = grant_done_id[4*(4*s + n) +: 4];
+        wire [3:0]  acknowledge_id = acknowledge_done_id[4*(4*s + n) +: 4];
+        wire        grant_closed = grant_done[4*s + n] && open_ids[grant_id];
+        wire        acknowledge_closed = acknowledge_done[4*s + n] && open_ids[acknowledge_id];
+        wire [15:0] closed_hot = ({15'd0, grant_closed} << grant_id) | ({15'd0, acknowledge_closed} << acknowledge_id);
+        wire [COUNT_BITS-1:0] count_now = open_count + {{(COUNT_BITS-1){1'b0}}, opened};
+
+        always @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            open_ids <= 16'd0;
+            open_count <= {COUNT_BITS{1'b0}};
+          end else begin
+            open_ids <= (open_ids | opened_hot) & ~closed_hot;
+            open_count <= count_now - {{(COUNT_BITS-1){1'b0}}, grant_closed} - {{(COUNT_BITS-1){1'b0}}, acknowledge_closed};
+          end
+        end
+
+        assign header_request[n] = header_wanted[n] && (put || count_now < GET_CREDITS);
       end
 
-      always @* begin
-        request_pick = 97'd0;
-        reply_pick = 72'd0;
-        for (k = 0; k < 4; k = k + 1) begin
-          request_pick = request_pick | ({97{request_win[k]}} & request_routed[97*k +: 97]);
-          reply_pick = reply_pick | ({72{reply_win[k]}} & reply_routed[72*k +: 72]);
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          granted_get <= 4'd0;
+          granted_id <= 4'd0;
+        end else begin
+          granted_get <= header_grant & {~header_pick[30], ~header_pick[30], ~header_pick[30], ~header_pick[30]};
+          granted_id <= header_pick[28:25];
         end
       end
 
-      ccu_rr_arbiter u_request_arbiter (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .request (request_wanted),
-        .advance (lane_request_valid[s] & lane_request_ready[s]),
-        .last    (request_pick[0]),
-        .grant   (request_grant[4*s +: 4])
+      ccu_lane_arbiter u_header_arbiter (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .request      (header_request),
+        .request_last (4'b1111),
+        .loaded       (lane_header_loaded[s]),
+        .grant        (header_grant),
+        .commit       (header_commit)
       );
 
-      ccu_rr_arbiter u_reply_arbiter (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .request (reply_wanted),
-        .advance (lane_reply_valid[s] & lane_reply_ready[s]),
-        .last    (reply_pick[0]),
-        .grant   (reply_grant[4*s +: 4])
+      always @(*) begin : header_select
+        integer k;
+        header_pick = 33'd0;
+        for (k = 0; k < 4; k = k + 1)
+          header_pick = header_pick | ({33{header_grant[k]}} & {k[1:0], header_data[124*k + 31*s +: 31]});
+      end
+
+      assign {header_pop[12 + s], header_pop[8 + s], header_pop[4 + s], header_pop[s]} = header_commit;
+      assign lane_header_valid[s] = |header_grant;
+      assign lane_header_data[33*s +: 33] = header_pick;
+
+      // DATA LANE
+      // Bursts go in the order in which the slice accepted their PutM headers, one burst at a time. A burst
+      // is never offered before its header is in the slice, so a burst at the head of the lane can always be
+      // taken once a line buffer is free. A core holds at most two PutMs per slice in its data queue, so eight
+      // entries never fill.
+      wire        order_valid;
+      wire        order_full;
+      wire        order_room;
+      wire [5:0]  order_head;     // core, id
+      reg         offered;
+      reg         offered_last;
+      reg  [3:0]  offered_core;
+      wire        data_commit = lane_data_loaded[s] && offered;
+      wire [1:0]  burst_core = order_head[5:4];
+      wire [3:0]  burst_core_hot = 4'd1 << burst_core;
+      wire        beat_valid = order_valid && data_valid[4*burst_core + s];
+      wire [64:0] beat = data_data[260*burst_core + 65*s +: 65];
+
+      ccu_fifo #(
+        .WIDTH (6),
+        .DEPTH (8),
+        .LATE  (1)
+      ) u_order (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .push      (lane_putm_accepted[s]),
+        .push_data (lane_putm_source[6*s +: 6]),
+        .full      (order_full),
+        .room      (order_room),
+        .out_valid (order_valid),
+        .out_data  (order_head),
+        .pop       (data_commit && offered_last)
       );
 
-      assign lane_request_valid[s] = |request_win;
-      assign lane_request_data[97*s +: 97] = request_pick;
-      assign lane_reply_valid[s] = |reply_win;
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          offered <= 1'b0;
+          offered_last <= 1'b0;
+          offered_core <= 4'd0;
+        end else begin
+          offered <= beat_valid;
+          offered_last <= beat[0];
+          offered_core <= burst_core_hot;
+        end
+      end
+
+      assign {data_pop[12 + s], data_pop[8 + s], data_pop[4 + s], data_pop[s]} = offered_core & {4{data_commit}};
+      wire unused = &{1'b0, order_full, order_room};
+
+      assign lane_data_valid[s] = beat_valid;
+      assign lane_data_data[71*s +: 71] = {order_head, beat};
+
+      // REPLY LANE
+      wire [3:0] reply_request;
+      wire [3:0] reply_last;
+      wire [3:0] reply_grant;
+      reg  [71:0] reply_pick;
+
+      for (n = 0; n < 4; n = n + 1) begin : g_want
+        assign reply_request[n] = reply_valid[n] && reply_data[72*n + 68 +: 2] == SLICE;
+        assign reply_last[n] = reply_data[72*n];
+      end
+
+      ccu_lane_arbiter u_reply_arbiter (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .request      (reply_request),
+        .request_last (reply_last),
+        .loaded       (lane_reply_loaded[s]),
+        .grant        (reply_grant),
+        .commit       (reply_commit[4*s +: 4])
+      );
+
+      always @(*) begin : reply_select
+        integer k;
+        reply_pick = 72'd0;
+        for (k = 0; k < 4; k = k + 1)
+          reply_pick = reply_pick | ({72{reply_grant[k]}} & {k[1:0], reply_data[72*k + 70 +: 2], reply_data[72*k + 65 +: 3],
+            reply_data[72*k +: 65]});
+      end
+
+      assign lane_reply_valid[s] = |reply_grant;
       assign lane_reply_data[72*s +: 72] = reply_pick;
     end
   endgenerate

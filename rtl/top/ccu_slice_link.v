@@ -1,131 +1,208 @@
-// Register stages between the crossbars and one slice.
+// Lane registers between the crossbars and one slice, placed at the north end of the spine.
 module ccu_slice_link (
-  input  wire        clk,
-  input  wire        rst_n,
-  input  wire        scan_en,
+  input  wire          clk,
+  input  wire          rst_n,
+  input  wire          scan_en,
 
   // CROSSBAR SIDE
-  input  wire        request_valid,
-  output wire        request_ready,
-  input  wire [96:0] request_data,    // core, op, id, addr, data, last
+  input  wire          header_valid,
+  input  wire [32:0]   header_data,       // core, op, id, addr
+  output wire          header_loaded,
+  output wire          putm_accepted,
+  output wire [5:0]    putm_source,       // core, id
 
-  input  wire        reply_valid,
-  output wire        reply_ready,
-  input  wire [71:0] reply_data,      // core, kind, tag, data, last
+  input  wire          data_valid,
+  input  wire [70:0]   data_data,         // core, id, data, last
+  output wire          data_loaded,
 
-  output wire        response_valid,
-  input  wire        response_ready,
-  output wire [72:0] response_data,   // core one-hot, modified, id, data, last
+  input  wire          reply_valid,
+  input  wire [71:0]   reply_data,        // core, kind, tag, data, last
+  output wire          reply_loaded,
 
-  output wire        acknowledge_valid,
-  input  wire        acknowledge_ready,
-  output wire [6:0]  acknowledge_data, // core, kind, id
+  output wire [3:0]    response_valid,    // one field per core
+  output wire [279:0]  response_data,     // modified, id, data, last
+  input  wire [3:0]    response_take,
 
-  output wire        recall_valid,
-  input  wire        recall_ready,
-  output wire [31:0] recall_data,     // core, kind, addr, tag
+  output wire [3:0]    acknowledge_valid,
+  output wire [23:0]   acknowledge_data,  // kind, id
+  input  wire [3:0]    acknowledge_take,
+
+  output wire [3:0]    recall_valid,
+  output wire [119:0]  recall_data,       // kind, addr, tag
+  input  wire [3:0]    recall_take,
 
   // SLICE SIDE
-  output wire        req_valid,
-  input  wire        req_ready,
-  output wire [1:0]  req_core,
-  output wire [1:0]  req_op,
-  output wire [2:0]  req_id,
-  output wire [24:0] req_addr,
-  output wire [63:0] req_data,
-  output wire        req_last,
+  output wire          req_valid,
+  input  wire          req_ready,
+  output wire [1:0]    req_core,
+  output wire [1:0]    req_op,
+  output wire [3:0]    req_id,
+  output wire [24:0]   req_addr,
 
-  output wire        rpl_valid,
-  input  wire        rpl_ready,
-  output wire [1:0]  rpl_core,
-  output wire [1:0]  rpl_kind,
-  output wire [2:0]  rpl_tag,
-  output wire [63:0] rpl_data,
-  output wire        rpl_last,
+  output wire          wdat_valid,
+  input  wire          wdat_ready,
+  output wire [1:0]    wdat_core,
+  output wire [3:0]    wdat_id,
+  output wire [63:0]   wdat_data,
+  output wire          wdat_last,
 
-  input  wire        rsp_valid,
-  output wire        rsp_ready,
-  input  wire [1:0]  rsp_core,
-  input  wire        rsp_modified,
-  input  wire [2:0]  rsp_id,
-  input  wire [63:0] rsp_data,
-  input  wire        rsp_last,
+  output wire          rpl_valid,
+  input  wire          rpl_ready,
+  output wire [1:0]    rpl_core,
+  output wire [1:0]    rpl_kind,
+  output wire [2:0]    rpl_tag,
+  output wire [63:0]   rpl_data,
+  output wire          rpl_last,
 
-  input  wire        rsp_ack_valid,
-  output wire        rsp_ack_ready,
-  input  wire [1:0]  rsp_ack_core,
-  input  wire [1:0]  rsp_ack_kind,
-  input  wire [2:0]  rsp_ack_id,
+  input  wire          rsp_valid,
+  output wire          rsp_ready,
+  input  wire [1:0]    rsp_core,
+  input  wire          rsp_modified,
+  input  wire [3:0]    rsp_id,
+  input  wire [63:0]   rsp_data,
+  input  wire          rsp_last,
 
-  input  wire        rcl_valid,
-  output wire        rcl_ready,
-  input  wire [1:0]  rcl_core,
-  input  wire [1:0]  rcl_kind,
-  input  wire [24:0] rcl_addr,
-  input  wire [2:0]  rcl_tag
+  input  wire          rsp_ack_valid,
+  output wire          rsp_ack_ready,
+  input  wire [1:0]    rsp_ack_core,
+  input  wire [1:0]    rsp_ack_kind,
+  input  wire [3:0]    rsp_ack_id,
+
+  input  wire          rcl_valid,
+  output wire          rcl_ready,
+  input  wire [1:0]    rcl_core,
+  input  wire [1:0]    rcl_kind,
+  input  wire [24:0]   rcl_addr,
+  input  wire [2:0]    rcl_tag
 );
 
+  localparam [1:0] PUTM = 2'd3;
+
   // TOWARD THE SLICE
-  ccu_pipe_stage #(.WIDTH(97)) u_request (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (request_valid),
-    .in_ready  (request_ready),
-    .in_data   (request_data),
-    .out_valid (req_valid),
-    .out_ready (req_ready),
-    .out_data  ({req_core, req_op, req_id, req_addr, req_data, req_last})
+  wire header_empty;
+  wire data_empty;
+  wire reply_empty;
+
+  ccu_spine_send #(.WIDTH(33)) u_header (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .offer_valid (header_valid),
+    .offer_data  (header_data),
+    .loaded      (header_loaded),
+    .empty       (header_empty),
+    .out_valid   (req_valid),
+    .out_ready   (req_ready),
+    .out_data    ({req_core, req_op, req_id, req_addr})
   );
 
-  ccu_pipe_stage #(.WIDTH(72)) u_reply (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (reply_valid),
-    .in_ready  (reply_ready),
-    .in_data   (reply_data),
-    .out_valid (rpl_valid),
-    .out_ready (rpl_ready),
-    .out_data  ({rpl_core, rpl_kind, rpl_tag, rpl_data, rpl_last})
+  ccu_spine_send #(.WIDTH(71)) u_data (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .offer_valid (data_valid),
+    .offer_data  (data_data),
+    .loaded      (data_loaded),
+    .empty       (data_empty),
+    .out_valid   (wdat_valid),
+    .out_ready   (wdat_ready),
+    .out_data    ({wdat_core, wdat_id, wdat_data, wdat_last})
   );
+
+  ccu_spine_send #(.WIDTH(72)) u_reply (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .offer_valid (reply_valid),
+    .offer_data  (reply_data),
+    .loaded      (reply_loaded),
+    .empty       (reply_empty),
+    .out_valid   (rpl_valid),
+    .out_ready   (rpl_ready),
+    .out_data    ({rpl_core, rpl_kind, rpl_tag, rpl_data, rpl_last})
+  );
+
+  // ACCEPTED PUTM HEADERS
+  // A copy of the header register's PutM flag, core and id follows it one cycle late, on loaded, so the
+  // register's outputs drive the slice pins alone. When the register reloads, the copy still names the
+  // header it held, which the slice has taken unless the register was empty.
+  reg       offer_putm;
+  reg [5:0] offer_source;
+  reg       shown_putm;
+  reg [5:0] shown_source;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_putm <= 1'b0;
+      offer_source <= 6'd0;
+      shown_putm <= 1'b0;
+      shown_source <= 6'd0;
+    end else begin
+      offer_putm <= header_valid && header_data[30:29] == PUTM;
+      offer_source <= {header_data[32:31], header_data[28:25]};
+      if (header_loaded) begin
+        shown_putm <= offer_putm;
+        shown_source <= offer_source;
+      end
+    end
+  end
+
+  assign putm_accepted = header_loaded && shown_putm;
+  assign putm_source = shown_source;
+
+  wire unused = &{1'b0, header_empty, data_empty, reply_empty};
 
   // FROM THE SLICE
-  // The response carries its core one-hot, so the crossbar selects on a flip-flop rather than a compare.
-  ccu_pipe_stage #(.WIDTH(73)) u_response (
+  // Two bursts per core, the Get credits of the request crossbar.
+  ccu_spine_receive #(
+    .WIDTH (70),
+    .DEPTH (8),
+    .BURST (1)
+  ) u_response (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (rsp_valid),
     .in_ready  (rsp_ready),
-    .in_data   ({4'd1 << rsp_core, rsp_modified, rsp_id, rsp_data, rsp_last}),
+    .in_core   (rsp_core),
+    .in_data   ({rsp_modified, rsp_id, rsp_data, rsp_last}),
     .out_valid (response_valid),
-    .out_ready (response_ready),
-    .out_data  (response_data)
+    .out_data  (response_data),
+    .out_take  (response_take)
   );
 
-  ccu_pipe_stage #(.WIDTH(7)) u_acknowledge (
+  ccu_spine_receive #(
+    .WIDTH (6),
+    .DEPTH (2),
+    .BURST (0)
+  ) u_acknowledge (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (rsp_ack_valid),
     .in_ready  (rsp_ack_ready),
-    .in_data   ({rsp_ack_core, rsp_ack_kind, rsp_ack_id}),
+    .in_core   (rsp_ack_core),
+    .in_data   ({rsp_ack_kind, rsp_ack_id}),
     .out_valid (acknowledge_valid),
-    .out_ready (acknowledge_ready),
-    .out_data  (acknowledge_data)
+    .out_data  (acknowledge_data),
+    .out_take  (acknowledge_take)
   );
 
-  ccu_pipe_stage #(.WIDTH(32)) u_recall (
+  ccu_spine_receive #(
+    .WIDTH (30),
+    .DEPTH (1),
+    .BURST (0)
+  ) u_recall (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (rcl_valid),
     .in_ready  (rcl_ready),
-    .in_data   ({rcl_core, rcl_kind, rcl_addr, rcl_tag}),
+    .in_core   (rcl_core),
+    .in_data   ({rcl_kind, rcl_addr, rcl_tag}),
     .out_valid (recall_valid),
-    .out_ready (recall_ready),
-    .out_data  (recall_data)
+    .out_data  (recall_data),
+    .out_take  (recall_take)
   );
 
 endmodule

@@ -9,20 +9,20 @@ module ccu_top (
   input  wire        core0_req_valid,
   output wire        core0_req_ready,
   input  wire [1:0]  core0_req_op,
-  input  wire [2:0]  core0_req_id,
+  input  wire [3:0]  core0_req_id,
   input  wire [26:0] core0_req_addr,
   input  wire [63:0] core0_req_data,
   input  wire        core0_req_last,
   output wire        core0_rsp_valid,
   input  wire        core0_rsp_ready,
   output wire        core0_rsp_modified,
-  output wire [2:0]  core0_rsp_id,
+  output wire [3:0]  core0_rsp_id,
   output wire [63:0] core0_rsp_data,
   output wire        core0_rsp_last,
   output wire        core0_rsp_ack_valid,
   input  wire        core0_rsp_ack_ready,
   output wire [1:0]  core0_rsp_ack_kind,
-  output wire [2:0]  core0_rsp_ack_id,
+  output wire [3:0]  core0_rsp_ack_id,
   output wire        core0_rcl_valid,
   input  wire        core0_rcl_ready,
   output wire [1:0]  core0_rcl_kind,
@@ -39,20 +39,20 @@ module ccu_top (
   input  wire        core1_req_valid,
   output wire        core1_req_ready,
   input  wire [1:0]  core1_req_op,
-  input  wire [2:0]  core1_req_id,
+  input  wire [3:0]  core1_req_id,
   input  wire [26:0] core1_req_addr,
   input  wire [63:0] core1_req_data,
   input  wire        core1_req_last,
   output wire        core1_rsp_valid,
   input  wire        core1_rsp_ready,
   output wire        core1_rsp_modified,
-  output wire [2:0]  core1_rsp_id,
+  output wire [3:0]  core1_rsp_id,
   output wire [63:0] core1_rsp_data,
   output wire        core1_rsp_last,
   output wire        core1_rsp_ack_valid,
   input  wire        core1_rsp_ack_ready,
   output wire [1:0]  core1_rsp_ack_kind,
-  output wire [2:0]  core1_rsp_ack_id,
+  output wire [3:0]  core1_rsp_ack_id,
   output wire        core1_rcl_valid,
   input  wire        core1_rcl_ready,
   output wire [1:0]  core1_rcl_kind,
@@ -69,20 +69,20 @@ module ccu_top (
   input  wire        core2_req_valid,
   output wire        core2_req_ready,
   input  wire [1:0]  core2_req_op,
-  input  wire [2:0]  core2_req_id,
+  input  wire [3:0]  core2_req_id,
   input  wire [26:0] core2_req_addr,
   input  wire [63:0] core2_req_data,
   input  wire        core2_req_last,
   output wire        core2_rsp_valid,
   input  wire        core2_rsp_ready,
   output wire        core2_rsp_modified,
-  output wire [2:0]  core2_rsp_id,
+  output wire [3:0]  core2_rsp_id,
   output wire [63:0] core2_rsp_data,
   output wire        core2_rsp_last,
   output wire        core2_rsp_ack_valid,
   input  wire        core2_rsp_ack_ready,
   output wire [1:0]  core2_rsp_ack_kind,
-  output wire [2:0]  core2_rsp_ack_id,
+  output wire [3:0]  core2_rsp_ack_id,
   output wire        core2_rcl_valid,
   input  wire        core2_rcl_ready,
   output wire [1:0]  core2_rcl_kind,
@@ -99,20 +99,20 @@ module ccu_top (
   input  wire        core3_req_valid,
   output wire        core3_req_ready,
   input  wire [1:0]  core3_req_op,
-  input  wire [2:0]  core3_req_id,
+  input  wire [3:0]  core3_req_id,
   input  wire [26:0] core3_req_addr,
   input  wire [63:0] core3_req_data,
   input  wire        core3_req_last,
   output wire        core3_rsp_valid,
   input  wire        core3_rsp_ready,
   output wire        core3_rsp_modified,
-  output wire [2:0]  core3_rsp_id,
+  output wire [3:0]  core3_rsp_id,
   output wire [63:0] core3_rsp_data,
   output wire        core3_rsp_last,
   output wire        core3_rsp_ack_valid,
   input  wire        core3_rsp_ack_ready,
   output wire [1:0]  core3_rsp_ack_kind,
-  output wire [2:0]  core3_rsp_ack_id,
+  output wire [3:0]  core3_rsp_ack_id,
   output wire        core3_rcl_valid,
   input  wire        core3_rcl_ready,
   output wire [1:0]  core3_rcl_kind,
@@ -228,21 +228,24 @@ module ccu_top (
   );
 
   // CORE PORTS
-  wire [3:0]   core_request_valid;
-  wire [3:0]   core_request_ready;
-  wire [387:0]   core_request_data;
-  wire [3:0]   core_reply_valid;
-  wire [3:0]   core_reply_ready;
-  wire [287:0]   core_reply_data;
-  wire [3:0]   core_response_valid;
-  wire [3:0]   core_response_ready;
-  wire [275:0]   core_response_data;
-  wire [3:0]   core_acknowledge_valid;
-  wire [3:0]   core_acknowledge_ready;
-  wire [19:0]    core_acknowledge_data;
-  wire [3:0]   core_recall_valid;
-  wire [3:0]   core_recall_ready;
-  wire [135:0]   core_recall_data;
+  wire [15:0]   core_header_valid;     // [4 n + s] for core n and slice s
+  wire [495:0]  core_header_data;
+  wire [15:0]   core_header_pop;
+  wire [15:0]   core_data_valid;
+  wire [1039:0] core_data_data;
+  wire [15:0]   core_data_pop;
+  wire [3:0]    core_reply_valid;
+  wire [287:0]  core_reply_data;
+  wire [3:0]    core_reply_pop;
+  wire [3:0]    core_response_valid;
+  wire [3:0]    core_response_ready;
+  wire [279:0]  core_response_data;
+  wire [3:0]    core_acknowledge_valid;
+  wire [3:0]    core_acknowledge_ready;
+  wire [23:0]   core_acknowledge_data;
+  wire [3:0]    core_recall_valid;
+  wire [3:0]    core_recall_ready;
+  wire [135:0]  core_recall_data;
 
   ccu_core_port u_core0 (
     .clk               (clk_main),
@@ -276,18 +279,21 @@ module ccu_top (
     .rcl_kind          (core0_rcl_kind),
     .rcl_addr          (core0_rcl_addr),
     .rcl_tag           (core0_rcl_tag),
-    .request_valid     (core_request_valid[0]),
-    .request_ready     (core_request_ready[0]),
-    .request_data      (core_request_data[96:0]),
+    .header_valid      (core_header_valid[3:0]),
+    .header_data       (core_header_data[123:0]),
+    .header_pop        (core_header_pop[3:0]),
+    .data_valid        (core_data_valid[3:0]),
+    .data_data         (core_data_data[259:0]),
+    .data_pop          (core_data_pop[3:0]),
     .reply_valid       (core_reply_valid[0]),
-    .reply_ready       (core_reply_ready[0]),
     .reply_data        (core_reply_data[71:0]),
+    .reply_pop         (core_reply_pop[0]),
     .response_valid    (core_response_valid[0]),
     .response_ready    (core_response_ready[0]),
-    .response_data     (core_response_data[68:0]),
+    .response_data     (core_response_data[69:0]),
     .acknowledge_valid (core_acknowledge_valid[0]),
     .acknowledge_ready (core_acknowledge_ready[0]),
-    .acknowledge_data  (core_acknowledge_data[4:0]),
+    .acknowledge_data  (core_acknowledge_data[5:0]),
     .recall_valid      (core_recall_valid[0]),
     .recall_ready      (core_recall_ready[0]),
     .recall_data       (core_recall_data[33:0])
@@ -325,18 +331,21 @@ module ccu_top (
     .rcl_kind          (core1_rcl_kind),
     .rcl_addr          (core1_rcl_addr),
     .rcl_tag           (core1_rcl_tag),
-    .request_valid     (core_request_valid[1]),
-    .request_ready     (core_request_ready[1]),
-    .request_data      (core_request_data[193:97]),
+    .header_valid      (core_header_valid[7:4]),
+    .header_data       (core_header_data[247:124]),
+    .header_pop        (core_header_pop[7:4]),
+    .data_valid        (core_data_valid[7:4]),
+    .data_data         (core_data_data[519:260]),
+    .data_pop          (core_data_pop[7:4]),
     .reply_valid       (core_reply_valid[1]),
-    .reply_ready       (core_reply_ready[1]),
     .reply_data        (core_reply_data[143:72]),
+    .reply_pop         (core_reply_pop[1]),
     .response_valid    (core_response_valid[1]),
     .response_ready    (core_response_ready[1]),
-    .response_data     (core_response_data[137:69]),
+    .response_data     (core_response_data[139:70]),
     .acknowledge_valid (core_acknowledge_valid[1]),
     .acknowledge_ready (core_acknowledge_ready[1]),
-    .acknowledge_data  (core_acknowledge_data[9:5]),
+    .acknowledge_data  (core_acknowledge_data[11:6]),
     .recall_valid      (core_recall_valid[1]),
     .recall_ready      (core_recall_ready[1]),
     .recall_data       (core_recall_data[67:34])
@@ -374,18 +383,21 @@ module ccu_top (
     .rcl_kind          (core2_rcl_kind),
     .rcl_addr          (core2_rcl_addr),
     .rcl_tag           (core2_rcl_tag),
-    .request_valid     (core_request_valid[2]),
-    .request_ready     (core_request_ready[2]),
-    .request_data      (core_request_data[290:194]),
+    .header_valid      (core_header_valid[11:8]),
+    .header_data       (core_header_data[371:248]),
+    .header_pop        (core_header_pop[11:8]),
+    .data_valid        (core_data_valid[11:8]),
+    .data_data         (core_data_data[779:520]),
+    .data_pop          (core_data_pop[11:8]),
     .reply_valid       (core_reply_valid[2]),
-    .reply_ready       (core_reply_ready[2]),
     .reply_data        (core_reply_data[215:144]),
+    .reply_pop         (core_reply_pop[2]),
     .response_valid    (core_response_valid[2]),
     .response_ready    (core_response_ready[2]),
-    .response_data     (core_response_data[206:138]),
+    .response_data     (core_response_data[209:140]),
     .acknowledge_valid (core_acknowledge_valid[2]),
     .acknowledge_ready (core_acknowledge_ready[2]),
-    .acknowledge_data  (core_acknowledge_data[14:10]),
+    .acknowledge_data  (core_acknowledge_data[17:12]),
     .recall_valid      (core_recall_valid[2]),
     .recall_ready      (core_recall_ready[2]),
     .recall_data       (core_recall_data[101:68])
@@ -423,69 +435,94 @@ module ccu_top (
     .rcl_kind          (core3_rcl_kind),
     .rcl_addr          (core3_rcl_addr),
     .rcl_tag           (core3_rcl_tag),
-    .request_valid     (core_request_valid[3]),
-    .request_ready     (core_request_ready[3]),
-    .request_data      (core_request_data[387:291]),
+    .header_valid      (core_header_valid[15:12]),
+    .header_data       (core_header_data[495:372]),
+    .header_pop        (core_header_pop[15:12]),
+    .data_valid        (core_data_valid[15:12]),
+    .data_data         (core_data_data[1039:780]),
+    .data_pop          (core_data_pop[15:12]),
     .reply_valid       (core_reply_valid[3]),
-    .reply_ready       (core_reply_ready[3]),
     .reply_data        (core_reply_data[287:216]),
+    .reply_pop         (core_reply_pop[3]),
     .response_valid    (core_response_valid[3]),
     .response_ready    (core_response_ready[3]),
-    .response_data     (core_response_data[275:207]),
+    .response_data     (core_response_data[279:210]),
     .acknowledge_valid (core_acknowledge_valid[3]),
     .acknowledge_ready (core_acknowledge_ready[3]),
-    .acknowledge_data  (core_acknowledge_data[19:15]),
+    .acknowledge_data  (core_acknowledge_data[23:18]),
     .recall_valid      (core_recall_valid[3]),
     .recall_ready      (core_recall_ready[3]),
     .recall_data       (core_recall_data[135:102])
   );
 
   // CROSSBARS
-  wire [3:0]   lane_request_valid;
-  wire [3:0]   lane_request_ready;
-  wire [387:0]   lane_request_data;
-  wire [3:0]   lane_reply_valid;
-  wire [3:0]   lane_reply_ready;
-  wire [287:0]   lane_reply_data;
-  wire [3:0]   link_response_valid;
-  wire [3:0]   link_response_ready;
-  wire [291:0]   link_response_data;
-  wire [3:0]   link_acknowledge_valid;
-  wire [3:0]   link_acknowledge_ready;
-  wire [27:0]    link_acknowledge_data;
-  wire [3:0]   link_recall_valid;
-  wire [3:0]   link_recall_ready;
-  wire [127:0]   link_recall_data;
+  wire [3:0]    lane_header_valid;
+  wire [131:0]  lane_header_data;
+  wire [3:0]    lane_header_loaded;
+  wire [3:0]    lane_putm_accepted;
+  wire [23:0]   lane_putm_source;
+  wire [3:0]    lane_data_valid;
+  wire [283:0]  lane_data_data;
+  wire [3:0]    lane_data_loaded;
+  wire [3:0]    lane_reply_valid;
+  wire [287:0]  lane_reply_data;
+  wire [3:0]    lane_reply_loaded;
+  wire [15:0]   link_response_valid;     // [4 s + n] for slice s and core n
+  wire [1119:0] link_response_data;
+  wire [15:0]   link_response_take;
+  wire [15:0]   link_acknowledge_valid;
+  wire [95:0]   link_acknowledge_data;
+  wire [15:0]   link_acknowledge_take;
+  wire [15:0]   link_recall_valid;
+  wire [479:0]  link_recall_data;
+  wire [15:0]   link_recall_take;
+  wire [15:0]   grant_done;
+  wire [63:0]   grant_done_id;
+  wire [15:0]   acknowledge_done;
+  wire [63:0]   acknowledge_done_id;
 
   ccu_request_xbar u_request_xbar (
-    .clk                (clk_main),
-    .rst_n              (rst_main_sync_n),
-    .request_valid      (core_request_valid),
-    .request_ready      (core_request_ready),
-    .request_data       (core_request_data),
-    .reply_valid        (core_reply_valid),
-    .reply_ready        (core_reply_ready),
-    .reply_data         (core_reply_data),
-    .lane_request_valid (lane_request_valid),
-    .lane_request_ready (lane_request_ready),
-    .lane_request_data  (lane_request_data),
-    .lane_reply_valid   (lane_reply_valid),
-    .lane_reply_ready   (lane_reply_ready),
-    .lane_reply_data    (lane_reply_data)
+    .clk                 (clk_main),
+    .rst_n               (rst_main_sync_n),
+    .scan_en             (scan_en),
+    .header_valid        (core_header_valid),
+    .header_data         (core_header_data),
+    .header_pop          (core_header_pop),
+    .data_valid          (core_data_valid),
+    .data_data           (core_data_data),
+    .data_pop            (core_data_pop),
+    .reply_valid         (core_reply_valid),
+    .reply_data          (core_reply_data),
+    .reply_pop           (core_reply_pop),
+    .lane_header_valid   (lane_header_valid),
+    .lane_header_data    (lane_header_data),
+    .lane_header_loaded  (lane_header_loaded),
+    .lane_putm_accepted  (lane_putm_accepted),
+    .lane_putm_source    (lane_putm_source),
+    .lane_data_valid     (lane_data_valid),
+    .lane_data_data      (lane_data_data),
+    .lane_data_loaded    (lane_data_loaded),
+    .lane_reply_valid    (lane_reply_valid),
+    .lane_reply_data     (lane_reply_data),
+    .lane_reply_loaded   (lane_reply_loaded),
+    .grant_done          (grant_done),
+    .grant_done_id       (grant_done_id),
+    .acknowledge_done    (acknowledge_done),
+    .acknowledge_done_id (acknowledge_done_id)
   );
 
   ccu_response_xbar u_response_xbar (
     .clk                    (clk_main),
     .rst_n                  (rst_main_sync_n),
     .response_valid         (link_response_valid),
-    .response_ready         (link_response_ready),
     .response_data          (link_response_data),
+    .response_take          (link_response_take),
     .acknowledge_valid      (link_acknowledge_valid),
-    .acknowledge_ready      (link_acknowledge_ready),
     .acknowledge_data       (link_acknowledge_data),
+    .acknowledge_take       (link_acknowledge_take),
     .recall_valid           (link_recall_valid),
-    .recall_ready           (link_recall_ready),
     .recall_data            (link_recall_data),
+    .recall_take            (link_recall_take),
     .core_response_valid    (core_response_valid),
     .core_response_ready    (core_response_ready),
     .core_response_data     (core_response_data),
@@ -494,7 +531,11 @@ module ccu_top (
     .core_acknowledge_data  (core_acknowledge_data),
     .core_recall_valid      (core_recall_valid),
     .core_recall_ready      (core_recall_ready),
-    .core_recall_data       (core_recall_data)
+    .core_recall_data       (core_recall_data),
+    .grant_done             (grant_done),
+    .grant_done_id          (grant_done_id),
+    .acknowledge_done       (acknowledge_done),
+    .acknowledge_done_id    (acknowledge_done_id)
   );
 
   // SLICES
@@ -511,10 +552,14 @@ module ccu_top (
   wire        slice0_req_ready;
   wire [1:0]  slice0_req_core;
   wire [1:0]  slice0_req_op;
-  wire [2:0]  slice0_req_id;
+  wire [3:0]  slice0_req_id;
   wire [24:0] slice0_req_addr;
-  wire [63:0] slice0_req_data;
-  wire        slice0_req_last;
+  wire        slice0_wdat_valid;
+  wire        slice0_wdat_ready;
+  wire [1:0]  slice0_wdat_core;
+  wire [3:0]  slice0_wdat_id;
+  wire [63:0] slice0_wdat_data;
+  wire        slice0_wdat_last;
   wire        slice0_rpl_valid;
   wire        slice0_rpl_ready;
   wire [1:0]  slice0_rpl_core;
@@ -526,14 +571,14 @@ module ccu_top (
   wire        slice0_rsp_ready;
   wire [1:0]  slice0_rsp_core;
   wire        slice0_rsp_modified;
-  wire [2:0]  slice0_rsp_id;
+  wire [3:0]  slice0_rsp_id;
   wire [63:0] slice0_rsp_data;
   wire        slice0_rsp_last;
   wire        slice0_rsp_ack_valid;
   wire        slice0_rsp_ack_ready;
   wire [1:0]  slice0_rsp_ack_core;
   wire [1:0]  slice0_rsp_ack_kind;
-  wire [2:0]  slice0_rsp_ack_id;
+  wire [3:0]  slice0_rsp_ack_id;
   wire        slice0_rcl_valid;
   wire        slice0_rcl_ready;
   wire [1:0]  slice0_rcl_core;
@@ -556,10 +601,14 @@ module ccu_top (
   wire        slice1_req_ready;
   wire [1:0]  slice1_req_core;
   wire [1:0]  slice1_req_op;
-  wire [2:0]  slice1_req_id;
+  wire [3:0]  slice1_req_id;
   wire [24:0] slice1_req_addr;
-  wire [63:0] slice1_req_data;
-  wire        slice1_req_last;
+  wire        slice1_wdat_valid;
+  wire        slice1_wdat_ready;
+  wire [1:0]  slice1_wdat_core;
+  wire [3:0]  slice1_wdat_id;
+  wire [63:0] slice1_wdat_data;
+  wire        slice1_wdat_last;
   wire        slice1_rpl_valid;
   wire        slice1_rpl_ready;
   wire [1:0]  slice1_rpl_core;
@@ -571,14 +620,14 @@ module ccu_top (
   wire        slice1_rsp_ready;
   wire [1:0]  slice1_rsp_core;
   wire        slice1_rsp_modified;
-  wire [2:0]  slice1_rsp_id;
+  wire [3:0]  slice1_rsp_id;
   wire [63:0] slice1_rsp_data;
   wire        slice1_rsp_last;
   wire        slice1_rsp_ack_valid;
   wire        slice1_rsp_ack_ready;
   wire [1:0]  slice1_rsp_ack_core;
   wire [1:0]  slice1_rsp_ack_kind;
-  wire [2:0]  slice1_rsp_ack_id;
+  wire [3:0]  slice1_rsp_ack_id;
   wire        slice1_rcl_valid;
   wire        slice1_rcl_ready;
   wire [1:0]  slice1_rcl_core;
@@ -601,10 +650,14 @@ module ccu_top (
   wire        slice2_req_ready;
   wire [1:0]  slice2_req_core;
   wire [1:0]  slice2_req_op;
-  wire [2:0]  slice2_req_id;
+  wire [3:0]  slice2_req_id;
   wire [24:0] slice2_req_addr;
-  wire [63:0] slice2_req_data;
-  wire        slice2_req_last;
+  wire        slice2_wdat_valid;
+  wire        slice2_wdat_ready;
+  wire [1:0]  slice2_wdat_core;
+  wire [3:0]  slice2_wdat_id;
+  wire [63:0] slice2_wdat_data;
+  wire        slice2_wdat_last;
   wire        slice2_rpl_valid;
   wire        slice2_rpl_ready;
   wire [1:0]  slice2_rpl_core;
@@ -616,14 +669,14 @@ module ccu_top (
   wire        slice2_rsp_ready;
   wire [1:0]  slice2_rsp_core;
   wire        slice2_rsp_modified;
-  wire [2:0]  slice2_rsp_id;
+  wire [3:0]  slice2_rsp_id;
   wire [63:0] slice2_rsp_data;
   wire        slice2_rsp_last;
   wire        slice2_rsp_ack_valid;
   wire        slice2_rsp_ack_ready;
   wire [1:0]  slice2_rsp_ack_core;
   wire [1:0]  slice2_rsp_ack_kind;
-  wire [2:0]  slice2_rsp_ack_id;
+  wire [3:0]  slice2_rsp_ack_id;
   wire        slice2_rcl_valid;
   wire        slice2_rcl_ready;
   wire [1:0]  slice2_rcl_core;
@@ -646,10 +699,14 @@ module ccu_top (
   wire        slice3_req_ready;
   wire [1:0]  slice3_req_core;
   wire [1:0]  slice3_req_op;
-  wire [2:0]  slice3_req_id;
+  wire [3:0]  slice3_req_id;
   wire [24:0] slice3_req_addr;
-  wire [63:0] slice3_req_data;
-  wire        slice3_req_last;
+  wire        slice3_wdat_valid;
+  wire        slice3_wdat_ready;
+  wire [1:0]  slice3_wdat_core;
+  wire [3:0]  slice3_wdat_id;
+  wire [63:0] slice3_wdat_data;
+  wire        slice3_wdat_last;
   wire        slice3_rpl_valid;
   wire        slice3_rpl_ready;
   wire [1:0]  slice3_rpl_core;
@@ -661,14 +718,14 @@ module ccu_top (
   wire        slice3_rsp_ready;
   wire [1:0]  slice3_rsp_core;
   wire        slice3_rsp_modified;
-  wire [2:0]  slice3_rsp_id;
+  wire [3:0]  slice3_rsp_id;
   wire [63:0] slice3_rsp_data;
   wire        slice3_rsp_last;
   wire        slice3_rsp_ack_valid;
   wire        slice3_rsp_ack_ready;
   wire [1:0]  slice3_rsp_ack_core;
   wire [1:0]  slice3_rsp_ack_kind;
-  wire [2:0]  slice3_rsp_ack_id;
+  wire [3:0]  slice3_rsp_ack_id;
   wire        slice3_rcl_valid;
   wire        slice3_rcl_ready;
   wire [1:0]  slice3_rcl_core;
@@ -691,29 +748,38 @@ module ccu_top (
     .clk               (clk_main),
     .rst_n             (rst_main_sync_n),
     .scan_en           (scan_en),
-    .request_valid     (lane_request_valid[0]),
-    .request_ready     (lane_request_ready[0]),
-    .request_data      (lane_request_data[96:0]),
+    .header_valid      (lane_header_valid[0]),
+    .header_data       (lane_header_data[32:0]),
+    .header_loaded     (lane_header_loaded[0]),
+    .putm_accepted     (lane_putm_accepted[0]),
+    .putm_source       (lane_putm_source[5:0]),
+    .data_valid        (lane_data_valid[0]),
+    .data_data         (lane_data_data[70:0]),
+    .data_loaded       (lane_data_loaded[0]),
     .reply_valid       (lane_reply_valid[0]),
-    .reply_ready       (lane_reply_ready[0]),
     .reply_data        (lane_reply_data[71:0]),
-    .response_valid    (link_response_valid[0]),
-    .response_ready    (link_response_ready[0]),
-    .response_data     (link_response_data[72:0]),
-    .acknowledge_valid (link_acknowledge_valid[0]),
-    .acknowledge_ready (link_acknowledge_ready[0]),
-    .acknowledge_data  (link_acknowledge_data[6:0]),
-    .recall_valid      (link_recall_valid[0]),
-    .recall_ready      (link_recall_ready[0]),
-    .recall_data       (link_recall_data[31:0]),
+    .reply_loaded      (lane_reply_loaded[0]),
+    .response_valid    (link_response_valid[3:0]),
+    .response_data     (link_response_data[279:0]),
+    .response_take     (link_response_take[3:0]),
+    .acknowledge_valid (link_acknowledge_valid[3:0]),
+    .acknowledge_data  (link_acknowledge_data[23:0]),
+    .acknowledge_take  (link_acknowledge_take[3:0]),
+    .recall_valid      (link_recall_valid[3:0]),
+    .recall_data       (link_recall_data[119:0]),
+    .recall_take       (link_recall_take[3:0]),
     .req_valid         (slice0_req_valid),
     .req_ready         (slice0_req_ready),
     .req_core          (slice0_req_core),
     .req_op            (slice0_req_op),
     .req_id            (slice0_req_id),
     .req_addr          (slice0_req_addr),
-    .req_data          (slice0_req_data),
-    .req_last          (slice0_req_last),
+    .wdat_valid        (slice0_wdat_valid),
+    .wdat_ready        (slice0_wdat_ready),
+    .wdat_core         (slice0_wdat_core),
+    .wdat_id           (slice0_wdat_id),
+    .wdat_data         (slice0_wdat_data),
+    .wdat_last         (slice0_wdat_last),
     .rpl_valid         (slice0_rpl_valid),
     .rpl_ready         (slice0_rpl_ready),
     .rpl_core          (slice0_rpl_core),
@@ -745,29 +811,38 @@ module ccu_top (
     .clk               (clk_main),
     .rst_n             (rst_main_sync_n),
     .scan_en           (scan_en),
-    .request_valid     (lane_request_valid[1]),
-    .request_ready     (lane_request_ready[1]),
-    .request_data      (lane_request_data[193:97]),
+    .header_valid      (lane_header_valid[1]),
+    .header_data       (lane_header_data[65:33]),
+    .header_loaded     (lane_header_loaded[1]),
+    .putm_accepted     (lane_putm_accepted[1]),
+    .putm_source       (lane_putm_source[11:6]),
+    .data_valid        (lane_data_valid[1]),
+    .data_data         (lane_data_data[141:71]),
+    .data_loaded       (lane_data_loaded[1]),
     .reply_valid       (lane_reply_valid[1]),
-    .reply_ready       (lane_reply_ready[1]),
     .reply_data        (lane_reply_data[143:72]),
-    .response_valid    (link_response_valid[1]),
-    .response_ready    (link_response_ready[1]),
-    .response_data     (link_response_data[145:73]),
-    .acknowledge_valid (link_acknowledge_valid[1]),
-    .acknowledge_ready (link_acknowledge_ready[1]),
-    .acknowledge_data  (link_acknowledge_data[13:7]),
-    .recall_valid      (link_recall_valid[1]),
-    .recall_ready      (link_recall_ready[1]),
-    .recall_data       (link_recall_data[63:32]),
+    .reply_loaded      (lane_reply_loaded[1]),
+    .response_valid    (link_response_valid[7:4]),
+    .response_data     (link_response_data[559:280]),
+    .response_take     (link_response_take[7:4]),
+    .acknowledge_valid (link_acknowledge_valid[7:4]),
+    .acknowledge_data  (link_acknowledge_data[47:24]),
+    .acknowledge_take  (link_acknowledge_take[7:4]),
+    .recall_valid      (link_recall_valid[7:4]),
+    .recall_data       (link_recall_data[239:120]),
+    .recall_take       (link_recall_take[7:4]),
     .req_valid         (slice1_req_valid),
     .req_ready         (slice1_req_ready),
     .req_core          (slice1_req_core),
     .req_op            (slice1_req_op),
     .req_id            (slice1_req_id),
     .req_addr          (slice1_req_addr),
-    .req_data          (slice1_req_data),
-    .req_last          (slice1_req_last),
+    .wdat_valid        (slice1_wdat_valid),
+    .wdat_ready        (slice1_wdat_ready),
+    .wdat_core         (slice1_wdat_core),
+    .wdat_id           (slice1_wdat_id),
+    .wdat_data         (slice1_wdat_data),
+    .wdat_last         (slice1_wdat_last),
     .rpl_valid         (slice1_rpl_valid),
     .rpl_ready         (slice1_rpl_ready),
     .rpl_core          (slice1_rpl_core),
@@ -799,29 +874,38 @@ module ccu_top (
     .clk               (clk_main),
     .rst_n             (rst_main_sync_n),
     .scan_en           (scan_en),
-    .request_valid     (lane_request_valid[2]),
-    .request_ready     (lane_request_ready[2]),
-    .request_data      (lane_request_data[290:194]),
+    .header_valid      (lane_header_valid[2]),
+    .header_data       (lane_header_data[98:66]),
+    .header_loaded     (lane_header_loaded[2]),
+    .putm_accepted     (lane_putm_accepted[2]),
+    .putm_source       (lane_putm_source[17:12]),
+    .data_valid        (lane_data_valid[2]),
+    .data_data         (lane_data_data[212:142]),
+    .data_loaded       (lane_data_loaded[2]),
     .reply_valid       (lane_reply_valid[2]),
-    .reply_ready       (lane_reply_ready[2]),
     .reply_data        (lane_reply_data[215:144]),
-    .response_valid    (link_response_valid[2]),
-    .response_ready    (link_response_ready[2]),
-    .response_data     (link_response_data[218:146]),
-    .acknowledge_valid (link_acknowledge_valid[2]),
-    .acknowledge_ready (link_acknowledge_ready[2]),
-    .acknowledge_data  (link_acknowledge_data[20:14]),
-    .recall_valid      (link_recall_valid[2]),
-    .recall_ready      (link_recall_ready[2]),
-    .recall_data       (link_recall_data[95:64]),
+    .reply_loaded      (lane_reply_loaded[2]),
+    .response_valid    (link_response_valid[11:8]),
+    .response_data     (link_response_data[839:560]),
+    .response_take     (link_response_take[11:8]),
+    .acknowledge_valid (link_acknowledge_valid[11:8]),
+    .acknowledge_data  (link_acknowledge_data[71:48]),
+    .acknowledge_take  (link_acknowledge_take[11:8]),
+    .recall_valid      (link_recall_valid[11:8]),
+    .recall_data       (link_recall_data[359:240]),
+    .recall_take       (link_recall_take[11:8]),
     .req_valid         (slice2_req_valid),
     .req_ready         (slice2_req_ready),
     .req_core          (slice2_req_core),
     .req_op            (slice2_req_op),
     .req_id            (slice2_req_id),
     .req_addr          (slice2_req_addr),
-    .req_data          (slice2_req_data),
-    .req_last          (slice2_req_last),
+    .wdat_valid        (slice2_wdat_valid),
+    .wdat_ready        (slice2_wdat_ready),
+    .wdat_core         (slice2_wdat_core),
+    .wdat_id           (slice2_wdat_id),
+    .wdat_data         (slice2_wdat_data),
+    .wdat_last         (slice2_wdat_last),
     .rpl_valid         (slice2_rpl_valid),
     .rpl_ready         (slice2_rpl_ready),
     .rpl_core          (slice2_rpl_core),
@@ -853,29 +937,38 @@ module ccu_top (
     .clk               (clk_main),
     .rst_n             (rst_main_sync_n),
     .scan_en           (scan_en),
-    .request_valid     (lane_request_valid[3]),
-    .request_ready     (lane_request_ready[3]),
-    .request_data      (lane_request_data[387:291]),
+    .header_valid      (lane_header_valid[3]),
+    .header_data       (lane_header_data[131:99]),
+    .header_loaded     (lane_header_loaded[3]),
+    .putm_accepted     (lane_putm_accepted[3]),
+    .putm_source       (lane_putm_source[23:18]),
+    .data_valid        (lane_data_valid[3]),
+    .data_data         (lane_data_data[283:213]),
+    .data_loaded       (lane_data_loaded[3]),
     .reply_valid       (lane_reply_valid[3]),
-    .reply_ready       (lane_reply_ready[3]),
     .reply_data        (lane_reply_data[287:216]),
-    .response_valid    (link_response_valid[3]),
-    .response_ready    (link_response_ready[3]),
-    .response_data     (link_response_data[291:219]),
-    .acknowledge_valid (link_acknowledge_valid[3]),
-    .acknowledge_ready (link_acknowledge_ready[3]),
-    .acknowledge_data  (link_acknowledge_data[27:21]),
-    .recall_valid      (link_recall_valid[3]),
-    .recall_ready      (link_recall_ready[3]),
-    .recall_data       (link_recall_data[127:96]),
+    .reply_loaded      (lane_reply_loaded[3]),
+    .response_valid    (link_response_valid[15:12]),
+    .response_data     (link_response_data[1119:840]),
+    .response_take     (link_response_take[15:12]),
+    .acknowledge_valid (link_acknowledge_valid[15:12]),
+    .acknowledge_data  (link_acknowledge_data[95:72]),
+    .acknowledge_take  (link_acknowledge_take[15:12]),
+    .recall_valid      (link_recall_valid[15:12]),
+    .recall_data       (link_recall_data[479:360]),
+    .recall_take       (link_recall_take[15:12]),
     .req_valid         (slice3_req_valid),
     .req_ready         (slice3_req_ready),
     .req_core          (slice3_req_core),
     .req_op            (slice3_req_op),
     .req_id            (slice3_req_id),
     .req_addr          (slice3_req_addr),
-    .req_data          (slice3_req_data),
-    .req_last          (slice3_req_last),
+    .wdat_valid        (slice3_wdat_valid),
+    .wdat_ready        (slice3_wdat_ready),
+    .wdat_core         (slice3_wdat_core),
+    .wdat_id           (slice3_wdat_id),
+    .wdat_data         (slice3_wdat_data),
+    .wdat_last         (slice3_wdat_last),
     .rpl_valid         (slice3_rpl_valid),
     .rpl_ready         (slice3_rpl_ready),
     .rpl_core          (slice3_rpl_core),
@@ -912,8 +1005,12 @@ module ccu_top (
     .req_op        (slice0_req_op),
     .req_id        (slice0_req_id),
     .req_addr      (slice0_req_addr),
-    .req_data      (slice0_req_data),
-    .req_last      (slice0_req_last),
+    .wdat_valid    (slice0_wdat_valid),
+    .wdat_ready    (slice0_wdat_ready),
+    .wdat_core     (slice0_wdat_core),
+    .wdat_id       (slice0_wdat_id),
+    .wdat_data     (slice0_wdat_data),
+    .wdat_last     (slice0_wdat_last),
     .rpl_valid     (slice0_rpl_valid),
     .rpl_ready     (slice0_rpl_ready),
     .rpl_core      (slice0_rpl_core),
@@ -973,8 +1070,12 @@ module ccu_top (
     .req_op        (slice1_req_op),
     .req_id        (slice1_req_id),
     .req_addr      (slice1_req_addr),
-    .req_data      (slice1_req_data),
-    .req_last      (slice1_req_last),
+    .wdat_valid    (slice1_wdat_valid),
+    .wdat_ready    (slice1_wdat_ready),
+    .wdat_core     (slice1_wdat_core),
+    .wdat_id       (slice1_wdat_id),
+    .wdat_data     (slice1_wdat_data),
+    .wdat_last     (slice1_wdat_last),
     .rpl_valid     (slice1_rpl_valid),
     .rpl_ready     (slice1_rpl_ready),
     .rpl_core      (slice1_rpl_core),
@@ -1034,8 +1135,12 @@ module ccu_top (
     .req_op        (slice2_req_op),
     .req_id        (slice2_req_id),
     .req_addr      (slice2_req_addr),
-    .req_data      (slice2_req_data),
-    .req_last      (slice2_req_last),
+    .wdat_valid    (slice2_wdat_valid),
+    .wdat_ready    (slice2_wdat_ready),
+    .wdat_core     (slice2_wdat_core),
+    .wdat_id       (slice2_wdat_id),
+    .wdat_data     (slice2_wdat_data),
+    .wdat_last     (slice2_wdat_last),
     .rpl_valid     (slice2_rpl_valid),
     .rpl_ready     (slice2_rpl_ready),
     .rpl_core      (slice2_rpl_core),
@@ -1095,8 +1200,12 @@ module ccu_top (
     .req_op        (slice3_req_op),
     .req_id        (slice3_req_id),
     .req_addr      (slice3_req_addr),
-    .req_data      (slice3_req_data),
-    .req_last      (slice3_req_last),
+    .wdat_valid    (slice3_wdat_valid),
+    .wdat_ready    (slice3_wdat_ready),
+    .wdat_core     (slice3_wdat_core),
+    .wdat_id       (slice3_wdat_id),
+    .wdat_data     (slice3_wdat_data),
+    .wdat_last     (slice3_wdat_last),
     .rpl_valid     (slice3_rpl_valid),
     .rpl_ready     (slice3_rpl_ready),
     .rpl_core      (slice3_rpl_core),
