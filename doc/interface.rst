@@ -198,12 +198,12 @@ clock and reset    2      in    clk_main, rst_main_n (the top's
 
 Every request reaches the slice as one header on ``req_``. The four data
 beats of a PutM come on their own lane, ``wdat_``, with the core and id
-of their header. The beats of one burst are consecutive on the lane, and
-the bursts of one core come in the order of its PutM headers. A burst
-may be offered before its header has been accepted. The slice takes a
-burst only after its header has been accepted and a line buffer has been
-given to it, and bursts are taken in lane order. ``req_ready`` never
-depends on ``wdat_``, so a header never waits behind data beats.
+of their header. A burst is offered only after the slice has accepted
+its header, the bursts come in the order in which the slice accepted
+their headers, and the beats of one burst are consecutive on the lane.
+The slice raises ``wdat_ready`` for a burst once a line buffer has been
+given to it. ``req_ready`` never depends on ``wdat_``, so a header never
+waits behind data beats.
 
 The slice does not read ``rpl_core`` or ``rpl_last``: the tag names the
 waiting entry, which knows the core and counts the beats.

@@ -22,7 +22,7 @@ module ccu_l2_port (
   input  wire        rd_valid,
   input  wire [24:0] rd_addr,
   input  wire [1:0]  rd_core,
-  input  wire [2:0]  rd_id,
+  input  wire [3:0]  rd_id,
   input  wire        rd_mod,
   output wire        rd_take,
 
@@ -30,17 +30,21 @@ module ccu_l2_port (
   input  wire        wr_valid,
   input  wire        wr_active,
   input  wire [2:0]  wr_buf,
+  input  wire [2:0]  wr_entry,
+  input  wire        wr_fwd,
   input  wire [24:0] wr_addr,
   input  wire [63:0] wr_data,
   input  wire        wr_last,
   output wire        wr_take,
   output wire        wr_ack,
+  output wire        wr_ack_fwd,
   output wire [2:0]  wr_ack_buf,
+  output wire [2:0]  wr_ack_entry,
 
   // fill beats to the response port
   output wire        fill_valid,
   output wire [1:0]  fill_core,
-  output wire [2:0]  fill_id,
+  output wire [3:0]  fill_id,
   output wire        fill_mod,
   output wire [63:0] fill_data,
   output wire        fill_last,
@@ -48,13 +52,13 @@ module ccu_l2_port (
 );
 
   // ORDER QUEUE
-  // One record per request in port order: {buffer, core, id, modified}.
-  reg [71:0] order;
+  // One record per request in port order: {core, id, modified} for a read, {forward, buffer, entry} for a write.
+  reg [55:0] order;
   reg [2:0]  order_head;
   reg [2:0]  order_tail;
   reg [3:0]  order_count;
 
-  wire [8:0] order_first = order[order_head*9 +: 9];
+  wire [6:0] order_first = order[order_head*7 +: 7];
   wire       order_room = order_count != 4'd8;
 
   // REQUEST EGRESS
@@ -132,11 +136,13 @@ module ccu_l2_port (
   end
 
   assign wr_ack = head_ack;
-  assign wr_ack_buf = order_first[8:6];
+  assign wr_ack_fwd = order_first[6];
+  assign wr_ack_buf = order_first[5:3];
+  assign wr_ack_entry = order_first[2:0];
 
   assign fill_valid = q0_valid && !q0[65];
-  assign fill_core = order_first[5:4];
-  assign fill_id = order_first[3:1];
+  assign fill_core = order_first[6:5];
+  assign fill_id = order_first[4:1];
   assign fill_mod = order_first[0];
   assign fill_data = q0[63:0];
   assign fill_last = q0[64];
@@ -159,15 +165,15 @@ module ccu_l2_port (
     end
   end
 
-  wire [8:0] order_record = load_read ? {3'd0, rd_core, rd_id, rd_mod} : {wr_buf, 6'd0};
+  wire [6:0] order_record = load_read ? {rd_core, rd_id, rd_mod} : {wr_fwd, wr_buf, wr_entry};
 
-  // Decode the tail into one write enable per record. A part-select at order_tail*9 becomes a
+  // Decode the tail into one write enable per record. A part-select at order_tail*7 becomes a
   // shift by a negative offset in the Yosys netlist, which Verilator evaluates wrongly.
   always @(posedge clk) begin : order_write
     integer e;
     for (e = 0; e < 8; e = e + 1) begin
       if (order_push && order_tail == e[2:0])
-        order[e*9 +: 9] <= order_record;
+        order[e*7 +: 7] <= order_record;
     end
   end
 

@@ -14,11 +14,10 @@ module ccu_line_buffers #(
   output wire                    freed,
   output wire [LINE_BUFFERS-1:0] complete,
   output wire [LINE_BUFFERS-1:0] complete_soon,
-  output wire [LINE_BUFFERS-1:0] written,
 
   // PutM beats
   input  wire                    putm_alloc,
-  input  wire [24:0]             putm_addr,
+  input  wire [2:0]              putm_entry,
   input  wire                    putm_we,
   input  wire [2:0]              putm_buf,
   input  wire [63:0]             putm_data,
@@ -28,32 +27,37 @@ module ccu_line_buffers #(
   input  wire [2:0]              reply_buf,
   input  wire [63:0]             reply_data,
 
-  // stage X
+  // stage X and stale PutM release
   input  wire                    take,
+  input  wire [2:0]              take_entry,
   input  wire [24:0]             take_addr,
   input  wire                    take_fwd,
   input  wire                    take_mod,
   input  wire [1:0]              take_core,
-  input  wire [2:0]              take_id,
+  input  wire [3:0]              take_id,
   input  wire                    keep,
-  input  wire                    drop,
   input  wire [2:0]              x_buf,
+  input  wire                    stale_free,
+  input  wire [2:0]              stale_buf,
 
   // L2 write
   output wire                    wr_valid,
   output reg                     wr_active,
   output wire [2:0]              wr_buf,
+  output wire [2:0]              wr_entry,
+  output wire                    wr_fwd,
   output wire [24:0]             wr_addr,
   output wire [63:0]             wr_data,
   output wire                    wr_last,
   input  wire                    wr_take,
   input  wire                    wr_ack,
+  input  wire                    wr_ack_fwd,
   input  wire [2:0]              wr_ack_buf,
 
   // forward
   output wire                    fwd_valid,
   output wire [1:0]              fwd_core,
-  output wire [2:0]              fwd_id,
+  output wire [3:0]              fwd_id,
   output wire                    fwd_mod,
   output wire [63:0]             fwd_data,
   output wire                    fwd_last,
@@ -66,7 +70,7 @@ module ccu_line_buffers #(
   // BUFFER STATE
   reg [N-1:0]    used;
   reg [N-1:0]    wr_en;
-  reg [N-1:0]    dropped;
+  reg [N-1:0]    release_now;   // freed in this cycle: write out or stale PutM acknowledged
   reg [N-1:0]    wr_sent;
   reg [N-1:0]    acked;
   reg [N-1:0]    fwd;
@@ -75,7 +79,8 @@ module ccu_line_buffers #(
   reg [N-1:0]    mods;
   reg [N*3-1:0]  beats;
   reg [N*2-1:0]  cores;
-  reg [N*3-1:0]  ids;
+  reg [N*4-1:0]  ids;
+  reg [N*3-1:0]  owners;
   reg [N*25-1:0] addrs;
 
   reg [2:0]      wr_cur;
@@ -104,7 +109,7 @@ module ccu_line_buffers #(
     fwd_first = 3'd0;
     for (b = N - 1; b >= 0; b = b - 1) begin
       beat_we[b] = (putm_we && putm_buf == b[2:0]) || (reply_we && reply_buf == b[2:0]);
-      freeing[b] = used[b] && ((dropped[b] && beats[b*3 +: 3] == 3'd4) || (acked[b] && (!fwd[b] || fwd_done[b])));
+      freeing[b] = used[b] && (release_now[b] || (acked[b] && fwd_done[b]));
       wr_ready[b] = used[b] && wr_en[b] && !wr_sent[b] && beats[b*3 +: 3] == 3'd4;
       // Forward and retire on the write acknowledge, not on the slice's own last-beat handshake.
       // The top's bank port stage can take that beat well before the bank does.
@@ -134,7 +139,6 @@ module ccu_line_buffers #(
     for (g = 0; g < N; g = g + 1) begin : g_status
       assign complete[g] = beats[g*3 +: 3] == 3'd4;
       assign complete_soon[g] = complete[g] || (beats[g*3 +: 3] == 3'd3 && beat_we[g]);
-      assign written[g] = acked[g];
     end
   endgenerate
 
@@ -144,7 +148,7 @@ module ccu_line_buffers #(
     if (!rst_n) begin
       used <= {N{1'b0}};
       wr_en <= {N{1'b0}};
-      dropped <= {N{1'b0}};
+      release_now <= {N{1'b0}};
       wr_sent <= {N{1'b0}};
       acked <= {N{1'b0}};
       fwd <= {N{1'b0}};
@@ -152,13 +156,14 @@ module ccu_line_buffers #(
       fwd_done <= {N{1'b0}};
       mods <= {N{1'b0}};
       beats <= {N*3{1'b0}};
-      cores <= {N*2{1'b0}};
-      ids <= {N*3{1'b0}};
-      addrs <= {N*25{1'b0}};
     end else begin
       for (b = 0; b < N; b = b + 1) begin
         if (freeing[b])
           used[b] <= 1'b0;
+
+        // A buffer that forwards nothing goes once its last beat is in the L2 egress. A write acknowledge
+        // after that belongs to the table entry alone, since the buffer may already serve another line.
+        release_now[b] <= (stale_free && stale_buf == b[2:0]) || (wr_take && wr_last && wr_cur == b[2:0] && !fwd[b]);
 
         if (beat_we[b])
           beats[b*3 +: 3] <= beats[b*3 +: 3] + 3'd1;
@@ -166,20 +171,17 @@ module ccu_line_buffers #(
         if (putm_alloc && low_idx == b[2:0]) begin
           used[b] <= 1'b1;
           wr_en[b] <= 1'b0;
-          dropped[b] <= 1'b0;
           wr_sent[b] <= 1'b0;
           acked[b] <= 1'b0;
           fwd[b] <= 1'b0;
           fwd_sent[b] <= 1'b0;
           fwd_done[b] <= 1'b0;
-          beats[b*3 +: 3] <= 3'd1;
-          addrs[b*25 +: 25] <= putm_addr;
+          beats[b*3 +: 3] <= 3'd0;
         end
 
         if (take && high_idx == b[2:0]) begin
           used[b] <= 1'b1;
           wr_en[b] <= 1'b1;
-          dropped[b] <= 1'b0;
           wr_sent[b] <= 1'b0;
           acked[b] <= 1'b0;
           fwd[b] <= take_fwd;
@@ -187,19 +189,14 @@ module ccu_line_buffers #(
           fwd_done[b] <= 1'b0;
           mods[b] <= take_mod;
           beats[b*3 +: 3] <= 3'd0;
-          cores[b*2 +: 2] <= take_core;
-          ids[b*3 +: 3] <= take_id;
-          addrs[b*25 +: 25] <= take_addr;
         end
 
         if (keep && x_buf == b[2:0])
           wr_en[b] <= 1'b1;
-        if (drop && x_buf == b[2:0])
-          dropped[b] <= 1'b1;
 
         if (wr_take && !wr_active && wr_first == b[2:0])
           wr_sent[b] <= 1'b1;
-        if (wr_ack && wr_ack_buf == b[2:0])
+        if (wr_ack && wr_ack_fwd && wr_ack_buf == b[2:0])
           acked[b] <= 1'b1;
 
         if (fwd_take && !fwd_active && fwd_first == b[2:0])
@@ -207,6 +204,22 @@ module ccu_line_buffers #(
         if (fwd_take && fwd_last && fwd_cur == b[2:0])
           fwd_done[b] <= 1'b1;
       end
+    end
+  end
+
+  // BUFFER FIELDS
+  always @(posedge clk) begin : fields
+    integer b;
+    for (b = 0; b < N; b = b + 1) begin
+      if (putm_alloc && low_idx == b[2:0])
+        owners[b*3 +: 3] <= putm_entry;
+      if (take && high_idx == b[2:0]) begin
+        owners[b*3 +: 3] <= take_entry;
+        cores[b*2 +: 2] <= take_core;
+        ids[b*4 +: 4] <= take_id;
+      end
+      if ((take && high_idx == b[2:0]) || (keep && x_buf == b[2:0]))
+        addrs[b*25 +: 25] <= take_addr;
     end
   end
 
@@ -253,6 +266,7 @@ module ccu_line_buffers #(
   // OFFERS
   wire [2:0] fwd_buf = fwd_active ? fwd_cur : fwd_first;
   wire [N-1:0] fwd_select = {{(N-1){1'b0}}, 1'b1} << fwd_buf;
+  wire [N-1:0] wr_select = {{(N-1){1'b0}}, 1'b1} << wr_buf;
 
   reg [255:0] wr_line;
   reg [255:0] fwd_line;
@@ -271,13 +285,15 @@ module ccu_line_buffers #(
 
   assign wr_valid = wr_active || |wr_ready;
   assign wr_buf = wr_active ? wr_cur : wr_first;
+  assign wr_entry = owners[wr_buf*3 +: 3];
+  assign wr_fwd = |(fwd & wr_select);
   assign wr_addr = addrs[wr_buf*25 +: 25];
   assign wr_data = wr_line[{wr_active ? wr_beat : 2'd0, 6'd0} +: 64];
   assign wr_last = wr_active && wr_beat == 2'd3;
 
   assign fwd_valid = fwd_active || |fwd_ready;
   assign fwd_core = cores[fwd_buf*2 +: 2];
-  assign fwd_id = ids[fwd_buf*3 +: 3];
+  assign fwd_id = ids[fwd_buf*4 +: 4];
   assign fwd_mod = |(mods & fwd_select);
   assign fwd_data = fwd_line[{fwd_active ? fwd_beat : 2'd0, 6'd0} +: 64];
   assign fwd_last = fwd_active && fwd_beat == 2'd3;

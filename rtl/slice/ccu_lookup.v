@@ -6,6 +6,7 @@ module ccu_lookup (
   // stage I
   input  wire         cand_any,
   input  wire         cand_ok,
+  input  wire         cand_queued,
   input  wire [2:0]   cand_idx,
   input  wire [24:0]  cand_addr,
   output wire         start,
@@ -54,6 +55,7 @@ module ccu_lookup (
   output reg          res_read_mod,
   output reg          res_putm_keep,
   output reg          res_putm_drop,
+  output reg          res_buf_wait,
 
   // ECC log and injection
   input  wire         inj_armed,
@@ -119,14 +121,15 @@ module ccu_lookup (
   reg        r_valid;
   reg        c_valid;
   reg        e_valid;
-  reg        w_valid;
+  reg        w_write;
   reg [2:0]  r_idx;
   reg [24:0] r_addr;
   reg [24:0] c_addr;
   reg [24:0] x_addr;
 
-  // Pending writes sit on the parity of the lookups at odd distance, so a read waits for the other parity.
-  wire slot_ok = sweep_done && !r_valid && !x_valid && !w_valid;
+  // A lookup one cycle ahead is still beyond the bypass, and a write in W holds the single port. A lookup in X
+  // blocks only while another request waits, so that a queue keeps the writes on the parity opposite the reads.
+  wire slot_ok = sweep_done && !r_valid && !w_write && !(x_valid && cand_queued);
 
   assign start = slot_ok && cand_ok;
   assign sram_read_en = slot_ok && cand_any;
@@ -138,12 +141,10 @@ module ccu_lookup (
       r_valid <= 1'b0;
       c_valid <= 1'b0;
       e_valid <= 1'b0;
-      w_valid <= 1'b0;
     end else begin
       r_valid <= start;
       c_valid <= r_valid;
       e_valid <= x_valid;
-      w_valid <= e_valid;
     end
   end
 
@@ -406,6 +407,7 @@ module ccu_lookup (
     res_read_mod = 1'b0;
     res_putm_keep = 1'b0;
     res_putm_drop = 1'b0;
+    res_buf_wait = 1'b0;
 
     if (x_finish) begin
       // completion lookup: final state of the line, transient cleared
@@ -442,6 +444,7 @@ module ccu_lookup (
               res_fwd = 1'b1;
             end else begin
               res_sleep = 1'b1;
+              res_buf_wait = 1'b1;
             end
           end else begin
             upd_wen = 1'b1;
@@ -465,6 +468,7 @@ module ccu_lookup (
               res_fwd_mod = 1'b1;
             end else begin
               res_sleep = 1'b1;
+              res_buf_wait = 1'b1;
             end
           end else if (x_others != 4'd0) begin
             upd_wen = 1'b1;
@@ -542,6 +546,7 @@ module ccu_lookup (
       end
     end else begin
       res_sleep = 1'b1;
+      res_buf_wait = x_victim;
     end
   end
 
@@ -572,6 +577,13 @@ module ccu_lookup (
       if (pr_age != 2'd3)
         pr_age <= pr_age + 2'd1;
     end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      w_write <= 1'b0;
+    else
+      w_write <= e_valid && |xr_wen;
   end
 
   always @(posedge clk) begin : xr_fill

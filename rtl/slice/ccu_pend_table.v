@@ -11,10 +11,16 @@ module ccu_pend_table #(
   output reg                     req_ready,
   input  wire [1:0]              req_core,
   input  wire [1:0]              req_op,
-  input  wire [2:0]              req_id,
+  input  wire [3:0]              req_id,
   input  wire [24:0]             req_addr,
-  input  wire [63:0]             req_data,
-  input  wire                    req_last,
+
+  // PutM data port
+  input  wire                    wdat_valid,
+  output reg                     wdat_ready,
+  input  wire [1:0]              wdat_core,
+  input  wire [3:0]              wdat_id,
+  input  wire [63:0]             wdat_data,
+  input  wire                    wdat_last,
 
   // reply port
   input  wire                    rpl_valid,
@@ -36,11 +42,12 @@ module ccu_pend_table #(
   input  wire                    rsp_ack_ready,
   output wire [1:0]              rsp_ack_core,
   output wire [1:0]              rsp_ack_kind,
-  output wire [2:0]              rsp_ack_id,
+  output wire [3:0]              rsp_ack_id,
 
   // lookup pipeline
   output wire                    cand_any,
   output wire                    cand_ok,
+  output wire                    cand_queued,
   output wire [2:0]              cand_idx,
   output wire [24:0]             cand_addr,
   input  wire                    start,
@@ -72,35 +79,41 @@ module ccu_pend_table #(
   input  wire                    res_read,
   input  wire                    res_read_mod,
   input  wire                    res_putm_keep,
+  input  wire                    res_putm_drop,
+  input  wire                    res_buf_wait,
 
   // line buffers
+  input  wire                    buf_free_one,
   input  wire                    buf_free_two,
   input  wire [2:0]              buf_low,
   input  wire [2:0]              buf_high,
   input  wire                    buf_freed,
   input  wire [LINE_BUFFERS-1:0] buf_complete,
   input  wire [LINE_BUFFERS-1:0] buf_complete_soon,
-  input  wire [LINE_BUFFERS-1:0] buf_written,
   output wire                    putm_alloc,
-  output wire [24:0]             putm_addr,
+  output wire [2:0]              putm_entry,
   output wire                    putm_we,
   output wire [2:0]              putm_buf,
   output wire [63:0]             putm_data,
   output wire                    reply_we,
   output wire [2:0]              reply_buf,
   output wire [63:0]             reply_data,
+  output wire                    stale_free,
+  output wire [2:0]              stale_buf,
   output wire [2:0]              x_buf,
   output wire [1:0]              x_req_core,
-  output wire [2:0]              x_req_id,
+  output wire [3:0]              x_req_id,
 
   // L2 reads
   input  wire                    l2_slot_free,
   output wire                    rd_valid,
   output wire [24:0]             rd_addr,
   output wire [1:0]              rd_core,
-  output wire [2:0]              rd_id,
+  output wire [3:0]              rd_id,
   output wire                    rd_mod,
-  input  wire                    rd_take
+  input  wire                    rd_take,
+  input  wire                    wr_ack,
+  input  wire [2:0]              wr_ack_entry
 );
 
   localparam [1:0] OP_PUTM = 2'd3;
@@ -126,12 +139,15 @@ module ccu_pend_table #(
   reg [7:0]   wb_wait;
   reg [7:0]   done;
   reg [7:0]   wake_seen;
+  reg [7:0]   need_buf;      // PutM whose burst has no line buffer yet
+  reg [7:0]   buf_hungry;    // slept for want of a recall buffer
+  reg [7:0]   stale;
   reg [15:0]  core;
   reg [15:0]  op;
   reg [15:0]  way;
   reg [15:0]  rcl_kinds;
   reg [15:0]  ack_kind;
-  reg [23:0]  id;
+  reg [31:0]  id;
   reg [23:0]  pred;
   reg [23:0]  acks_left;
   reg [23:0]  buf_idx;
@@ -141,20 +157,23 @@ module ccu_pend_table #(
   reg [63:0]  ahead;         // entries allocated before this one
   reg [3:0]   count;
 
-  // REQUEST SKID
-  reg        s0_valid;
-  reg        s1_valid;
-  reg [96:0] s0;
-  reg [96:0] s1;
-  reg        in_burst;
-  reg [2:0]  cur_putm_buf;
+  // HEADER REGISTER
+  reg        h_valid;
+  reg [32:0] header;
 
-  wire        h_hdr = s0[96];
-  wire [1:0]  h_core = s0[95:94];
-  wire [1:0]  h_op = s0[93:92];
-  wire [2:0]  h_id = s0[91:89];
-  wire [24:0] h_addr = s0[88:64];
-  wire [63:0] h_data = s0[63:0];
+  wire [1:0]  h_core = header[32:31];
+  wire [1:0]  h_op = header[30:29];
+  wire [3:0]  h_id = header[28:25];
+  wire [24:0] h_addr = header[24:0];
+
+  // DATA LANE
+  reg        offer_valid;   // a burst waits on the lane, its core and id seen
+  reg [1:0]  offer_core;
+  reg [3:0]  offer_id;
+  reg        in_burst;      // the offered burst has its buffer and is being taken
+  reg [2:0]  cur_putm_buf;
+  reg        beat_valid;
+  reg [63:0] beat_data;
 
   // ENTRY STATUS
   reg [7:0] free_vec;
@@ -165,6 +184,7 @@ module ccu_pend_table #(
   reg [7:0] ack_cand;
   reg [7:0] read_cand;
   reg [7:0] rcl_cand;
+  reg [7:0] burst_match;
   reg [3:0] free_count;
 
   always @(*) begin : status
@@ -178,6 +198,7 @@ module ccu_pend_table #(
       ack_cand[i] = valid[i] && ack_owed[i] && !beats_wait[i];
       read_cand[i] = valid[i] && read_owed[i];
       rcl_cand[i] = valid[i] && rcl_mask[i*4 +: 4] != 4'd0;
+      burst_match[i] = valid[i] && need_buf[i] && core[i*2 +: 2] == offer_core && id[i*4 +: 4] == offer_id;
       free_count = free_count + {3'd0, free_vec[i]};
     end
     for (i = 0; i < 8; i = i + 1)
@@ -201,80 +222,95 @@ module ccu_pend_table #(
   wire [2:0] ack_idx = lowest(ack_cand);
   wire [2:0] read_idx = lowest(read_cand);
   wire [2:0] rcl_idx = lowest(rcl_cand);
+  wire [2:0] table_burst_idx = lowest(burst_match);
   wire       sel_valid = |ready_vec;
 
   // buffer status widened to the index range
   wire [7:0] complete = {{(8-LINE_BUFFERS){1'b0}}, buf_complete};
   wire [7:0] complete_soon = {{(8-LINE_BUFFERS){1'b0}}, buf_complete_soon};
-  wire [7:0] written = {{(8-LINE_BUFFERS){1'b0}}, buf_written};
   wire       chained = |match;
   wire       wake = |free_vec || buf_freed;
 
   // ALLOCATION
-  wire can_alloc = s0_valid && h_hdr && valid != 8'hff && (h_op != OP_PUTM || buf_free_two);
-  wire data_pop = s0_valid && !h_hdr;
-  wire pop = can_alloc || data_pop;
+  // req_ready reserves an entry for every accepted header, so the header register always drains at once.
+  wire can_alloc = h_valid;
   wire start_new = start && !sel_valid;
 
-  assign cand_any = sel_valid || (s0_valid && h_hdr);
-  assign cand_ok = sel_valid || (can_alloc && !chained);
+  assign cand_any = sel_valid || h_valid;
+  assign cand_ok = sel_valid || (h_valid && !chained && h_op != OP_PUTM);
+  assign cand_queued = sel_valid;
   assign cand_idx = sel_valid ? sel_idx : alloc_idx;
   assign cand_addr = sel_valid ? addr[sel_idx*25 +: 25] : h_addr;
 
-  assign putm_alloc = can_alloc && h_op == OP_PUTM;
-  assign putm_addr = h_addr;
-  assign putm_we = putm_alloc || data_pop;
-  assign putm_buf = h_hdr ? buf_low : cur_putm_buf;
-  assign putm_data = h_data;
-
-  // REQUEST SKID AND READY
-  // The valid pin steers only the two valid bits and req_ready. The slots load the port whenever
-  // they are free or refilled, so the wide data enables depend on registers alone.
-  wire        push = req_valid && req_ready;
-  wire [96:0] incoming = {!in_burst, req_core, req_op, req_id, req_addr, req_data};
-  wire [1:0]  occupancy = {1'b0, s0_valid} + {1'b0, s1_valid};
-  wire [1:0]  kept = occupancy - {1'b0, pop};
-  wire [1:0]  headers = {1'b0, s0_valid && s0[96]} + {1'b0, s1_valid && s1[96]};
-  wire [1:0]  headers_kept = headers - {1'b0, pop && h_hdr};
-  wire [3:0]  count_next = count + {3'd0, can_alloc} - free_count;
-  wire [4:0]  claimed_idle = {1'b0, count_next} + {3'd0, headers_kept};
-  wire [4:0]  claimed_push = claimed_idle + {4'd0, !in_burst};
-  wire        ready_idle = sweep_done && kept != 2'd2 && (in_burst || claimed_idle < 5'd8);
-  wire        ready_push = sweep_done && kept == 2'd0 && (!req_last || claimed_push < 5'd8);
+  // HEADER REGISTER AND READY
+  wire       push = req_valid && req_ready;
+  wire [3:0] count_next = count + {3'd0, can_alloc} - free_count;
+  wire [4:0] claimed = {1'b0, count_next} + {4'd0, push};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s0_valid <= 1'b0;
-      s1_valid <= 1'b0;
-      in_burst <= 1'b0;
+      h_valid <= 1'b0;
       req_ready <= 1'b0;
       count <= 4'd0;
     end else begin
+      h_valid <= push;
       count <= count_next;
-      if (push) begin
-        in_burst <= !req_last;
-        req_ready <= ready_push;
-      end else begin
-        req_ready <= ready_idle;
-      end
-      if (pop) begin
-        s0_valid <= s1_valid || push;
-        s1_valid <= s1_valid && push;
-      end else begin
-        s0_valid <= s0_valid || push;
-        s1_valid <= s1_valid || (s0_valid && push);
+      req_ready <= sweep_done && claimed < 5'd8;
+    end
+  end
+
+  always @(posedge clk) begin
+    header <= {req_core, req_op, req_id, req_addr};
+  end
+
+  // BUFFER GRANT
+  // Only the burst at the head of the lane may take a buffer. The last free one goes to a PutM that heads its line's
+  // chain while stage X cannot take it for a recall and no recall sleeps for one.
+  // A header in the header register is allocated in this cycle, and its burst may take a buffer at the same time.
+  wire       header_burst = h_valid && h_op == OP_PUTM && h_core == offer_core && h_id == offer_id;
+  wire       burst_head = offer_valid && !in_burst;
+  wire       burst_found = |burst_match || header_burst;
+  wire [2:0] burst_idx = |burst_match ? table_burst_idx : alloc_idx;
+  wire       burst_first = |(burst_match & ~blocked) || (header_burst && !chained);
+  wire       last_ok = buf_free_one && burst_first && !x_valid && !(|buf_hungry);
+  wire burst_grant = burst_head && burst_found && (buf_free_two || last_ok);
+
+  assign putm_alloc = burst_grant;
+  assign putm_entry = burst_idx;
+  assign putm_we = beat_valid;
+  assign putm_buf = cur_putm_buf;
+  assign putm_data = beat_data;
+
+  // DATA LANE AND READY
+  // The offered beat is held by the sender, so its core and id are registered without a handshake. wdat_ready
+  // rises only for a burst that has its buffer and falls after its last beat, so every accepted beat goes straight on
+  // into the buffer.
+  wire d_push = wdat_valid && wdat_ready;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+      in_burst <= 1'b0;
+      wdat_ready <= 1'b0;
+      beat_valid <= 1'b0;
+    end else begin
+      offer_valid <= wdat_valid && !wdat_ready;
+      beat_valid <= d_push;
+      if (burst_grant) begin
+        in_burst <= 1'b1;
+        wdat_ready <= 1'b1;
+      end else if (d_push && wdat_last) begin
+        in_burst <= 1'b0;
+        wdat_ready <= 1'b0;
       end
     end
   end
 
   always @(posedge clk) begin
-    if (pop)
-      s0 <= s1_valid ? s1 : incoming;
-    else if (!s0_valid)
-      s0 <= incoming;
-    if (pop || !s1_valid)
-      s1 <= incoming;
-    if (putm_alloc)
+    offer_core <= wdat_core;
+    offer_id <= wdat_id;
+    beat_data <= wdat_data;
+    if (burst_grant)
       cur_putm_buf <= buf_low;
   end
 
@@ -316,7 +352,7 @@ module ccu_pend_table #(
   assign c_handover = handover[c_idx];
   assign x_buf = buf_idx[x_idx*3 +: 3];
   assign x_req_core = core[x_idx*2 +: 2];
-  assign x_req_id = id[x_idx*3 +: 3];
+  assign x_req_id = id[x_idx*4 +: 4];
 
   wire [1:0] x_op = op[x_idx*2 +: 2];
   wire       x_beats_ready = x_op != OP_PUTM || complete_soon[x_buf];
@@ -326,6 +362,10 @@ module ccu_pend_table #(
   wire       read_direct = x_valid && res_read && l2_slot_free;
   wire       ack_send = !x_valid && |ack_cand && ack_room;
   wire       rcl_send = |rcl_cand && rcl_room;
+
+  // A stale PutM gives its buffer back when its acknowledge is loaded.
+  assign stale_free = (ack_direct && res_putm_drop) || (ack_send && stale[ack_idx]);
+  assign stale_buf = ack_direct ? x_buf : buf_idx[ack_idx*3 +: 3];
   wire [3:0] rcl_pending = rcl_mask[rcl_idx*4 +: 4];
   reg  [1:0] rcl_target;
 
@@ -360,6 +400,9 @@ module ccu_pend_table #(
       wb_wait <= 8'd0;
       done <= 8'd0;
       wake_seen <= 8'd0;
+      need_buf <= 8'd0;
+      buf_hungry <= 8'd0;
+      stale <= 8'd0;
       acks_left <= 24'd0;
       rcl_mask <= 32'd0;
       ahead <= 64'd0;
@@ -383,7 +426,7 @@ module ccu_pend_table #(
           valid[i] <= 1'b1;
           tail[i] <= 1'b1;
           blocked[i] <= chained;
-          want[i] <= !start_new;
+          want[i] <= !start_new && h_op != OP_PUTM;
           inflight[i] <= start_new;
           sleeping[i] <= 1'b0;
           waiting[i] <= 1'b0;
@@ -398,13 +441,22 @@ module ccu_pend_table #(
           wb_wait[i] <= 1'b0;
           done[i] <= 1'b0;
           wake_seen[i] <= 1'b0;
+          need_buf[i] <= h_op == OP_PUTM;
+          buf_hungry[i] <= 1'b0;
+          stale[i] <= 1'b0;
           acks_left[i*3 +: 3] <= 3'd0;
           rcl_mask[i*4 +: 4] <= 4'd0;
-          buf_idx[i*3 +: 3] <= buf_low;
           ahead[i*8 +: 8] <= valid & ~free_vec;
         end
         if (can_alloc && chained && pred_idx == i[2:0])
           tail[i] <= 1'b0;
+
+        // buffer grant
+        if (burst_grant && burst_idx == i[2:0]) begin
+          need_buf[i] <= 1'b0;
+          want[i] <= 1'b1;
+          buf_idx[i*3 +: 3] <= buf_low;
+        end
 
         // lookup start
         if (start && sel_valid && sel_idx == i[2:0]) begin
@@ -416,6 +468,7 @@ module ccu_pend_table #(
         // stage X result
         if (x_valid && x_idx == i[2:0]) begin
           inflight[i] <= 1'b0;
+          buf_hungry[i] <= res_buf_wait;
           if (res_sleep) begin
             if (wake_seen[i] || wake)
               want[i] <= 1'b1;
@@ -445,6 +498,7 @@ module ccu_pend_table #(
             beats_wait[i] <= res_ack && !x_beats_ready;
             read_owed[i] <= res_read && !read_direct;
             read_mod[i] <= res_read_mod;
+            stale[i] <= res_putm_drop;
             if (res_putm_keep)
               wb_wait[i] <= 1'b1;
           end
@@ -481,7 +535,7 @@ module ccu_pend_table #(
           read_owed[i] <= 1'b0;
 
         // line buffer progress
-        if (wb_wait[i] && written[buf_idx[i*3 +: 3]])
+        if (wr_ack && wr_ack_entry == i[2:0])
           wb_wait[i] <= 1'b0;
         if (beats_wait[i] && complete[buf_idx[i*3 +: 3]])
           beats_wait[i] <= 1'b0;
@@ -496,7 +550,7 @@ module ccu_pend_table #(
       if (can_alloc && alloc_idx == i[2:0]) begin
         core[i*2 +: 2] <= h_core;
         op[i*2 +: 2] <= h_op;
-        id[i*3 +: 3] <= h_id;
+        id[i*4 +: 4] <= h_id;
         addr[i*25 +: 25] <= h_addr;
         pred[i*3 +: 3] <= pred_idx;
       end
@@ -520,10 +574,10 @@ module ccu_pend_table #(
   // ACKNOWLEDGE SENDER
   wire [1:0] ack_core = ack_direct ? x_req_core : core[ack_idx*2 +: 2];
   wire [1:0] ack_type = ack_direct ? res_ack_kind : ack_kind[ack_idx*2 +: 2];
-  wire [2:0] ack_id = ack_direct ? x_req_id : id[ack_idx*3 +: 3];
+  wire [3:0] ack_id = ack_direct ? x_req_id : id[ack_idx*4 +: 4];
 
   ccu_egress #(
-    .WIDTH (7)
+    .WIDTH (8)
   ) u_ack_egress (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -540,7 +594,7 @@ module ccu_pend_table #(
   assign rd_valid = x_valid ? read_direct : |read_cand;
   assign rd_addr = x_valid ? addr[x_idx*25 +: 25] : addr[read_idx*25 +: 25];
   assign rd_core = x_valid ? x_req_core : core[read_idx*2 +: 2];
-  assign rd_id = x_valid ? x_req_id : id[read_idx*3 +: 3];
+  assign rd_id = x_valid ? x_req_id : id[read_idx*4 +: 4];
   assign rd_mod = x_valid ? res_read_mod : read_mod[read_idx];
 
 endmodule

@@ -7,13 +7,13 @@ module ccu_rsp_path (
   input  wire        rsp_ready,
   output wire [1:0]  rsp_core,
   output wire        rsp_modified,
-  output wire [2:0]  rsp_id,
+  output wire [3:0]  rsp_id,
   output wire [63:0] rsp_data,
   output wire        rsp_last,
 
   input  wire        fill_valid,
   input  wire [1:0]  fill_core,
-  input  wire [2:0]  fill_id,
+  input  wire [3:0]  fill_id,
   input  wire        fill_mod,
   input  wire [63:0] fill_data,
   input  wire        fill_last,
@@ -21,7 +21,7 @@ module ccu_rsp_path (
 
   input  wire        fwd_valid,
   input  wire [1:0]  fwd_core,
-  input  wire [2:0]  fwd_id,
+  input  wire [3:0]  fwd_id,
   input  wire        fwd_mod,
   input  wire [63:0] fwd_data,
   input  wire        fwd_last,
@@ -60,7 +60,7 @@ module ccu_rsp_path (
 
   // EGRESS REGISTER
   ccu_egress #(
-    .WIDTH (71)
+    .WIDTH (72)
   ) u_egress (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -10,10 +10,16 @@ module ccu_slice #(
   output wire        req_ready,
   input  wire [1:0]  req_core,
   input  wire [1:0]  req_op,
-  input  wire [2:0]  req_id,
+  input  wire [3:0]  req_id,
   input  wire [24:0] req_addr,
-  input  wire [63:0] req_data,
-  input  wire        req_last,
+
+  // PUTM DATA
+  input  wire        wdat_valid,
+  output wire        wdat_ready,
+  input  wire [1:0]  wdat_core,
+  input  wire [3:0]  wdat_id,
+  input  wire [63:0] wdat_data,
+  input  wire        wdat_last,
 
   // RECALL REPLIES
   input  wire        rpl_valid,
@@ -29,7 +35,7 @@ module ccu_slice #(
   input  wire        rsp_ready,
   output wire [1:0]  rsp_core,
   output wire        rsp_modified,
-  output wire [2:0]  rsp_id,
+  output wire [3:0]  rsp_id,
   output wire [63:0] rsp_data,
   output wire        rsp_last,
 
@@ -38,7 +44,7 @@ module ccu_slice #(
   input  wire        rsp_ack_ready,
   output wire [1:0]  rsp_ack_core,
   output wire [1:0]  rsp_ack_kind,
-  output wire [2:0]  rsp_ack_id,
+  output wire [3:0]  rsp_ack_id,
 
   // RECALLS
   output wire        rcl_valid,
@@ -101,6 +107,7 @@ module ccu_slice #(
   wire         sweep_done;
   wire         cand_any;
   wire         cand_ok;
+  wire         cand_queued;
   wire [2:0]   cand_idx;
   wire [24:0]  cand_addr;
   wire         start;
@@ -141,9 +148,10 @@ module ccu_slice #(
   wire         res_read_mod;
   wire         res_putm_keep;
   wire         res_putm_drop;
+  wire         res_buf_wait;
   wire [2:0]   x_buf;
   wire [1:0]   x_req_core;
-  wire [2:0]   x_req_id;
+  wire [3:0]   x_req_id;
 
   // BUFFER WIRES
   wire                    buf_free_one;
@@ -153,43 +161,48 @@ module ccu_slice #(
   wire                    buf_freed;
   wire [LINE_BUFFERS-1:0] buf_complete;
   wire [LINE_BUFFERS-1:0] buf_complete_soon;
-  wire [LINE_BUFFERS-1:0] buf_written;
   wire                    putm_alloc;
-  wire [24:0]             putm_addr;
+  wire [2:0]              putm_entry;
   wire                    putm_we;
   wire [2:0]              putm_buf;
   wire [63:0]             putm_data;
   wire                    reply_we;
   wire [2:0]              reply_buf;
   wire [63:0]             reply_data;
+  wire                    stale_free;
+  wire [2:0]              stale_buf;
 
   // L2 AND RESPONSE WIRES
   wire        l2_slot_free;
   wire        rd_valid;
   wire [24:0] rd_addr;
   wire [1:0]  rd_core;
-  wire [2:0]  rd_id;
+  wire [3:0]  rd_id;
   wire        rd_mod;
   wire        rd_take;
   wire        wr_valid;
   wire        wr_active;
   wire [2:0]  wr_buf;
+  wire [2:0]  wr_entry;
+  wire        wr_fwd;
   wire [24:0] wr_addr;
   wire [63:0] wr_data;
   wire        wr_last;
   wire        wr_take;
   wire        wr_ack;
+  wire        wr_ack_fwd;
   wire [2:0]  wr_ack_buf;
+  wire [2:0]  wr_ack_entry;
   wire        fill_valid;
   wire [1:0]  fill_core;
-  wire [2:0]  fill_id;
+  wire [3:0]  fill_id;
   wire        fill_mod;
   wire [63:0] fill_data;
   wire        fill_last;
   wire        fill_take;
   wire        fwd_valid;
   wire [1:0]  fwd_core;
-  wire [2:0]  fwd_id;
+  wire [3:0]  fwd_id;
   wire        fwd_mod;
   wire [63:0] fwd_data;
   wire        fwd_last;
@@ -221,8 +234,12 @@ module ccu_slice #(
     .req_op            (req_op),
     .req_id            (req_id),
     .req_addr          (req_addr),
-    .req_data          (req_data),
-    .req_last          (req_last),
+    .wdat_valid        (wdat_valid),
+    .wdat_ready        (wdat_ready),
+    .wdat_core         (wdat_core),
+    .wdat_id           (wdat_id),
+    .wdat_data         (wdat_data),
+    .wdat_last         (wdat_last),
     .rpl_valid         (rpl_valid),
     .rpl_ready         (rpl_ready),
     .rpl_kind          (rpl_kind),
@@ -241,6 +258,7 @@ module ccu_slice #(
     .rsp_ack_id        (rsp_ack_id),
     .cand_any          (cand_any),
     .cand_ok           (cand_ok),
+    .cand_queued       (cand_queued),
     .cand_idx          (cand_idx),
     .cand_addr         (cand_addr),
     .start             (start),
@@ -272,21 +290,25 @@ module ccu_slice #(
     .res_read          (res_read),
     .res_read_mod      (res_read_mod),
     .res_putm_keep     (res_putm_keep),
+    .res_putm_drop     (res_putm_drop),
+    .res_buf_wait      (res_buf_wait),
+    .buf_free_one      (buf_free_one),
     .buf_free_two      (buf_free_two),
     .buf_low           (buf_low),
     .buf_high          (buf_high),
     .buf_freed         (buf_freed),
     .buf_complete      (buf_complete),
     .buf_complete_soon (buf_complete_soon),
-    .buf_written       (buf_written),
     .putm_alloc        (putm_alloc),
-    .putm_addr         (putm_addr),
+    .putm_entry        (putm_entry),
     .putm_we           (putm_we),
     .putm_buf          (putm_buf),
     .putm_data         (putm_data),
     .reply_we          (reply_we),
     .reply_buf         (reply_buf),
     .reply_data        (reply_data),
+    .stale_free        (stale_free),
+    .stale_buf         (stale_buf),
     .x_buf             (x_buf),
     .x_req_core        (x_req_core),
     .x_req_id          (x_req_id),
@@ -296,7 +318,9 @@ module ccu_slice #(
     .rd_core           (rd_core),
     .rd_id             (rd_id),
     .rd_mod            (rd_mod),
-    .rd_take           (rd_take)
+    .rd_take           (rd_take),
+    .wr_ack            (wr_ack),
+    .wr_ack_entry      (wr_ack_entry)
   );
 
   // LOOKUP PIPELINE
@@ -305,6 +329,7 @@ module ccu_slice #(
     .rst_n           (rst_n),
     .cand_any        (cand_any),
     .cand_ok         (cand_ok),
+    .cand_queued     (cand_queued),
     .cand_idx        (cand_idx),
     .cand_addr       (cand_addr),
     .start           (start),
@@ -347,6 +372,7 @@ module ccu_slice #(
     .res_read_mod    (res_read_mod),
     .res_putm_keep   (res_putm_keep),
     .res_putm_drop   (res_putm_drop),
+    .res_buf_wait    (res_buf_wait),
     .inj_armed       (inj_armed),
     .inj_way         (inj_way),
     .inj_mask        (inj_mask),
@@ -423,9 +449,8 @@ module ccu_slice #(
     .freed         (buf_freed),
     .complete      (buf_complete),
     .complete_soon (buf_complete_soon),
-    .written       (buf_written),
     .putm_alloc    (putm_alloc),
-    .putm_addr     (putm_addr),
+    .putm_entry    (putm_entry),
     .putm_we       (putm_we),
     .putm_buf      (putm_buf),
     .putm_data     (putm_data),
@@ -433,22 +458,27 @@ module ccu_slice #(
     .reply_buf     (reply_buf),
     .reply_data    (reply_data),
     .take          (x_valid && res_buf_take),
+    .take_entry    (x_idx),
     .take_addr     ({res_rcl_tag, x_set}),
     .take_fwd      (res_fwd),
     .take_mod      (res_fwd_mod),
     .take_core     (x_req_core),
     .take_id       (x_req_id),
     .keep          (x_valid && res_putm_keep),
-    .drop          (x_valid && res_putm_drop),
     .x_buf         (x_buf),
+    .stale_free    (stale_free),
+    .stale_buf     (stale_buf),
     .wr_valid      (wr_valid),
     .wr_active     (wr_active),
     .wr_buf        (wr_buf),
+    .wr_entry      (wr_entry),
+    .wr_fwd        (wr_fwd),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
     .wr_last       (wr_last),
     .wr_take       (wr_take),
     .wr_ack        (wr_ack),
+    .wr_ack_fwd    (wr_ack_fwd),
     .wr_ack_buf    (wr_ack_buf),
     .fwd_valid     (fwd_valid),
     .fwd_core      (fwd_core),
@@ -485,12 +515,16 @@ module ccu_slice #(
     .wr_valid      (wr_valid),
     .wr_active     (wr_active),
     .wr_buf        (wr_buf),
+    .wr_entry      (wr_entry),
+    .wr_fwd        (wr_fwd),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
     .wr_last       (wr_last),
     .wr_take       (wr_take),
     .wr_ack        (wr_ack),
+    .wr_ack_fwd    (wr_ack_fwd),
     .wr_ack_buf    (wr_ack_buf),
+    .wr_ack_entry  (wr_ack_entry),
     .fill_valid    (fill_valid),
     .fill_core     (fill_core),
     .fill_id       (fill_id),
