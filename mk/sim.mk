@@ -15,11 +15,11 @@ BENCH_COMMON := model/ccu_ref_model.sv tb/ccu_core_model.sv tb/ccu_l2_model.sv
 
 ccu_slice_SIM_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/slice/*.v))
 ccu_slice_BENCH := $(BENCH_COMMON) tb/ccu_slice_tb.sv
-ccu_slice_RUNS := latency bypass handover buffers evict ecc sweep random regs mix
+ccu_slice_RUNS := latency bypass handover buffers evict ecc sweep random regs mix table putm stale
 
 ccu_top_SIM_RTL := $(ccu_slice_SIM_RTL) $(sort $(wildcard rtl/top/*.v))
 ccu_top_BENCH := $(BENCH_COMMON) tb/ccu_reg_host.sv tb/ccu_top_tb.sv
-ccu_top_RUNS := workload latency contended reset_main reset_reg ecc regs random review buffers stream
+ccu_top_RUNS := workload latency contended reset_main reset_reg ecc regs random review buffers stream table_full rsp_hold
 
 .SECONDEXPANSION:
 .PHONY: sim-slice sim-top FORCE

@@ -305,6 +305,26 @@ package ccu_ref_model_pkg;
       end
     endfunction
 
+    function int open_of(logic [1:0] op);
+      int count = 0;
+      for (int c = 0; c < 4; c++) begin
+        for (int i = 0; i < 16; i++) begin
+          if (open_valid[c][i] && open_op[c][i] == op) count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function int open_at_home(int slice, logic [1:0] op);
+      int count = 0;
+      for (int c = 0; c < 4; c++) begin
+        for (int i = 0; i < 16; i++) begin
+          if (open_valid[c][i] && open_line[c][i][1:0] == slice && open_op[c][i] == op) count++;
+        end
+      end
+      return count;
+    endfunction
+
     function int open_count();
       int count = 0;
       for (int c = 0; c < 4; c++) begin

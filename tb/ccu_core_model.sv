@@ -8,7 +8,7 @@ module ccu_core_model #(
   output logic        req_valid,
   input  logic        req_ready,
   output logic [1:0]  req_op,
-  output logic [2:0]  req_id,
+  output logic [3:0]  req_id,
   output logic [26:0] req_addr,
   output logic [63:0] req_data,
   output logic        req_last,
@@ -16,14 +16,14 @@ module ccu_core_model #(
   input  logic        rsp_valid,
   output logic        rsp_ready,
   input  logic        rsp_modified,
-  input  logic [2:0]  rsp_id,
+  input  logic [3:0]  rsp_id,
   input  logic [63:0] rsp_data,
   input  logic        rsp_last,
 
   input  logic        rsp_ack_valid,
   output logic        rsp_ack_ready,
   input  logic [1:0]  rsp_ack_kind,
-  input  logic [2:0]  rsp_ack_id,
+  input  logic [3:0]  rsp_ack_id,
 
   input  logic        rcl_valid,
   output logic        rcl_ready,
@@ -58,7 +58,8 @@ module ccu_core_model #(
   bit hold_rsp = 1'b0;
   int reply_delay = 4;
   int beat_gap_permille = 0;                 // chance of an idle cycle between PutM beats
-  int max_open = 8;
+  int max_open = 16;
+  int max_per_slice = 16;                    // open requests to one home slice
 
   // STATISTICS
   int open_count = 0;
@@ -82,6 +83,8 @@ module ccu_core_model #(
   // PLANNED REQUESTS
   logic [1:0] plan_op [$];
   logic [26:0] plan_line [$];
+  bit plan_stale [$];                        // PutM sent for a line that this core does not own
+  bit send_stale;
 
   // CACHE
   logic [1:0] cache_state [logic [26:0]];
@@ -90,17 +93,17 @@ module ccu_core_model #(
   int unsigned stamp = 0;
 
   // OPEN REQUESTS
-  bit open_valid [8];
-  logic [1:0] open_op [8];
-  logic [26:0] open_line [8];
-  longint unsigned open_accepted [8];
-  logic [2:0] next_id;
+  bit open_valid [16];
+  logic [1:0] open_op [16];
+  logic [26:0] open_line [16];
+  longint unsigned open_accepted [16];
+  logic [3:0] next_id;
 
   // REQUEST SENDER
   bit send_active;
   int send_beat;
   logic [1:0] send_op;
-  logic [2:0] send_id;
+  logic [3:0] send_id;
   logic [26:0] send_line;
   line_t send_value;
   int pool_pointer = 0;
@@ -109,7 +112,7 @@ module ccu_core_model #(
 
   // DATA RECEIVER
   int rx_beat;
-  logic [2:0] rx_id;
+  logic [3:0] rx_id;
   logic rx_modified;
   line_t rx_value;
   longint unsigned rx_first;
@@ -138,9 +141,9 @@ module ccu_core_model #(
 
   // PROTOCOL WATCH
   bit rsp_waiting;
-  logic [69:0] rsp_seen;
+  logic [70:0] rsp_seen;
   bit ack_waiting;
-  logic [4:0] ack_seen;
+  logic [5:0] ack_seen;
   bit rcl_waiting;
   logic [33:0] rcl_seen;
 
@@ -152,6 +155,14 @@ module ccu_core_model #(
   function automatic void plan(logic [1:0] op, logic [26:0] line);
     plan_op.push_back(op);
     plan_line.push_back(line);
+    plan_stale.push_back(1'b0);
+  endfunction
+
+  // The home must drop its data and acknowledge it
+  function automatic void plan_stale_putm(logic [26:0] line);
+    plan_op.push_back(OP_PUTM);
+    plan_line.push_back(line);
+    plan_stale.push_back(1'b1);
   endfunction
 
   function automatic bit idle();
@@ -170,14 +181,29 @@ module ccu_core_model #(
 
   function automatic bit line_busy(logic [26:0] line);
     if (wb_data.exists(line)) return 1'b1;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
       if (open_valid[i] && open_line[i] == line) return 1'b1;
     end
     return 1'b0;
   endfunction
 
+  // Lines of a home slice that already has max_per_slice requests open wait
+  function automatic bit blocked(logic [26:0] line);
+    int count = 0;
+    if (line_busy(line)) return 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      if (open_valid[i] && open_line[i][1:0] == line[1:0]) count++;
+    end
+    return count >= max_per_slice;
+  endfunction
+
+  // A bench that moves requests through its own queues dates them from the handshake at the design
+  function automatic void mark_accepted(logic [3:0] id, longint unsigned at);
+    if (open_valid[id]) open_accepted[id] = at;
+  endfunction
+
   function automatic bit open_for(logic [26:0] line, logic [1:0] op);
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
       if (open_valid[i] && open_line[i] == line && open_op[i] == op) return 1'b1;
     end
     return 1'b0;
@@ -207,30 +233,35 @@ module ccu_core_model #(
     op = OP_GETS;
     line = '0;
     if (open_count >= max_open) return 1'b0;
-    if (mode == 0) begin
+    // Planned requests go first in every mode
+    if (mode == 0 || plan_op.size() != 0) begin
       while (plan_op.size() != 0) begin
         line = plan_line[0];
         op = plan_op[0];
-        if (line_busy(line)) return 1'b0;
+        if (blocked(line)) return 1'b0;
         state = state_of(line);
-        if ((op == OP_GETS && state != STATE_I) || (op == OP_GETM && state == STATE_M) ||
+        send_stale = plan_stale[0];
+        void'(plan_op.pop_front());
+        void'(plan_line.pop_front());
+        void'(plan_stale.pop_front());
+        if (send_stale) begin
+          if (state == STATE_I) return 1'b1;
+          skipped++;
+        end else if ((op == OP_GETS && state != STATE_I) || (op == OP_GETM && state == STATE_M) ||
             (op == OP_PUTS && state == STATE_M) || (op == OP_PUTM && state != STATE_M)) begin
-          void'(plan_op.pop_front());
-          void'(plan_line.pop_front());
           skipped++;
         end else begin
-          void'(plan_op.pop_front());
-          void'(plan_line.pop_front());
           return 1'b1;
         end
       end
-      return 1'b0;
+      send_stale = 1'b0;
+      if (mode == 0) return 1'b0;
     end
     if (pool.size() == 0 || $urandom_range(999) >= issue_permille) return 1'b0;
     if (mode == 3) begin
       foreach (pool[i]) begin
         line = pool[i];
-        if (!line_busy(line) && state_of(line) != STATE_M) begin
+        if (!blocked(line) && state_of(line) != STATE_M) begin
           op = OP_GETM;
           return 1'b1;
         end
@@ -240,7 +271,7 @@ module ccu_core_model #(
     if (mode == 1) begin
       for (int attempt = 0; attempt < 4; attempt++) begin
         line = pool[$urandom_range(pool.size() - 1)];
-        if (!line_busy(line)) begin
+        if (!blocked(line)) begin
           case (state_of(line))
             STATE_I: op = $urandom_range(1) ? OP_GETM : OP_GETS;
             STATE_S: op = ($urandom_range(9) < 3) ? OP_GETM : OP_PUTS;
@@ -260,7 +291,7 @@ module ccu_core_model #(
         int index;
         index = (pool_pointer + step) % pool.size();
         line = pool[index];
-        if (!line_busy(line) && (pass == 1 || index % 2 == wanted)) begin
+        if (!blocked(line) && (pass == 1 || index % 2 == wanted)) begin
           case (state_of(line))
             STATE_I: op = OP_GETS;
             STATE_S: op = (index % 2 == 0) ? OP_GETM : OP_PUTS;
@@ -277,12 +308,12 @@ module ccu_core_model #(
   endfunction
 
   function automatic void issue(logic [1:0] op, logic [26:0] line);
-    logic [2:0] id;
+    logic [3:0] id;
     id = next_id;
-    for (int i = 0; i < 8; i++) begin
-      if (open_valid[id]) id = id + 3'd1;
+    for (int i = 0; i < 16; i++) begin
+      if (open_valid[id]) id = id + 4'd1;
     end
-    next_id = id + 3'd1;
+    next_id = id + 4'd1;
     open_valid[id] = 1'b1;
     open_op[id] = op;
     open_line[id] = line;
@@ -293,7 +324,12 @@ module ccu_core_model #(
     if (op == OP_PUTS && state_of(line) == STATE_S) begin
       set_state(line, STATE_I);
     end
-    if (op == OP_PUTM) begin
+    if (op == OP_PUTM && send_stale) begin
+      stamp++;
+      for (int k = 0; k < 4; k++) send_value[k] = {4'hD, 4'(CORE), stamp[23:0], line, 5'(k)};
+      wb_data[line] = send_value;
+      send_stale = 1'b0;
+    end else if (op == OP_PUTM) begin
       wb_data[line] = cache_data[line];
       send_value = cache_data[line];
       set_state(line, STATE_I);
@@ -305,7 +341,7 @@ module ccu_core_model #(
     send_line = line;
   endfunction
 
-  function automatic void close(logic [2:0] id);
+  function automatic void close(logic [3:0] id);
     open_valid[id] = 1'b0;
     open_count--;
   endfunction
@@ -465,12 +501,14 @@ module ccu_core_model #(
       rpl_last <= 1'b0;
       plan_op.delete();
       plan_line.delete();
+      plan_stale.delete();
+      send_stale = 1'b0;
       cache_state.delete();
       cache_data.delete();
       wb_data.delete();
       held.delete();
       replies.delete();
-      for (int i = 0; i < 8; i++) open_valid[i] = 1'b0;
+      for (int i = 0; i < 16; i++) open_valid[i] = 1'b0;
       open_count = 0;
       send_active = 1'b0;
       send_beat = 0;

@@ -25,6 +25,7 @@ module ccu_l2_model #(
   int ready_permille = 1000;
   bit hold_ready = 1'b0;
   int latency = 4;
+  int write_ack_extra = 0;                      // further cycles before a write acknowledge
 
   // STATISTICS
   longint unsigned req_beats = 0;
@@ -34,6 +35,7 @@ module ccu_l2_model #(
   longint unsigned last_read_request = 0;
   longint unsigned last_read_time = 0;          // read request to first data beat
   longint unsigned write_beat_cycle = 0;        // last write beat accepted
+  longint unsigned last_write_ack = 0;
 
   line_t memory [logic [26:0]];
 
@@ -110,7 +112,7 @@ module ccu_l2_model #(
             scoreboard.l2_write({req_addr, 2'(BANK)}, write_value);
             memory[{req_addr, 2'(BANK)}] = write_value;
             write_beat_cycle = cycle;
-            entry.due = cycle + latency;
+            entry.due = cycle + latency + write_ack_extra;
             entry.requested = cycle;
             entry.write = 1'b1;
             entry.value = '0;
@@ -127,6 +129,7 @@ module ccu_l2_model #(
           last_read_request = answer_now.requested;
           last_read_time = cycle - answer_now.requested;
         end
+        if (answer_now.write) last_write_ack = cycle;
         if (answer_now.write || answer_beat == 3) begin
           answer_active = 1'b0;
         end else begin

@@ -19,10 +19,14 @@ module ccu_slice_reset_x_tb;
   wire         req_ready;
   logic [1:0]  req_core;
   logic [1:0]  req_op;
-  logic [2:0]  req_id;
+  logic [3:0]  req_id;
   logic [24:0] req_addr;
-  logic [63:0] req_data;
-  logic        req_last;
+  logic        wdat_valid;
+  wire         wdat_ready;
+  logic [1:0]  wdat_core;
+  logic [3:0]  wdat_id;
+  logic [63:0] wdat_data;
+  logic        wdat_last;
   logic        rpl_valid;
   wire         rpl_ready;
   logic [1:0]  rpl_core;
@@ -34,14 +38,14 @@ module ccu_slice_reset_x_tb;
   logic        rsp_ready;
   wire [1:0]   rsp_core;
   wire         rsp_modified;
-  wire [2:0]   rsp_id;
+  wire [3:0]   rsp_id;
   wire [63:0]  rsp_data;
   wire         rsp_last;
   wire         rsp_ack_valid;
   logic        rsp_ack_ready;
   wire [1:0]   rsp_ack_core;
   wire [1:0]   rsp_ack_kind;
-  wire [2:0]   rsp_ack_id;
+  wire [3:0]   rsp_ack_id;
   wire         rcl_valid;
   logic        rcl_ready;
   wire [1:0]   rcl_core;
@@ -81,8 +85,12 @@ module ccu_slice_reset_x_tb;
     .req_op        (req_op),
     .req_id        (req_id),
     .req_addr      (req_addr),
-    .req_data      (req_data),
-    .req_last      (req_last),
+    .wdat_valid    (wdat_valid),
+    .wdat_ready    (wdat_ready),
+    .wdat_core     (wdat_core),
+    .wdat_id       (wdat_id),
+    .wdat_data     (wdat_data),
+    .wdat_last     (wdat_last),
     .rpl_valid     (rpl_valid),
     .rpl_ready     (rpl_ready),
     .rpl_core      (rpl_core),
@@ -134,7 +142,7 @@ module ccu_slice_reset_x_tb;
   );
 
   // CONTROL OUTPUTS
-  localparam int CONTROLS = 9;
+  localparam int CONTROLS = 10;
   wire control [CONTROLS];
   string name [CONTROLS];
 
@@ -147,6 +155,7 @@ module ccu_slice_reset_x_tb;
   assign control[6] = l2_rsp_ready;
   assign control[7] = csr_done;
   assign control[8] = csr_alarm;
+  assign control[9] = wdat_ready;
 
   initial begin
     name[0] = "req_ready";
@@ -158,6 +167,7 @@ module ccu_slice_reset_x_tb;
     name[6] = "l2_rsp_ready";
     name[7] = "csr_done";
     name[8] = "csr_alarm";
+    name[9] = "wdat_ready";
   end
 
   // CHECK ON EVERY EDGE
@@ -197,6 +207,7 @@ module ccu_slice_reset_x_tb;
     repeat (2) @(negedge clk_main);
 
     req_valid = 1'b0;
+    wdat_valid = 1'b0;
     rpl_valid = 1'b0;
     l2_rsp_valid = 1'b0;
     csr_valid = 1'b0;

@@ -30,10 +30,14 @@ module ccu_slice_tb;
   logic        req_ready;
   logic [1:0]  req_core;
   logic [1:0]  req_op;
-  logic [2:0]  req_id;
+  logic [3:0]  req_id;
   logic [24:0] req_addr;
-  logic [63:0] req_data;
-  logic        req_last;
+  logic        wdat_valid;
+  logic        wdat_ready;
+  logic [1:0]  wdat_core;
+  logic [3:0]  wdat_id;
+  logic [63:0] wdat_data;
+  logic        wdat_last;
   logic        rpl_valid;
   logic        rpl_ready;
   logic [1:0]  rpl_core;
@@ -45,14 +49,14 @@ module ccu_slice_tb;
   logic        rsp_ready;
   logic [1:0]  rsp_core;
   logic        rsp_modified;
-  logic [2:0]  rsp_id;
+  logic [3:0]  rsp_id;
   logic [63:0] rsp_data;
   logic        rsp_last;
   logic        rsp_ack_valid;
   logic        rsp_ack_ready;
   logic [1:0]  rsp_ack_core;
   logic [1:0]  rsp_ack_kind;
-  logic [2:0]  rsp_ack_id;
+  logic [3:0]  rsp_ack_id;
   logic        rcl_valid;
   logic        rcl_ready;
   logic [1:0]  rcl_core;
@@ -92,8 +96,12 @@ module ccu_slice_tb;
     .req_op        (req_op),
     .req_id        (req_id),
     .req_addr      (req_addr),
-    .req_data      (req_data),
-    .req_last      (req_last),
+    .wdat_valid    (wdat_valid),
+    .wdat_ready    (wdat_ready),
+    .wdat_core     (wdat_core),
+    .wdat_id       (wdat_id),
+    .wdat_data     (wdat_data),
+    .wdat_last     (wdat_last),
     .rpl_valid     (rpl_valid),
     .rpl_ready     (rpl_ready),
     .rpl_core      (rpl_core),
@@ -148,7 +156,7 @@ module ccu_slice_tb;
   logic [3:0]       core_req_valid;
   logic [3:0]       core_req_ready;
   logic [1:0]       core_req_op [4];
-  logic [2:0]       core_req_id [4];
+  logic [3:0]       core_req_id [4];
   logic [26:0]      core_req_addr [4];
   logic [63:0]      core_req_data [4];
   logic [3:0]       core_req_last;
@@ -209,13 +217,154 @@ module ccu_slice_tb;
   assign rsp_ack_ready = core_ack_ready[rsp_ack_core];
   assign rcl_ready = core_rcl_ready[rcl_core];
 
-  // REQUEST AND REPLY ARBITERS
+  // CORE ACCESS
+  `define ON_CORE(c, action) \
+    case (c) \
+      0: g_core[0].u_core.action; \
+      1: g_core[1].u_core.action; \
+      2: g_core[2].u_core.action; \
+      default: g_core[3].u_core.action; \
+    endcase
+
+  // HEADER AND DATA LANES
+  // Each core's beats are split into a header queue and a data queue, as the top does. Bursts go out in the order
+  // in which their headers were picked, so a burst can sit on wdat before its header is offered or accepted, and
+  // the lane never waits on a header that stands behind it.
+  typedef struct packed {
+    logic [1:0]  op;
+    logic [3:0]  id;
+    logic [26:0] line;
+  } header_t;
+
+  typedef struct packed {
+    logic [1:0] core;
+    logic [3:0] id;
+  } burst_t;
+
+  int header_permille = 1000;              // chance per cycle that a waiting header is offered
+  int burst_permille = 1000;               // chance per cycle that a waiting burst is started
+  int burst_first_permille = 0;            // chance that a PutM header waits until its burst is on wdat
+  bit hold_bursts = 1'b0;                  // start no burst
+
+  header_t headers [4][$];
+  logic [63:0] beats [4][$];
+  burst_t bursts [$];
+  int core_beat [4];
+  logic [1:0] header_core;
+  header_t header_now;
+  bit header_picked;
+  bit header_shown;
+  bit header_after_burst;
+  logic [1:0] header_next;
+  bit burst_active;
+  int burst_beat;
+  burst_t burst_now;
+  logic [63:0] burst_data [4];
+  bit burst_open [4][16];                  // PutM header accepted, burst not yet taken
+  int requests_taken = 0;
+  longint unsigned header_taken [4];
+  int early_beats = 0;                     // judged at the end, so that the run goes on to its other checks
+  string early_first;
+
+  always @(posedge clk_main or negedge rst_main_n) begin
+    if (!rst_main_n) begin
+      for (int c = 0; c < 4; c++) begin
+        headers[c].delete();
+        beats[c].delete();
+        core_beat[c] = 0;
+        for (int i = 0; i < 16; i++) burst_open[c][i] = 1'b0;
+      end
+      bursts.delete();
+      header_picked = 1'b0;
+      header_shown = 1'b0;
+      header_next = '0;
+      burst_active = 1'b0;
+      burst_beat = 0;
+      req_valid <= 1'b0;
+      wdat_valid <= 1'b0;
+      core_req_ready <= '0;
+    end else begin
+      // header handshake
+      if (req_valid && req_ready) begin
+        requests_taken++;
+        `ON_CORE(header_core, mark_accepted(header_now.id, cycle))
+        header_taken[header_core] = cycle;
+        if (header_now.op == OP_PUTM) burst_open[header_core][header_now.id] = 1'b1;
+        header_picked = 1'b0;
+        header_shown = 1'b0;
+      end
+
+      // data handshake
+      if (wdat_valid && wdat_ready) begin
+        if (!burst_open[wdat_core][wdat_id]) begin
+          if (early_beats == 0) early_first = $sformatf("beat %0d of core %0d id %0d at cycle %0d", burst_beat, wdat_core, wdat_id, cycle);
+          early_beats++;
+        end
+        if (burst_beat == 3) begin
+          burst_active = 1'b0;
+          burst_open[wdat_core][wdat_id] = 1'b0;
+        end else begin
+          burst_beat++;
+        end
+      end
+
+      // beats from the cores
+      for (int c = 0; c < 4; c++) begin
+        if (core_req_valid[c] && core_req_ready[c]) begin
+          if (core_beat[c] == 0) headers[c].push_back('{core_req_op[c], core_req_id[c], core_req_addr[c]});
+          if (core_req_op[c] == OP_PUTM) beats[c].push_back(core_req_data[c]);
+          core_beat[c] = core_req_last[c] ? 0 : core_beat[c] + 1;
+        end
+      end
+
+      // pick the next header, round robin over the cores
+      if (!header_picked) begin
+        for (int k = 0; k < 4; k++) begin
+          logic [1:0] c;
+          c = 2'(header_next + k);
+          if (!header_picked && headers[c].size() != 0) begin
+            header_now = headers[c].pop_front();
+            header_core = c;
+            header_picked = 1'b1;
+            header_next = c + 2'd1;
+            header_after_burst = 1'b0;
+            if (header_now.op == OP_PUTM) begin
+              bursts.push_back('{c, header_now.id});
+              header_after_burst = !hold_bursts && $urandom_range(999) < burst_first_permille;
+            end
+          end
+        end
+      end
+      if (header_picked && !header_shown && $urandom_range(999) < header_permille) begin
+        if (!header_after_burst || (burst_active && burst_now.core == header_core && burst_now.id == header_now.id)) header_shown = 1'b1;
+      end
+
+      // start the oldest burst once all its beats are here
+      if (!burst_active && bursts.size() != 0 && !hold_bursts && $urandom_range(999) < burst_permille) begin
+        if (beats[bursts[0].core].size() >= 4) begin
+          burst_now = bursts.pop_front();
+          for (int k = 0; k < 4; k++) burst_data[k] = beats[burst_now.core].pop_front();
+          burst_active = 1'b1;
+          burst_beat = 0;
+        end
+      end
+
+      req_valid <= header_shown;
+      req_core <= header_core;
+      req_op <= header_now.op;
+      req_id <= header_now.id;
+      req_addr <= header_now.line[26:2];
+      wdat_valid <= burst_active;
+      wdat_core <= burst_now.core;
+      wdat_id <= burst_now.id;
+      wdat_data <= burst_data[burst_beat];
+      wdat_last <= burst_beat == 3;
+      for (int c = 0; c < 4; c++) core_req_ready[c] <= headers[c].size() < 4 && beats[c].size() < 16;
+    end
+  end
+
+  // REPLY ARBITER
   // The choice is held from the first offer to the last beat, so the slice never sees a beat withdrawn.
-  logic [1:0] req_hold_core;
-  logic       req_held;
-  logic [1:0] req_next;
-  logic [1:0] req_pick;
-  logic       req_any;
   logic [1:0] rpl_hold_core;
   logic       rpl_held;
   logic [1:0] rpl_next;
@@ -223,12 +372,6 @@ module ccu_slice_tb;
   logic       rpl_any;
 
   always_comb begin
-    req_pick = req_next;
-    for (int k = 3; k >= 0; k--) begin
-      if (core_req_valid[2'(req_next + k)]) req_pick = 2'(req_next + k);
-    end
-    if (req_held) req_pick = req_hold_core;
-    req_any = core_req_valid[req_pick];
     rpl_pick = rpl_next;
     for (int k = 3; k >= 0; k--) begin
       if (core_rpl_valid[2'(rpl_next + k)]) rpl_pick = 2'(rpl_next + k);
@@ -237,13 +380,6 @@ module ccu_slice_tb;
     rpl_any = core_rpl_valid[rpl_pick];
   end
 
-  assign req_valid = req_any;
-  assign req_core = req_pick;
-  assign req_op = core_req_op[req_pick];
-  assign req_id = core_req_id[req_pick];
-  assign req_addr = core_req_addr[req_pick][26:2];
-  assign req_data = core_req_data[req_pick];
-  assign req_last = core_req_last[req_pick];
   assign rpl_valid = rpl_any;
   assign rpl_core = rpl_pick;
   assign rpl_kind = core_rpl_kind[rpl_pick];
@@ -252,27 +388,17 @@ module ccu_slice_tb;
   assign rpl_last = core_rpl_last[rpl_pick];
 
   for (genvar c = 0; c < 4; c++) begin : g_ready
-    assign core_req_ready[c] = req_ready && req_any && req_pick == c;
     assign core_rpl_ready[c] = rpl_ready && rpl_any && rpl_pick == c;
   end
 
   always @(posedge clk_main or negedge rst_main_n) begin
     if (!rst_main_n) begin
-      req_held <= 1'b0;
-      req_next <= '0;
       rpl_held <= 1'b0;
       rpl_next <= '0;
-    end else begin
-      if (req_any) begin
-        req_held <= !(req_ready && req_last);
-        req_hold_core <= req_pick;
-        if (req_ready && req_last) req_next <= req_pick + 2'd1;
-      end
-      if (rpl_any) begin
-        rpl_held <= !(rpl_ready && rpl_last);
-        rpl_hold_core <= rpl_pick;
-        if (rpl_ready && rpl_last) rpl_next <= rpl_pick + 2'd1;
-      end
+    end else if (rpl_any) begin
+      rpl_held <= !(rpl_ready && rpl_last);
+      rpl_hold_core <= rpl_pick;
+      if (rpl_ready && rpl_last) rpl_next <= rpl_pick + 2'd1;
     end
   end
 
@@ -294,14 +420,6 @@ module ccu_slice_tb;
     .rsp_last  (l2_rsp_last)
   );
 
-  // CORE ACCESS
-  `define ON_CORE(c, action) \
-    case (c) \
-      0: g_core[0].u_core.action; \
-      1: g_core[1].u_core.action; \
-      2: g_core[2].u_core.action; \
-      default: g_core[3].u_core.action; \
-    endcase
 
   function automatic logic [26:0] line_at(int set, int tag);
     return {17'(tag), 8'(set), 2'b00};
@@ -488,6 +606,7 @@ module ccu_slice_tb;
   endtask
 
   task automatic test_latency();
+    int before_ack;
     for (int phase = 0; phase < 8; phase++) begin
       int core;
       core = phase % 4;
@@ -508,8 +627,58 @@ module ccu_slice_tb;
       expect_result(core, 2, "upgrade");
       measure(core, 1'b0, "upgrade");
     end
+
+    // headers that arrive while a PutM entry waits for its write acknowledge, and as it arrives
+    u_bank.write_ack_extra = 12;
+    before_ack = 0;
+    for (int offset = 0; offset < 20; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        int owner;
+        int other;
+        int puts;
+        logic [26:0] line;
+        owner = offset % 4;
+        other = (owner + 1 + kind) % 4;
+        line = line_at(48 + offset, 2 + kind);
+        plan(owner, OP_GETM, line);
+        if (kind == 1) plan(other, OP_GETS, line_at(72 + offset, 3));
+        settle();
+        pause(12);
+        puts = puts_of(owner);
+        plan(owner, OP_PUTM, line);
+        while (puts_of(owner) == puts) @(posedge clk_main);
+        pause(offset);
+        if (kind == 0) begin
+          plan(other, OP_GETS, line_at(96 + offset, 3));
+          settle();
+          if (header_taken[other] < u_bank.last_write_ack) before_ack++;
+          $display("header at %0d, write acknowledge at %0d", header_taken[other], u_bank.last_write_ack);
+          expect_result(other, 0, "fill S behind a PutM");
+          measure(other, 1'b1, $sformatf("fill S, PutM +%0d", offset));
+        end else begin
+          plan(other, OP_GETM, line_at(72 + offset, 3));
+          settle();
+          if (header_taken[other] < u_bank.last_write_ack) before_ack++;
+          $display("header at %0d, write acknowledge at %0d", header_taken[other], u_bank.last_write_ack);
+          expect_result(other, 2, "upgrade behind a PutM");
+          measure(other, 1'b0, $sformatf("upgrade, PutM +%0d", offset));
+        end
+      end
+    end
+    u_bank.write_ack_extra = 0;
+    $display("%0d of 40 headers behind a PutM arrived before its write acknowledge", before_ack);
+    if (before_ack < 20) scoreboard.fail($sformatf("only %0d of 40 headers arrived while a PutM waited for its write acknowledge", before_ack));
     $display("FIGURE slice_grant_cycles %0d", worst_grant);
   endtask
+
+  function automatic int puts_of(int core);
+    case (core)
+      0: return g_core[0].u_core.puts_done;
+      1: return g_core[1].u_core.puts_done;
+      2: return g_core[2].u_core.puts_done;
+      default: return g_core[3].u_core.puts_done;
+    endcase
+  endfunction
 
   // Lookups that follow each other in one set must see the previous two updates
   task automatic test_bypass();
@@ -586,15 +755,18 @@ module ccu_slice_tb;
 
   // PutM against GetM with every buffer busy, and PutM crossing a recall
   task automatic test_buffers();
-    for (int k = 0; k < 8; k++) plan(0, OP_GETM, line_at(80 + k, 3));
-    settle();
-    g_core[1].u_core.hold_rsp = 1'b1;
-    for (int k = 0; k < 8; k++) plan(1, OP_GETM, line_at(80 + k, 3));
-    pause(6);
-    for (int k = 0; k < 8; k++) plan(0, OP_PUTM, line_at(80 + k, 3));
-    pause(200);
-    g_core[1].u_core.hold_rsp = 1'b0;
-    settle();
+    // the PutMs meet the recalls at several distances
+    for (int round = 0; round < 6; round++) begin
+      for (int k = 0; k < 8; k++) plan(0, OP_GETM, line_at(80 + k, 3 + 8 * round));
+      settle();
+      g_core[1].u_core.hold_rsp = 1'b1;
+      for (int k = 0; k < 8; k++) plan(1, OP_GETM, line_at(80 + k, 3 + 8 * round));
+      pause(6 + 5 * round);
+      for (int k = 0; k < 8; k++) plan(0, OP_PUTM, line_at(80 + k, 3 + 8 * round));
+      pause(200);
+      g_core[1].u_core.hold_rsp = 1'b0;
+      settle();
+    end
 
     // PutM crossing a recall to S, then GetM from the same core
     for (int k = 0; k < 4; k++) begin
@@ -823,6 +995,9 @@ module ccu_slice_tb;
   task automatic test_random();
     set_readiness(750);
     u_bank.ready_permille = 700;
+    header_permille = 600;
+    burst_permille = 500;
+    burst_first_permille = 300;
     for (int c = 0; c < 4; c++) begin
       `ON_CORE(c, beat_gap_permille = 300)
       `ON_CORE(c, mode = 1)
@@ -838,6 +1013,9 @@ module ccu_slice_tb;
     settle();
     set_readiness(1000);
     u_bank.ready_permille = 1000;
+    header_permille = 1000;
+    burst_permille = 1000;
+    burst_first_permille = 0;
   endtask
 
   // Register bus decode and counters
@@ -1014,13 +1192,6 @@ module ccu_slice_tb;
     $display("lookups per cycle under the balanced mix: %0.3f, core 0 request lane stalled %0d cycles", rate, g_core[0].u_core.req_stalls);
   endtask
 
-  // Requests taken at the slice port, one per last beat
-  int requests_taken = 0;
-
-  always @(posedge clk_main) begin
-    if (rst_main_n && req_valid && req_ready && req_last) requests_taken <= requests_taken + 1;
-  end
-
   // Requests that wait on a held recall keep their entries, so the slice takes eight of them at most
   task automatic test_table();
     int taken_start;
@@ -1044,6 +1215,150 @@ module ccu_slice_tb;
       `ON_CORE(0, rcl_ready_permille = 1000)
       settle();
     end
+  endtask
+
+  // PUTM BURSTS AND THE HEADERS BEHIND THEM
+  int offered_cycles = 0;
+  int stalled_bursts = 0;
+
+  always @(posedge clk_main) begin
+    if (req_valid) offered_cycles <= offered_cycles + 1;
+    if (wdat_valid && !wdat_ready) stalled_bursts <= stalled_bursts + 1;
+  end
+
+  task automatic answered_behind(int limit, int expected, string what);
+    int waited = 0;
+    while (scoreboard.open_count() - scoreboard.open_of(OP_PUTM) != 0 && waited < limit) begin
+      @(posedge clk_main);
+      waited++;
+    end
+    if (waited >= limit)
+      scoreboard.fail($sformatf("%s: %0d of %0d requests behind the PutMs still open after %0d cycles", what,
+                                scoreboard.open_count() - scoreboard.open_of(OP_PUTM), expected, limit));
+    else
+      $display("%s: %0d requests behind the PutMs answered in %0d cycles", what, expected, waited);
+  endtask
+
+  task automatic test_putm();
+    logic [31:0] lookups_start;
+    logic [31:0] lookups_end;
+    longint unsigned start_cycle;
+    longint unsigned end_cycle;
+    int offered_start;
+    longint unsigned offered_from;
+    int stalled_start;
+    real rate;
+
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 8; k++) plan(c, OP_GETM, line_at(20 + k, 60 + c));
+      for (int k = 0; k < 4; k++) plan(c, OP_GETS, line_at(40 + k, 70 + c));
+    end
+    settle();
+
+    // bursts withheld
+    hold_bursts = 1'b1;
+    for (int c = 0; c < 4; c++) plan(c, OP_PUTM, line_at(20, 60 + c));
+    for (int c = 0; c < 4; c++) begin
+      plan(c, OP_GETS, line_at(50 + c, 80));
+      plan(c, OP_PUTS, line_at(40, 70 + c));
+      plan(c, OP_GETM, line_at(41, 70 + c));
+      plan(c, OP_PUTS, line_at(54 + c, 80));
+    end
+    pause(10);
+    answered_behind(250, 16, "bursts withheld");
+    hold_bursts = 1'b0;
+    settle();
+
+    // bursts offered and refused while the bank holds both buffers
+    stalled_start = stalled_bursts;
+    start_cycle = cycle;
+    u_bank.hold_ready = 1'b1;
+    for (int c = 0; c < 4; c++) plan(c, OP_PUTM, line_at(21, 60 + c));
+    for (int c = 0; c < 4; c++) begin
+      plan(c, OP_PUTS, line_at(42, 70 + c));
+      plan(c, OP_GETM, line_at(43, 70 + c));
+      plan(c, OP_PUTS, line_at(58 + c, 80));
+    end
+    pause(10);
+    answered_behind(200, 12, "bursts refused");
+    while (cycle < start_cycle + 160) @(posedge clk_main);
+    if (stalled_bursts - stalled_start < 100)
+      scoreboard.fail($sformatf("a burst waited on wdat for only %0d cycles, so the case was not reached", stalled_bursts - stalled_start));
+    u_bank.hold_ready = 1'b0;
+    settle();
+
+    // lookup slots while PutM bursts stream in
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 48; k++) begin
+        if (k % 8 == 0) plan(c, OP_PUTM, line_at(22 + k / 8, 60 + c));
+        else if (k % 4 == 2) plan(c, OP_GETS, line_at(100 + k, 90 + c));
+        else plan(c, OP_PUTS, line_at(150 + k, 90 + c));
+      end
+    end
+    pause(40);
+    offered_start = offered_cycles;
+    offered_from = cycle;
+    snapshot(lookups_start, start_cycle);
+    pause(200);
+    snapshot(lookups_end, end_cycle);
+    offered_from = cycle - offered_from;
+    offered_start = offered_cycles - offered_start;
+    rate = real'(lookups_end - lookups_start) / real'(end_cycle - start_cycle);
+    $display("lookups per cycle with PutM bursts in the stream: %0.3f, header offered in %0d of %0d cycles", rate,
+             offered_start, offered_from);
+    $display("FIGURE putm_stream_lookups_per_cycle %0.3f", rate);
+    if (offered_start < offered_from * 9 / 10)
+      scoreboard.fail("the header lane was idle for more than a tenth of the window");
+    if (rate < 0.46) scoreboard.fail($sformatf("%0.3f lookups per cycle with PutM bursts in the stream", rate));
+    settle(4000);
+
+    // every PutM header offered only once its burst is on wdat
+    burst_first_permille = 1000;
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 6; k++) plan(c, OP_GETM, line_at(22 + k, 60 + (c + 1) % 4));
+      for (int k = 0; k < 6; k++) plan(c, OP_PUTM, line_at(22 + k, 60 + (c + 1) % 4));
+    end
+    settle();
+    burst_first_permille = 0;
+  endtask
+
+  // Stale PutMs, more than there are line buffers, then a recall and handovers that need a buffer each
+  task automatic test_stale();
+    logic [26:0] owned;
+    logic [26:0] absent;
+    int puts_start [4];
+    owned = line_at(30, 5);
+    absent = line_at(31, 5);
+    plan(0, OP_GETM, owned);
+    settle();
+    burst_first_permille = 500;
+    for (int c = 1; c < 4; c++) begin
+      puts_start[c] = puts_of(c);
+      for (int k = 0; k < 4; k++) begin
+        `ON_CORE(c, plan_stale_putm(owned))
+        `ON_CORE(c, plan_stale_putm(absent))
+      end
+    end
+    settle();
+    for (int c = 1; c < 4; c++) begin
+      if (puts_of(c) - puts_start[c] != 8) scoreboard.fail($sformatf("core %0d: %0d put acknowledges for 8 stale PutMs", c, puts_of(c) - puts_start[c]));
+    end
+    plan(2, OP_GETM, owned);
+    settle();
+    expect_result(2, 1, "GetM that recalls the owner after the stale PutMs");
+
+    // stale PutMs racing a recall
+    for (int c = 1; c < 4; c++) begin
+      `ON_CORE(c, plan_stale_putm(absent))
+    end
+    plan(3, OP_GETS, owned);
+    plan(1, OP_GETM, owned);
+    settle();
+    for (int k = 0; k < 8; k++) plan(0, OP_GETM, line_at(32 + k, 5));
+    settle();
+    for (int k = 0; k < 8; k++) plan(1 + k % 3, OP_GETM, line_at(32 + k, 5));
+    settle();
+    burst_first_permille = 0;
   endtask
 
   // RUN
@@ -1075,12 +1390,15 @@ module ccu_slice_tb;
       "regs": test_regs();
       "mix": test_mix();
       "table": test_table();
+      "putm": test_putm();
+      "stale": test_stale();
       default: scoreboard.fail($sformatf("unknown test %s", test));
     endcase
     settle();
 
     $display("requests %0d, grants %0d, acknowledges %0d, recalls %0d, L2 writes %0d",
              scoreboard.requests, scoreboard.grants, scoreboard.acks, scoreboard.recalls, scoreboard.l2_writes);
+    if (early_beats != 0) scoreboard.fail($sformatf("%0d wdat beats taken before their header was accepted, first %s", early_beats, early_first));
     if (scoreboard.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

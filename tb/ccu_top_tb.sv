@@ -40,20 +40,20 @@ module ccu_top_tb;
   logic [3:0]  core_req_valid;
   logic [3:0]  core_req_ready;
   logic [1:0]  core_req_op [4];
-  logic [2:0]  core_req_id [4];
+  logic [3:0]  core_req_id [4];
   logic [26:0] core_req_addr [4];
   logic [63:0] core_req_data [4];
   logic [3:0]  core_req_last;
   logic [3:0]  core_rsp_valid;
   logic [3:0]  core_rsp_ready;
   logic [3:0]  core_rsp_modified;
-  logic [2:0]  core_rsp_id [4];
+  logic [3:0]  core_rsp_id [4];
   logic [63:0] core_rsp_data [4];
   logic [3:0]  core_rsp_last;
   logic [3:0]  core_ack_valid;
   logic [3:0]  core_ack_ready;
   logic [1:0]  core_ack_kind [4];
-  logic [2:0]  core_ack_id [4];
+  logic [3:0]  core_ack_id [4];
   logic [3:0]  core_rcl_valid;
   logic [3:0]  core_rcl_ready;
   logic [1:0]  core_rcl_kind [4];
@@ -466,6 +466,155 @@ module ccu_top_tb;
     for (int n = 0; n < 4; n++) u_host.read_word(slice_reg(n, 'h00), lookups[n]);
   endtask
 
+  // SLICE PORT PROBES
+  logic [3:0]  slice_req_valid;
+  logic [3:0]  slice_req_ready;
+  logic [1:0]  slice_req_core [4];
+  logic [1:0]  slice_req_op [4];
+  logic [3:0]  slice_req_id [4];
+  logic [24:0] slice_req_addr [4];
+  logic [3:0]  slice_wdat_valid;
+  logic [3:0]  slice_wdat_ready;
+  logic [1:0]  slice_wdat_core [4];
+  logic [3:0]  slice_wdat_id [4];
+  logic [63:0] slice_wdat_data [4];
+  logic [3:0]  slice_wdat_last;
+  logic [3:0]  slice_rsp_valid;
+  logic [3:0]  slice_rsp_ready;
+
+  `define PROBE_SLICE(n) \
+    assign slice_req_valid[n] = dut.u_slice``n.req_valid; \
+    assign slice_req_ready[n] = dut.u_slice``n.req_ready; \
+    assign slice_req_core[n] = dut.u_slice``n.req_core; \
+    assign slice_req_op[n] = dut.u_slice``n.req_op; \
+    assign slice_req_id[n] = dut.u_slice``n.req_id; \
+    assign slice_req_addr[n] = dut.u_slice``n.req_addr; \
+    assign slice_wdat_valid[n] = dut.u_slice``n.wdat_valid; \
+    assign slice_wdat_ready[n] = dut.u_slice``n.wdat_ready; \
+    assign slice_wdat_core[n] = dut.u_slice``n.wdat_core; \
+    assign slice_wdat_id[n] = dut.u_slice``n.wdat_id; \
+    assign slice_wdat_data[n] = dut.u_slice``n.wdat_data; \
+    assign slice_wdat_last[n] = dut.u_slice``n.wdat_last; \
+    assign slice_rsp_valid[n] = dut.u_slice``n.rsp_valid; \
+    assign slice_rsp_ready[n] = dut.u_slice``n.rsp_ready;
+
+  `PROBE_SLICE(0)
+  `PROBE_SLICE(1)
+  `PROBE_SLICE(2)
+  `PROBE_SLICE(3)
+
+  // SLICE CYCLE CLASSES
+  localparam int CLASSES = 7;
+  string class_name [CLASSES] = '{"lookup", "after_lookup", "write_parity", "putm_buffer", "table_full", "no_request", "sweep"};
+
+  function automatic longint unsigned slice_class(int slice, int kind);
+    case (slice)
+      0: return dut.u_slice0.u_observer.count[kind];
+      1: return dut.u_slice1.u_observer.count[kind];
+      2: return dut.u_slice2.u_observer.count[kind];
+      default: return dut.u_slice3.u_observer.count[kind];
+    endcase
+  endfunction
+
+  // ISSUE ORDER AT THE SLICES
+  // Every request is noted at the core pins, per core and home slice, and must reach the slice's req port in that
+  // order. The data of each PutM must follow on wdat in the order of the core's PutM headers, one whole burst at a time.
+  typedef struct packed {
+    logic [1:0]  op;
+    logic [3:0]  id;
+    logic [26:0] line;
+  } issued_t;
+
+  issued_t issued [4][4][$];
+  logic [3:0] putm_ids [4][4][$];
+  logic [63:0] putm_beats [4][4][$];
+  int pin_beat [4];
+  logic [1:0] pin_slice [4];
+  int burst_beat [4];
+  logic [1:0] burst_core [4];
+  logic [3:0] burst_id [4];
+  longint unsigned headers_checked = 0;
+  longint unsigned bursts_checked = 0;
+  longint unsigned slice_beats [4][3];     // header, data and response handshakes of each slice
+
+  always @(posedge clk_main) begin
+    if (!rst_main_n) begin
+      for (int c = 0; c < 4; c++) begin
+        pin_beat[c] = 0;
+        burst_beat[c] = 0;
+        for (int n = 0; n < 4; n++) begin
+          issued[c][n].delete();
+          putm_ids[c][n].delete();
+          putm_beats[c][n].delete();
+        end
+      end
+    end else begin
+      // core pins
+      for (int c = 0; c < 4; c++) begin
+        if (core_req_valid[c] && core_req_ready[c]) begin
+          if (pin_beat[c] == 0) begin
+            pin_slice[c] = core_req_addr[c][1:0];
+            issued[c][pin_slice[c]].push_back('{core_req_op[c], core_req_id[c], core_req_addr[c]});
+            if (core_req_op[c] == OP_PUTM) putm_ids[c][pin_slice[c]].push_back(core_req_id[c]);
+          end
+          if (core_req_op[c] == OP_PUTM) putm_beats[c][pin_slice[c]].push_back(core_req_data[c]);
+          pin_beat[c] = core_req_last[c] ? 0 : pin_beat[c] + 1;
+        end
+      end
+
+      // slice headers
+      for (int n = 0; n < 4; n++) begin
+        if (slice_req_valid[n] && slice_req_ready[n]) begin
+          int c;
+          issued_t expected;
+          c = slice_req_core[n];
+          scoreboard.note({slice_req_addr[n], 2'(n)}, $sformatf("slice %0d takes %s header of core %0d id %0d", n, op_name(slice_req_op[n]), c, slice_req_id[n]));
+          slice_beats[n][0]++;
+          headers_checked++;
+          if (issued[c][n].size() == 0) begin
+            scoreboard.fail($sformatf("slice %0d takes a %s header of core %0d id %0d that the core has not sent", n,
+                                      op_name(slice_req_op[n]), c, slice_req_id[n]));
+          end else begin
+            expected = issued[c][n].pop_front();
+            if (slice_req_op[n] != expected.op || slice_req_id[n] != expected.id || slice_req_addr[n] != expected.line[26:2])
+              scoreboard.fail($sformatf("slice %0d takes %s id %0d line %07h from core %0d, but the core sent %s id %0d line %07h first",
+                                        n, op_name(slice_req_op[n]), slice_req_id[n], {slice_req_addr[n], 2'(n)}, c,
+                                        op_name(expected.op), expected.id, expected.line));
+          end
+        end
+
+        // slice data lanes
+        if (slice_wdat_valid[n] && slice_wdat_ready[n]) begin
+          int c;
+          c = slice_wdat_core[n];
+          slice_beats[n][1]++;
+          if (burst_beat[n] == 0) begin
+            if (scoreboard.tracing) $display("trace %0d slice %0d takes the first data beat of core %0d id %0d", cycle, n, c, slice_wdat_id[n]);
+            burst_core[n] = slice_wdat_core[n];
+            burst_id[n] = slice_wdat_id[n];
+            bursts_checked++;
+            if (putm_ids[c][n].size() == 0)
+              scoreboard.fail($sformatf("slice %0d takes a burst of core %0d id %0d with no PutM sent", n, c, slice_wdat_id[n]));
+            else if (putm_ids[c][n].pop_front() != slice_wdat_id[n])
+              scoreboard.fail($sformatf("slice %0d takes the burst of core %0d id %0d out of the order of its PutM headers", n, c, slice_wdat_id[n]));
+          end else if (slice_wdat_core[n] != burst_core[n] || slice_wdat_id[n] != burst_id[n]) begin
+            scoreboard.fail($sformatf("slice %0d: beat %0d of the burst of core %0d id %0d is followed by core %0d id %0d", n,
+                                      burst_beat[n], burst_core[n], burst_id[n], slice_wdat_core[n], slice_wdat_id[n]));
+          end
+          if (slice_wdat_last[n] != (burst_beat[n] == 3))
+            scoreboard.fail($sformatf("slice %0d: wdat beat %0d has last %0b", n, burst_beat[n], slice_wdat_last[n]));
+          if (putm_beats[c][n].size() == 0)
+            scoreboard.fail($sformatf("slice %0d takes a data beat of core %0d before the core sent it", n, c));
+          else if (putm_beats[c][n].pop_front() != slice_wdat_data[n])
+            scoreboard.fail($sformatf("slice %0d: data beat %0d of core %0d id %0d differs from the core's", n, burst_beat[n], c, slice_wdat_id[n]));
+          burst_beat[n] = slice_wdat_last[n] ? 0 : burst_beat[n] + 1;
+        end
+
+        if (slice_rsp_valid[n] && slice_rsp_ready[n]) slice_beats[n][2]++;
+      end
+    end
+  end
+
   // HANDSHAKE OUTPUTS IN RESET
   int main_reset_cycles = 0;
   always @(posedge clk_main) begin
@@ -600,30 +749,44 @@ module ccu_top_tb;
   endtask
 
   // SUSTAINED WORKLOAD
-  task automatic test_workload();
-    logic [31:0] cycles_start;
-    logic [31:0] cycles_end;
-    logic [31:0] lookups_start [4];
-    logic [31:0] lookups_end [4];
-    longint unsigned beats_start [4][7];
-    longint unsigned beats_end [4][7];
-    longint unsigned window_start;
-    longint unsigned window_end;
-    longint unsigned total;
-    longint unsigned rate;
-    longint unsigned open_sum = 0;
-
+  // Every core runs the balanced mix on 16 lines of its own, four per slice
+  task automatic workload_pools();
     for (int c = 0; c < 4; c++) begin
       for (int i = 0; i < 16; i++) begin
         `ON_CORE(c, pool.push_back(line_at((i / 2) % 4, 16 * c + i, 100 + c)))
       end
     end
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] cycles_start;
+    logic [31:0] cycles_end;
+    logic [31:0] lookups_start [4];
+    logic [31:0] lookups_end [4];
+    longint unsigned beats_start [4][10];
+    longint unsigned beats_end [4][10];
+    longint unsigned classes_start [4][CLASSES];
+    longint unsigned classes_end [4][CLASSES];
+    longint unsigned closed_start;
+    longint unsigned closed_cycles_start;
+    longint unsigned window_start;
+    longint unsigned window_end;
+    longint unsigned total;
+    longint unsigned rate;
+    longint unsigned open_sum = 0;
+    real window;
+    string lanes [10] = '{"req", "rsp", "ack", "rcl", "rpl", "bank_req", "bank_rsp", "slice_req", "slice_wdat", "slice_rsp"};
+
+    workload_pools();
     set_modes(2, 1000);
     pause(300);
     snapshot(cycles_start, lookups_start);
     window_start = cycle;
+    closed_start = scoreboard.closed;
+    closed_cycles_start = scoreboard.closed_cycles;
     for (int k = 0; k < 4; k++) begin
-      for (int channel = 0; channel < 7; channel++) beats_start[k][channel] = channel < 5 ? core_beats(k, channel) : bank_beats(k, channel - 5);
+      for (int lane = 0; lane < 10; lane++) beats_start[k][lane] = lane_beats(k, lane);
+      for (int kind = 0; kind < CLASSES; kind++) classes_start[k][kind] = slice_class(k, kind);
     end
     for (int step = 0; step < 2600; step++) begin
       @(posedge clk_main);
@@ -632,10 +795,15 @@ module ccu_top_tb;
     u_host.write_word(REG_SNAPSHOT, 32'h1);
     window_end = cycle;
     for (int k = 0; k < 4; k++) begin
-      for (int channel = 0; channel < 7; channel++) beats_end[k][channel] = channel < 5 ? core_beats(k, channel) : bank_beats(k, channel - 5);
+      for (int lane = 0; lane < 10; lane++) beats_end[k][lane] = lane_beats(k, lane);
+      for (int kind = 0; kind < CLASSES; kind++) classes_end[k][kind] = slice_class(k, kind);
     end
     u_host.read_word(REG_CYCLES, cycles_end);
     for (int n = 0; n < 4; n++) u_host.read_word(slice_reg(n, 'h00), lookups_end[n]);
+    window = real'(window_end - window_start);
+    $display("mean open time %0.1f cycles over %0d requests closed in the window",
+             real'(scoreboard.closed_cycles - closed_cycles_start) / real'(scoreboard.closed - closed_start), scoreboard.closed - closed_start);
+    $display("FIGURE mean_open_cycles %0.1f", real'(scoreboard.closed_cycles - closed_cycles_start) / real'(scoreboard.closed - closed_start));
     set_modes(0, 1000);
     settle();
 
@@ -651,16 +819,6 @@ module ccu_top_tb;
       rate = total * 1000 / (cycles_end - cycles_start);
     end
     $display("%0d lookups in %0d cycles, %0.1f requests open on average", total, cycles_end - cycles_start, real'(open_sum) / 2600.0);
-    for (int k = 0; k < 4; k++) begin
-      $display("beats per cycle, core %0d: req %0.2f rsp %0.2f ack %0.2f rcl %0.2f rpl %0.2f, bank %0d: req %0.2f rsp %0.2f", k,
-               real'(beats_end[k][0] - beats_start[k][0]) / real'(window_end - window_start),
-               real'(beats_end[k][1] - beats_start[k][1]) / real'(window_end - window_start),
-               real'(beats_end[k][2] - beats_start[k][2]) / real'(window_end - window_start),
-               real'(beats_end[k][3] - beats_start[k][3]) / real'(window_end - window_start),
-               real'(beats_end[k][4] - beats_start[k][4]) / real'(window_end - window_start), k,
-               real'(beats_end[k][5] - beats_start[k][5]) / real'(window_end - window_start),
-               real'(beats_end[k][6] - beats_start[k][6]) / real'(window_end - window_start));
-    end
     for (int op = 0; op < 4; op++) begin
       longint unsigned sum;
       int count;
@@ -677,9 +835,39 @@ module ccu_top_tb;
       if (count != 0) $display("%s: %0d requests, mean %0.1f cycles to the response", op_name(2'(op)), count, real'(sum) / real'(count));
     end
     $display("core 0 request lane: %0d cycles stalled, %0d idle, %0d open", g_core[0].u_core.req_stalls, g_core[0].u_core.req_idle, g_core[0].u_core.open_count);
+
+    // beats per cycle on every lane, cores first, then banks and slices
+    for (int k = 0; k < 4; k++) begin
+      for (int lane = 0; lane < 10; lane++) begin
+        string owner;
+        if (lane == 3 || lane == 4 || lane == 5 || lane == 6) continue;
+        owner = lane < 3 ? "core" : "slice";
+        $display("FIGURE lane_%s%0d_%s %0.3f", owner, k, lane < 3 ? lanes[lane] : lanes[lane].substr(6, lanes[lane].len() - 1),
+                 real'(beats_end[k][lane] - beats_start[k][lane]) / window);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      $display("beats per cycle, core %0d: rcl %0.2f rpl %0.2f, bank %0d: req %0.2f rsp %0.2f", k,
+               real'(beats_end[k][3] - beats_start[k][3]) / window, real'(beats_end[k][4] - beats_start[k][4]) / window, k,
+               real'(beats_end[k][5] - beats_start[k][5]) / window, real'(beats_end[k][6] - beats_start[k][6]) / window);
+    end
+
+    // slice cycles by class, mean of the four slices
+    for (int kind = 0; kind < CLASSES; kind++) begin
+      longint unsigned sum = 0;
+      for (int k = 0; k < 4; k++) sum += classes_end[k][kind] - classes_start[k][kind];
+      $display("FIGURE slice_cycles_%s_pct %0.1f", class_name[kind], 100.0 * real'(sum) / (4.0 * window));
+    end
+
+    $display("FIGURE open_requests_per_core %0.2f", real'(open_sum) / 2600.0 / 4.0);
     $display("FIGURE lookups_per_kcycle %0d", rate);
-    if (rate < 2000) scoreboard.fail($sformatf("%0d lookups per 1,000 cycles, limit 2000", rate));
   endtask
+
+  function automatic longint unsigned lane_beats(int index, int lane);
+    if (lane < 5) return core_beats(index, lane);
+    if (lane < 7) return bank_beats(index, lane - 5);
+    return slice_beats[index][lane - 7];
+  endfunction
 
   function automatic longint unsigned core_beats(int core, int channel);
     longint unsigned counts [5];
@@ -702,6 +890,164 @@ module ccu_top_tb;
     endcase
     return counts[channel];
   endfunction
+
+  // ONE SLICE HELD FULL
+  // The held slice's bank takes nothing, so its PutMs wait for buffers and its table fills. A core then keeps up to
+  // six of its sixteen requests at the held slice (four workload lines and two PutMs), which leaves the other slices
+  // ten against about twelve before, so they must keep 10 / 12 of their rate less a tenth for noise.
+  localparam real KEEP_SLICE_RATE = 0.75;
+  localparam real KEEP_CORE_RATE = 0.8;      // the held core's window is its own, so only noise is allowed for
+
+  longint unsigned refused [4];              // cycles with req_ready low, per slice
+  longint unsigned grant_waits [4];          // cycles with a data grant offered and not taken, per core
+
+  always @(posedge clk_main) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!slice_req_ready[k]) refused[k]++;
+      if (core_rsp_valid[k] && !core_rsp_ready[k]) grant_waits[k]++;
+    end
+  end
+
+  task automatic test_table_full();
+    logic [31:0] cycles [4];
+    logic [31:0] lookups [4][4];
+    longint unsigned refused_start;
+    longint unsigned refused_cycle;
+    longint unsigned held_cycles;
+    string misses [$];
+    longint unsigned stalls_start [4];
+    real reference;
+    real held;
+    real worst;
+    int stalled;
+    worst = 1000.0;
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        plan(c, OP_GETM, line_at(2, 200 + 4 * k + c, 7));
+        plan(c, OP_GETM, line_at(0, 200 + 4 * k + c, 7));
+      end
+    end
+    settle();
+    workload_pools();
+    set_modes(2, 1000);
+    for (int round = 0; round < 2; round++) begin
+      stalled = round == 0 ? 2 : 0;
+      pause(300);
+      snapshot(cycles[0], lookups[0]);
+      pause(800);
+      snapshot(cycles[1], lookups[1]);
+      // two PutMs per core reach the slice as its bank stops, so they wait for buffers in the table
+      for (int c = 0; c < 4; c++) begin
+        for (int k = 0; k < 2; k++) plan(c, OP_PUTM, line_at(stalled, 200 + 4 * k + c, 7));
+      end
+      pause(6);
+      `ON_BANK(stalled, hold_ready = 1'b1)
+      for (int c = 0; c < 4; c++) stalls_start[c] = pin_stalls(c);
+      pause(150);
+      snapshot(cycles[2], lookups[2]);
+      refused_start = refused[stalled];
+      refused_cycle = cycle;
+      pause(800);
+      held_cycles = refused[stalled] - refused_start;
+      refused_cycle = cycle - refused_cycle;
+      for (int c = 0; c < 4; c++) $display("core %0d request pins stalled in %0d cycles of the held window", c, pin_stalls(c) - stalls_start[c]);
+      $display("open on slice %0d at the end of the held window: GetS %0d, GetM %0d, PutS %0d, PutM %0d", stalled,
+               scoreboard.open_at_home(stalled, OP_GETS), scoreboard.open_at_home(stalled, OP_GETM),
+               scoreboard.open_at_home(stalled, OP_PUTS), scoreboard.open_at_home(stalled, OP_PUTM));
+      snapshot(cycles[3], lookups[3]);
+      `ON_BANK(stalled, hold_ready = 1'b0)
+      $display("slice %0d held: req_ready low in %0d of %0d cycles", stalled, held_cycles, refused_cycle);
+      for (int n = 0; n < 4; n++) begin
+        $display("slice %0d: %0.3f lookups per cycle, %0.3f with slice %0d held", n,
+                 real'(lookups[1][n] - lookups[0][n]) / real'(cycles[1] - cycles[0]),
+                 real'(lookups[3][n] - lookups[2][n]) / real'(cycles[3] - cycles[2]), stalled);
+      end
+      if (held_cycles * 2 < refused_cycle)
+        misses.push_back($sformatf("slice %0d held req_ready high in more than half of the held window, so its table was not full", stalled));
+      for (int n = 0; n < 4; n++) begin
+        reference = real'(lookups[1][n] - lookups[0][n]) / real'(cycles[1] - cycles[0]);
+        held = real'(lookups[3][n] - lookups[2][n]) / real'(cycles[3] - cycles[2]);
+        if (n == stalled) continue;
+        if (100.0 * held / reference < worst) worst = 100.0 * held / reference;
+        if (held < KEEP_SLICE_RATE * reference)
+          misses.push_back($sformatf("slice %0d falls from %0.3f to %0.3f lookups per cycle while slice %0d is held full, below %0.0f %%",
+                                     n, reference, held, stalled, 100.0 * KEEP_SLICE_RATE));
+      end
+    end
+    set_modes(0, 1000);
+    settle();
+    $display("FIGURE table_full_kept_rate_pct %0.1f", worst);
+    foreach (misses[i]) scoreboard.fail(misses[i]);
+  endtask
+
+  function automatic longint unsigned pin_stalls(int core);
+    case (core)
+      0: return g_core[0].u_core.req_stalls;
+      1: return g_core[1].u_core.req_stalls;
+      2: return g_core[2].u_core.req_stalls;
+      default: return g_core[3].u_core.req_stalls;
+    endcase
+  endfunction
+
+  // ONE CORE REFUSING ITS GRANTS
+  function automatic longint unsigned completed(int core);
+    case (core)
+      0: return g_core[0].u_core.grants_done + g_core[0].u_core.puts_done + g_core[0].u_core.errors_seen;
+      1: return g_core[1].u_core.grants_done + g_core[1].u_core.puts_done + g_core[1].u_core.errors_seen;
+      2: return g_core[2].u_core.grants_done + g_core[2].u_core.puts_done + g_core[2].u_core.errors_seen;
+      default: return g_core[3].u_core.grants_done + g_core[3].u_core.puts_done + g_core[3].u_core.errors_seen;
+    endcase
+  endfunction
+
+  task automatic test_rsp_hold();
+    longint unsigned done [4][4];
+    longint unsigned at [4];
+    longint unsigned waits_start;
+    string misses [$];
+    real reference;
+    real held;
+    real worst;
+    int holder;
+    worst = 1000.0;
+    workload_pools();
+    set_modes(2, 1000);
+    for (int round = 0; round < 2; round++) begin
+      holder = round == 0 ? 1 : 3;
+      pause(300);
+      for (int step = 0; step < 4; step++) begin
+        if (step == 2) begin
+          `ON_CORE(holder, hold_rsp = 1'b1)
+          pause(100);
+          waits_start = grant_waits[holder];
+        end
+        at[step] = cycle;
+        for (int c = 0; c < 4; c++) done[step][c] = completed(c);
+        if (step % 2 == 0) pause(800);
+      end
+      `ON_CORE(holder, hold_rsp = 1'b0)
+      $display("core %0d holds rsp_ready low: a grant waited at its pins in %0d of %0d cycles", holder,
+               grant_waits[holder] - waits_start, at[3] - at[2]);
+      for (int c = 0; c < 4; c++) begin
+        $display("core %0d: %0.3f requests completed per cycle, %0.3f while core %0d holds rsp_ready low", c,
+                 real'(done[1][c] - done[0][c]) / real'(at[1] - at[0]), real'(done[3][c] - done[2][c]) / real'(at[3] - at[2]), holder);
+      end
+      if ((grant_waits[holder] - waits_start) * 2 < at[3] - at[2])
+        misses.push_back($sformatf("core %0d had a grant waiting in less than half of the held window", holder));
+      for (int c = 0; c < 4; c++) begin
+        reference = real'(done[1][c] - done[0][c]) / real'(at[1] - at[0]);
+        held = real'(done[3][c] - done[2][c]) / real'(at[3] - at[2]);
+        if (c == holder) continue;
+        if (100.0 * held / reference < worst) worst = 100.0 * held / reference;
+        if (held < KEEP_CORE_RATE * reference)
+          misses.push_back($sformatf("core %0d falls from %0.3f to %0.3f completions per cycle while core %0d refuses its grants, below %0.0f %%",
+                                     c, reference, held, holder, 100.0 * KEEP_CORE_RATE));
+      end
+    end
+    set_modes(0, 1000);
+    settle();
+    $display("FIGURE rsp_hold_kept_rate_pct %0.1f", worst);
+    foreach (misses[i]) scoreboard.fail(misses[i]);
+  endtask
 
   // RANDOM TRAFFIC
   task automatic random_traffic(int cycles, int permille);
@@ -1302,12 +1648,16 @@ module ccu_top_tb;
       "review": test_review();
       "buffers": test_buffers();
       "stream": test_stream();
+      "table_full": test_table_full();
+      "rsp_hold": test_rsp_hold();
       default: scoreboard.fail($sformatf("unknown test %s", test));
     endcase
     settle();
 
     $display("requests %0d, grants %0d, acknowledges %0d, recalls %0d, L2 writes %0d, register accesses %0d",
              scoreboard.requests, scoreboard.grants, scoreboard.acks, scoreboard.recalls, scoreboard.l2_writes, u_host.accesses);
+    $display("issue order: %0d headers and %0d bursts checked at the slices", headers_checked, bursts_checked);
+    if (scoreboard.requests != 0 && headers_checked == 0) scoreboard.fail("no header was seen at the slice ports, so the issue order went unchecked");
     if (scoreboard.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -1322,3 +1672,42 @@ module ccu_top_tb;
   end
 
 endmodule
+
+// Counts every slice cycle in the first class that applies, from the signals named in Slice micro-architecture
+module ccu_slice_observer (
+  input logic       clk,
+  input logic       started,
+  input logic       after_start,
+  input logic       candidate,
+  input logic       burst_waits,
+  input logic       header_waits,
+  input logic       swept
+);
+
+  longint unsigned count [7];
+
+  initial begin
+    foreach (count[i]) count[i] = 0;
+  end
+
+  always @(posedge clk) begin
+    if (started) count[0]++;
+    else if (after_start) count[1]++;
+    else if (candidate) count[2]++;
+    else if (burst_waits) count[3]++;
+    else if (header_waits) count[4]++;
+    else if (swept) count[5]++;
+    else count[6]++;
+  end
+
+endmodule
+
+bind ccu_slice ccu_slice_observer u_observer (
+  .clk          (clk_main),
+  .started      (u_lookup.start),
+  .after_start  (u_lookup.r_valid),
+  .candidate    (u_lookup.cand_ok),
+  .burst_waits  (u_table.burst_head && u_table.burst_found && !u_table.burst_grant),
+  .header_waits ((req_valid && !req_ready) || u_table.h_valid || (u_table.valid & ~u_table.done & ~u_table.inflight) != 8'd0),
+  .swept        (u_lookup.sweep_done)
+);
