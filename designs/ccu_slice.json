@@ -53,7 +53,9 @@
    "+test=random",
    "+test=regs",
    "+test=mix",
-   "+test=table"
+   "+test=table",
+   "+test=putm",
+   "+test=stale"
   ]
  },
  "spec": "doc/plan.rst",

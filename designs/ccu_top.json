@@ -18,6 +18,8 @@
   "rtl/slice/ccu_slice_csr.v",
   "rtl/top/ccu_bank_port.v",
   "rtl/top/ccu_core_port.v",
+  "rtl/top/ccu_fifo.v",
+  "rtl/top/ccu_lane_arbiter.v",
   "rtl/top/ccu_pipe_stage.v",
   "rtl/top/ccu_reg_file.v",
   "rtl/top/ccu_reg_port.v",
@@ -26,6 +28,8 @@
   "rtl/top/ccu_response_xbar.v",
   "rtl/top/ccu_rr_arbiter.v",
   "rtl/top/ccu_slice_link.v",
+  "rtl/top/ccu_spine_receive.v",
+  "rtl/top/ccu_spine_send.v",
   "rtl/top/ccu_top.v"
  ],
  "inc": [],
@@ -77,7 +81,9 @@
    "+test=random",
    "+test=review",
    "+test=buffers",
-   "+test=stream"
+   "+test=stream",
+   "+test=table_full",
+   "+test=rsp_hold"
   ]
  },
  "spec": "doc/plan.rst",
