@@ -84,3 +84,14 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# RATES KEPT UNDER A STALL
+# The table_full run holds one slice's bank and the rsp_hold run one core's response lane; the other slices and
+# cores must keep the share of their unheld rate that the testbench derives (Poplar-CCU verification notes).
+[[goal]]
+figure = "bench_table_full_kept_rate_pct"
+min = 75
+
+[[goal]]
+figure = "bench_rsp_hold_kept_rate_pct"
+min = 80
