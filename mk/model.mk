@@ -4,16 +4,21 @@ MODEL_DIR := $(BUILD)/model
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
 MODEL_SET :=
+MODEL_CASE :=
 MODEL_EXPECT :=
 
 # Passing runs first, then one run per rule with that rule removed. A run
 # with MODEL_EXPECT set passes only when the checker stops on that error.
 # The variants search on one thread, so that each stops on its shortest
-# counterexample and always on the same error.
+# counterexample and always on the same error. MODEL_CASE names a sed script
+# in tests/cases that takes the rule out of the model.
 MODEL_PASSES := message message-ways message-cores pipeline
 MODEL_VARIANTS := message-o2 message-o3 message-o4 message-o5 message-e4 message-invalidate \
   message-put-error message-victim-wait message-victim-hold \
-  pipeline-o1 pipeline-port pipeline-correction pipeline-hold pipeline-count
+  message-stale-release message-last-buffer-head message-last-buffer-stage-x message-last-buffer-any \
+  pipeline-o1 pipeline-port pipeline-correction pipeline-hold pipeline-count \
+  pipeline-slot-stage-x pipeline-queue-bypass
+MODEL_CASES := $(wildcard tests/cases/model_*.sed)
 MODEL_RUNS := $(MODEL_PASSES) $(MODEL_VARIANTS)
 
 $(MODEL_DIR)/message.ok: private MODEL_SOURCE := ccu_message
@@ -32,7 +37,7 @@ $(MODEL_DIR)/message-o2.ok: private MODEL_EXPECT := forwarded line not yet held 
 
 $(MODEL_DIR)/message-o3.ok: private MODEL_SOURCE := ccu_message
 $(MODEL_DIR)/message-o3.ok: private MODEL_SET := WAY_COUNT=2 POISON=false FIX_O3_PUTM_BUFFER=false
-$(MODEL_DIR)/message-o3.ok: private MODEL_EXPECT := every request completes
+$(MODEL_DIR)/message-o3.ok: private MODEL_EXPECT := deadlock
 
 $(MODEL_DIR)/message-o4.ok: private MODEL_SOURCE := ccu_message
 $(MODEL_DIR)/message-o4.ok: private MODEL_SET := FIX_O4_BUFFER_REPLY=false
@@ -62,6 +67,22 @@ $(MODEL_DIR)/message-victim-hold.ok: private MODEL_SOURCE := ccu_message
 $(MODEL_DIR)/message-victim-hold.ok: private MODEL_SET := FIX_VICTIM_HOLD=false
 $(MODEL_DIR)/message-victim-hold.ok: private MODEL_EXPECT := L2 read overtakes a writeback
 
+$(MODEL_DIR)/message-stale-release.ok: private MODEL_SOURCE := ccu_message
+$(MODEL_DIR)/message-stale-release.ok: private MODEL_CASE := tests/cases/model_stale_release.sed
+$(MODEL_DIR)/message-stale-release.ok: private MODEL_EXPECT := deadlock
+
+$(MODEL_DIR)/message-last-buffer-head.ok: private MODEL_SOURCE := ccu_message
+$(MODEL_DIR)/message-last-buffer-head.ok: private MODEL_CASE := tests/cases/model_last_buffer_head.sed
+$(MODEL_DIR)/message-last-buffer-head.ok: private MODEL_EXPECT := deadlock
+
+$(MODEL_DIR)/message-last-buffer-stage-x.ok: private MODEL_SOURCE := ccu_message
+$(MODEL_DIR)/message-last-buffer-stage-x.ok: private MODEL_CASE := tests/cases/model_last_buffer_stage_x.sed
+$(MODEL_DIR)/message-last-buffer-stage-x.ok: private MODEL_EXPECT := recall finds no free line buffer
+
+$(MODEL_DIR)/message-last-buffer-any.ok: private MODEL_SOURCE := ccu_message
+$(MODEL_DIR)/message-last-buffer-any.ok: private MODEL_CASE := tests/cases/model_last_buffer_any.sed
+$(MODEL_DIR)/message-last-buffer-any.ok: private MODEL_EXPECT := recall finds no free line buffer
+
 $(MODEL_DIR)/pipeline-o1.ok: private MODEL_SOURCE := ccu_pipeline
 $(MODEL_DIR)/pipeline-o1.ok: private MODEL_SET := READ_RULE=1
 $(MODEL_DIR)/pipeline-o1.ok: private MODEL_EXPECT := read slot lost
@@ -82,6 +103,14 @@ $(MODEL_DIR)/pipeline-count.ok: private MODEL_SOURCE := ccu_pipeline
 $(MODEL_DIR)/pipeline-count.ok: private MODEL_SET := BYPASS_CORRECTIONS=false
 $(MODEL_DIR)/pipeline-count.ok: private MODEL_EXPECT := one upset counted twice
 
+$(MODEL_DIR)/pipeline-slot-stage-x.ok: private MODEL_SOURCE := ccu_pipeline
+$(MODEL_DIR)/pipeline-slot-stage-x.ok: private MODEL_CASE := tests/cases/model_slot_stage_x.sed
+$(MODEL_DIR)/pipeline-slot-stage-x.ok: private MODEL_EXPECT := read slot lost
+
+$(MODEL_DIR)/pipeline-queue-bypass.ok: private MODEL_SOURCE := ccu_pipeline
+$(MODEL_DIR)/pipeline-queue-bypass.ok: private MODEL_CASE := tests/cases/model_queue_bypass.sed
+$(MODEL_DIR)/pipeline-queue-bypass.ok: private MODEL_EXPECT := uncontended lookup delayed
+
 $(foreach run,$(MODEL_VARIANTS),$(eval $(MODEL_DIR)/$(run).ok: private MODEL_THREADS := 1))
 $(MODEL_DIR)/message-o3.ok: private MODEL_THREADS := 4
 
@@ -95,11 +124,16 @@ model: $(addprefix $(MODEL_DIR)/,$(addsuffix .ok,$(MODEL_RUNS)))
 
 model-always:
 
-$(MODEL_DIR)/%.ok: model/ccu_message.m model/ccu_pipeline.m mk/model.mk model-always
+$(MODEL_DIR)/%.ok: model/ccu_message.m model/ccu_pipeline.m mk/model.mk $(MODEL_CASES) model-always
 	@rm -f $@
 	@command -v rumur > /dev/null || { echo "$*: rumur not found (apt-get install rumur)"; exit 1; }
 	@mkdir -p $(MODEL_DIR)
 	@cp model/$(MODEL_SOURCE).m $(MODEL_DIR)/$*.m
+	@if [ -n '$(MODEL_CASE)' ]; then \
+	  test -f '$(MODEL_CASE)' || { echo "$*: no case $(MODEL_CASE)"; exit 1; }; \
+	  sed -f '$(MODEL_CASE)' model/$(MODEL_SOURCE).m > $(MODEL_DIR)/$*.m || exit 1; \
+	  ! cmp -s model/$(MODEL_SOURCE).m $(MODEL_DIR)/$*.m || { echo "$*: $(MODEL_CASE) changes nothing"; exit 1; }; \
+	fi
 	@for setting in $(MODEL_SET); do \
 	  name=$${setting%%=*}; \
 	  value=$${setting#*=}; \

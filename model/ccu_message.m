@@ -9,14 +9,22 @@ const
 
   -- Each rule below is set false to get its counterexample back.
   FIX_O2_BUFFER_FREE  : true;  -- free a buffer after the L2 ack and the forward
-  FIX_O3_PUTM_BUFFER  : true;  -- a PutM needs more than one free buffer
+  FIX_O3_PUTM_BUFFER  : true;  -- a PutM burst needs more than one free buffer
   FIX_O4_BUFFER_REPLY : true;  -- a reply from the writeback buffer leaves no copy
-  FIX_O5_WRITE_ORDER  : true;  -- a PutM keeps its line until the write is accepted
+  FIX_O5_WRITE_ORDER  : true;  -- a PutM keeps its line until the write acknowledge
   FIX_E4_POISON       : true;  -- a miss in a poisoned set gets the error response
   FIX_HOLD_INVALIDATE : true;  -- an invalidation waits for the GetS grant
   FIX_PUT_ERROR       : true;  -- an error response ends a PutM
   FIX_VICTIM_WAIT     : true;  -- a request to a victim waits for the eviction
-  FIX_VICTIM_HOLD     : true;  -- a victim way is reused after its write is accepted
+  FIX_VICTIM_HOLD     : true;  -- a victim way is reused after its write is acknowledged
+  FIX_STALE_RELEASE   : true;  -- a stale PutM leaves at its put acknowledge
+  FIX_A_HEAD          : true;  -- last buffer only for the head of its line's chain
+  FIX_A_STAGE_X       : true;  -- last buffer only with no lookup in stage X
+  FIX_A_RECALL_WAIT   : true;  -- last buffer only with no recall waiting for one
+
+  -- throughput rules of the amendment
+  RULE_A_LAST_BUFFER  : true;  -- a PutM burst may take the last free buffer
+  RULE_B_EARLY_FREE   : true;  -- free a buffer that forwards nothing at its write
 
 -- TYPES
 
@@ -27,6 +35,8 @@ type
   WaySearch   : 0 .. WAY_COUNT;          -- WAY_COUNT means none
   BufferIndex : 0 .. LINE_BUFFERS - 1;
   BufferCount : 0 .. LINE_BUFFERS;
+  LaneIndex   : 0 .. LINE_COUNT - 1;
+  LaneCount   : 0 .. LINE_COUNT;
   Slot        : 0 .. CORE_COUNT;        -- a PutM stays after its acknowledge
   SlotCount   : 0 .. CORE_COUNT + 1;
   AckCount    : 0 .. CORE_COUNT;
@@ -49,8 +59,12 @@ type
   end;
 
   RequestSlot : record
-    full  : boolean;
-    op    : Op;
+    full : boolean;
+    op   : Op;
+  end;
+
+  Burst : record                         -- PutM data on the wdat lane
+    line  : Line;
     value : boolean;
   end;
 
@@ -80,8 +94,8 @@ type
     holders  : array [Core] of boolean;  -- sharers, or the owner in M
   end;
 
-  Phase : enum { WAITING, FILLING, RECALLING, WRITEBACK,
-                 EVICT_ACKS, EVICT_RECALL, EVICT_WRITEBACK };
+  Phase : enum { WAITING, FILLING, RECALL_X, RECALLING, WRITEBACK, WRITE_ACK,
+                 EVICT_X, EVICT_ACKS, EVICT_RECALL, EVICT_WRITEBACK, EVICT_WRITE_ACK };
 
   Entry : record
     core      : Core;
@@ -91,11 +105,14 @@ type
     reading   : boolean;                 -- grant carries L2 data
     data      : boolean;
     buffer    : BufferIndex;
+    has_buffer : boolean;                -- PutM burst taken
+    starved   : boolean;                 -- recall waits for a buffer
     target    : Core;                    -- recall target
     way       : Way;                     -- victim way
   end;
 
-  BufferState : enum { FREE, RESERVED, HELD, LOADED, DONE };
+  -- WRITTEN is accepted by the in-order L2 path, DONE is acknowledged
+  BufferState : enum { FREE, RESERVED, HELD, LOADED, WRITTEN, DONE };
 
   LineBuffer : record
     state            : BufferState;
@@ -112,6 +129,8 @@ type
 var
   cache     : array [Core] of array [Line] of CoreLine;
   request   : array [Core] of array [Line] of RequestSlot;
+  lane      : array [Core] of array [LaneIndex] of Burst;
+  lane_count : array [Core] of LaneCount;
   response  : array [Core] of array [Line] of ResponseSlot;
   recall    : array [Core] of array [Line] of RecallSlot;
   reply     : array [Core] of array [Line] of ReplySlot;
@@ -121,6 +140,7 @@ var
   buffers   : array [BufferIndex] of LineBuffer;
   memory    : array [Line] of boolean;   -- L2 copy is current
   poison_spent : boolean;
+  stage_x   : boolean;                   -- a lookup reserves a recall buffer
 
 -- CHAIN AND DIRECTORY HELPERS
 
@@ -261,6 +281,49 @@ begin
   end;
 end;
 
+function RecallStarved() : boolean;
+begin
+  return exists l : Line do
+    chain_count[l] > 0 & chain[l][0].starved
+  end;
+end;
+
+-- Index of the PutM in its line's chain that the core's head burst belongs
+-- to, or CORE_COUNT + 1 while its header has not been accepted.
+function BurstOwner(c : Core) : SlotCount;
+begin
+  alias l : lane[c][0].line do
+    for i : Slot do
+      if i < chain_count[l] then
+        if chain[l][i].core = c & chain[l][i].op = PUTM & !chain[l][i].has_buffer then
+          return i;
+        end;
+      end;
+    end;
+  end;
+  return CORE_COUNT + 1;
+end;
+
+function BurstMayTake(i : Slot) : boolean;
+var free : BufferCount;
+begin
+  free := FreeBufferCount();
+  if free = 0 then
+    return false;
+  elsif free > 1 then
+    return true;
+  end;
+
+  -- last buffer
+  if stage_x & FIX_A_STAGE_X then
+    return false;
+  end;
+  return !FIX_O3_PUTM_BUFFER
+         | (RULE_A_LAST_BUFFER
+            & (i = 0 | !FIX_A_HEAD)
+            & (!RecallStarved() | !FIX_A_RECALL_WAIT));
+end;
+
 -- MESSAGES
 
 procedure Respond(c : Core; l : Line; kind : ResponseKind);
@@ -325,10 +388,28 @@ end;
 
 -- LOOKUP
 
+-- Without the release a stale PutM is treated as any PutM: its entry waits
+-- for a write acknowledge and its buffer for a write, and neither comes.
+procedure StalePut(l : Line);
+begin
+  alias e : chain[l][0] do
+    Respond(e.core, l, PUT_ACK);
+    if FIX_STALE_RELEASE then
+      ReleaseBuffer(e.buffer);
+      RemoveHead(l);
+    else
+      e.phase := WRITEBACK;
+    end;
+  end;
+end;
+
 procedure StartRecall(l : Line; owner : Core; target_line : Line;
                       kind : RecallKind; phase : Phase);
 var b : BufferIndex;
 begin
+  if FreeBufferCount() = 0 then
+    error "recall finds no free line buffer";
+  end;
   b := FirstFreeBuffer();
   TakeBuffer(b, RESERVED, target_line);
   SendRecall(owner, target_line, kind);
@@ -337,11 +418,20 @@ begin
   chain[l][0].target := owner;
 end;
 
+-- A lookup that sends a recall saw a free buffer in stage C and takes it
+-- in stage X, a separate step, so that a PutM burst can come in between.
+procedure EnterStageX(l : Line; owner : Core; phase : Phase);
+begin
+  chain[l][0].phase := phase;
+  chain[l][0].target := owner;
+  stage_x := true;
+end;
+
 procedure Evict(l : Line; v : Way);
 begin
   chain[l][0].way := v;
-  directory[v].victim := true;
   if directory[v].state = CACHE_S then
+    directory[v].victim := true;
     chain[l][0].acks := HolderCount(v);
     for c : Core do
       if directory[v].holders[c] then
@@ -350,7 +440,7 @@ begin
     end;
     chain[l][0].phase := EVICT_ACKS;
   else
-    StartRecall(l, Owner(v), directory[v].tag, RECALL_I, EVICT_RECALL);
+    EnterStageX(l, Owner(v), EVICT_X);
   end;
 end;
 
@@ -383,6 +473,7 @@ begin
       return;
     end;
     if directory[v].state = CACHE_M & FreeBufferCount() = 0 then
+      e.starved := true;
       return;
     end;
     Evict(l, v);
@@ -394,6 +485,7 @@ var w : WaySearch;
 var others : AckCount;
 begin
   alias e : chain[l][0] do
+    e.starved := false;
     w := FindWay(l);
 
     -- miss
@@ -411,9 +503,7 @@ begin
         Respond(e.core, l, PUT_ACK);
         RemoveHead(l);
       case PUTM:
-        ReleaseBuffer(e.buffer);
-        Respond(e.core, l, PUT_ACK);
-        RemoveHead(l);
+        StalePut(l);
       else
         Miss(l, v);
       end;
@@ -433,7 +523,9 @@ begin
         else
           assert !d.holders[e.core] "GetS from the owner";
           if FreeBufferCount() > 0 then
-            StartRecall(l, Owner(w), l, RECALL_S, RECALLING);
+            EnterStageX(l, Owner(w), RECALL_X);
+          else
+            e.starved := true;
           end;
         end;
 
@@ -463,7 +555,9 @@ begin
         else
           assert !d.holders[e.core] "GetM from the owner";
           if FreeBufferCount() > 0 then
-            StartRecall(l, Owner(w), l, RECALL_I, RECALLING);
+            EnterStageX(l, Owner(w), RECALL_X);
+          else
+            e.starved := true;
           end;
         end;
 
@@ -489,9 +583,7 @@ begin
             RemoveHead(l);
           end;
         else
-          ReleaseBuffer(e.buffer);
-          Respond(e.core, l, PUT_ACK);
-          RemoveHead(l);
+          StalePut(l);
         end;
       end;
     end;
@@ -526,9 +618,11 @@ begin
         return true;
       end;
     end;
-    if request[c][l].full & request[c][l].op = PUTM then
-      if request[c][l].value then
-        return true;
+    for i : LaneIndex do
+      if i < lane_count[c] then
+        if lane[c][i].line = l & lane[c][i].value then
+          return true;
+        end;
       end;
     end;
   end;
@@ -559,8 +653,12 @@ begin
     if reply[c][l].full & reply[c][l].kind != INVALIDATE_ACK then
       reply[c][l].value := false;
     end;
-    if request[c][l].full & request[c][l].op = PUTM then
-      request[c][l].value := false;
+    for i : LaneIndex do
+      if i < lane_count[c] then
+        if lane[c][i].line = l then
+          lane[c][i].value := false;
+        end;
+      end;
     end;
   end;
   for b : BufferIndex do
@@ -621,7 +719,9 @@ ruleset c : Core; l : Line do
       line.request := PUTM;
       request[c][l].full := true;
       request[c][l].op := PUTM;
-      request[c][l].value := line.writeback_value;
+      lane[c][lane_count[c]].line := l;
+      lane[c][lane_count[c]].value := line.writeback_value;
+      lane_count[c] := lane_count[c] + 1;
     end;
 
     rule "core writes"
@@ -757,21 +857,14 @@ ruleset c : Core; l : Line do
 
   rule "slice accepts request"
     request[c][l].full
-    & (request[c][l].op != PUTM
-       | FreeBufferCount() > (FIX_O3_PUTM_BUFFER ? 1 : 0))
   ==>
-  var b : BufferIndex;
   begin
     alias e : chain[l][chain_count[l]] do
       e.core := c;
       e.op := request[c][l].op;
       e.phase := WAITING;
-      if e.op = PUTM then
-        b := FirstFreeBuffer();
-        TakeBuffer(b, HELD, l);
-        buffers[b].data := request[c][l].value;
-        e.buffer := b;
-      end;
+      e.has_buffer := false;
+      e.starved := false;
     end;
     chain_count[l] := chain_count[l] + 1;
     undefine request[c][l];
@@ -858,9 +951,39 @@ ruleset c : Core; l : Line do
 
 end;
 
+-- Only the lane's head burst can take a buffer, and only once its header
+-- has been accepted.
+ruleset c : Core do
+  rule "slice takes PutM data"
+    lane_count[c] > 0
+    & BurstOwner(c) <= CORE_COUNT
+    & BurstMayTake(BurstOwner(c))
+  ==>
+  var b : BufferIndex;
+  begin
+    alias l : lane[c][0].line do
+      alias e : chain[l][BurstOwner(c)] do
+        b := FirstFreeBuffer();
+        TakeBuffer(b, HELD, l);
+        buffers[b].data := lane[c][0].value;
+        e.buffer := b;
+        e.has_buffer := true;
+      end;
+    end;
+    for i : LaneIndex do
+      if i + 1 < lane_count[c] then
+        lane[c][i] := lane[c][i + 1];
+      end;
+    end;
+    undefine lane[c][lane_count[c] - 1];
+    lane_count[c] := lane_count[c] - 1;
+  end;
+end;
+
 ruleset l : Line; v : Way do
   rule "slice looks up"
-    chain_count[l] > 0 & chain[l][0].phase = WAITING
+    chain_count[l] > 0 & chain[l][0].phase = WAITING & !stage_x
+    & (chain[l][0].op != PUTM | chain[l][0].has_buffer)
     & (!FIX_VICTIM_WAIT | !VictimLine(l))
   ==>
   begin
@@ -868,38 +991,57 @@ ruleset l : Line; v : Way do
   end;
 end;
 
--- Acceptance by the bank's in-order port releases or forwards the line,
--- and the write acknowledge is taken in the same step.
+ruleset l : Line do
+  rule "stage X reserves recall buffer"
+    chain_count[l] > 0 & (chain[l][0].phase = RECALL_X | chain[l][0].phase = EVICT_X)
+  ==>
+  begin
+    alias e : chain[l][0] do
+      if e.phase = RECALL_X then
+        StartRecall(l, e.target, l, (e.op = GETS ? RECALL_S : RECALL_I), RECALLING);
+      else
+        directory[e.way].victim := true;
+        StartRecall(l, e.target, directory[e.way].tag, RECALL_I, EVICT_RECALL);
+      end;
+    end;
+    stage_x := false;
+  end;
+end;
+
+-- A write accepted by the in-order L2 path is ahead of every later read,
+-- so L2 is taken to hold the line from here on. The acknowledge comes later
+-- and names the entry, not the buffer.
 ruleset b : BufferIndex do
   rule "slice issues writeback"
     buffers[b].state = LOADED
   ==>
+  var found : boolean;
   begin
     memory[buffers[b].line] := buffers[b].data;
-    buffers[b].state := DONE;
+    buffers[b].state := WRITTEN;
+    found := false;
 
     for l : Line do
       if LineActive(l) then
         alias e : chain[l][0] do
-          if e.phase = EVICT_WRITEBACK & e.buffer = b then
-            ClearWay(e.way);
-            e.phase := WAITING;
-            undefine e.way;
-            undefine e.buffer;
-            undefine e.target;
-          elsif e.phase = WRITEBACK & e.buffer = b then
-            if e.op != PUTM then
-              buffers[b].forward := true;
-              buffers[b].forward_core := e.core;
-              buffers[b].forward_line := l;
-              buffers[b].forward_modified := e.op = GETM;
+          if (e.phase = EVICT_WRITEBACK | e.phase = WRITEBACK) & e.buffer = b then
+            found := true;
+            if e.phase = EVICT_WRITEBACK then
+              e.phase := EVICT_WRITE_ACK;
+            else
+              e.phase := WRITE_ACK;
             end;
-            RemoveHead(l);
+            if RULE_B_EARLY_FREE & (e.phase = EVICT_WRITE_ACK | e.op = PUTM) then
+              ReleaseBuffer(b);
+              undefine e.buffer;
+            end;
           end;
         end;
       end;
     end;
-    SettleBuffer(b);
+    if !found then
+      ReleaseBuffer(b);
+    end;
   end;
 
   rule "slice forwards line"
@@ -920,10 +1062,44 @@ ruleset b : BufferIndex do
   end;
 end;
 
+ruleset l : Line do
+  rule "bank acknowledges write"
+    chain_count[l] > 0
+    & (chain[l][0].phase = WRITE_ACK | chain[l][0].phase = EVICT_WRITE_ACK)
+  ==>
+  begin
+    alias e : chain[l][0] do
+      if e.phase = EVICT_WRITE_ACK then
+        if !RULE_B_EARLY_FREE then
+          ReleaseBuffer(e.buffer);
+        end;
+        ClearWay(e.way);
+        e.phase := WAITING;
+        undefine e.way;
+        undefine e.buffer;
+        undefine e.target;
+      else
+        if e.op != PUTM then
+          alias f : buffers[e.buffer] do
+            f.state := DONE;
+            f.forward := true;
+            f.forward_core := e.core;
+            f.forward_line := l;
+            f.forward_modified := e.op = GETM;
+          end;
+        elsif !RULE_B_EARLY_FREE then
+          ReleaseBuffer(e.buffer);
+        end;
+        RemoveHead(l);
+      end;
+    end;
+  end;
+end;
+
 -- A double-bit error may hit any way once, when no transaction holds it.
 ruleset w : Way do
   rule "directory way takes double-bit error"
-    POISON & !poison_spent & !directory[w].poisoned & !directory[w].victim
+    POISON & !poison_spent & !directory[w].poisoned & !directory[w].victim & !stage_x
     & (!directory[w].valid | !LineActive(directory[w].tag))
   ==>
   begin
@@ -957,6 +1133,10 @@ begin
   for l : Line do
     chain_count[l] := 0;
   end;
+  for c : Core do
+    lane_count[c] := 0;
+  end;
+  stage_x := false;
   for b : BufferIndex do
     buffers[b].state := FREE;
     buffers[b].forward := false;

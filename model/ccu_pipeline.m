@@ -4,13 +4,17 @@ const
   SET_COUNT    : 2;
   WAY_COUNT    : 2;
   TABLE_SIZE   : 2;                      -- of eight, enough for back-to-back lookups
+  QUEUE_SIZE   : 1;                      -- header queue ahead of the table
   LINE_BUFFERS : 1;
   WORD_COUNT   : SET_COUNT * WAY_COUNT;
   UPSETS       : true;                   -- allow one single-bit upset
 
-  -- read slot rule: 0 parity of pending writes, 1 any cycle with no write
-  -- due, 2 any cycle (no port check)
+  -- read slot rule: 0 parity of the pending writes, 1 any cycle with no
+  -- write due, 2 any cycle (no port check), 3 as 0 but a lookup in stage X
+  -- counts only while another request waits, 4 parity of every lookup in
+  -- flight (the rule before the amendment)
   READ_RULE : 0;
+  QUEUE_BYPASS : true;                   -- a header passes an empty queue at once
 
   -- Each rule below is set false to get its counterexample back.
   FIX_CORRECTION_WRITE : true;  -- no correction write for a bypassed way
@@ -25,6 +29,8 @@ type
   WayChoice : 0 .. WAY_COUNT;            -- WAY_COUNT means no change
   Slot      : 0 .. TABLE_SIZE - 1;
   SlotCount : 0 .. TABLE_SIZE;
+  QueueIndex : 0 .. QUEUE_SIZE - 1;
+  QueueCount : 0 .. QUEUE_SIZE;
   WordIndex : 0 .. WORD_COUNT;           -- WORD_COUNT means no upset
   FreeCount : 0 .. LINE_BUFFERS;
   Gap       : 0 .. 2;
@@ -79,6 +85,9 @@ var
   golden      : array [SetIndex] of array [Way] of boolean;  -- last update
   table       : array [Slot] of Entry;  -- arrival order
   table_count : SlotCount;
+  queue       : array [QueueIndex] of SetIndex;
+  queue_count : QueueCount;
+  lone        : boolean;                -- last arrival found the slice idle
   free_buffers : FreeCount;
   stage_r     : ReadStage;
   stage_c     : ReadStage;
@@ -126,9 +135,29 @@ begin
   return TABLE_SIZE;
 end;
 
--- While any write is pending, a read takes only the parity opposite to the
--- pending writes. Every lookup in flight holds its write slot, five cycles
--- after its read, whether or not it ends up writing.
+function Writes(stage : WriteStage) : boolean;
+begin
+  return stage.valid & exists w : Way do stage.enable[w] end;
+end;
+
+function OthersWait() : boolean;
+var ready : SlotCount;
+begin
+  ready := 0;
+  for i : Slot do
+    if i < table_count then
+      if table[i].state = READY then
+        ready := ready + 1;
+      end;
+    end;
+  end;
+  return ready > 1 | queue_count > 0;
+end;
+
+-- A read takes the parity opposite the pending writes. A lookup in stage X
+-- decides its write in the same cycle as stage I, so it counts as a pending
+-- write whether or not it writes. The lookup in R blocks every read, and C
+-- and E are on the read parity already.
 function ReadAllowed() : boolean;
 begin
   if stage_r.valid then
@@ -136,9 +165,13 @@ begin
   end;
   switch READ_RULE
   case 0:
-    return !stage_x.valid & !stage_w.valid;
+    return !stage_x.valid & !Writes(stage_w);
   case 1:
     return !stage_w.valid;
+  case 3:
+    return !(stage_x.valid & OthersWait()) & !Writes(stage_w);
+  case 4:
+    return !stage_x.valid & !stage_w.valid;
   else
     return true;
   end;
@@ -149,7 +182,7 @@ end;
 ruleset arrival : 0 .. SET_COUNT; change : WayChoice; outcome : Outcome;
         wake : SlotCount; upset : WordIndex; release : boolean do
   rule "clock"
-    (arrival = SET_COUNT | table_count < TABLE_SIZE)
+    (arrival = SET_COUNT | table_count + queue_count < TABLE_SIZE + QUEUE_SIZE)
     & (stage_x.valid | (change = WAY_COUNT & outcome = RETIRE))
     & (wake = TABLE_SIZE | (wake < table_count & table[wake].state = WAITING))
     & (upset = WORD_COUNT | (UPSETS & !upset_spent))
@@ -163,7 +196,12 @@ ruleset arrival : 0 .. SET_COUNT; change : WayChoice; outcome : Outcome;
   var removed : SlotCount;
   var update : WayChoice;
   var woken : SlotCount;
+  var idle : boolean;
   begin
+    idle := table_count = 0 & queue_count = 0
+            & !stage_r.valid & !stage_c.valid & !stage_x.valid
+            & !stage_e.valid & !stage_w.valid;
+
     -- STAGE I
     ClearRead(next_r);
     pick := OldestReady();
@@ -171,6 +209,10 @@ ruleset arrival : 0 .. SET_COUNT; change : WayChoice; outcome : Outcome;
     if waited & since_read >= 1 & pick != TABLE_SIZE & !read then
       error "read slot lost";
     end;
+    if lone & !read then
+      error "uncontended lookup delayed";
+    end;
+    lone := false;
     waited := pick != TABLE_SIZE & !read;
     if read then
       if stage_w.valid then
@@ -325,10 +367,30 @@ ruleset arrival : 0 .. SET_COUNT; change : WayChoice; outcome : Outcome;
         table[woken].state := READY;
       end;
     end;
-    if arrival != SET_COUNT then
-      table[table_count].set := arrival;
+    -- HEADER QUEUE
+    if queue_count > 0 & table_count < TABLE_SIZE then
+      table[table_count].set := queue[0];
       table[table_count].state := READY;
       table_count := table_count + 1;
+      for i : QueueIndex do
+        if i + 1 < queue_count then
+          queue[i] := queue[i + 1];
+        end;
+      end;
+      undefine queue[queue_count - 1];
+      queue_count := queue_count - 1;
+    end;
+    if arrival != SET_COUNT then
+      lone := idle;
+      if QUEUE_BYPASS & queue_count = 0 & table_count < TABLE_SIZE then
+        table[table_count].set := arrival;
+        table[table_count].state := READY;
+        table_count := table_count + 1;
+      else
+        assert queue_count < QUEUE_SIZE "header queue overflow";
+        queue[queue_count] := arrival;
+        queue_count := queue_count + 1;
+      end;
     end;
     if release then
       free_buffers := free_buffers + 1;
@@ -354,6 +416,8 @@ begin
     end;
   end;
   table_count := 0;
+  queue_count := 0;
+  lone := false;
   free_buffers := LINE_BUFFERS;
   ClearRead(stage_r);
   ClearRead(stage_c);

@@ -1,0 +1,1 @@
+s/^\(  FIX_A_HEAD *: *\)true;/\1false;/

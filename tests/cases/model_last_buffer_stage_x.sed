@@ -1,0 +1,1 @@
+s/^\(  FIX_A_STAGE_X *: *\)true;/\1false;/

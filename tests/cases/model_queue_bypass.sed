@@ -1,0 +1,1 @@
+s/^\(  QUEUE_BYPASS *: *\)true;/\1false;/

@@ -1,0 +1,1 @@
+s/^\(  FIX_STALE_RELEASE *: *\)true;/\1false;/
