@@ -54,8 +54,7 @@
    "+test=regs",
    "+test=mix",
    "+test=table",
-   "+test=putm",
-   "+test=stale"
+   "+test=putm"
   ]
  },
  "spec": "doc/plan.rst",

@@ -82,8 +82,7 @@
    "+test=review",
    "+test=buffers",
    "+test=stream",
-   "+test=table_full",
-   "+test=rsp_hold"
+   "+test=stalls"
   ]
  },
  "spec": "doc/plan.rst",

@@ -15,11 +15,12 @@ BENCH_COMMON := model/ccu_ref_model.sv tb/ccu_core_model.sv tb/ccu_l2_model.sv
 
 ccu_slice_SIM_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/slice/*.v))
 ccu_slice_BENCH := $(BENCH_COMMON) tb/ccu_slice_tb.sv
-ccu_slice_RUNS := latency bypass handover buffers evict ecc sweep random regs mix table putm stale
+ccu_slice_RUNS := latency bypass handover buffers evict ecc sweep random regs mix table putm
 
 ccu_top_SIM_RTL := $(ccu_slice_SIM_RTL) $(sort $(wildcard rtl/top/*.v))
 ccu_top_BENCH := $(BENCH_COMMON) tb/ccu_reg_host.sv tb/ccu_top_tb.sv
-ccu_top_RUNS := workload latency contended reset_main reset_reg ecc regs random review buffers stream table_full rsp_hold
+ccu_top_DEFINES := -DCCU_PROBES                 # the slice port probes and cycle observer
+ccu_top_RUNS := workload latency contended reset_main reset_reg ecc regs random review buffers stream stalls
 
 .SECONDEXPANSION:
 .PHONY: sim-slice sim-top FORCE
@@ -31,7 +32,7 @@ sim-top: $(BUILD)/bench/ccu_top/runs
 
 $(BUILD)/bench/%/bench: $$($$*_SIM_RTL) $$($$*_BENCH) $(SIM_MODELS)
 	@mkdir -p $(@D)
-	$(VERILATOR) $(SIM_FLAGS) --top-module $*_tb --Mdir $(@D)/obj -o ../bench \
+	$(VERILATOR) $(SIM_FLAGS) $($*_DEFINES) --top-module $*_tb --Mdir $(@D)/obj -o ../bench \
 	  $(SIM_MODELS) $($*_SIM_RTL) $($*_BENCH) > $(@D)/build.log 2>&1 || { grep -m5 '%Error' $(@D)/build.log; exit 1; }
 
 # RUNS

@@ -1390,8 +1390,10 @@ module ccu_slice_tb;
       "regs": test_regs();
       "mix": test_mix();
       "table": test_table();
-      "putm": test_putm();
-      "stale": test_stale();
+      "putm": begin
+        test_putm();
+        test_stale();
+      end
       default: scoreboard.fail($sformatf("unknown test %s", test));
     endcase
     settle();

@@ -498,22 +498,39 @@ module ccu_top_tb;
     assign slice_rsp_valid[n] = dut.u_slice``n.rsp_valid; \
     assign slice_rsp_ready[n] = dut.u_slice``n.rsp_ready;
 
+  // The probes reach inside ccu_top, so they are built only with CCU_PROBES (make sim-top). The sign-off bench, which
+  // also runs on netlists, sees the pins alone and leaves out the checks that need them.
+`ifdef CCU_PROBES
   `PROBE_SLICE(0)
   `PROBE_SLICE(1)
   `PROBE_SLICE(2)
   `PROBE_SLICE(3)
+`else
+  initial begin
+    slice_req_valid = '0;
+    slice_req_ready = '0;
+    slice_wdat_valid = '0;
+    slice_wdat_ready = '0;
+    slice_rsp_valid = '0;
+    slice_rsp_ready = '0;
+  end
+`endif
 
   // SLICE CYCLE CLASSES
   localparam int CLASSES = 7;
   string class_name [CLASSES] = '{"lookup", "after_lookup", "write_parity", "putm_buffer", "table_full", "no_request", "sweep"};
 
   function automatic longint unsigned slice_class(int slice, int kind);
+`ifdef CCU_PROBES
     case (slice)
       0: return dut.u_slice0.u_observer.count[kind];
       1: return dut.u_slice1.u_observer.count[kind];
       2: return dut.u_slice2.u_observer.count[kind];
       default: return dut.u_slice3.u_observer.count[kind];
     endcase
+`else
+    return 0;
+`endif
   endfunction
 
   // ISSUE ORDER AT THE SLICES
@@ -841,6 +858,9 @@ module ccu_top_tb;
       for (int lane = 0; lane < 10; lane++) begin
         string owner;
         if (lane == 3 || lane == 4 || lane == 5 || lane == 6) continue;
+`ifndef CCU_PROBES
+        if (lane >= 7) continue;
+`endif
         owner = lane < 3 ? "core" : "slice";
         $display("FIGURE lane_%s%0d_%s %0.3f", owner, k, lane < 3 ? lanes[lane] : lanes[lane].substr(6, lanes[lane].len() - 1),
                  real'(beats_end[k][lane] - beats_start[k][lane]) / window);
@@ -852,12 +872,14 @@ module ccu_top_tb;
                real'(beats_end[k][5] - beats_start[k][5]) / window, real'(beats_end[k][6] - beats_start[k][6]) / window);
     end
 
+`ifdef CCU_PROBES
     // slice cycles by class, mean of the four slices
     for (int kind = 0; kind < CLASSES; kind++) begin
       longint unsigned sum = 0;
       for (int k = 0; k < 4; k++) sum += classes_end[k][kind] - classes_start[k][kind];
       $display("FIGURE slice_cycles_%s_pct %0.1f", class_name[kind], 100.0 * real'(sum) / (4.0 * window));
     end
+`endif
 
     $display("FIGURE open_requests_per_core %0.2f", real'(open_sum) / 2600.0 / 4.0);
     $display("FIGURE lookups_per_kcycle %0d", rate);
@@ -957,14 +979,16 @@ module ccu_top_tb;
                scoreboard.open_at_home(stalled, OP_PUTS), scoreboard.open_at_home(stalled, OP_PUTM));
       snapshot(cycles[3], lookups[3]);
       `ON_BANK(stalled, hold_ready = 1'b0)
-      $display("slice %0d held: req_ready low in %0d of %0d cycles", stalled, held_cycles, refused_cycle);
       for (int n = 0; n < 4; n++) begin
         $display("slice %0d: %0.3f lookups per cycle, %0.3f with slice %0d held", n,
                  real'(lookups[1][n] - lookups[0][n]) / real'(cycles[1] - cycles[0]),
                  real'(lookups[3][n] - lookups[2][n]) / real'(cycles[3] - cycles[2]), stalled);
       end
+`ifdef CCU_PROBES
+      $display("slice %0d held: req_ready low in %0d of %0d cycles", stalled, held_cycles, refused_cycle);
       if (held_cycles * 2 < refused_cycle)
         misses.push_back($sformatf("slice %0d held req_ready high in more than half of the held window, so its table was not full", stalled));
+`endif
       for (int n = 0; n < 4; n++) begin
         reference = real'(lookups[1][n] - lookups[0][n]) / real'(cycles[1] - cycles[0]);
         held = real'(lookups[3][n] - lookups[2][n]) / real'(cycles[3] - cycles[2]);
@@ -1649,16 +1673,20 @@ module ccu_top_tb;
       "review": test_review();
       "buffers": test_buffers();
       "stream": test_stream();
-      "table_full": test_table_full();
-      "rsp_hold": test_rsp_hold();
+      "stalls": begin
+        test_table_full();
+        test_rsp_hold();
+      end
       default: scoreboard.fail($sformatf("unknown test %s", test));
     endcase
     settle();
 
     $display("requests %0d, grants %0d, acknowledges %0d, recalls %0d, L2 writes %0d, register accesses %0d",
              scoreboard.requests, scoreboard.grants, scoreboard.acks, scoreboard.recalls, scoreboard.l2_writes, u_host.accesses);
+`ifdef CCU_PROBES
     $display("issue order: %0d headers and %0d bursts checked at the slices", headers_checked, bursts_checked);
     if (scoreboard.requests != 0 && headers_checked == 0) scoreboard.fail("no header was seen at the slice ports, so the issue order went unchecked");
+`endif
     if (scoreboard.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -1675,6 +1703,7 @@ module ccu_top_tb;
 endmodule
 
 // Counts every slice cycle in the first class that applies, from the signals named in Slice micro-architecture
+`ifdef CCU_PROBES
 module ccu_slice_observer (
   input logic       clk,
   input logic       started,
@@ -1712,3 +1741,5 @@ bind ccu_slice ccu_slice_observer u_observer (
   .header_waits ((req_valid && !req_ready) || u_table.h_valid || (u_table.valid & ~u_table.done & ~u_table.inflight) != 8'd0),
   .swept        (u_lookup.sweep_done)
 );
+`endif
+
