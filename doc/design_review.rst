@@ -7,7 +7,8 @@ limits, errors and mode changes (E) and budgets (B). The PutM deadlock
 turned up in two parts and is kept once, as O3. A second review of the
 plan added five cases, S1 to S5. Three more cases were found during
 design, D1 by the message model, D2 by the top bench and D3 by the
-slice's global route. Each case held
+slice's global route. The throughput amendment after the first full
+pass was reviewed in turn, which gave A1 to A6. Each case held
 for the design as then written, and each fix is now in Poplar-CCU plan
 or Poplar-CCU interface.
 
@@ -16,8 +17,10 @@ state. Bench runs are named by bench and ``+test`` name (Verification,
 Slice runs and Top runs). Model runs are the variants of the message and
 pipeline models with the fix removed, each of which must stop on the
 error given (Protocol models, Runs). Every model run behaves as
-expected. Every bench run on the RTL passes except the top's
-``workload``.
+expected. Every bench run on the RTL passes. Two rates are judged by
+sign-off goals and miss them: ``workload`` gives 1,864 lookups per 1,000
+cycles against 2,000, and the held-slice case of ``stalls`` keeps none
+of the other slices' rate against 75 % (A2).
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +55,9 @@ expected. Every bench run on the RTL passes except the top's
      - With two buffers, two GetMs wait for buffers, two PutMs for their
        lines take the freed buffers behind them, and no writeback can
        start again.
-     - An arriving PutM takes a buffer only while more than one is free,
-       otherwise ``req_ready`` is held low.
+     - A PutM burst takes a buffer only while more than one is free. The
+       amendment adds the exception of rule A (A4 row, Poplar-CCU
+       interface, Flow control).
      - ``message-o3`` (liveness), slice ``buffers``, top ``buffers``
      - passing
    * - O4
@@ -234,3 +238,74 @@ expected. Every bench run on the RTL passes except the top's
      - global route of the slice (run G3), floorplan check of the SRAM
        column and of the registers at the pins
      - passing
+   * - A1
+     - Response beats counted on one lane: two fills and three single
+       beats per five lookups need 1.1 beats per cycle on a one-beat
+       response channel, which caps the rate at 1,818.
+     - Put acknowledges, dataless grants and errors travel on the
+       acknowledge lane, so the data lane carries 0.8 beats per cycle.
+     - top ``workload`` beat use per lane (``lane_coreN_rsp`` 0.75 to
+       0.78, ``lane_coreN_ack`` 0.27 to 0.28)
+     - passing
+   * - A2
+     - With one shared queue in a core port, a head for a full slice
+       holds the core's requests for the other three, so a 4x4
+       input-queued switch saturates near two thirds of capacity.
+     - One header queue and one PutM data queue per slice in each core
+       port, round-robin on both sides of the request crossbar.
+     - top ``stalls`` (one slice's bank held for 800 cycles, the other
+       slices' rate against an unheld window), goal
+       ``bench_table_full_kept_rate_pct`` at least 75
+     - fails: 0 %. Once a core has four headers queued for the held
+       slice its request pins stop, and every core reaches that within
+       the window.
+   * - A3
+     - Headers starve behind PutM beats, and a PutM without a buffer
+       holds ``req_ready`` low and blocks every header behind it.
+     - Separate header and data lanes into the slice. A PutM asks for a
+       lookup only once its burst has a buffer, so later headers pass
+       it. ``LINE_BUFFERS`` stays 2, since no slice cycle waits for a
+       buffer in ``workload`` (``slice_cycles_putm_buffer_pct`` 0.0).
+     - slice ``putm`` (PutMs from several cores with headers behind
+       them, 0.498 lookups per cycle), ``message`` (bursts on their own
+       lane)
+     - passing
+   * - A4
+     - A stale PutM that took the last buffer never frees it or its
+       table entry, and the slice stops. The message model shows that
+       one such case is enough, since the lane order blocks the burst
+       that could take the last buffer.
+     - A stale PutM frees its buffer and entry when its put acknowledge
+       is sent. Rule A lets only a PutM at the head of its chain take
+       the last buffer, and only with no lookup in stage X. The release
+       of each buffer and entry per case is in Poplar-CCU slice, Line
+       buffers.
+     - ``message-stale-release`` (deadlock), ``message-last-buffer-head``
+       (deadlock), ``message-last-buffer-stage-x`` (recall finds no
+       buffer), slice ``putm`` (stale case repeated more times than
+       there are buffers, then a recall)
+     - passing. The condition that no recall waits for a buffer has no
+       model run that needs it.
+   * - A5
+     - A registered header queue makes the uncontended figures 8 and 14,
+       and holding the parity while the table is not empty makes a
+       GetS wait behind an entry that waits only for a write
+       acknowledge.
+     - An empty queue passes the header straight to stage I, and the
+       write parity is kept only while a write is pending or a header
+       waits.
+     - slice ``latency`` over every arrival phase, including one while a
+       PutM entry waits for its acknowledge (7 cycles), top ``latency``
+       (13), ``pipeline-queue-bypass`` (uncontended lookup delayed)
+     - passing. The pipeline model finds that the slice's slot rule can
+       still lose a read slot when a request follows a lone start
+       (``pipeline-slot-stage-x``), a cost in rate, not in function.
+   * - A6
+     - Head-of-line blocking on the response side: a fill for an idle
+       core waits behind a burst to a busy one.
+     - Each slice link keeps a response queue per core, two bursts deep,
+       and a core may have at most two Gets open per slice (Get credits).
+     - top ``stalls`` (one core's ``rsp_ready`` held low, the other
+       cores' completion rate against an unheld window), goal
+       ``bench_rsp_hold_kept_rate_pct`` at least 80
+     - passing (101.5 %)

@@ -206,18 +206,29 @@ acknowledge, so no L2 read of the line can overtake its writeback. A
 buffer is freed when the acknowledge has arrived and the last forward
 beat has left, whichever is later.
 
-An arriving PutM takes a buffer only while more than one is free.
-Otherwise its header waits in the slice's input stage and ``req_ready``
-falls until a buffer is freed. The request at the head of a line's
-chain can then always get a buffer for its recall, which is reserved
-when the recall is sent. A request that needs a buffer when none is free
-sleeps in the table and is looked up again when a buffer is freed.
+A PutM header is always taken into the table. Its burst, which comes on
+the slice's data lane, takes a buffer while more than one is free, and
+the last free buffer only when the PutM heads its line's chain, no
+lookup is in stage X and no recall waits for a buffer (rule A). The PutM
+asks for its lookup once its burst has a buffer, so later headers pass
+it. The request at the head of a line's chain can then always get a
+buffer for its recall, which is reserved when the recall is sent. A
+request that needs a buffer when none is free sleeps in the table and is
+looked up again when a buffer is freed.
 
-``LINE_BUFFERS`` is 2. Each buffer costs about 1,650 cells and 300
-flip-flops, and every setting is above the 16,000-cell estimate of the
-slice. Two buffers come nearest, with 18,127 logic cells in synthesis
-against 21,354 at four, and 18,003 logic cells and 3,326 flip-flops in
-slice run P5. The cost in throughput is given under Throughput below.
+A buffer that forwards nothing is freed once the in-order L2 path has
+accepted its last write beat, and its entry keeps the line pending until
+the write acknowledge, which carries the entry index (rule B). A stale
+PutM frees its buffer and entry when its put acknowledge is sent. The
+release of a buffer and of an entry in each case is tabled in Poplar-CCU
+slice, Line buffers.
+
+``LINE_BUFFERS`` is 2, the smallest value at which PutM admission no
+longer limits the ``workload`` run. With the separate data lane and
+rules A and B, no slice cycle of that run waits for a buffer
+(``slice_cycles_putm_buffer_pct`` 0.0 at two buffers, run W2), where
+26 % of slice cycles did before the amendment (run W1). Each buffer
+costs about 1,650 cells and 300 flip-flops.
 
 The message model and the pipeline model (Protocol models) check
 ownership, data, order and deadlock on these rules at the smallest size
@@ -319,21 +330,27 @@ beats and one write acknowledge). On a single response lane the three
 dataless messages would raise the data lane to 1.1 beats per cycle,
 which is why the acknowledge lane exists.
 
-The window of eight open requests per core bounds the rate as well.
-Without contention a fill is open for about 21 cycles and the other kinds
-for about 10, so the mix would need every slice busy in every cycle and
-almost no queueing at the same time (Top-level micro-architecture,
-Throughput). A completion lookup, where the design uses one, counts as a
-lookup.
+The window of open requests per core bounds the rate as well. By
+Little's law 2,000 lookups per 1,000 cycles with 32 open requests needs a
+mean open time of 16 cycles, while the mix is open 14.6 cycles per
+request on an idle design, so eight per core capped the rate near 2,190
+with no queueing at all. The id is therefore 4 bits wide and a core may
+keep sixteen requests open, at most one per line. A completion lookup,
+where the design uses one, counts as a lookup.
 
-The line buffers bound it further. With ``LINE_BUFFERS`` = 2 an arriving
-PutM needs both buffers free, so a slice holds one PutM at a time, and
-the PutM keeps its buffer for about 15 cycles until the bank acknowledges
-the write. At one PutM in five lookups this caps a slice near 0.33
-lookups per cycle, and waiting PutMs hold the core request lanes. The
-top bench's ``workload`` run gives 824 lookups per 1,000 cycles against
-the limit of 2,000 (1,366 with four buffers). The throughput limit is
-not met and stays open.
+Lanes shared by busy senders lose throughput wherever one stalled message
+holds others that could move, so every queue is split by destination:
+a header queue and a PutM data queue per slice in each core port, a
+header lane and a data lane into each slice, and a response queue per
+core in each slice link (Top-level micro-architecture).
+
+The top bench's ``workload`` run gives 1,864 lookups per 1,000 cycles on
+the amended RTL (run W2), against 824 before. The cores hold 14.3 of
+their 16 requests open, and the slices start a lookup in 46.7 % of their
+cycles against the 50 % of the peak. The rest is lost to headers that
+wait on a full table (3.0 %), to the write parity (1.7 %) and to cycles
+with no request at the slice (1.9 %). The limit of 2,000 is the peak
+itself and is not met; it stays open with this figure.
 
 Clocks
 ------
@@ -458,6 +475,52 @@ A slice has 539 pins, all on its east edge: 289 for the request, reply,
 response, acknowledge and recall groups, 161 for the L2 group, 77 for
 the register bus, 10 for test and 2 for clock and reset.
 
+Cell estimates
+--------------
+
+The estimates of 16,000 cells for the slice and 12,000 for the top's own
+logic are replaced by the synthesis of the amended RTL (Yosys with the
+flow's script, counted without buffers and ties). The unit tables are
+mapped without flattening, so their totals differ a little from the
+flow's flat count.
+
+=====================  ==========  ==========
+slice unit             before      amended
+=====================  ==========  ==========
+``u_table``            6,802       6,796
+``u_lookup``           5,210       5,277
+``u_buffers``          3,470       3,395
+``u_l2``               1,840       1,746
+``u_csr``              969         969
+``u_rsp``              817         828
+``u_way0`` to 3        4 x 221     4 x 221
+other                  12          10
+unit total             20,004      19,905
+flow, flat             17,940      17,547
+=====================  ==========  ==========
+
+The slice is 3,257 flip-flops and 8 clock gates after the amendment.
+
+========================================  =========  ==========  ===========
+top unit                                  instances  cells each  cells total
+========================================  =========  ==========  ===========
+``ccu_core_port`` (queues 4,426)          4          5,364       21,456
+``ccu_request_xbar``                      1          8,516       8,516
+``ccu_slice_link`` (response queues 5,656)  4        6,822       27,288
+``ccu_response_xbar``                     1          4,784       4,784
+``ccu_bank_port``                         4          1,132       4,528
+register port, register file, resets                             817
+unit total                                                       67,389
+flow, flat                                                       57,105
+========================================  =========  ==========  ===========
+
+The amended top has 23,398 flip-flops and 436 clock gates, against
+19,295 cells before the amendment. Almost all of the growth is the
+per-slice header and data queues of the core ports and the per-core
+response queues of the slice links, which the throughput needs. Their
+depths (four headers, five data beats, two bursts per core) are a first
+choice and have not been reduced to the least that keeps the rate.
+
 Floorplan
 ---------
 
@@ -484,10 +547,11 @@ total                                                   509,054
 * On the site grid (0.48 um) and the row height (3.78 um) this becomes
   1,646 sites by 315 rows, 790.08 x 1,190.70 um, at 54.1 %.
 
-Slice run P5 has 18,003 logic cells and 3,326 flip-flops, and its core
-at the same rule is 831.8 x 1,251.2 um at 53.8 % (57.7 % after
-placement repair). The core grows with the cell count, and the rest of
-the floorplan is unchanged.
+Slice run P5 had 18,003 logic cells and 3,326 flip-flops. The amended
+slice (run F7) has 17,547 logic cells and 3,257 flip-flops, and its
+core at the same rule is 826.08 x 1,239.84 um at 53.9 % (59 % after
+placement repair), in a die of 846.24 x 1,262.52 um (1,068,395 um2).
+That outline is the sign-off goal on ``die_area_um2``.
 
 The floorplan follows the data flow from the SRAMs to the east edge:
 
@@ -557,10 +621,11 @@ signals run in the spine on Metal2, Metal4 and TopMetal1.
   ``clk_main`` and ``rst_main_n``). 650 um holds about 2,900 pin slots
   on Metal4 and TopMetal1, about 1,860 after the router's reductions,
   so the pins take about 62 %.
-* The top's own logic synthesizes to about 19,300 cells against the
-  12,000 estimated, most of the difference being the spare registers of
-  the register stages and the request queues. Even at 25 um2 a cell
-  that fills less than a third of the spine.
+* The top's own logic synthesized to about 19,300 cells before the
+  amendment. The amended top synthesizes to 57,105 cells (see Cell
+  estimates), about 1.4 mm2 at 25 um2 a cell, against the spine's
+  1.7 mm2. The spine must therefore widen for the amended top, and the
+  top floorplan of this section has not yet been redone for it.
 
 The die follows from the slice outline:
 

@@ -58,7 +58,7 @@ report_worst_slack -min
 # buffers here, because it strings rebuffer chains and remove_buffers crashes once the nets carry global routes.
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffering
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 

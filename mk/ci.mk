@@ -1,6 +1,6 @@
 # LANDING CHECKS
 # Each step runs on its own so that one failure does not hide the others; the summary line counts them.
-CI_STEPS := ci-function-slice ci-function-top ci-reset-x ci-place-slice ci-floorplan-slice ci-floorplan-bad \
+CI_STEPS := ci-function-slice ci-function-top ci-probes-top ci-reset-x ci-place-slice ci-floorplan-slice ci-floorplan-bad \
   ci-early-slice ci-early-top
 
 .PHONY: ci $(CI_STEPS)
@@ -21,6 +21,10 @@ ci-function-slice:
 
 ci-function-top:
 	$(SIGNOFF) run signoff/ccu_top.toml --only lock,design,bench,coverage -j 8 --out $(BUILD)/ci/ccu_top-function
+
+# The sign-off bench sees only the pins. The issue-order check and the slice-cycle observer reach inside the top,
+# so they run in the probed build of make sim-top.
+ci-probes-top: sim-top
 
 ci-reset-x: reset-x-ccu_slice reset-x-ccu_top reset-x-bad
 

@@ -91,3 +91,10 @@ input_ns = [0.05, 5.90]
 what = "unread_input"
 names = ["rpl_core", "rpl_last", "csr_addr[0]", "csr_addr[1]"]
 reason = "replies are routed by their table tag and counted by the line buffer, and register accesses are word aligned, so these inputs carry nothing that the slice needs"
+
+# OUTLINE
+# The slice outline at the plan's rule: 54 % of the core after scan insertion and before repair, 3:2 tall
+# (Poplar-CCU plan, Floorplan), 846.24 x 1,262.52 um for the amended slice.
+[[goal]]
+figure = "die_area_um2"
+max = 1068400

@@ -40,6 +40,7 @@ set hold_margin 0.05
 set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
 set antenna_rounds 3
+set route_setup_margin 0.1         ;# ns, detailed routing and extraction lost 0.04 to 0.1 ns after global route (runs F6, F7)
 set sram_hold_margin 0.25          ;# ns over hold_margin at the SRAM inputs, which lost up to 0.21 ns from global route to extraction (run F3)
 
 # FINISH
