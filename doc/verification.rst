@@ -37,8 +37,11 @@ Both benches are built from the same models.
 The top bench connects four core models and four bank models straight
 to the ports. ``clk_main`` takes its period from ``+period_ns`` and
 ``clk_reg`` runs at 30 ns, starting 4.3 ns late so that its edges never
-meet those of ``clk_main``. It also watches the ``req_`` and ``wdat_``
-ports of ``u_slice0`` to ``u_slice3`` through the hierarchy.
+meet those of ``clk_main``. Built with the define ``CCU_PROBES``, which
+``make sim-top`` sets, it also watches the ``req_`` and ``wdat_`` ports of
+``u_slice0`` to ``u_slice3`` through the hierarchy. The sign-off bench
+check and its mutant check build the same files without that define, so
+there the bench sees only the pins, the ``cfg_*`` port and the registers.
 
 The slice bench plays the part of the top. Each core's request beats go
 into a header queue and a data queue of their own. Headers are offered
@@ -99,7 +102,7 @@ the second cycle after each access, with ``csr_rdata`` zero for a write.
 
 Two checks follow the slice ports of the amended interface.
 
-* Issue order (top). Every request is noted at the core pins, per core
+* Issue order (top, ``CCU_PROBES`` builds only). Every request is noted at the core pins, per core
   and home slice. Each header that a slice accepts must be the oldest
   noted request of its core for that slice, with the same op, id and
   address. Each burst on a slice's ``wdat_`` must belong to the oldest
@@ -143,7 +146,9 @@ functional errors, and the sign-off goal judges the rate.
 The ``workload`` run also prints the figures below, all over the same
 window as the rate. The slice cycle classes come from an observer that
 is bound into each ``ccu_slice`` and reads the internal signals named in
-Slice micro-architecture. Each cycle is given to the first class that
+Slice micro-architecture. The observer and the lane figures of the slices
+are built only with ``CCU_PROBES``, so they are printed by ``make sim-top``
+and read as zero in the sign-off build. Each cycle is given to the first class that
 applies, in the order of the table.
 
 ====================================  ===============================================
@@ -166,9 +171,9 @@ figure                                measurement
 ``slice_cycles_sweep_pct``            every other cycle (the reset sweep)
 ====================================  ===============================================
 
-Three runs print a figure of their own: ``putm_stream_lookups_per_cycle``
-(slice ``putm``), ``table_full_kept_rate_pct`` (top ``table_full``) and
-``rsp_hold_kept_rate_pct`` (top ``rsp_hold``). They are described with
+Two runs print figures of their own: ``putm_stream_lookups_per_cycle``
+(slice ``putm``), and ``table_full_kept_rate_pct`` and
+``rsp_hold_kept_rate_pct`` (top ``stalls``). They are described with
 their runs.
 
 Slice runs
@@ -226,14 +231,14 @@ run            contents                                                      cas
                be answered within 200 cycles. Then a stream of 192
                requests, one PutM in eight, which must keep 0.46 lookups
                per cycle over 200 cycles with a header offered in at least
-               nine cycles in ten, and 24 PutMs whose headers wait for
-               their bursts
-``stale``      three cores send eight stale PutMs each, four on a line that  A4
-               core 0 owns and four on an uncached line, with bursts often
-               ahead of their headers, and each core must get eight put
-               acknowledges. A GetM must then recall core 0 and receive its
-               data. Stale PutMs racing a GetS and a GetM on the owned line
-               and eight handovers, each needing a buffer, follow
+               nine cycles in ten, and 24 PutMs whose headers wait for   A4
+               their bursts. The stale case follows: three cores send
+               eight stale PutMs each, four on a line that core 0 owns and
+               four on an uncached line, with bursts often ahead of their
+               headers, and each core must get eight put acknowledges. A
+               GetM must then recall core 0 and receive its data. Stale
+               PutMs racing a GetS and a GetM on the owned line and eight
+               handovers, each needing a buffer, end the run
 =============  ============================================================  ============
 
 ``putm_stream_lookups_per_cycle`` is the stream's rate. The limit of 0.46
@@ -249,13 +254,17 @@ run              contents                                                    cas
 ``workload``     the balanced mix from every core on 64 lines spread over    B2, S3, O1,
                  the slices, lookups_per_kcycle and the figures above,       A1
                  mean latency of each request kind
-``latency``      grant_cycles                                                B1
+``latency``      grant_cycles, then on every slice a fill sent 2 to 9        B1
+                 cycles after a PutS of an uncached line, which writes no
+                 way, so its W cycle must not cost the fill a cycle
 ``contended``    contended_grant_cycles                                      
 ``reset_main``   a request held through the sweep from power-on, a main      E1, E2
                  reset in random traffic that cuts a register read, a
                  request and an ID read in the first cycle after release, a
                  write cut by the main reset, three more resets in busy
-                 pipelines
+                 pipelines, then eight main resets with ``test_mode`` high,
+                 each 0 to 7 ``clk_reg`` cycles into an ID read, and a
+                 functional reset before the last requests
 ``reset_reg``    a register reset alone in random traffic cutting a write,   E1
                  an access in the first cycle after release
 ``ecc``          a single error in each way of every slice, the bypassed     E3, E4, S2,
@@ -263,7 +272,11 @@ run              contents                                                    cas
                  through INJ_MASK and INJ_CTRL, ALARM bits
                  of several slices, ``cfg_alarm`` across a register
                  reset and its clearing, addresses that would alias a
-                 register if a decode bit were lost
+                 register if a decode bit were lost. Then a single error
+                 in each of the 32 codeword bits of each way on all four
+                 slices, in a set that four cores fill in S, followed by
+                 GetMs on all four lines, and ``ECC_CORR`` must have risen
+                 by exactly 128 on every slice
 ``regs``         ID, SCRATCH, unmapped addresses, address bits [1:0],        E1
                  every slice's registers, CYCLES against the bench's count,
                  LOOKUPS per slice
@@ -275,30 +288,73 @@ run              contents                                                    cas
 ``review``       on every slice: a forward held by the target core's         O2, O4, S1
                  ``rsp_ready``, an invalidation overtaking a grant in the
                  core's response lane, PutM crossing a recall to S then
-                 GetM
+                 GetM. Then each core in turn holds ``rsp_ack_ready`` low
+                 while it sends two PutS to every slice, and from the
+                 fourth acknowledge on it must never take two from one
+                 slice in a row while another slice has one waiting
 ``buffers``      on every slice: PutM against GetM with every buffer busy,   O3, O5
                  PutM then GetS with the L2 write path backed up, a set
                  with no stable way, three cores taking eight owned lines
                  at once, fills behind writebacks, eight handovers while
                  the bank takes about one write beat in four
 ``stream``       a full table on slice 0 released mid-stream, measured       O1
-                 through the snapshot registers
-``table_full``   the workload mix, with two more lines per core in M on      A2
-                 slices 2 and 0. In each of two rounds every core sends
-                 PutMs of those two lines to one slice, whose bank then
-                 takes nothing for about 1,500 cycles. That slice must hold
-                 ``req_ready`` low in at least half of an 800-cycle window,
-                 and every other slice must keep 75 % of the lookup rate
-                 that it had in an unheld 800-cycle window just before
-``rsp_hold``     the workload mix. In each of two rounds one core (1, then   A6
-                 3) holds ``rsp_ready`` low for about 900 cycles, a grant
-                 must wait at its pins in at least half of an 800-cycle
-                 window, and every other core must keep 80 % of the
-                 requests per cycle that it completed in an unheld
-                 800-cycle window just before
+                 through the snapshot registers. Then, on each slice in
+                 turn, every core sends 24 PutS of uncached lines, and each
+                 core's put acknowledges must come back in its issue order
+``stalls``       the ``table_full`` case, then the ``rsp_hold`` case         A2, A6
 ===============  ==========================================================  ============
 
-The issue order check runs in every top run.
+The ``stalls`` run holds the two cases below.
+
+=================  ========================================================
+case               contents
+=================  ========================================================
+``table_full``     the workload mix, with two more lines per core in M on
+                   slices 2 and 0. In each of two rounds every core sends
+                   PutMs of those two lines to one slice, whose bank then
+                   takes nothing for about 1,500 cycles. That slice must
+                   hold ``req_ready`` low in at least half of an 800-cycle
+                   window (``CCU_PROBES`` builds only), and every other
+                   slice must keep 75 % of the lookup rate that it had in
+                   an unheld 800-cycle window just before
+``rsp_hold``       the workload mix. In each of two rounds one core (1,
+                   then 3) holds ``rsp_ready`` low for about 900 cycles, a
+                   grant must wait at its pins in at least half of an
+                   800-cycle window, and every other core must keep 80 %
+                   of the requests per cycle that it completed in an
+                   unheld 800-cycle window just before
+=================  ========================================================
+
+The issue order check runs in every top run of ``make sim-top``.
+
+The checks added for the mutant check rest on these rules.
+
+* A fill behind a PutS of an uncached line. The PutS writes no way, so
+  its W stage does not hold the port (Slice micro-architecture, section
+  Read slots). A fill whose header reaches the slice two or more cycles
+  after the PutS header meets no lookup in stage R and no write, and must
+  be granted within the 13 cycles of ``grant_cycles``. One cycle after,
+  it meets stage R and may take a cycle more, so that offset is left out.
+* Put acknowledges in issue order. PutS of distinct uncached lines never
+  chain and are ready as soon as they are allocated. Stage I takes the
+  oldest ready entry (Slice micro-architecture, section Pending table),
+  and one core's messages from one slice keep their order through the
+  top, so each core sees its acknowledges in the order it sent the PutS.
+* Acknowledge rotation. Every core's acknowledge lane is a round robin
+  over the four links (Top micro-architecture, section Response
+  crossbar). The first acknowledges can reach the core's output stage
+  while others are still on their way, so the rule is judged from the
+  fourth one on, when every remaining acknowledge is waiting.
+* Reset in test mode. ``rst_main_n`` must hold ``cfg_ack`` low while it
+  is asserted (Poplar-CCU interface, section Resets), and the existing
+  check of that rule also runs while ``test_mode`` bypasses the
+  synchronizers. A fall of ``cfg_ack`` at any time during a main reset is
+  accepted, because the simulator can order the reset edge after the
+  fall that it causes.
+* Correction of every bit. With four lines in S, each held by one core,
+  a data bit left wrong changes the tag, the state, a sharer or the
+  transient state of one line, and the GetMs that follow then fail at the
+  reference model or never complete.
 
 The thresholds of ``table_full`` and ``rsp_hold`` come from the window
 of sixteen open requests. Each core has four lines on each slice. In
@@ -413,65 +469,143 @@ response lane, A6            Get credits raised from two to four                
 response lane, A6            the top RTL of 18:05, before the Get credits       ``rsp_hold``: every core falls to 0
 ===========================  =================================================  ========================================
 
+The checks added for the sign-off mutants were run on the sign-off build
+(without ``CCU_PROBES``) of an RTL copy carrying the mutant, made by hand
+in the build folder and limited to the named instance.
+
+===========================  =================================================  ========================================
+check                        mutant (top list)                                  failure
+===========================  =================================================  ========================================
+correction of every bit      7: ``u_slice1`` way 0 decoder leaves data bit 5    ``ecc``: core 1 invalidated on 0002681
+                             uncorrected                                        in state 0 without a GetS or PutS open
+                             7, data bit 24 (transient state) instead           ``ecc``: traffic still open after 3,000
+                                                                                cycles
+reset in test mode           23: ``u_main_reset_in_reg`` passes a constant 1    ``reset_main``: cfg_ack high while
+                             in test mode                                       rst_main_n is asserted
+fill behind a PutS           30: ``w_write`` of ``u_slice0`` set by every       ``latency``: fill 5 cycles behind a
+                             lookup                                             PutS that writes nothing for core 1 on
+                                                                                slice 0 granted after 14 cycles
+fill behind a PutS           32: every lookup of ``u_slice1`` writes a          ``latency``: the same on slice 1. Also
+                             correction to way 1                                ``ecc``: ECC_CORR of slice 1 reads 0x65
+                                                                                for 0x85, because armed injections
+                                                                                land on those writes
+put acknowledges in order    the age test of ``u_slice2`` stuck at 1, so the    ``stream``: slice 2, put acknowledge 1
+                             lowest ready entry goes first                      of core 0 is for 000f19e, expected
+                                                                                000f196
+put acknowledges in order    33 with entry 3 or 7: the oldest ready entry       ``stream``: acknowledge to core 1 with
+                             never selected when it is that one                 no open request (``workload`` fails
+                                                                                as well)
+acknowledge rotation         94: core 2's acknowledge arbiter never moves       ``review``: core 2 takes two
+                             its priority                                       acknowledges of slice 2 in a row while
+                                                                                slice 3 has one waiting
+===========================  =================================================  ========================================
+
 ``rsp_hold`` also passed on a scratch copy whose core port has an
 80-beat response queue, at 106.8 %.
 
-The sign-off mutant check has not run on the amended RTL. On the frozen
-RTL it caught 28 of 30 slice mutants (run SO5) and 23 of 30 top mutants.
+Mutant check
+~~~~~~~~~~~~
+
+We ran the sign-off bench and mutant checks (``signoff run ... --only
+bench,mutants``) on the RTL of the bench results above with the checks of
+the previous section in place. Both benches pass at both levels, the top
+in 37 s and the slice in 16 s, and the longest top run (``ecc``) takes
+358 us of simulated time, 4 to 5 s of wall time.
+
+==========  =========  ===================  ===================  =====
+level       draw       before               after                limit
+==========  =========  ===================  ===================  =====
+top         all        25 of 30, 83.3 %     29 of 30, 96.7 %     85 %
+top         control    14 of 20, 70.0 %     15 of 20, 75.0 %     70 %
+slice       all        28 of 30, 93.3 %     28 of 30, 93.3 %     85 %
+slice       control    19 of 20, 95.0 %     19 of 20, 95.0 %     70 %
+==========  =========  ===================  ===================  =====
+
+The new checks catch top mutants 7 (``ecc``), 23 (``reset_main``), 30 and
+32 (``latency``) and 94 (``review``). The slice bench is unchanged.
 
 What is not covered
 -------------------
 
-* On the frozen RTL three mutants of the slice survived the slice bench,
-  and none of them can be caught at the ports with checks that the interface allows. The
-  inverted clock pin of one line buffer's beat-0 clock gate stores the
-  same value, because the buffer's write data and enables come from
-  registers and a beat is read only once the whole line has landed. The
-  read flag that stage X sets for a GetM that recalls an owner is used
-  only with an L2 read, which that case never sends (the sign-off prover
-  timed out on it rather than proving it equal). The response path's
-  ``prefer_fwd`` only decides whether a fill or a forward for another
-  request leaves first, an order that the interface leaves free. The
-  fourth survivor of run SO1, the pending table's count of kept
-  headers, is caught by the ``table`` run.
+* These survivors of the sign-off mutant check cannot be caught from the
+  pins with checks that the specification allows.
+
+  ============  ===========================================================
+  mutant        reason
+  ============  ===========================================================
+  top 33        The mutated netlist forces the age test of entry 0. With
+                entry 0 the oldest ready one, the selection is then empty
+                and its encoder gives entry 0 anyway, so the design does
+                not change. The same fault on entry 3 or 7 fails
+                ``workload`` and ``stream``.
+  top 91        The flag is raised only in the sleeping lookup of a PutM
+                whose line is in a transaction. We have found no effect at
+                the pins and have no test for it.
+  top 95        A second start while busy performs the same access again
+                one cycle later. No register has a read side effect, and a
+                second SNAPSHOT takes both counters together again.
+  top 99        A recall for a core whose one-message queue is full and
+                popped in the same cycle waits one cycle in the capture
+                register. Nothing is lost, and the recall lane has no rate
+                of its own in the specification.
+  top 100       The synchronizer is clocked in every cycle of the register
+                reset, which the reset synchronizer stretches to two
+                ``clk_main`` edges, so it is cleared before release.
+  top 107       ``r_valid`` loads the stage-I start, which is low through
+                the sweep, so the first edge of the reset clears it.
+  slice 11      The inverted clock pin of one line buffer's beat-0 clock
+                gate stores the same value, because the buffer's write
+                data and enables come from registers and a beat is read
+                only once the whole line has landed.
+  slice 26      The read-mod flag of a GetM that recalls an owner is used
+                only with an L2 read, which that case never sends.
+  slice 108     ``prefer_fwd`` only decides whether a fill or a forward for
+                another request leaves first, an order that the interface
+                leaves free.
+  ============  ===========================================================
+
 * The bench cannot choose the way in which a line is placed. The ECC
   tests arm one way at a time and fill an empty set until the armed
-  write lands, and the single-error test relies on a set filling every
-  way. A design that never places a first line in some way still gets
-  the checks, but through another way.
+  write lands. The bit sweep injects each bit once per way and slice,
+  into an entry in S with one sharer, so a fault that shows only in
+  other states goes unseen.
 * The ECC syndrome is checked only for being nonzero, since the
   codeword layout is not part of the interface.
 * A register access cut by ``rst_reg_n`` is checked to be done at most
   once only through a write whose second copy would be invisible, so a
   doubled write goes unseen.
-* The order in which a slice picks among ready requests, and the
-  round-robin order of the crossbars, are not checked, because the
-  interface leaves the order between cores free. Only the contended
-  grant limit bounds them.
-* Each single-bit correction is reached in only a few bit positions of
-  each way, so a fault in the correction of one other bit goes unseen.
+* The oldest-first rule of the pending table is checked only with PutS
+  of uncached lines, and the crossbar rotation only on the acknowledge
+  lanes. The header, response and recall lane arbiters are bounded only
+  by the contended grant limit.
+* The read-slot rule is checked at the top for a fill behind a PutS of
+  an uncached line, at offsets 2 to 9. Other lookups that write nothing
+  (a poisoned miss, a sleeping lookup) are not tried.
+* The test-mode resets run without traffic, since the directory macros
+  are disabled in test mode.
 * Scan shift, four-state behaviour and gate-level timing are outside
   these benches.
 * The slice bench uses only home slice 0, and the top bench's tags are
   checked against the home slice but the index is only echoed.
 * Stale PutS from a core that never held the line are sent only in the
-  throughput tests and the ``putm`` run.
+  throughput tests, the ``putm`` run and the top ``stream`` and
+  ``review`` runs.
 * The slice bench sends bursts only in the order of their headers, the
   order that the top uses. A sender that put one core's burst ahead of an
   earlier header of another core is allowed by the interface but is
   never tried, because the slice could then wait on a burst whose header
   it cannot accept.
-* The slice cycle classes come from internal signals. A renamed signal
-  stops the top bench from building, and the observer cannot be bound
-  into a slice netlist.
+* The slice cycle classes, the slice lane figures, the issue order check
+  and the ``req_ready`` share of ``table_full`` come from internal
+  signals. They are built only with ``CCU_PROBES``, so the sign-off bench
+  and its mutant check do not have them, a renamed signal stops
+  ``make sim-top`` from building, and they cannot be bound into a slice
+  netlist.
 * ``table_full`` fills the held slice's table only with the two PutMs per
   core that it adds to the mix, and ``rsp_hold`` judges completions per
-  core, not each lane. Neither run varies which slice or core is held
+  core, not each lane. Neither case varies which slice or core is held
   beyond its two rounds.
 * The rate of ``workload`` is printed but not judged by the bench.
-* The sign-off bench check runs the test names listed in
-  ``designs/ccu_slice.json`` and ``designs/ccu_top.json``, which do not
-  include ``putm``, ``stale``, ``table_full`` and ``rsp_hold``.
 
 Scan shift and four-state checks
 --------------------------------

@@ -427,6 +427,24 @@ module ccu_top_tb;
     if (seen != kind) scoreboard.fail($sformatf("%s: core %0d result %0d, expected %0d (0 S, 1 M, 2 upgrade, 3 put, 4 error)", what, core, seen, kind));
   endtask
 
+  function automatic int result_count(int core);
+    case (core)
+      0: return g_core[0].u_core.result_line.size();
+      1: return g_core[1].u_core.result_line.size();
+      2: return g_core[2].u_core.result_line.size();
+      default: return g_core[3].u_core.result_line.size();
+    endcase
+  endfunction
+
+  function automatic logic [26:0] result_line_at(int core, int index);
+    case (core)
+      0: return g_core[0].u_core.result_line[index];
+      1: return g_core[1].u_core.result_line[index];
+      2: return g_core[2].u_core.result_line[index];
+      default: return g_core[3].u_core.result_line[index];
+    endcase
+  endfunction
+
   task automatic set_modes(int mode, int permille);
     for (int c = 0; c < 4; c++) begin
       `ON_CORE(c, mode = mode)
@@ -664,8 +682,9 @@ module ccu_top_tb;
   realtime reset_edge_time;
   always @(posedge clk_reg) reg_edge_time = $realtime;
   always @(rst_main_n or rst_reg_n) reset_edge_time = $realtime;
+  // The simulator may show a reset edge after the fall of cfg_ack that it causes, so a fall in main reset is let pass
   always @(cfg_ack or cfg_alarm) begin
-    if (started && rst_reg_n && $realtime != reg_edge_time && $realtime != reset_edge_time)
+    if (started && rst_reg_n && $realtime != reg_edge_time && $realtime != reset_edge_time && !(!rst_main_n && !cfg_ack))
       scoreboard.fail($sformatf("cfg_ack or cfg_alarm changed at %0t, away from any clk_reg edge", $realtime));
   end
 
@@ -725,6 +744,22 @@ module ccu_top_tb;
         settle();
         expect_result(core, 2, "upgrade");
         measure(core, slice, 1'b0, "upgrade");
+      end
+    end
+
+    // A PutS of an uncached line writes no way, so its W cycle must not hold back a lone header. Offset 1 meets
+    // its stage R, which does.
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int offset = 2; offset < 10; offset++) begin
+        int core;
+        core = (slice + 1) % 4;
+        plan(slice, OP_PUTS, line_at(slice, 30 + offset, 2));
+        pause(offset);
+        plan(core, OP_GETS, line_at(slice, 30 + offset, 3));
+        settle();
+        expect_result(core, 0, "fill behind a PutS");
+        measure(core, slice, 1'b1, $sformatf("fill %0d cycles behind a PutS that writes nothing", offset));
+        pause(12);
       end
     end
     $display("FIGURE grant_cycles %0d", worst_grant);
@@ -1190,6 +1225,38 @@ module ccu_top_tb;
         settle();
       end
     end
+
+    // acknowledges waiting at every slice leave in round robin
+    for (int c = 0; c < 4; c++) begin
+      int first;
+      first = result_count(c);
+      `ON_CORE(c, ack_ready_permille = 0)
+      for (int k = 0; k < 8; k++) plan(c, OP_PUTS, line_at(k % 4, 170 + k / 4, 20 + c));
+      pause(200);
+      `ON_CORE(c, ack_ready_permille = 1000)
+      settle();
+      ack_rotation(c, first);
+    end
+  endtask
+
+  // The first acknowledges may have entered the core's output stage while the others were still on their way, so
+  // the rule is judged from the fourth one, when every slice's are waiting.
+  task automatic ack_rotation(int core, int first);
+    logic [1:0] home [8];
+    for (int i = 0; i < 8; i++) begin
+      logic [26:0] line;
+      line = result_line_at(core, first + i);
+      home[i] = line[1:0];
+    end
+    for (int i = 3; i < 8; i++) begin
+      if (home[i] != home[i - 1]) continue;
+      for (int j = i + 1; j < 8; j++) begin
+        if (home[j] != home[i]) begin
+          scoreboard.fail($sformatf("core %0d takes two acknowledges of slice %0d in a row while slice %0d has one waiting", core, home[i], home[j]));
+          return;
+        end
+      end
+    end
   endtask
 
   // REVIEW CASES ON LINE BUFFERS
@@ -1282,6 +1349,26 @@ module ccu_top_tb;
     $display("slice 0: %0d lookups in %0d cycles with a full table", lookups_end[0] - lookups_start[0], cycles_end - cycles_start);
     if (rate < 0.46) scoreboard.fail($sformatf("%0.3f lookups per cycle with a full table", rate));
     settle(5000);
+
+    // Uncached lines never chain and every PutS is ready at once, so with the oldest ready entry taken first
+    // each core's acknowledges come back in its issue order.
+    for (int slice = 0; slice < 4; slice++) begin
+      int first [4];
+      for (int c = 0; c < 4; c++) begin
+        first[c] = result_count(c);
+        for (int k = 0; k < 24; k++) plan(c, OP_PUTS, line_at(slice, 100 + k, 60 + c));
+      end
+      settle();
+      for (int c = 0; c < 4; c++) begin
+        for (int k = 0; k < 24; k++) begin
+          if (result_line_at(c, first[c] + k) != line_at(slice, 100 + k, 60 + c)) begin
+            scoreboard.fail($sformatf("slice %0d: put acknowledge %0d of core %0d is for line %07h, expected its PutS %0d on %07h",
+                                      slice, k, c, result_line_at(c, first[c] + k), k, line_at(slice, 100 + k, 60 + c)));
+            break;
+          end
+        end
+      end
+    end
   endtask
 
   // REGISTER PORT
@@ -1424,6 +1511,32 @@ module ccu_top_tb;
       wait_sweep();
     end
     random_traffic(600, 400);
+    settle();
+
+    // With test_mode high the synchronizers pass rst_main_n straight through, and cfg_ack must still stay low
+    // in the reset. The directory macros are disabled in test mode, so no request is sent until a functional
+    // reset has swept them again.
+    test_mode = 1'b1;
+    pause(4);
+    for (int delay = 0; delay < 8; delay++) begin
+      fork
+        begin
+          logic [31:0] id;
+          u_host.access(1'b0, REG_ID, '0, id, ok, 200);
+          if (!ok || id != 32'h4343_5531) scoreboard.fail($sformatf("ID read cut by rst_main_n in test mode returns %08h", id));
+        end
+        begin
+          repeat (delay) @(posedge clk_reg);
+          main_reset(40);
+        end
+      join
+      pause(10);
+    end
+    test_mode = 1'b0;
+    pause(4);
+    main_reset(6);
+    wait_sweep();
+    for (int c = 0; c < 4; c++) plan(c, c % 2 == 0 ? OP_GETM : OP_GETS, line_at(c, 9, 4));
     settle();
   endtask
 
@@ -1620,6 +1733,37 @@ module ccu_top_tb;
     alarm_known = 1'b1;
     u_host.expect_word(REG_ALARM, 32'hF, 32'h0, "ALARM after clearing every slice");
     unmapped_sweep();
+    correction_sweep();
+  endtask
+
+  // A single error in every codeword bit of every way, on all slices at once. Each set is filled by four cores in
+  // S, so a bit left wrong by the correction loses the line, a sharer or the state, and the GetMs that follow
+  // then fail at the reference model or hang on a transient state.
+  task automatic correction_sweep();
+    logic [31:0] corrected [4];
+    for (int n = 0; n < 4; n++) u_host.read_word(slice_reg(n, 'h04), corrected[n]);
+    for (int position = 0; position < 32; position++) begin
+      for (int n = 0; n < 4; n++) u_host.write_word(slice_reg(n, 'h10), 32'h1 << position);
+      for (int way = 0; way < 4; way++) begin
+        int set;
+        set = (140 + 4 * position + way) % 256;
+        for (int n = 0; n < 4; n++) u_host.write_word(slice_reg(n, 'h14), {29'd0, 2'(way), 1'b1});
+        for (int n = 0; n < 4; n++) begin
+          for (int k = 0; k < 4; k++) plan(k, OP_GETS, line_at(n, set, 40 + k));
+        end
+        settle();
+        for (int n = 0; n < 4; n++) begin
+          for (int k = 0; k < 4; k++) plan((k + 1) % 4, OP_GETM, line_at(n, set, 40 + k));
+        end
+        settle();
+        if (scoreboard.errors != 0) begin
+          $display("correction sweep stops at codeword bit %0d, way %0d (set %0d)", position, way, set);
+          return;
+        end
+      end
+    end
+    for (int n = 0; n < 4; n++) u_host.expect_word(slice_reg(n, 'h04), 32'hFFFF_FFFF, corrected[n] + 128, "ECC_CORR after an upset in every bit and way");
+    for (int n = 0; n < 4; n++) u_host.write_word(slice_reg(n, 'h10), 32'h0);
   endtask
 
   // Unmapped addresses read 0 while the registers they could alias hold nonzero values
@@ -1694,7 +1838,7 @@ module ccu_top_tb;
 
   // WATCHDOG
   initial begin
-    #(period_ns * 80000);
+    #(period_ns * 300000);
     $display("BENCH FAIL watchdog at cycle %0d", cycle);
     $error("watchdog");
     $finish;
