@@ -21,64 +21,63 @@ four slices and the spine.
 
 ## Status
 
-The design is **not signed off**. The slice is: its sign-off run SO6
-on layout F6, built on the port budgets after the rebudget, ended with
-SIGNOFF PASS (29 checks), as SO5 had on F5 with the first budgets; SO7
-rebuilt F6 from the committed files on a new machine and gave the same
-figures and verdict. The top is routed to
-GDS and merged with the slice's GDS. Its last complete sign-off (ST4,
-layout TF4) passes DRC, LVS of its own cells, equivalence, crossings,
-routing, electrical, placement, grid and constraints. On the slice F6
-and after an ECO stage of diode rounds (TE1, run ST6, partial) the top
-passes antennas and hold but still misses setup by 0.47 ns and clock
-slew at the typical corner. The throughput run `workload` misses its
-limit (the eight open requests per core bound it near 2,190 even with no
-waiting, run W1), and the top's coverage, mutants, power and static drop
-cannot be judged while it fails. The port budgets were moved once by
-the flat slack (rebudget), the slice closed on the new set, and the
-tables before and after are in `runs/budget_table_before.rst` and
-`runs/budget_table_after.rst`. The top was not laid out again on the
-new set. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. After the first full pass the
+specification was amended for throughput: the request id is 4 bits and a
+core keeps sixteen requests open, every queue of the fabric is split by
+destination, PutM data reach a slice on a lane of their own, and the line
+buffers are released by the new rules. The RTL was changed to it and is
+frozen again at commit 0605c79. Benches, models, constraints and the
+sign-off configuration follow it. On the amended RTL:
+
+* The benches pass at both levels. The `workload` run gives 1,864
+  lookups per 1,000 cycles against the specification's 2,000 (824
+  before), which stays open after three well-founded attempts, and with
+  one slice's bank held the other slices keep none of their rate
+  (design review row A2).
+* The slice was laid out again. F7 missed setup by 0.041 ns at one
+  endpoint (SO8). F8 repairs setup at global route with a 0.1 ns margin,
+  and its whole sign-off SO9 ends with **SIGNOFF PASS** (29 checks), with
+  setup met by only 0.1 ps.
+* The top's own logic synthesizes to 57,105 cells against the plan's
+  first estimate of 12,000. The first floorplan's spine cannot hold it,
+  and the size bar of the sign-off's limits, which rests on that
+  estimate, is missed. The amended top has not been laid out.
+* The top's clock tree now has a script of its own, tried at the tree
+  stage on the frozen top (TC7), which matches the four slice clock pins
+  within 15 ps but still spreads the top's registers by 0.83 ns.
+
+The top's last layout and sign-off (ST4 to ST6, flat timing FL3) are of
+the frozen RTL before the amendment, commit cd69ccd, and are kept below
+for reference. Every miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slice input to grant, uncontended | 7 cycles | 7 | slice bench `+test=latency` |
-| core request to grant, uncontended | 13 cycles | 13 | top bench `+test=latency` |
-| four cores on one Modified line | 128 cycles | 121 | top bench `+test=contended` |
-| lookups per 1,000 cycles, spread addresses | at least 2,000 | 824 (open) | top bench `+test=workload` |
-| slice cells, estimate | 16,000 | 17,940 without buffers and ties, 3,301 flip-flops | synthesis of a8b83d7 |
-| top cells, estimate | 12,000 | 19,295 without buffers and ties (open) | synthesis of run T10 |
-| slice start utilization | 54 % | 59 % placed, 64 % routed | runs P13, F6 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run SO6 |
-| slice setup, slow corner, extracted | 0 ns | +0.021 ns | run SO6 |
-| slice hold, fast corner, extracted | 0 ns | +0.026 ns | run SO6 |
-| slice static drop | 2.0 % | 0.08 % (light traffic) | run SO6 |
-| slice DRC, LVS, antennas | clean | clean | run SO6 |
-| top global route | no overflow | 0 overflow | run TG4 |
-| top detailed route | no violation | 0 violations | run TD3 |
-| top setup, slow corner, extracted | 0 ns | -0.474 ns, 80 endpoints (open) | run ST6 |
-| top hold, fast corner, extracted | 0 ns | +0.008 ns | run ST6 |
-| top DRC and LVS | clean | clean | run ST4 |
-| top antennas | none | none | run ST6 (ECO TE1) |
-| top clock slew, typical corner | 150 ps | 318.6 ps at 37 pins (open) | run ST1 |
-| top static drop | 1.0 % | not judged while `workload` fails (open) | |
-| flat setup, slow corner | 0 ns | -0.651 ns (top's own paths) | run FL3 |
-| flat hold, fast corner | 0 ns | -0.168 ns | run FL3 |
+| slice input to grant, uncontended | 7 cycles | 7 | slice bench `+test=latency`, amended RTL |
+| core request to grant, uncontended | 13 cycles | 13 | top bench `+test=latency`, amended RTL |
+| four cores on one Modified line | 128 cycles | 118 | top bench `+test=contended`, amended RTL |
+| lookups per 1,000 cycles, spread addresses | at least 2,000 | 1,864 (open) | top bench `+test=workload`, run W2 |
+| other slices' rate with one slice held | 75 % | 0 % (open) | top bench `+test=stalls`, run W2 |
+| other cores' rate with one core's grants held | 80 % | 101.5 % | top bench `+test=stalls`, run W2 |
+| slice cells, estimate | 16,000 | 17,547 without buffers and ties, 3,257 flip-flops | synthesis of 0605c79 (F7) |
+| top cells, estimate | 12,000 | 57,105 without buffers and ties (open) | synthesis of 0605c79 |
+| slice start utilization | 54 % | 53.9 % at the floorplan, 64 % routed | runs F7, F8 |
+| slice outline | 1,068,400 um2 | 1,068,395 um2 | run SO9 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run SO9 |
+| slice setup, slow corner, extracted | 0 ns | +0.0001 ns | run SO9 |
+| slice hold, fast corner, extracted | 0 ns | +0.040 ns | run SO9 |
+| slice static drop | 2.0 % | 0.078 % (bench activity) | run SO9 |
+| slice DRC, LVS, antennas | clean | clean | run SO9 |
+| top setup, slow corner, extracted | 0 ns | -0.474 ns (frozen RTL, open) | run ST6 |
+| top hold, fast corner, extracted | 0 ns | +0.008 ns (frozen RTL) | run ST6 |
+| top DRC and LVS | clean | clean (frozen RTL) | run ST4 |
+| top clock slew, typical corner | 150 ps | 318.6 ps (frozen RTL, open) | run ST1 |
+| top static drop | 1.0 % | not judged: no layout of the amended top (open) | |
+| flat setup and hold | 0 ns | -0.651 ns and -0.168 ns (frozen RTL, open) | run FL3 |
 
-The bench figures come from commit cd69ccd (slice bench unchanged at
-a8b83d7 but for the added `table` run), the slice layout runs from the
-slice RTL of commit a8b83d7 and the top runs from the top RTL of commit
-cd69ccd. The top was placed and routed on the views of slice F1 (TF3)
-and finished again on the views and GDS of slice F5 (TF4), whose
-abstract is identical. The run records are under runs/.
-
-The RTL is frozen at commit a8b83d7. Later RTL changes need a reason
-from a report, a review or a failing test, and CI judges coverage from
-then on.
-
-The workload miss is explained in the run records: with
-`LINE_BUFFERS` = 2, the setting whose cell count comes nearest the
-estimate, a slice holds one PutM at a time.
+The bench figures come from the amended RTL of commit 0605c79 with the
+benches of this commit, and the runs are recorded in `runs/README.rst`.
+Later RTL changes need a reason from a report, a review or a failing
+test, and CI judges coverage and mutants.
 
 ## Layout of the repository
 
@@ -106,15 +105,15 @@ only) and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | **the test command**: lock, design, benches, coverage and mutants of both levels, the four-state reset checks and their bad case, the slice flow through placement, the floorplan and scan check (and its bad case), and early sign-off of the placed slice and the synthesized top |
+| `make ci` | **the test command**: lock, design, benches and coverage of both levels, mutants of the slice, the probed top bench, the four-state reset checks and their bad case, the slice flow through placement, the floorplan and scan check (and its bad case), and early sign-off of the placed slice and the synthesized top |
 | `make place-ccu_slice` | slice from RTL through placement |
-| `make gds-ccu_slice` | slice through clock tree, global and detailed route, fill, extraction and GDS (about 1 hour on eight threads) |
+| `make gds-ccu_slice` | slice through clock tree, global and detailed route, fill, extraction and GDS (about 10 to 60 minutes on eight threads, depending on the machine) |
 | `make eco-ccu_slice` | repair of the routed slice on its extracted wires (not in the chain, see run E1) |
 | `make views-ccu_slice`, `make abstract-ccu_slice` | the slice's LEF abstract and a Liberty view per corner, each corner in a session of its own |
 | `make place-ccu_top` | top from RTL through placement, with the slice's abstract |
 | `make gds-ccu_top`, `make views-ccu_top` | top through clock tree, routing, finish and the merged GDS; its abstract and a Liberty view per corner |
 | `make signoff` | both levels to GDS, the sign-off command on each and every check below (hours, outside CI) |
-| `make sim-slice`, `make sim-top` | the benches under Verilator |
+| `make sim-slice`, `make sim-top` | the benches under Verilator; `sim-top` adds the probes inside the top (issue order at the slices, slice-cycle classes) that the sign-off bench leaves out |
 | `make model` | the Murphi models (outside CI, about 8 minutes) |
 | `make check-floorplan-ccu_slice`, `make check-floorplan-ccu_top` | floorplan, pin, macro and scan targets on the placed slice and top |
 | `make scan-shift-ccu_slice`, `make scan-shift-ccu_top` | shift through every scan chain of the netlist |
