@@ -624,8 +624,9 @@ signals run in the spine on Metal2, Metal4 and TopMetal1.
 * The top's own logic synthesized to about 19,300 cells before the
   amendment. The amended top synthesizes to 57,105 cells (see Cell
   estimates), about 1.4 mm2 at 25 um2 a cell, against the spine's
-  1.7 mm2. The spine must therefore widen for the amended top, and the
-  top floorplan of this section has not yet been redone for it.
+  1.7 mm2. The spine must therefore widen for the amended top. Run T19
+  placed it on a 1,300 um spine at 67.7 %, too full, and about 1,950 um
+  would give the first top's 45 %. The die below is the first top's.
 
 The die follows from the slice outline:
 

@@ -8,7 +8,7 @@ set sdc_files {constraints/ccu_top_func.sdc}
 set max_transition 0.8              ;# ns, the flow's own slew target; the library allows 2.51 ns
 
 # FLOORPLAN
-set spine_target 650.0             ;# vertical tracks for the nets along the spine set it, not cell area
+set spine_target 1300.0            ;# the amended top's cells set it: 57,105 cells and their repair at about 45 %
 set channel_limit 50.0
 set edge_margin 10.0
 set macro_halo 4.0
