@@ -39,9 +39,10 @@ sign-off configuration follow it. On the amended RTL:
   and its whole sign-off SO9 ends with **SIGNOFF PASS** (29 checks), with
   setup met by only 0.1 ps.
 * The top's own logic synthesizes to 57,105 cells against the plan's
-  first estimate of 12,000. The first floorplan's spine cannot hold it,
-  and the size bar of the sign-off's limits, which rests on that
-  estimate, is missed. The amended top has not been laid out.
+  first estimate of 12,000, and the size bar of the sign-off's limits,
+  which rests on that estimate, is missed. It was placed once (T19) on a
+  spine widened to 1,300 um, where it fills 67.7 % and misses setup by
+  1.15 ns. It has not been routed.
 * The top's clock tree now has a script of its own, tried at the tree
   stage on the frozen top (TC7), which matches the four slice clock pins
   within 15 ps but still spreads the top's registers by 0.83 ns.
