@@ -1030,8 +1030,8 @@ module ccu_top_tb;
         if (n == stalled) continue;
         if (100.0 * held / reference < worst) worst = 100.0 * held / reference;
         if (held < KEEP_SLICE_RATE * reference)
-          $display($sformatf("slice %0d falls from %0.3f to %0.3f lookups per cycle while slice %0d is held full, below %0.0f %%",
-                                     n, reference, held, stalled, 100.0 * KEEP_SLICE_RATE));
+          $display("slice %0d falls from %0.3f to %0.3f lookups per cycle while slice %0d is held full, below %0.0f %%",
+                   n, reference, held, stalled, 100.0 * KEEP_SLICE_RATE);
       end
     end
     set_modes(0, 1000);
@@ -1099,8 +1099,8 @@ module ccu_top_tb;
         if (c == holder) continue;
         if (100.0 * held / reference < worst) worst = 100.0 * held / reference;
         if (held < KEEP_CORE_RATE * reference)
-          $display($sformatf("core %0d falls from %0.3f to %0.3f completions per cycle while core %0d refuses its grants, below %0.0f %%",
-                                     c, reference, held, holder, 100.0 * KEEP_CORE_RATE));
+          $display("core %0d falls from %0.3f to %0.3f completions per cycle while core %0d refuses its grants, below %0.0f %%",
+                   c, reference, held, holder, 100.0 * KEEP_CORE_RATE);
       end
     end
     set_modes(0, 1000);

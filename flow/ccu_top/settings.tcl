@@ -8,7 +8,7 @@ set sdc_files {constraints/ccu_top_func.sdc}
 set max_transition 0.8              ;# ns, the flow's own slew target; the library allows 2.51 ns
 
 # FLOORPLAN
-set spine_target 1300.0            ;# the amended top's cells set it: 57,105 cells and their repair at about 45 %
+set spine_target 1300.0            ;# the amended top's 57,105 cells fill 67.7 % of it (run T19), so it is still too narrow
 set channel_limit 50.0
 set edge_margin 10.0
 set macro_halo 4.0
