@@ -14,9 +14,10 @@ own Yosys and OpenROAD Tcl, driven by make.
 
 ![ccu_slice after detailed routing](runs/ccu_slice_route.png)
 
-The picture is the routed slice (run F6): the four SRAMs form a column
-over the west edge with their two pin channels, and every port is on
-the east edge. `runs/ccu_top_route.png` shows the routed top with its
+The picture is the routed slice of the amended RTL (run F8): the four
+SRAMs form a column over the west edge with their two pin channels, and
+every port is on the east edge. `runs/ccu_top_route.png` shows the
+routed top of the frozen RTL before the amendment (run TF4) with its
 four slices and the spine.
 
 ## Status
