@@ -160,20 +160,82 @@ Each core port splits its request pins into four header queues and four
 PutM data queues, one of each per slice. Every request leaves its header
 ({op, id, A[31:7]}) in the queue of its home slice. The four beats of a
 PutM go to that slice's data queue, so a header never waits behind data
-beats. A header queue holds four headers and a data queue five beats, one
-burst and the first beat of the next PutM.
+beats. A header queue holds five headers and a data queue six beats.
 
 Requests of one core to one slice keep their issue order, from the pins
 to the slice's ``req_`` port. Requests to different slices are
 independent, so a full slice holds only that core's requests for it.
 
-``req_ready`` is a flip-flop. Inside a PutM it needs one free slot in the
-PutM's data queue. Before a new request it needs a free slot in every
-header queue and in every data queue, because the request may go to any
-slice. The fifth data slot means that a burst waiting for its header to
-be accepted does not stop the pins by itself. The pins stop when one of
-the core's header queues holds four requests, or when a second PutM meets
-a full data queue of its slice.
+Pin ready
+~~~~~~~~~
+
+``req_ready`` is a flip-flop whose next value depends on registers only.
+When the pins were in its cone, the path ran from ``req_valid`` through
+the push and the counters of all eight queues, which lie beside their
+entries along the spine, and it missed setup by 1.1 ns after global
+route (TG7). The port therefore decides one beat ahead. It keeps its own
+copy of each queue's fill level, uses the crossbar's pop of the last
+cycle's offer (an AND of flip-flops) and counts the beats of the open
+PutM. A PutM ends on its fourth beat. ``req_last`` travels with the data
+but does not steer the split.
+
+While ``req_ready`` is high, a beat may be taken at the coming edge into
+any queue that the pins can reach, so that queue must have room for this
+beat and the next. Levels are counted in the current cycle, after the
+last cycle's pop and before this cycle's push.
+
+=============  =====================  ==========================================
+``req_ready``  beat due at the pins   the next ``req_ready`` needs
+=============  =====================  ==========================================
+low            a PutM beat            a free slot in the PutM's data queue
+low            a new request          a free slot in every header queue and at
+                                      most four beats in every data queue
+high           a new request          two free slots in every header queue and
+                                      at most four beats in every data queue
+high           second or third beat   at most four beats in the PutM's data
+                                      queue
+high           fourth beat            at most three beats in the PutM's data
+                                      queue, a free slot in every header queue
+                                      and at most four beats in every other
+                                      data queue
+=============  =====================  ==========================================
+
+A new request is taken only while every data queue holds at most one
+burst. Its first beat then always finds room, and a data queue never
+holds beats of more than two PutMs, which the order queues of the data
+lanes rely on. A burst that waits for its header to be accepted leaves
+four beats in its queue, so it does not stop the pins by itself.
+
+A header queue with four headers, or a PutM's data queue with five
+beats, lowers ``req_ready`` for one cycle only, because a cycle with
+``req_ready`` low takes no beat. The pins stop when a header queue is
+full, when a data queue holds more than one burst at a new request, or
+when a PutM's data queue is full.
+
+Deciding one beat ahead costs one slot in every queue, which is why each
+queue is one entry deeper than before. We compared three variants with
+``make sim-top`` (all twelve runs pass in each) and the top's synthesis.
+The depths are given as headers and beats per queue.
+
+==================================  ===========  ===========  ===========
+figure                              ready from   ready from   ready from
+                                    the pins,    registers,   registers,
+                                    4 and 5      4 and 5      5 and 6
+==================================  ===========  ===========  ===========
+``lookups_per_kcycle``              1,864        1,827        1,854
+``table_full_kept_rate_pct``        0.0          0.0          0.0
+``rsp_hold_kept_rate_pct``          101.5        98.9         101.6
+``grant_cycles``                    13           13           13
+``contended_grant_cycles``          118          118          118
+cells without buffers and ties      57,105       57,835       61,325
+flip-flops                          23,398       23,498       25,098
+==================================  ===========  ===========  ===========
+
+The deeper queues cost 1,600 flip-flops and 32 clock gates over the four
+core ports, and the level copies 96 flip-flops. In the synthesized
+netlist no path from a ``core0_req_`` pin reaches the ``core0_req_ready``
+flop (slow corner, no wires). The pin now ends at the push logic of each
+queue: the counters, the tail pointer and the entry clock gates.
 
 Crossbar arbitration
 --------------------

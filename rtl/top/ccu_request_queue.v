@@ -1,7 +1,7 @@
 // Request queues of one core port: a header queue and a PutM data queue for each slice.
 module ccu_request_queue #(
-  parameter HEADER_DEPTH = 4,
-  parameter DATA_DEPTH = 5
+  parameter HEADER_DEPTH = 5,
+  parameter DATA_DEPTH = 6
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -27,9 +27,14 @@ module ccu_request_queue #(
 );
 
   localparam [1:0] PUTM = 2'd3;
+  localparam       BURST = 4;
+  localparam       HEADER_BITS = $clog2(HEADER_DEPTH + 1);
+  localparam       DATA_BITS = $clog2(DATA_DEPTH + 1);
 
-  reg        in_putm;     // next beat continues a PutM
+  // A PutM ends on its fourth beat whatever in_last says, so the ready rule always knows what may come next.
+  reg  [1:0] putm_beats;  // beats of the open PutM taken so far
   reg  [1:0] putm_home;
+  wire       in_putm = putm_beats != 2'd0;
 
   // SPLIT
   // Every request leaves a header in its slice's queue. The beats of a PutM go to that slice's data queue,
@@ -44,6 +49,12 @@ module ccu_request_queue #(
   wire [3:0] header_full;
   wire [3:0] data_room;
   wire [3:0] data_full;
+  wire [3:0] header_one;  // a slot free in this cycle
+  wire [3:0] header_two;
+  wire [3:0] data_one;
+  wire [3:0] data_two;
+  wire [3:0] data_burst;  // at most one burst held
+  wire [3:0] data_short;  // room for the beat taken now within one burst
 
   genvar s;
   generate
@@ -81,30 +92,68 @@ module ccu_request_queue #(
         .out_data  (data_data[65*s +: 65]),
         .pop       (data_pop[s])
       );
+
+      // LEVELS
+      // The queues' own counts sit with their entries, far from the pins, so the port keeps its own copy of
+      // each for the ready flop.
+      reg  [HEADER_BITS-1:0] header_count;
+      reg  [DATA_BITS-1:0]   data_count;
+      wire [HEADER_BITS-1:0] header_level = header_count - {{(HEADER_BITS-1){1'b0}}, header_pop[s]};
+      wire [DATA_BITS-1:0]   data_level = data_count - {{(DATA_BITS-1){1'b0}}, data_pop[s]};
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          header_count <= {HEADER_BITS{1'b0}};
+          data_count <= {DATA_BITS{1'b0}};
+        end else begin
+          header_count <= header_level + {{(HEADER_BITS-1){1'b0}}, header_push[s]};
+          data_count <= data_level + {{(DATA_BITS-1){1'b0}}, data_push[s]};
+        end
+      end
+
+      assign header_one[s] = header_level < HEADER_DEPTH;
+      assign header_two[s] = header_level < HEADER_DEPTH - 1;
+      assign data_one[s] = data_level < DATA_DEPTH;
+      assign data_two[s] = data_level < DATA_DEPTH - 1;
+      assign data_burst[s] = data_level <= BURST && data_one[s];
+      assign data_short[s] = data_level < BURST && data_two[s];
     end
   endgenerate
 
   // PIN READY
-  // Inside a PutM the next beat needs one data slot of its slice. A new request can go to any slice, so
-  // every header queue needs a slot, and every data queue one slot for a possible PutM's first beat. A data
-  // queue holds a burst and one more beat, so a burst that waits for its header to be accepted never stops
-  // the pins by itself.
-  wire       putm_next = push ? data_beat && !in_last : in_putm;
-  wire [1:0] putm_home_next = push ? home : putm_home;
-  wire       ready_next = putm_next ? data_room[putm_home_next] : (&header_room && &data_room);
+  // The ready flop sees no pin, so its next value must hold whatever the pins do at this edge. A queue that
+  // may take a beat now needs room for that beat and the next. A new request needs a slot in every header
+  // queue and at most one burst in every data queue, so its first beat finds room and no data queue ever
+  // holds beats of three PutMs.
+  wire       last_due = putm_beats == 2'd3;
+  wire       new_next = &header_one && &data_burst;
+  reg        ready_next;
+
+  always @(*) begin
+    if (!in_ready)
+      ready_next = in_putm ? data_one[putm_home] : new_next;
+    else if (!in_putm)
+      ready_next = &header_two && &(data_burst & data_two);
+    else if (!last_due)
+      ready_next = data_two[putm_home];
+    else
+      ready_next = data_short[putm_home] && new_next;
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_putm <= 1'b0;
+      putm_beats <= 2'd0;
       putm_home <= 2'd0;
       in_ready <= 1'b0;
     end else begin
-      in_putm <= putm_next;
-      putm_home <= putm_home_next;
+      if (push && data_beat)
+        putm_beats <= putm_beats + 2'd1;
+      if (push && !in_putm)
+        putm_home <= in_addr[1:0];
       in_ready <= ready_next;
     end
   end
 
-  wire unused = &{1'b0, header_full, data_full};
+  wire unused = &{1'b0, header_full, data_full, header_room, data_room, in_last};
 
 endmodule
