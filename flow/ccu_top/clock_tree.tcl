@@ -169,8 +169,9 @@ foreach iterm $register_pins {
 puts "CTS $gates clock gates moved to their registers, $copies copies beside registers farther than $gate_reach um"
 
 # ROOT
-# clk_main enters at the north centre. The root buffer beside the pin feeds three branches, each through a head
-# buffer of its own beside the root, behind which delay cells can be added:
+# clk_main enters at the north centre. The root buffer beside the pin feeds three branches, each through a buffer
+# of its own beside the root. Behind it, every branch or band has a head buffer, in front of which delay cells can
+# be added:
 #  - the slice branch, a trunk down the spine to the centroid of the four slice clock pins and four arms of equal
 #    length from there, one tap beside each pin;
 #  - the gate branch, a tap at the centroid of the clock gates, below which the tree builder makes their tree;
@@ -181,11 +182,11 @@ foreach iterm [concat $slice_pins $register_pins] {
 set root_net [clock_cell $trunk_buffer clock_root $pin_x [expr {$pin_y - $root_offset}] $port_net]
 set root_y [expr {$pin_y - $root_offset}]
 
-proc branch_head {name x y} {
+proc branch_head {name x y parent} {
   set inst [odb::dbInst_create $::block [master $::trunk_buffer] clock_${name}_head]
   set net [odb::dbNet_create $::block clock_${name}_head_clk]
   $net setSigType CLOCK
-  [$inst findITerm A] connect $::root_net
+  [$inst findITerm A] connect $parent
   [$inst findITerm X] connect $net
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
@@ -204,7 +205,8 @@ foreach iterm $slice_pins {
   set branch_x [expr {$branch_x + $slice_pin_x / 4.0}]
   set branch_y [expr {$branch_y + $slice_pin_y / 4.0}]
 }
-set net [branch_head slice $pin_x [expr {$root_y - $delay_offset}]]
+set slice_net [clock_cell $trunk_buffer clock_slice_branch $pin_x [expr {$root_y - $delay_offset / 2}] $root_net]
+set net [branch_head slice $pin_x [expr {$root_y - $delay_offset}] $slice_net]
 set centre_net [clock_run clock_trunk $pin_x $root_y $branch_x $branch_y $trunk_step $net]
 set arm 0
 foreach iterm $slice_pins {
@@ -251,7 +253,13 @@ set band_height [expr {([tcl::mathfunc::max {*}$sink_ys] - $band_low) / $tap_ban
 set tap_nets {}
 set branch_flops {}
 set gate_band {}
+
+# The gate and flop bands hang on a branch buffer of their kind, since with every band's head on the root
+# buffer it drove nine loads against the kit's fanout limit of 8 (run ST7).
 foreach {kind iterms} [list gate $gate_pins flop $flop_pins] {
+  set side [expr {$kind eq "gate" ? -1 : 1}]
+  set kind_net [clock_cell $trunk_buffer clock_${kind}_branch [expr {$pin_x + $side * $delay_offset}] \
+    [expr {$root_y - $delay_offset / 2}] $root_net]
   for {set band 0} {$band < $tap_bands} {incr band} {
     set members {}
     foreach iterm $iterms {
@@ -262,8 +270,8 @@ foreach {kind iterms} [list gate $gate_pins flop $flop_pins] {
     if {![llength $members]} continue
     set name $kind$band
     lassign [centroid $members] tap_x tap_y
-    set offset [expr {($kind eq "gate" ? -1 : 1) * $delay_offset * ($band + 2)}]
-    set net [branch_head $name [expr {$pin_x + $offset}] $root_y]
+    set offset [expr {$side * $delay_offset * ($band + 2)}]
+    set net [branch_head $name [expr {$pin_x + $offset}] $root_y $kind_net]
     set net [clock_run clock_$name $pin_x $root_y $tap_x $tap_y $trunk_step $net]
     set tap_net [clock_cell $tap_buffer clock_${name}_tap $tap_x $tap_y $net]
     set flops {}

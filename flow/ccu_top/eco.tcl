@@ -109,6 +109,31 @@ report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 
+# ELECTRICAL
+# Without repair_design, a driver that the routed wires put over its capacitance or slew limit would stay there
+# (an output port buffer at 301 fF against 300 fF in run ST7). Each such driver takes the next drive strength of
+# its family, up to three steps.
+for {set step 0} {$step < 3} {incr step} {
+  report_check_types -max_slew -max_capacitance -violators > $stage_dir/9_eco_electrical.rpt
+  set file [open $stage_dir/9_eco_electrical.rpt]
+  set sized 0
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> name pin]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^(sg13g2_\w+)_(\d+)$} [[$inst getMaster] getName] -> family drive]} continue
+    foreach stronger {2 4 8 16} {
+      if {$stronger > $drive && [[ord::get_db] findMaster ${family}_$stronger] ne "NULL"} {
+        replace_cell $name ${family}_$stronger
+        incr sized
+        break
+      }
+    }
+  }
+  close $file
+  puts "ECO electrical round $step: $sized drivers sized up"
+  if {!$sized} break
+}
+
 # PLACEMENT OF THE CHANGES
 # Every cell that kept its master is locked while the new and resized cells are legalized, so no routed cell moves.
 set locked {}

@@ -68,6 +68,50 @@ if {![llength $held]} {
   error "no send register found at the slice pins"
 }
 
+# LANE CONTROL
+# A lane register's loaded flags, its arbiter and the pop of the core queue that the arbiter picked form one
+# cycle, which also carries the next pick back to the lane register. Left to wirelength, these flops spread
+# across the north end, and the worst reply path crossed the spine four times (run TF6). They are held in a
+# block at the north centre of the spine during global placement, between the core ports and the send registers.
+set anchored 0
+if {[llength $lane_control]} {
+  set west_edge 0
+  set east_edge [$die xMax]
+  foreach inst $slices {
+    set box [$inst getBBox]
+    if {[$box xMax] < [$die xMax] / 2} {
+      set west_edge [expr {max($west_edge, [$box xMax])}]
+    } else {
+      set east_edge [expr {min($east_edge, [$box xMin])}]
+    }
+  }
+  set anchor_x [expr {($west_edge + $east_edge) / 2 - $lane_control_columns * $lane_control_pitch * $dbu / 2}]
+  set anchor_y [expr {[[$block getCoreArea] yMax] - $lane_control_depth * $dbu}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set name [$inst getName]
+    set match 0
+    foreach pattern $lane_control {
+      if {[string match $pattern $name]} {
+        set match 1
+        break
+      }
+    }
+    if {!$match} continue
+    set x [expr {int($anchor_x + ($anchored % $lane_control_columns) * $lane_control_pitch * $dbu)}]
+    set y [expr {int($anchor_y - ($anchored / $lane_control_columns) * $row_height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr anchored
+  }
+  if {!$anchored} {
+    error "no lane control flop matches $lane_control"
+  }
+}
+puts "PLACE $anchored lane control flops held at the north centre"
+
 # GLOBAL PLACEMENT
 # A first pass without the pins gives the cells positions, the pins are then assigned against them within
 # their edge sections, and the second pass places with the pins in their final slots.
@@ -93,6 +137,73 @@ buffer_ports
 foreach name {scan_en test_mode} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm $name] getNet] getName] -buffer_name ${name}_port_buffer
 }
+
+# HIGH-FANOUT NETS
+# The reset and scan enable nets reach every flip-flop. repair_design buffers such a net one repeater at a time and
+# estimates the whole net again after each, which kept it busy for over an hour on this top (run T20). Each of
+# these nets first gets a tree by position: its loads are halved across the longer side of their box until a group
+# fits the kit's fanout limit, and a buffer at the centroid of each group drives it. The buffers then become the
+# loads of the next level, up to the driver.
+proc split_loads {loads} {
+  global fanout_limit
+  if {[llength $loads] <= $fanout_limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+
+set buffer_master [[ord::get_db] findMaster $fanout_buffer]
+set tree_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set loads {}
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getInst] isBlock] && [string match clk* [[$iterm getMTerm] getName]]} {
+      set clocked 1
+      break
+    }
+    lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
+  }
+  if {$clocked || [llength $loads] <= $fanout_tree_loads} continue
+  set name [$net getName]
+  set level 0
+  while {[llength $loads] > $fanout_limit} {
+    incr level
+    set next {}
+    foreach group [split_loads $loads] {
+      set buffer [odb::dbInst_create $block $buffer_master fanout_[incr tree_buffers]]
+      set branch [odb::dbNet_create $block fanout_net_$tree_buffers]
+      set x 0
+      set y 0
+      foreach load $group {
+        lassign $load load_x load_y iterm
+        $iterm disconnect
+        $iterm connect $branch
+        incr x $load_x
+        incr y $load_y
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm X] connect $branch
+      [$buffer findITerm A] connect $net
+      lappend next [list $x $y [$buffer findITerm A]]
+    }
+    set loads $next
+  }
+  puts "PLACE $name: tree of $level levels"
+}
+puts "PLACE $tree_buffers buffers in the trees of high-fanout nets"
+
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 global_connect
 

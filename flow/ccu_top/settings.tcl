@@ -22,6 +22,13 @@ set max_wire_length 500.0           ;# um, for the electrical repair
 set send_inset {60.0 200.0}        ;# um into the spine from a north and a south slice's pin edge
 set send_columns 4
 set send_column_pitch 30.0
+set lane_control {}                 ;# flop name patterns held at the north centre during global placement
+set lane_control_depth 120.0       ;# um below the core's north edge
+set lane_control_columns 8
+set lane_control_pitch 12.0
+set fanout_tree_loads 200          ;# loads above which a net gets its buffer tree before repair
+set fanout_limit 8                 ;# the kit's fanout limit
+set fanout_buffer sg13g2_buf_4
 set scan_stripe 50.0               ;# band height of the serpentine that orders each chain
 set sync_first_stage {*.stage1*}
 
