@@ -28,6 +28,13 @@ lef = "$stage/slice_views/ccu_slice.lef"
 gds = "$slice/6_final.gds"
 lib = { slow = "$stage/slice_views/ccu_slice_slow_1p08V_125C.lib", typical = "$stage/slice_views/ccu_slice_typ_1p20V_25C.lib", fast = "$stage/slice_views/ccu_slice_fast_1p32V_m40C.lib" }
 
+# DRC
+# The kit's main rules run in full. Its further rules are left out, as the release bar leaves them out above 10,000
+# cells: on the merged top of 3.66 x 2.60 mm, one of their deck runs had not ended after 75 minutes on
+# one thread (run ST7), while the other five ended clean.
+[decks]
+extra_rules = false
+
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"

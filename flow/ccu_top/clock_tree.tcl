@@ -472,6 +472,51 @@ for {set round 0} {$round < $delay_limit} {incr round} {
   set arrivals [branch_arrivals]
 }
 
+# SEND REGISTER SKEW
+# The registers that drive the slices' request, data and reply pins end the lanes' arbitration loop, which crosses
+# the spine twice, while their paths to the slice pins had 3.1 ns or more to spare (run TF6, slow corner). They are
+# clocked send_clock_lead later than their band: delay cells go in front of each clock gate whose registers all
+# drive slice pins, and in front of each such register on an ungated branch.
+set send_registers {}
+foreach slice [$block getInsts] {
+  if {![[$slice getMaster] isBlock]} continue
+  foreach iterm [$slice getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[lindex [split [[$iterm getMTerm] getName] _] 0] ni {req wdat rpl}} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [[[$other getInst] getMaster] isSequential]} {
+        dict set send_registers [[$other getInst] getName] 1
+      }
+    }
+  }
+}
+set skewed 0
+set lead_cells [expr {max(1, round($send_clock_lead / $coarse_delay))}]
+dict for {gate names} $gate_registers {
+  set all 1
+  foreach name $names {
+    if {![dict exists $send_registers [lindex [split $name /] 0]]} {
+      set all 0
+      break
+    }
+  }
+  if {!$all} continue
+  for {set count 0} {$count < $lead_cells} {incr count} {
+    delay_in_front [$gate findITerm CLK] $coarse_cell
+  }
+  incr skewed
+}
+foreach name $free_flops {
+  set inst [lindex [split $name /] 0]
+  if {![dict exists $send_registers $inst]} continue
+  for {set count 0} {$count < $lead_cells} {incr count} {
+    delay_in_front [[$block findInst $inst] findITerm CLK] $coarse_cell
+  }
+  incr skewed
+}
+puts "CTS [dict size $send_registers] send registers, $skewed gates and registers clocked $lead_cells coarse cells later"
+detailed_placement
+
 # FIXED TREE
 # The delay cells are weak, so a move of 25 to 50 um by a later legalization adds up to 0.3 ns to a branch that
 # was measured as balanced. Every buffer, delay cell and gate of the tree is fixed where the balance measured it.
