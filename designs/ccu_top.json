@@ -82,7 +82,8 @@
    "+test=review",
    "+test=buffers",
    "+test=stream",
-   "+test=stalls"
+   "+test=stalls",
+   "+test=putm_queue"
   ]
  },
  "spec": "doc/plan.rst",

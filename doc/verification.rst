@@ -271,10 +271,11 @@ figure                                measurement
 ``slice_cycles_sweep_pct``            every other cycle (the reset sweep)
 ====================================  ===============================================
 
-Two runs print figures of their own: ``putm_stream_lookups_per_cycle``
-(slice ``putm``), and ``table_full_kept_rate_pct`` and
-``rsp_hold_kept_rate_pct`` (top ``stalls``). They are described with
-their runs.
+Three runs print figures of their own: ``putm_stream_lookups_per_cycle``
+(slice ``putm``), ``table_full_kept_rate_pct`` and
+``rsp_hold_kept_rate_pct`` (top ``stalls``), and three ``putm_queue_``
+figures (top ``putm_queue``, ``CCU_PROBES`` builds only). They are
+described with their runs.
 
 Slice runs
 ----------
@@ -406,6 +407,11 @@ run              contents                                                    cas
                  turn, every core sends 24 PutS of uncached lines, and each
                  core's put acknowledges must come back in its issue order
 ``stalls``       the ``table_full`` case, then the ``rsp_hold`` case         A2, A6
+``putm_queue``   on slices 0 and 2 in turn, every core takes six lines in M  A2
+                 and sends their PutMs back to back, with a GetS to the
+                 next slice after every second one, while the bank takes
+                 about one write beat in four. Other cores then read the
+                 lines back
 ===============  ==========================================================  ============
 
 The ``stalls`` run holds the two cases below.
@@ -473,6 +479,74 @@ other cores are allowed only the noise, and the limit is 80 %.
 lowest kept share over both rounds. The rate of a slice is its LOOKUPS
 over the snapshot window, and the rate of a core is its grants and put
 acknowledges per cycle.
+
+One-burst rule
+~~~~~~~~~~~~~~
+
+``putm_queue`` is aimed at the rule that a core port takes a new request
+only while every data queue holds at most one burst (Top
+micro-architecture, section Pin ready). Probes inside each
+``ccu_request_queue`` work out the port's next ``req_ready`` twice from
+the probed levels, once with the rule and once with a free slot in its
+place. The bench also numbers the PutMs in each data queue as the
+queue's own count sees them. The run fails when no data queue held
+beats of two PutMs, and it prints the figures below. Every other probed
+run prints the same counts on a line of its own.
+
+==============================  ==================================================
+figure                          measurement
+==============================  ==================================================
+``putm_queue_rule_cycles``      cycles in which the rule alone decided a port's
+                                next ``req_ready``
+``putm_queue_rule_refusals``    of those, cycles followed by a new request that
+                                waits at the pins with ``req_ready`` low
+``putm_queue_most_putms``       most PutMs with beats in one data queue after any
+                                edge
+==============================  ==================================================
+
+The rule never decides in the top. In each ready case the port takes a
+PutM's fourth beat only if, one cycle before, it saw at most two beats of
+other PutMs in that data queue. The burst ahead has then passed its
+first beat, which is the only one that waits in the send register for a
+line buffer, and it drains one beat per cycle, because the slice holds
+``wdat_ready`` high from the buffer grant to the last beat. It has left
+the queue before the next request is decided, so every data queue then
+holds one burst at most. In the ready case of a new request taken while
+``req_ready`` is high, the two free slots asked for already mean at most
+four beats.
+
+We ran the bench on the branch RTL and on three copies made in the
+build folder: the rule replaced by a free slot (``&data_one`` for
+``&data_burst`` in ``new_next`` and in the ready case of a new request),
+a request crossbar whose data lanes offer a beat only in every other
+cycle, and both changes together.
+
+============================  ======  =======  =====  ==========  ===================================
+RTL                           rule    refused  taken  most PutMs  other twelve top runs
+                              cycles
+============================  ======  =======  =====  ==========  ===================================
+branch (cc7549f)              0       0        0      2           pass, rule cycles 0 in every run
+rule removed                  0       0        0      2           pass, rule cycles 0 in every run
+lanes pausing                 80      80       0      2           pass, rule cycles in seven runs
+lanes pausing, rule removed   40      0        40     3           pass, three PutMs in one data queue
+                                                                  in ``random``, ``buffers`` and
+                                                                  ``stalls``
+============================  ======  =======  =====  ==========  ===================================
+
+The first four columns are those of ``putm_queue``, and ``taken`` counts
+the new requests taken where the rule would have refused them. On the
+branch RTL, ``random``, ``reset_main`` and ``reset_reg`` also gave 0
+rule cycles with seeds 2 to 9. With the lanes pausing and the rule
+removed, ``putm_queue``, ``random``, ``buffers``, ``stalls`` and
+``workload`` pass with seeds 2 to 9, and a probe added to that copy of
+the bench found no order queue of the data lanes with more than eight
+entries (eight in ``putm_queue``). A slice
+accepts a PutM header only into a free table entry, and the entry lives
+until after the burst's last beat has arrived, longer than the PutM's
+place in the order queue. The order queue is therefore bounded by the
+table's eight entries, whatever the data queues hold, and it does not
+need the rule either. With the lanes pausing the rule costs rate, since
+``table_full_kept_rate_pct`` rises from 0.0 to 25.3 without it.
 
 Running
 -------
@@ -571,7 +645,13 @@ latency behind a PutM, A5    a new header starts a lookup only with an empty    
 response lane, A6            Get credits raised from two to four                ``rsp_hold``: other cores fall to 0
                                                                                 completions per cycle
 response lane, A6            the top RTL of 18:05, before the Get credits       ``rsp_hold``: every core falls to 0
+data queues reached (top)    bench copy whose ``putm_queue`` plans PutS in      ``putm_queue``, cycle 1503: no data
+                             place of its PutMs, which the cores skip           queue held beats of two PutMs
+data queue numbering (top)   bench copy that drops every push into data queue   ``putm_queue``, cycle 428: core 0 data
+                             0 from its numbering                               queue 0 pops a beat it does not hold
 ===========================  =================================================  ========================================
+
+The two data queue rows changed a copy of the bench, not of the RTL.
 
 The checks added for the sign-off mutants were run on the sign-off build
 (without ``CCU_PROBES``) of an RTL copy carrying the mutant, made by hand
@@ -699,9 +779,9 @@ What is not covered
   earlier header of another core is allowed by the interface but is
   never tried, because the slice could then wait on a burst whose header
   it cannot accept.
-* The slice cycle classes, the slice lane figures, the issue order check
-  and the ``req_ready`` share of ``table_full`` come from internal
-  signals. They are built only with ``CCU_PROBES``, so the sign-off bench
+* The slice cycle classes, the slice lane figures, the issue order check,
+  the ``req_ready`` share of ``table_full`` and the ``putm_queue``
+  figures and checks come from internal signals. They are built only with ``CCU_PROBES``, so the sign-off bench
   and its mutant check do not have them, a renamed signal stops
   ``make sim-top`` from building, and they cannot be bound into a slice
   netlist.
@@ -710,6 +790,8 @@ What is not covered
   core, not each lane. Neither case varies which slice or core is held
   beyond its two rounds.
 * The rate of ``workload`` is printed but not judged by the bench.
+* The one-burst rule of the core ports never decides in the top, so no
+  run tells the branch RTL from a copy without it (One-burst rule).
 
 Scan shift and four-state checks
 --------------------------------

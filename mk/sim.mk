@@ -20,7 +20,7 @@ ccu_slice_RUNS := latency bypass handover buffers evict ecc sweep random regs mi
 ccu_top_SIM_RTL := $(ccu_slice_SIM_RTL) $(sort $(wildcard rtl/top/*.v))
 ccu_top_BENCH := $(BENCH_COMMON) tb/ccu_reg_host.sv tb/ccu_top_tb.sv
 ccu_top_DEFINES := -DCCU_PROBES                 # the slice port probes and cycle observer
-ccu_top_RUNS := workload latency contended reset_main reset_reg ecc regs random review buffers stream stalls
+ccu_top_RUNS := workload latency contended reset_main reset_reg ecc regs random review buffers stream stalls putm_queue
 
 .SECONDEXPANSION:
 .PHONY: sim-slice sim-top FORCE

@@ -558,6 +558,110 @@ module ccu_top_tb;
   end
 `endif
 
+  // CORE PORT PROBES
+  // The ready rule of each request queue is not visible at the pins, so these are built with CCU_PROBES only
+  logic [3:0] port_ready;
+  logic [3:0] port_putm;
+  logic [3:0] port_last_due;
+  logic [3:0] port_push;
+  logic [1:0] port_home [4];
+  logic [3:0] port_header_one [4];
+  logic [3:0] port_header_two [4];
+  logic [3:0] port_data_one [4];
+  logic [3:0] port_data_two [4];
+  logic [3:0] port_data_burst [4];
+  logic [3:0] port_data_short [4];
+  logic [3:0] port_data_push [4];
+  logic [3:0] port_data_pop [4];
+
+  `define PROBE_PORT(n) \
+    assign port_ready[n] = dut.u_core``n.u_request.in_ready; \
+    assign port_putm[n] = dut.u_core``n.u_request.in_putm; \
+    assign port_last_due[n] = dut.u_core``n.u_request.last_due; \
+    assign port_push[n] = dut.u_core``n.u_request.push; \
+    assign port_home[n] = dut.u_core``n.u_request.putm_home; \
+    assign port_header_one[n] = dut.u_core``n.u_request.header_one; \
+    assign port_header_two[n] = dut.u_core``n.u_request.header_two; \
+    assign port_data_one[n] = dut.u_core``n.u_request.data_one; \
+    assign port_data_two[n] = dut.u_core``n.u_request.data_two; \
+    assign port_data_burst[n] = dut.u_core``n.u_request.data_burst; \
+    assign port_data_short[n] = dut.u_core``n.u_request.data_short; \
+    assign port_data_push[n] = dut.u_core``n.u_request.data_push; \
+    assign port_data_pop[n] = dut.u_core``n.u_request.data_pop;
+
+`ifdef CCU_PROBES
+  `PROBE_PORT(0)
+  `PROBE_PORT(1)
+  `PROBE_PORT(2)
+  `PROBE_PORT(3)
+`else
+  initial begin
+    port_ready = '0;
+    port_putm = '0;
+    port_last_due = '0;
+    port_push = '0;
+    port_home = '{default: '0};
+    port_header_one = '{default: '0};
+    port_header_two = '{default: '0};
+    port_data_one = '{default: '0};
+    port_data_two = '{default: '0};
+    port_data_burst = '{default: '0};
+    port_data_short = '{default: '0};
+    port_data_push = '{default: '0};
+    port_data_pop = '{default: '0};
+  end
+`endif
+
+  // ONE-BURST RULE OF THE CORE PORTS
+  // Each port's next req_ready is worked out twice, with the rule and with a free slot in its place, to count the
+  // cycles in which the rule alone decides. The PutMs in each data queue are numbered as the queue's own count sees them.
+  longint unsigned rule_cycles = 0;          // the rule alone decided a port's next req_ready
+  longint unsigned rule_refusals = 0;        // a new request then waited at the pins
+  longint unsigned rule_passes = 0;          // a new request was then taken
+  int most_putms = 0;
+  bit [3:0] rule_decided = '0;
+  int queue_putm [4][4][$];                  // PutM number of every beat in each data queue
+  int putm_count [4] = '{default: 0};
+
+  function automatic bit ready_with(int core, logic [3:0] data_new);
+    bit new_next;
+    new_next = &port_header_one[core] && &data_new;
+    if (!port_ready[core]) return port_putm[core] ? port_data_one[core][port_home[core]] : new_next;
+    if (!port_putm[core]) return &port_header_two[core] && &(data_new & port_data_two[core]);
+    if (!port_last_due[core]) return port_data_two[core][port_home[core]];
+    return port_data_short[core][port_home[core]] && new_next;
+  endfunction
+
+  always @(posedge clk_main) begin
+    for (int c = 0; c < 4; c++) begin
+      if (!rst_main_n) begin
+        rule_decided[c] = 1'b0;
+        for (int n = 0; n < 4; n++) queue_putm[c][n].delete();
+      end else begin
+        if (rule_decided[c] && core_req_valid[c] && !port_putm[c]) begin
+          if (core_req_ready[c]) rule_passes++;
+          else rule_refusals++;
+        end
+        rule_decided[c] = ready_with(c, port_data_one[c]) && !ready_with(c, port_data_burst[c]);
+        if (rule_decided[c]) rule_cycles++;
+
+        // PutMs by number in each data queue
+        if (port_push[c] && !port_putm[c]) putm_count[c]++;
+        for (int n = 0; n < 4; n++) begin
+          int putms;
+          if (port_data_pop[c][n]) begin
+            if (queue_putm[c][n].size() == 0) scoreboard.fail($sformatf("core %0d: data queue %0d pops a beat it does not hold", c, n));
+            else void'(queue_putm[c][n].pop_front());
+          end
+          if (port_data_push[c][n]) queue_putm[c][n].push_back(putm_count[c]);
+          putms = 0;
+          foreach (queue_putm[c][n][i]) if (i == 0 || queue_putm[c][n][i] != queue_putm[c][n][i - 1]) putms++;
+          if (putms > most_putms) most_putms = putms;
+        end
+      end
+    end
+  end
+
   // SLICE CYCLE CLASSES
   localparam int CLASSES = 7;
   string class_name [CLASSES] = '{"lookup", "after_lookup", "write_parity", "putm_buffer", "table_full", "no_request", "sweep"};
@@ -1437,6 +1541,40 @@ module ccu_top_tb;
     end
   endtask
 
+  // PUTM BURSTS BEHIND A SLOW DATA LANE
+  // The bank takes about one write beat in four, so the line buffers free slowly and a data queue holds a whole burst
+  // behind the one that drains. The lane takes a started burst without a gap, so the one-burst rule never decides in
+  // the top, and the run judges only that one queue held beats of two PutMs.
+  task automatic test_putm_queue();
+    for (int round = 0; round < 2; round++) begin
+      int slice;
+      slice = 2 * round;
+      for (int c = 0; c < 4; c++) begin
+        for (int k = 0; k < 6; k++) plan(c, OP_GETM, line_at(slice, 180 + 8 * c + k, 12));
+      end
+      settle();
+      `ON_BANK(slice, ready_permille = 250)
+      for (int c = 0; c < 4; c++) begin
+        for (int k = 0; k < 6; k++) begin
+          plan(c, OP_PUTM, line_at(slice, 180 + 8 * c + k, 12));
+          if (k % 2 == 1) plan(c, OP_GETS, line_at(slice + 1, 180 + 8 * c + k, 12));
+        end
+      end
+      settle();
+      `ON_BANK(slice, ready_permille = 1000)
+      for (int c = 0; c < 4; c++) begin
+        for (int k = 0; k < 6; k++) plan((c + 1) % 4, OP_GETS, line_at(slice, 180 + 8 * c + k, 12));
+      end
+      settle();
+    end
+`ifdef CCU_PROBES
+    $display("FIGURE putm_queue_rule_cycles %0d", rule_cycles);
+    $display("FIGURE putm_queue_rule_refusals %0d", rule_refusals);
+    $display("FIGURE putm_queue_most_putms %0d", most_putms);
+    if (most_putms < 2) scoreboard.fail("no data queue held beats of two PutMs, so the run missed its case");
+`endif
+  endtask
+
   // REGISTER PORT
   task automatic test_regs();
     logic [31:0] value;
@@ -1907,6 +2045,7 @@ module ccu_top_tb;
       "review": test_review();
       "buffers": test_buffers();
       "stream": test_stream();
+      "putm_queue": test_putm_queue();
       "stalls": begin
         test_table_full();
         test_rsp_hold();
@@ -1919,6 +2058,8 @@ module ccu_top_tb;
              scoreboard.requests, scoreboard.grants, scoreboard.acks, scoreboard.recalls, scoreboard.l2_writes, u_host.accesses);
 `ifdef CCU_PROBES
     $display("issue order: %0d headers and %0d bursts checked at the slices", headers_checked, bursts_checked);
+    $display("- one-burst rule: decided %0d readies, %0d new requests refused and %0d taken, at most %0d PutMs in a data queue",
+             rule_cycles, rule_refusals, rule_passes, most_putms);
     if (scoreboard.requests != 0 && headers_checked == 0) scoreboard.fail("no header was seen at the slice ports, so the issue order went unchecked");
 `endif
     if (scoreboard.errors == 0) $display("BENCH PASS");
