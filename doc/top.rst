@@ -201,10 +201,13 @@ high           fourth beat            at most three beats in the PutM's data
 =============  =====================  ==========================================
 
 A new request is taken only while every data queue holds at most one
-burst. Its first beat then always finds room, and a data queue never
-holds beats of more than two PutMs, which the order queues of the data
-lanes rely on. A burst that waits for its header to be accepted leaves
-four beats in its queue, so it does not stop the pins by itself.
+burst, so its first beat always finds room. In this design the rule
+never decides: a burst ahead of a fourth beat that the port took is
+already past its first beat and drains one beat a cycle, because the
+slice holds ``wdat_ready`` high from the line buffer grant to the last
+beat (run ``putm_queue``, verification notes, "One-burst rule"). A
+burst that waits for its header to be accepted leaves four beats in its
+queue, so it does not stop the pins by itself.
 
 A header queue with four headers, or a PutM's data queue with five
 beats, lowers ``req_ready`` for one cycle only, because a cycle with
@@ -274,8 +277,9 @@ and reports an accepted PutM when the register reloads. The crossbar
 writes {core, id} into an eight-entry order queue per slice and serves
 bursts in that order, one whole burst at a time. Every burst on a data
 lane therefore belongs to a header that is already in the slice, and it
-can always be taken once a line buffer is free. A core holds at most two
-PutMs per slice in its data queue, so the order queue never fills. A
+can always be taken once a line buffer is free. The order queue never
+fills, because a slice takes a PutM header only into a free entry of
+its eight-entry pending table and keeps that entry past the last beat. A
 burst reaches the slice pins three cycles after its header was accepted.
 
 Reply lanes

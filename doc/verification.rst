@@ -515,7 +515,7 @@ holds one burst at most. In the ready case of a new request taken while
 ``req_ready`` is high, the two free slots asked for already mean at most
 four beats.
 
-We ran the bench on the branch RTL and on three copies made in the
+We ran the bench on the design RTL and on three copies made in the
 build folder: the rule replaced by a free slot (``&data_one`` for
 ``&data_burst`` in ``new_next`` and in the ready case of a new request),
 a request crossbar whose data lanes offer a beat only in every other
@@ -525,7 +525,7 @@ cycle, and both changes together.
 RTL                           rule    refused  taken  most PutMs  other twelve top runs
                               cycles
 ============================  ======  =======  =====  ==========  ===================================
-branch (cc7549f)              0       0        0      2           pass, rule cycles 0 in every run
+design RTL (cc7549f)          0       0        0      2           pass, rule cycles 0 in every run
 rule removed                  0       0        0      2           pass, rule cycles 0 in every run
 lanes pausing                 80      80       0      2           pass, rule cycles in seven runs
 lanes pausing, rule removed   40      0        40     3           pass, three PutMs in one data queue
@@ -535,7 +535,7 @@ lanes pausing, rule removed   40      0        40     3           pass, three Pu
 
 The first four columns are those of ``putm_queue``, and ``taken`` counts
 the new requests taken where the rule would have refused them. On the
-branch RTL, ``random``, ``reset_main`` and ``reset_reg`` also gave 0
+design RTL, ``random``, ``reset_main`` and ``reset_reg`` also gave 0
 rule cycles with seeds 2 to 9. With the lanes pausing and the rule
 removed, ``putm_queue``, ``random``, ``buffers``, ``stalls`` and
 ``workload`` pass with seeds 2 to 9, and a probe added to that copy of
@@ -791,7 +791,7 @@ What is not covered
   beyond its two rounds.
 * The rate of ``workload`` is printed but not judged by the bench.
 * The one-burst rule of the core ports never decides in the top, so no
-  run tells the branch RTL from a copy without it (One-burst rule).
+  run tells the design RTL from a copy without it (One-burst rule).
 
 Scan shift and four-state checks
 --------------------------------
