@@ -483,10 +483,22 @@ foreach slice [$block getInsts] {
   foreach iterm [$slice getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     if {[lindex [split [[$iterm getMTerm] getName] _] 0] ni {req wdat rpl}} continue
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal] && [[[$other getInst] getMaster] isSequential]} {
-        dict set send_registers [[$other getInst] getName] 1
+    # repair may have put repeaters between the register and the pin
+    set net [$iterm getNet]
+    for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
       }
+      if {$driver eq "NULL"} break
+      if {[[$driver getMaster] isSequential]} {
+        dict set send_registers [$driver getName] 1
+        break
+      }
+      if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
     }
   }
 }
