@@ -151,6 +151,56 @@ real-path skew of -0.146 to +0.132 ns. In TF6 the slice registers sit
 corner (``u_slice0`` to ``u_slice3``), because ``u_slice0``'s pin is
 reached 0.14 ns later than the other three after routing.
 
+The clock report also gives the skew at the registers on each side of
+every slice pin, grouped by the lane prefix of the pin. The registers are
+found through the timing graph in mode ``func``, so ``scan_en`` and
+``test_mode`` reach none. In the slice's own report they are the
+registers that capture from an input port or launch to an output port,
+against the mean of all slice registers. At the top they are the top
+registers that launch into an input pin or capture from an output pin of
+each instance, against that instance's slice registers. The top sees the
+slice registers only as the pin arrival plus the middle of the view's
+insertion delay, so that single figure stands in for every port register
+of the slice. In F8 the port registers sit within -0.131 and +0.048 ns
+of the slice's mean at the slow corner and within -0.055 and +0.026 ns
+at the fast corner, widest at the ``csr_`` outputs. The middle of the
+insertion in the views that TF6 reads is 1.659 ns (slow) and 0.717 ns
+(fast), 0.032 and 0.006 ns below F8's mean. The scan pins of every slice
+are wired to the top's own scan ports and have no top register. Any
+other lane whose pins reach no register fails the report.
+
+The table gives the top register's arrival less the slice registers'
+in TF6, as the least and greatest over the four instances. A positive
+figure means that the top register sees the clock later. The ``in``
+columns are the registers that launch into the slice, and the ``out``
+columns those that capture from it. ``others`` is ``rst_main_n``,
+launched by the top's reset synchronizer.
+
+============  ================  ================  ================  ================
+lane          in, slow (ns)     out, slow (ns)    in, fast (ns)     out, fast (ns)
+============  ================  ================  ================  ================
+``req_``      -0.057 to +0.279  +0.074 to +0.340  -0.112 to +0.051  -0.052 to +0.063
+``wdat_``     +0.057 to +0.268  +0.040 to +0.389  -0.060 to +0.043  -0.076 to +0.106
+``rpl_``      +0.082 to +0.278  +0.053 to +0.278  -0.051 to +0.052  -0.060 to +0.052
+``rsp_``      +0.029 to +0.334  -0.028 to +0.339  -0.053 to +0.059  -0.066 to +0.101
+``rsp_ack_``  +0.178 to +0.392  -0.038 to +0.246  -0.024 to +0.095  -0.063 to +0.040
+``rcl_``      +0.189 to +0.351  -0.051 to +0.375  -0.020 to +0.063  -0.063 to +0.089
+``l2_req_``   -0.219 to -0.026  -0.261 to -0.019  -0.171 to -0.069  -0.171 to -0.050
+``l2_rsp_``   -0.219 to -0.017  -0.219 to -0.051  -0.168 to -0.049  -0.168 to -0.080
+``csr_``      -0.061 to +0.443  -0.089 to +0.439  -0.102 to +0.145  -0.117 to +0.115
+``scan_``     top ports         top ports         top ports         top ports
+``others``    +0.293 to +0.439  no pin            +0.035 to +0.115  no pin
+============  ================  ================  ================  ================
+
+At the slow corner most lanes launch and capture later than the slice
+registers, by up to 0.44 ns at ``csr_`` and the reset, while the L2
+lanes run up to 0.26 ns earlier. The fast corner keeps every lane within
+0.18 ns. ``make clock-report-bad`` requires the report to fail on a copy
+of the placed slice whose ``csr_`` inputs are left open and whose scan
+outputs are renamed. ``make clock-report-top-bad`` does the same on a
+copy of the routed top with ``u_slice2``'s ``rsp_`` outputs left open
+and ``u_slice3`` renamed.
+
 Resets
 ------
 

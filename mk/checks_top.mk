@@ -5,7 +5,8 @@ TOP_CHECK_STAGES := 6_final 8_route 7_grt 6_cts 5_place
 top_check_odb = $(or $(ODB),$(firstword $(wildcard $(patsubst %,$(BUILD)/ccu_top/%.odb,$(TOP_CHECK_STAGES)))),$(BUILD)/ccu_top/5_place.odb)
 CHECK_OPENROAD = timeout 3600 $(OPENROAD) -no_init -exit -threads 2
 
-.PHONY: check-floorplan-ccu_top check-floorplan-top-bad clock-report-ccu_slice clock-report-ccu_top clock-report-bad
+.PHONY: check-floorplan-ccu_top check-floorplan-top-bad clock-report-ccu_slice clock-report-ccu_top clock-report-bad \
+  clock-report-top-bad
 
 check-floorplan-ccu_top:
 	@mkdir -p $(CHECKS_TOP_DIR)
@@ -67,21 +68,47 @@ clock-report-ccu_slice:
 clock-report-ccu_top:
 	$(call clock_report,ccu_top)
 
-# The report must refuse a database without a clock tree and a routed one without its SPEF.
+# The report must refuse a database without a clock tree, a routed one without its SPEF, and a slice whose csr_
+# inputs reach no register and whose scan outputs are renamed.
 CLOCK_REPORT_BAD := $(CLOCK_REPORT_DIR)/bad
 
 CLOCK_BAD_ODB ?= $(BUILD)/ccu_slice/5_place.odb
 
-clock-report-bad: $(CLOCK_BAD_ODB)
+clock-report-bad: $(CLOCK_BAD_ODB) tests/cases/clock_report_bad.tcl
 	@mkdir -p $(CLOCK_REPORT_BAD)
 	! DESIGN=ccu_slice CORNER=slow ODB=$< PRE_ROUTE=1 FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) scripts/clock_report.tcl \
 	  > $(CLOCK_REPORT_BAD)/no_tree.log 2>&1
 	ln -sf $(abspath $<) $(CLOCK_REPORT_BAD)/6_final.odb
 	! DESIGN=ccu_slice CORNER=slow ODB=$(CLOCK_REPORT_BAD)/6_final.odb FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) \
 	  scripts/clock_report.tcl > $(CLOCK_REPORT_BAD)/no_spef.log 2>&1
-	@grep -h "^FAIL" $(CLOCK_REPORT_BAD)/no_tree.log $(CLOCK_REPORT_BAD)/no_spef.log
+	ODB=$< BAD_ODB=$(CLOCK_REPORT_BAD)/csr_open.odb $(CHECK_OPENROAD) tests/cases/clock_report_bad.tcl \
+	  > $(CLOCK_REPORT_BAD)/csr_open_write.log 2>&1 || { tail -5 $(CLOCK_REPORT_BAD)/csr_open_write.log; exit 1; }
+	! DESIGN=ccu_slice CORNER=slow ODB=$(CLOCK_REPORT_BAD)/csr_open.odb PRE_ROUTE=1 FLOW_HOME=$(FLOW_HOME) \
+	  $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CLOCK_REPORT_BAD)/csr_open.log 2>&1
+	@grep -h "^FAIL" $(CLOCK_REPORT_BAD)/no_tree.log $(CLOCK_REPORT_BAD)/no_spef.log $(CLOCK_REPORT_BAD)/csr_open.log
 	@grep -q "^FAIL clk_main has no clock tree" $(CLOCK_REPORT_BAD)/no_tree.log \
 	  && [ $$(grep -c "^FAIL" $(CLOCK_REPORT_BAD)/no_tree.log) -eq 1 ] \
 	  && grep -q "^FAIL missing file $(CLOCK_REPORT_BAD)/ccu_slice_slow.spef" $(CLOCK_REPORT_BAD)/no_spef.log \
 	  && [ $$(grep -c "^FAIL" $(CLOCK_REPORT_BAD)/no_spef.log) -eq 1 ] \
+	  && grep -q "^FAIL clk_main has no clock tree" $(CLOCK_REPORT_BAD)/csr_open.log \
+	  && grep -q "^FAIL csr_ in: none of 43 ports reaches a clk_main register" $(CLOCK_REPORT_BAD)/csr_open.log \
+	  && grep -q "^FAIL scan_ out has no port" $(CLOCK_REPORT_BAD)/csr_open.log \
+	  && [ $$(grep -c "^FAIL" $(CLOCK_REPORT_BAD)/csr_open.log) -eq 3 ] \
 	  || { echo "clock-report-bad: the failures were not the ones named"; exit 1; }
+
+# The routed top with u_slice2's response outputs left open and u_slice3 renamed must fail on those two alone.
+CLOCK_TOP_BAD_ODB ?= $(BUILD)/ccu_top/6_final.odb
+
+clock-report-top-bad: $(CLOCK_TOP_BAD_ODB) tests/cases/clock_report_top_bad.tcl
+	@mkdir -p $(CLOCK_REPORT_BAD)
+	ODB=$< BAD_ODB=$(CLOCK_REPORT_BAD)/top_open.odb $(CHECK_OPENROAD) tests/cases/clock_report_top_bad.tcl \
+	  > $(CLOCK_REPORT_BAD)/top_open_write.log 2>&1 || { tail -5 $(CLOCK_REPORT_BAD)/top_open_write.log; exit 1; }
+	! DESIGN=ccu_top CORNER=slow ODB=$(CLOCK_REPORT_BAD)/top_open.odb SPEF_DIR=$(dir $(abspath $<)) \
+	  SLICE_VIEWS="$(SLICE_VIEWS)" FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) scripts/clock_report.tcl \
+	  > $(CLOCK_REPORT_BAD)/top_open.log 2>&1
+	@grep -h "^FAIL" $(CLOCK_REPORT_BAD)/top_open.log
+	@grep -q "^FAIL u_slice2 rsp_ out: none of 73 pins reaches a clk_main register" $(CLOCK_REPORT_BAD)/top_open.log \
+	  && grep -q "^FAIL u_slice3 is not a ccu_slice instance of the top" $(CLOCK_REPORT_BAD)/top_open.log \
+	  && [ $$(grep -c "^FAIL" $(CLOCK_REPORT_BAD)/top_open.log) -eq 2 ] \
+	  || { echo "clock-report-top-bad: the failures were not the ones named"; rm -f $(CLOCK_REPORT_BAD)/top_open.odb; exit 1; }
+	@rm -f $(CLOCK_REPORT_BAD)/top_open.odb

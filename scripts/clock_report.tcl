@@ -121,6 +121,7 @@ proc depth {pin} {
 }
 
 set tree_drivers {}
+set slice_arrival {}
 set expected {ccu_slice {clk_main} ccu_top {clk_main clk_reg}}
 set table {}
 set macro_pins {}
@@ -250,7 +251,144 @@ if {$design eq "ccu_top"} {
     foreach entry [lsort -index 0 $macro_pins] {
       lassign $entry pin name time
       if {$name ne "clk_main" || ![string match */clk_main $pin]} continue
+      dict set slice_arrival [file dirname $pin] [expr {$time + $view}]
       puts [format "%-10s %8.3f %14.3f %+16.3f" [file dirname $pin] $time [expr {$time + $view}] [expr {$time + $view - $top_mean}]]
+    }
+  }
+}
+
+# PORT REGISTERS
+# Registers are found from each data pin of the slice boundary through the timing graph and grouped by the lane prefix
+# of the pin. Case analysis of mode func stops the search, so scan_en and test_mode reach no register at either level.
+set lanes {req_ wdat_ rpl_ rsp_ rsp_ack_ rcl_ l2_req_ l2_rsp_ csr_ scan_ others}
+
+proc lane {name} {
+  foreach prefix {rsp_ack_ l2_req_ l2_rsp_ req_ wdat_ rpl_ rsp_ rcl_ csr_ scan_} {
+    if {[string match $prefix* $name]} {
+      return $prefix
+    }
+  }
+  return others
+}
+
+proc boundary_registers {pins way} {
+  if {$way eq "fanin"} {
+    set found [get_fanin -to $pins -startpoints_only -flat]
+  } else {
+    set found [get_fanout -from $pins -endpoints_only -flat]
+  }
+  set registers {}
+  foreach pin $found {
+    set inst [$pin instance]
+    if {$inst eq "NULL"} continue
+    set name [get_full_name $inst]
+    if {[dict exists $::register_arrival $name] && [lindex [dict get $::register_arrival $name] 0] eq "clk_main"} {
+      dict set registers $name [lindex [dict get $::register_arrival $name] 1]
+    }
+  }
+  return $registers
+}
+
+proc statistics {times} {
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+}
+
+# Data pins by lane and direction, clock pins left out.
+proc lane_pins {pins} {
+  set groups {}
+  foreach pin $pins {
+    set direction [get_property $pin direction]
+    if {$direction ni {input output} || [sta::is_clock $pin]} continue
+    dict lappend groups [list [lane [get_property $pin lib_pin_name]] $direction] $pin
+  }
+  return $groups
+}
+
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set directions {input in output out}
+
+if {$design eq "ccu_slice" && [dict exists $table clk_main]} {
+  set slice_mean [lindex [dict get $table clk_main] 3]
+  set groups [lane_pins [lmap port [get_ports *] {sta::get_port_pin $port}]]
+  puts ""
+  puts [format "port registers, capturing from inputs and launching to outputs, against the mean of clk_main (%.3f ns)" \
+    $slice_mean]
+  puts [format "%-9s %-4s %6s %9s %8s %8s %8s %10s %10s" lane dir ports registers "min ns" "mean ns" "max ns" \
+    "min - mean" "max - mean"]
+  foreach prefix $lanes {
+    dict for {direction label} $directions {
+      if {![dict exists $groups [list $prefix $direction]]} {
+        if {!($prefix eq "others" && $direction eq "output")} {
+          failure "$prefix $label has no port"
+        }
+        continue
+      }
+      set ports [dict get $groups [list $prefix $direction]]
+      set registers [boundary_registers $ports [expr {$direction eq "input" ? "fanout" : "fanin"}]]
+      if {![dict size $registers]} {
+        failure "$prefix $label: none of [llength $ports] ports reaches a clk_main register"
+        continue
+      }
+      lassign [statistics [dict values $registers]] count low mean high
+      puts [format "%-9s %-4s %6d %9d %8.3f %8.3f %8.3f %+10.3f %+10.3f" $prefix $label [llength $ports] $count \
+        $low $mean $high [expr {$low - $slice_mean}] [expr {$high - $slice_mean}]]
+    }
+  }
+}
+
+# At the top the slice registers are seen only through the view's insertion delay, one figure for every register of
+# the instance. The scan pins of each slice are wired to the top's own scan ports, so that lane must reach a port and
+# no register.
+if {$design eq "ccu_top"} {
+  puts ""
+  puts "port registers of each slice instance, launching into its inputs and capturing from its outputs,"
+  puts "against the slice registers at that instance (pin arrival plus view insertion)"
+  puts [format "%-9s %-9s %-4s %5s %9s %8s %8s %8s %11s %11s" instance lane dir pins registers "min ns" "mean ns" \
+    "max ns" "min - slice" "max - slice"]
+  foreach name $slices {
+    set cell [get_cells -quiet $name]
+    if {$cell eq "" || [get_property $cell ref_name] ne "ccu_slice"} {
+      failure "$name is not a ccu_slice instance of the top"
+      continue
+    }
+    if {![dict exists $slice_arrival $name]} {
+      failure "$name has no slice register arrival to compare its port registers with"
+      continue
+    }
+    set slice_time [dict get $slice_arrival $name]
+    set groups [lane_pins [get_pins -of_objects $cell]]
+    foreach prefix $lanes {
+      dict for {direction label} $directions {
+        if {![dict exists $groups [list $prefix $direction]]} {
+          if {!($prefix eq "others" && $direction eq "output")} {
+            failure "$name $prefix $label has no pin"
+          }
+          continue
+        }
+        set pins [dict get $groups [list $prefix $direction]]
+        set way [expr {$direction eq "input" ? "fanin" : "fanout"}]
+        set registers [boundary_registers $pins $way]
+        if {![dict size $registers]} {
+          if {$prefix eq "scan_"} {
+            if {$way eq "fanin"} {
+              set found [get_fanin -to $pins -startpoints_only -flat -trace_arcs all]
+            } else {
+              set found [get_fanout -from $pins -endpoints_only -flat -trace_arcs all]
+            }
+            set ports [llength [lsearch -all [lmap pin $found {$pin is_top_level_port}] 1]]
+            if {$ports} {
+              puts [format "%-9s %-9s %-4s %5d %9d  wired to %d top ports" $name $prefix $label [llength $pins] 0 $ports]
+              continue
+            }
+          }
+          failure "$name $prefix $label: none of [llength $pins] pins reaches a clk_main register"
+          continue
+        }
+        lassign [statistics [dict values $registers]] count low mean high
+        puts [format "%-9s %-9s %-4s %5d %9d %8.3f %8.3f %8.3f %+11.3f %+11.3f" $name $prefix $label [llength $pins] \
+          $count $low $mean $high [expr {$low - $slice_time}] [expr {$high - $slice_time}]]
+      }
     }
   }
 }
