@@ -475,8 +475,9 @@ for {set round 0} {$round < $delay_limit} {incr round} {
 # SEND REGISTER SKEW
 # The registers that drive the slices' request, data and reply pins end the lanes' arbitration loop, which crosses
 # the spine twice, while their paths to the slice pins had 3.1 ns or more to spare (run TF6, slow corner). They are
-# clocked send_clock_lead later than their band: delay cells go in front of each clock gate whose registers all
-# drive slice pins, and in front of each such register on an ungated branch.
+# clocked later than their band by send_clock_cells coarse delay cells in front of each clock gate whose registers
+# all drive slice pins, and in front of each such register on an ungated branch. On a gate's clock pin a coarse
+# cell gives about 0.2 ns at the slow corner, not the 0.45 ns of the balance above (run TC11).
 set send_registers {}
 foreach slice [$block getInsts] {
   if {![[$slice getMaster] isBlock]} continue
@@ -503,7 +504,6 @@ foreach slice [$block getInsts] {
   }
 }
 set skewed 0
-set lead_cells [expr {max(1, round($send_clock_lead / $coarse_delay))}]
 dict for {gate names} $gate_registers {
   set all 1
   foreach name $names {
@@ -513,7 +513,7 @@ dict for {gate names} $gate_registers {
     }
   }
   if {!$all} continue
-  for {set count 0} {$count < $lead_cells} {incr count} {
+  for {set count 0} {$count < $send_clock_cells} {incr count} {
     delay_in_front [$gate findITerm CLK] $coarse_cell
   }
   incr skewed
@@ -521,12 +521,12 @@ dict for {gate names} $gate_registers {
 foreach name $free_flops {
   set inst [lindex [split $name /] 0]
   if {![dict exists $send_registers $inst]} continue
-  for {set count 0} {$count < $lead_cells} {incr count} {
+  for {set count 0} {$count < $send_clock_cells} {incr count} {
     delay_in_front [[$block findInst $inst] findITerm CLK] $coarse_cell
   }
   incr skewed
 }
-puts "CTS [dict size $send_registers] send registers, $skewed gates and registers clocked $lead_cells coarse cells later"
+puts "CTS [dict size $send_registers] send registers, $skewed gates and registers clocked $send_clock_cells coarse cells later"
 detailed_placement
 
 # FIXED TREE
