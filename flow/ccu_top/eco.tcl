@@ -117,10 +117,22 @@ for {set step 0} {$step < 3} {incr step} {
   report_check_types -max_slew -max_capacitance -violators > $stage_dir/9_eco_electrical.rpt
   set file [open $stage_dir/9_eco_electrical.rpt]
   set sized 0
+  set sized_now {}
   foreach line [split [read $file] "\n"] {
     if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> name pin]} continue
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![regexp {^(sg13g2_\w+)_(\d+)$} [[$inst getMaster] getName] -> family drive]} continue
+    if {$inst eq "NULL"} continue
+    # a slow input is mended at the driver of its net
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      set name [$inst getName]
+    }
+    if {[dict exists $sized_now $name]} continue
+    dict set sized_now $name 1
+    if {![regexp {^(sg13g2_\w+)_(\d+)$} [[$inst getMaster] getName] -> family drive]} continue
     foreach stronger {2 4 8 16} {
       if {$stronger > $drive && [[ord::get_db] findMaster ${family}_$stronger] ne "NULL"} {
         replace_cell $name ${family}_$stronger
