@@ -50,7 +50,7 @@ set fine_cell sg13g2_buf_4
 set fine_delay 0.12
 set delay_limit 12                 ;# rounds of the balance
 set tap_bands 4                    ;# taps of each register branch along the spine
-set send_clock_cells 4             ;# coarse cells in front of the registers that drive slice pins
+set send_clock_cells 2             ;# coarse cells in front of the registers that drive slice pins (four in TC12)
 set gate_reach 250.0               ;# um from the centroid of its registers, beyond which a clock gate is copied
 
 # ROUTING
