@@ -82,8 +82,7 @@
    "+test=review",
    "+test=buffers",
    "+test=stream",
-   "+test=stalls",
-   "+test=putm_queue"
+   "+test=stalls"
   ]
  },
  "spec": "doc/plan.rst",

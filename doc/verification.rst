@@ -483,7 +483,9 @@ acknowledges per cycle.
 One-burst rule
 ~~~~~~~~~~~~~~
 
-``putm_queue`` is aimed at the rule that a core port takes a new request
+``putm_queue`` runs in ``make sim-top`` only, since its checks need the
+probes and the sign-off's bench check allows at most twelve runs. It is
+aimed at the rule that a core port takes a new request
 only while every data queue holds at most one burst (Top
 micro-architecture, section Pin ready). Probes inside each
 ``ccu_request_queue`` work out the port's next ``req_ready`` twice from
