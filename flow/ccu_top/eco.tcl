@@ -71,6 +71,7 @@ proc wire_text {net} {
 }
 
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set routed_cells [dict create]
 foreach inst [$block getInsts] {
   dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -113,6 +114,7 @@ repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_
 # Without repair_design, a driver that the routed wires put over its capacitance or slew limit would stay there
 # (an output port buffer at 301 fF against 300 fF in run ST7). Each such driver takes the next drive strength of
 # its family, up to three steps.
+set electrical_sized {}
 for {set step 0} {$step < 3} {incr step} {
   report_check_types -max_slew -max_capacitance -violators > $stage_dir/9_eco_electrical.rpt
   set file [open $stage_dir/9_eco_electrical.rpt]
@@ -135,6 +137,9 @@ for {set step 0} {$step < 3} {incr step} {
     if {![regexp {^(sg13g2_\w+)_(\d+)$} [[$inst getMaster] getName] -> family drive]} continue
     foreach stronger {2 4 8 16} {
       if {$stronger > $drive && [[ord::get_db] findMaster ${family}_$stronger] ne "NULL"} {
+        if {![dict exists $electrical_sized $name]} {
+          dict set electrical_sized $name [[$inst getMaster] getName]
+        }
         replace_cell $name ${family}_$stronger
         incr sized
         break
@@ -148,16 +153,50 @@ for {set step 0} {$step < 3} {incr step} {
 
 # PLACEMENT OF THE CHANGES
 # Every cell that kept its master is locked while the new and resized cells are legalized, so no routed cell moves.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_cells $name]
-      && [lindex [dict get $routed_cells $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc lock_unchanged {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::routed_cells $name]
+        && [lindex [dict get $::routed_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+set locked [lock_unchanged]
+
+# A driver sized up for its slew can find no free site among the locked cells (DPL-0036 in a 50 um channel between
+# slices, run TE3). The cells within eco_unlock_reach of every such driver are then freed, and their nets are
+# routed again too. Should that fail as well, the electrical sizing is taken back.
+if {[catch {detailed_placement} message]} {
+  set reach [expr {$eco_unlock_reach * $dbu}]
+  set centres [lmap name [dict keys $electrical_sized] { [$block findInst $name] getLocation }]
+  set freed 0
+  foreach inst $locked {
+    lassign [$inst getLocation] x y
+    foreach centre $centres {
+      if {abs($x - [lindex $centre 0]) < $reach && abs($y - [lindex $centre 1]) < $reach} {
+        $inst setPlacementStatus PLACED
+        incr freed
+        break
+      }
+    }
+  }
+  puts "ECO legalization failed ($message), $freed cells near the sized drivers freed"
+  if {[catch {detailed_placement} message]} {
+    puts "ECO legalization failed again ($message), [dict size $electrical_sized] electrical sizings taken back"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    dict for {name master} $electrical_sized {
+      replace_cell $name $master
+    }
+    set locked [lock_unchanged]
+    detailed_placement
   }
 }
-detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

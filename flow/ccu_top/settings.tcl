@@ -71,3 +71,4 @@ set rc_spread {slow 1.12 typ 1.0 fast 0.88}
 
 # ECO
 set eco_antenna_rounds 3
+set eco_unlock_reach 30.0           ;# um around a sized driver whose cells may move when it finds no site
