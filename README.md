@@ -26,15 +26,18 @@ The design is **not signed off**. After the first full pass the
 specification was amended for throughput: the request id is 4 bits and a
 core keeps sixteen requests open, every queue of the fabric is split by
 destination, PutM data reach a slice on a lane of their own, and the line
-buffers are released by the new rules. The RTL was changed to it and is
-frozen again at commit 0605c79. Benches, models, constraints and the
-sign-off configuration follow it. On the amended RTL:
+buffers are released by the new rules. The RTL was changed to it and
+frozen at commit 0605c79. One later change followed a report: the core
+ports' `req_ready` is now worked out from registers alone (run R1,
+because ST7's worst paths ran from `req_valid` to `req_ready`), and the
+RTL is frozen again at commit 32f5fae. Benches, models, constraints and
+the sign-off configuration follow it. On this RTL:
 
 * The benches pass at both levels, and each reset is now judged at the
   pins until its synchronizer lets the logic go. The `workload` run
-  gives 1,864 lookups per 1,000 cycles against the specification's
-  2,000 (824 before), which stays open after three well-founded
-  attempts. With one slice's bank held, the other slices keep none of
+  gives 1,854 lookups per 1,000 cycles against the specification's
+  2,000 (824 before the amendment, 1,864 before R1), which stays open
+  after three well-founded attempts. With one slice's bank held, the other slices keep none of
   their rate (design review row A2).
 * The slice F8 is signed off (SO9, **SIGNOFF PASS**, 29 checks), with
   setup met by only 0.1 ps. The ECO stage now repairs a routed
@@ -69,13 +72,13 @@ cycles, 61,325 cells) and is not in this RTL. Every miss stands in
 | target | limit | measured | run |
 |---|---|---|---|
 | slice input to grant, uncontended | 7 cycles | 7 | slice bench `+test=latency`, amended RTL |
-| core request to grant, uncontended | 13 cycles | 13 | top bench `+test=latency`, amended RTL |
-| four cores on one Modified line | 128 cycles | 118 | top bench `+test=contended`, amended RTL |
-| lookups per 1,000 cycles, spread addresses | at least 2,000 | 1,864 (open) | top bench `+test=workload`, run W2 |
-| other slices' rate with one slice held | 75 % | 0 % (open) | top bench `+test=stalls`, run W2 |
-| other cores' rate with one core's grants held | 80 % | 101.5 % | top bench `+test=stalls`, run W2 |
+| core request to grant, uncontended | 13 cycles | 13 | top bench `+test=latency`, RTL 32f5fae |
+| four cores on one Modified line | 128 cycles | 118 | top bench `+test=contended`, RTL 32f5fae |
+| lookups per 1,000 cycles, spread addresses | at least 2,000 | 1,854 (open) | top bench `+test=workload`, RTL 32f5fae |
+| other slices' rate with one slice held | 75 % | 0 % (open) | top bench `+test=stalls`, RTL 32f5fae |
+| other cores' rate with one core's grants held | 80 % | 101.6 % | top bench `+test=stalls`, RTL 32f5fae |
 | slice cells, estimate | 16,000 | 17,547 without buffers and ties, 3,257 flip-flops | synthesis of 0605c79 (F7) |
-| top cells, estimate | 12,000 | 57,105 without buffers and ties (open) | synthesis of 0605c79 |
+| top cells, estimate | 12,000 | 61,325 without buffers and ties, 25,098 flip-flops (open) | synthesis of 32f5fae |
 | slice start utilization | 54 % | 53.9 % at the floorplan, 64 % routed | runs F7, F8 |
 | slice outline | 1,068,400 um2 | 1,068,395 um2 | run SO9 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run SO9 |
