@@ -1073,6 +1073,10 @@ parasitics, which the report states. For every clock it prints:
 * at the top, each slice's pin arrival plus the middle of the min and
   max clock tree path arcs of its timing view, against the mean of the
   top's own ``clk_main`` flip-flops
+* at the top, under PORT REGISTERS, the registers on both sides of every
+  slice pin, found through the timing graph and grouped by instance and
+  lane (``req_``, ``wdat_``, ``rpl_``, ``rsp_`` and the rest), with their
+  arrival and the skew of each side against the other
 
 Delays are nominal, midway between the early and late arrival of the
 rising edge, so the 5 % derates cancel. This is the mean arrival that the
@@ -1090,10 +1094,12 @@ without clock tree arcs. ``make clock-report-ccu_slice`` and
 ``make clock-report-bad`` requires a failure on the placed slice, which
 has no tree, and on a copy of it that is taken as routed and has no SPEF.
 
-The only database with a clock tree so far is the slice's clock tree
-stage at commit 424103d, before routing, so these figures rest on
-placement parasitics and are estimates. Each corner takes about 15 s
-for the slice and 40 s for the top.
+The first figures below came from the slice's clock tree stage at
+commit 424103d, before routing, so they rest on placement parasitics and
+are estimates. Each corner takes about 15 s for the slice and 40 s for
+the top. The figures of routed databases are given with their runs in
+the run records, and the port register table of the top in the
+integration notes.
 
 ==============================  ============================  ============================
 slice, ``clk_main``             slow                          fast
@@ -1107,8 +1113,11 @@ skew on 5,819 / 5,814 paths     -0.138 to +0.158 ns           -0.074 to +0.073 n
 
 Both bad cases fail as required, with ``clk_main has no clock tree at
 3299 of 3299 registers`` and ``missing file .../ccu_slice_slow.spef``.
-The top report has run only on a trial clock tree of the T9 placement
-built outside the flow, so no top figure is recorded here.
+``make clock-report-top-bad`` requires the top report to fail with
+exactly two lines on a broken copy of the top
+(``tests/cases/clock_report_top_bad.tcl``), in which the nets behind
+``u_slice2``'s ``rsp_`` outputs have no load and ``u_slice3`` is not a
+slice instance.
 
 What these checks leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1123,6 +1132,8 @@ What these checks leave out
 * The clock report judges no limit on skew or insertion delay. Skew on
   paths comes from the worst setup path of each endpoint alone, and
   paths to or from macros are left out of it.
+* The port register section covers ``clk_main`` only, and counts no
+  clock gate among the port registers.
 * A slice view written by the top flow's view script from the same
   slice database gives clock tree path arcs of 1.291 ns (min) and
   1.563 ns (max) at the slow corner. OpenSTA's early and late arrivals at

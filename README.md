@@ -64,10 +64,7 @@ the sign-off configuration follow it. On this RTL:
   first estimate of 12,000, and the size bar of the sign-off's limits,
   which rests on that estimate, is missed.
 
-A `req_ready` worked out from registers alone, with one more slot per
-queue, was tried on a copy of the RTL (run R1: 1,854 lookups per 1,000
-cycles, 61,325 cells) and is not in this RTL. Every miss stands in
-`signoff/pending` with its figure.
+Every miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -96,8 +93,8 @@ cycles, 61,325 cells) and is not in this RTL. Every miss stands in
 | top static drop | 1.0 % | 0.34 % | run ST7 |
 | flat setup and hold | 0 ns | -1.215 ns and -0.038 ns (open) | run FL4 |
 
-The bench figures come from the amended RTL of commit 0605c79 with the
-benches of this commit, and the runs are recorded in `runs/README.rst`.
+The bench figures come from the RTL of commit 32f5fae with the benches
+of this commit, and the runs are recorded in `runs/README.rst`.
 Later RTL changes need a reason from a report, a review or a failing
 test, and CI judges coverage and mutants.
 
