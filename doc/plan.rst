@@ -345,7 +345,8 @@ header lane and a data lane into each slice, and a response queue per
 core in each slice link (Top-level micro-architecture).
 
 The top bench's ``workload`` run gives 1,864 lookups per 1,000 cycles on
-the amended RTL (run W2), against 824 before. The cores hold 14.3 of
+the amended RTL (run W2), against 824 before, and 1,854 on the frozen
+RTL of commit 32f5fae (run R1). The cores hold 14.3 of
 their 16 requests open, and the slices start a lookup in 46.7 % of their
 cycles against the 50 % of the peak. The rest is lost to headers that
 wait on a full table (3.0 %), to the write parity (1.7 %) and to cycles

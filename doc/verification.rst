@@ -568,57 +568,61 @@ bench check uses the same files and test names.
 Results
 -------
 
-The runs below used the amended RTL in the working tree before its
-commit (``rtl/`` as of 18:12, SHA-1 of the concatenated ``rtl/common``,
-``rtl/slice`` and ``rtl/top`` files b70b3db), with ``LINE_BUFFERS`` = 2.
-Every run takes under a second of simulation.
+The runs below are ``make sim-top`` and ``make sim-slice`` on the frozen
+RTL of commit 32f5fae with ``LINE_BUFFERS`` = 2, each bench built once
+with Verilator. Every run takes under four seconds of simulation.
 
 =============================  ==================================  =========================================
 run                            result                              figures
 =============================  ==================================  =========================================
 slice, 13 runs                 pass                                ``slice_grant_cycles`` 7,
                                                                    ``putm_stream_lookups_per_cycle`` 0.498
-top ``workload``               pass                                ``lookups_per_kcycle`` 1,864
+top ``workload``               pass                                ``lookups_per_kcycle`` 1,854
 top ``latency``                pass                                ``grant_cycles`` 13
 top ``contended``              pass                                ``contended_grant_cycles`` 118
-top ``rsp_hold``               pass                                ``rsp_hold_kept_rate_pct`` 104.7
-top ``table_full``             fails                               ``table_full_kept_rate_pct`` 0.0
+top ``stalls``                 pass                                ``rsp_hold_kept_rate_pct`` 101.6,
+                                                                   ``table_full_kept_rate_pct`` 0.0
+top ``putm_queue``             pass                                ``putm_queue_rule_cycles`` 0
 eight other top runs           pass
 =============================  ==================================  =========================================
 
+The two rates of ``stalls`` are judged by sign-off goals, not by the
+run, and the held-slice rate misses its 75 %. ``putm_queue`` runs only
+in ``make sim-top``, since it needs the probes.
+
 The ``workload`` window gave the figures below (mean over the four cores
-or slices, each of which was within 0.03 of the mean).
+or slices, each of which was within 0.02 of the mean).
 
 ==================================  ======  ==================================  ======
 figure                              value   figure                              value
 ==================================  ======  ==================================  ======
-``open_requests_per_core``          14.31   ``slice_cycles_lookup_pct``         46.7
-``mean_open_cycles``                30.7    ``slice_cycles_after_lookup_pct``   46.7
-``lane_coreN_req``                  0.73    ``slice_cycles_write_parity_pct``   1.7
+``open_requests_per_core``          14.34   ``slice_cycles_lookup_pct``         46.4
+``mean_open_cycles``                30.9    ``slice_cycles_after_lookup_pct``   46.4
+``lane_coreN_req``                  0.72    ``slice_cycles_write_parity_pct``   1.8
 ``lane_coreN_rsp``                  0.76    ``slice_cycles_putm_buffer_pct``    0.0
-``lane_coreN_ack``                  0.28    ``slice_cycles_table_full_pct``     3.0
-``lane_sliceN_req``                 0.47    ``slice_cycles_no_request_pct``     1.9
+``lane_coreN_ack``                  0.27    ``slice_cycles_table_full_pct``     3.0
+``lane_sliceN_req``                 0.46    ``slice_cycles_no_request_pct``     2.5
 ``lane_sliceN_wdat``                0.34    ``slice_cycles_sweep_pct``          0.0
 ``lane_sliceN_rsp``                 0.76
 ==================================  ======  ==================================  ======
 
-The slices start a lookup in 46.7 % of their cycles against the 50 % that
-the parity rule allows, and 14.3 open requests per core over 30.7 cycles
-give the 1.86 requests per cycle that the counters show. The rate is
+The slices start a lookup in 46.4 % of their cycles against the 50 % that
+the parity rule allows, and 14.3 open requests per core over 30.9 cycles
+give the 1.85 requests per cycle that the counters show. The rate is
 below the specification's 2,000, which the sign-off goal judges.
 
-``table_full`` fails in both rounds. The held slice keeps ``req_ready``
+In the held-slice case of ``stalls`` the held slice keeps ``req_ready``
 low for the whole window, with seven or eight PutMs and four to nine Gets
-open on it, and the other three slices drop from 0.45 to 0.47 lookups per cycle
-to none. The request pins of every core are stalled in about 1,150
-cycles of the held window, so no core sends anything to the other
+open on it, and the other three slices drop to no lookups at all. The
+request pins of every core stall once one of its header queues holds
+its requests for the held slice, so no core sends anything to the other
 slices. This matches the rule in Top micro-architecture (section Request
-queues) that the pins stop when one header queue holds four requests or a
-second PutM meets a full data queue. On a scratch copy with header queues
-of eight and data queues of nine beats the run passes at 81.2 %, so the
-limit can be met. Without the two PutMs per core the held bank does not
-fill the table, because the top's Get credits keep the Gets of each core
-at two per slice, and the run's first check then fails instead.
+queues) that the pins stop when one header queue is full or a second
+PutM meets a full data queue. On a scratch copy of the amended RTL with
+header queues of eight and data queues of nine beats the case kept
+81.2 %, so the limit can be met. The figures of that paragraph come from
+the amended RTL before commit 0605c79 and were not taken again on
+32f5fae.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
