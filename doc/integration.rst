@@ -127,9 +127,16 @@ registers at a depth of 23 to 25, a mean arrival of 3.657 ns at the slow
 corner (spread 0.611 ns) and 1.593 ns at the fast corner (spread
 0.258 ns), and real-path skew of -0.527 to +0.419 ns (slow).
 
-Inside the top, each slice's ``clk_main`` pin is driven by its own tap,
-a ``sg13g2_buf_16`` placed 15 um from the pin at the end of one of four
-arms of equal length from the spine's trunk. The top balances its own
+Inside the top, the root buffer at the ``clk_main`` pin drives three
+branch buffers, one for the slice arms, one for the taps of the clock
+gates and one for the taps of the ungated flip-flops, so that no clock
+cell drives more than the kit's fanout limit of 8. Each slice's
+``clk_main`` pin is driven by its own tap, a ``sg13g2_buf_16`` placed
+15 um from the pin at the end of one of four arms of equal length. The
+top's registers that drive slice pins (the send registers, 716 in all)
+capture late data from the lane arbiters across the spine, so the 24
+clock gates and registers that clock them get two coarse delay cells
+ahead of their clock pins, about 0.4 ns at the slow corner. The top balances its own
 register branches against the arrival at the slice registers, which is
 the pin arrival plus the slice's insertion delay below. The slice's
 views give that delay as the clock tree path of ``clk_main``, read with
@@ -291,12 +298,13 @@ south and cuts that order into chains 16 to 19. The stage folder's
 chains      clock       contents                         flip-flops
 ==========  ==========  ===============================  =============================
 0 to 15     clk_main    chain c of slice n on 4n + c      814 to 815 each (F8)
-16 to 19    clk_main    top fabric                       5,827, 5,827, 5,827, 5,826 (T19)
-20          clk_reg     register port interface          91 (T19)
+16 to 19    clk_main    top fabric                       6,252, 6,252, 6,252, 6,251
+20          clk_reg     register port interface          91
 ==========  ==========  ===============================  =============================
 
-At 40 ns the longest chain shifts in 233 us. The lengths of chains 16
-to 20 follow from the synthesis of 0605c79 and change only with it.
+At 40 ns the longest chain shifts in 250 us. The lengths of chains 16
+to 20 follow from the synthesis of 32f5fae (25,098 flip-flops) and
+change only with it.
 
 Constraints
 -----------
@@ -440,7 +448,10 @@ slice's SPEF is read once for each instance. The views that
 ``make views-ccu_slice`` writes keep the netlist's scalar port names,
 which the top cannot bind, so they are not handed over.
 
-``make handoff-ccu_slice`` on F8's database wrote the slice views below.
+``make handoff-ccu_slice`` wrote the slice views below from the slice
+of the clean-checkout rebuild (run SO10), whose layout repeats F8. Every
+file has the size of F8's, except the SPEF files, which are two bytes
+longer.
 ``make handoff-ccu_top`` on TF6 wrote the top's views below.
 
 ===================================  ===========
@@ -468,9 +479,9 @@ file                                 bytes
 ``ccu_slice_slow_1p08V_125C.lib``       431,847
 ``ccu_slice_typ_1p20V_25C.lib``         431,845
 ``ccu_slice_fast_1p32V_m40C.lib``       431,849
-``ccu_slice_slow.spef``              28,555,925
-``ccu_slice_typ.spef``               28,555,924
-``ccu_slice_fast.spef``              28,555,925
+``ccu_slice_slow.spef``              28,555,927
+``ccu_slice_typ.spef``               28,555,926
+``ccu_slice_fast.spef``              28,555,927
 ``ccu_slice_func.sdc``                    3,448
 ``ccu_slice_shift.sdc``                   3,449
 ===================================  ==========
