@@ -10,9 +10,13 @@ register file. Every port is synchronous to ``clk_main`` except the
 Poplar-CCU interface.
 
 These notes describe the amended design, whose RTL is frozen at commit
-0605c79. The slice of record is run F8, signed off in SO9 (SIGNOFF
-PASS, 29 checks). The top of record is run TF6, the first routed top of
-the amended RTL, built on F8's views and signed off with misses in ST7.
+32f5fae. The slice of record is run F8, signed off in SO9 (SIGNOFF
+PASS, 29 checks) and again, rebuilt from a clean checkout, in SO10. The
+top of record is run TF6, the first routed top of the amended RTL at
+commit 0605c79, built on F8's views and signed off with misses in ST7.
+The top at 32f5fae differs from it only in the core ports' ``req_ready``
+logic and one more slot per queue, and its layout has reached detailed
+routing (TD6), so its figures are not given here.
 Figures of the top before the amendment (commit cd69ccd) appear only
 where they are named as such.
 
@@ -58,7 +62,7 @@ the slice columns is 1,950.24 um wide and 46.1 % full after placement
 (T20). The channel between the slice rows is 49.14 um, and the edge
 strips are 10.08 um at the sides and 11.34 um at the top and bottom.
 
-The top has 1,936 signal pins (synthesis of 0605c79). The flow places
+The top has 1,936 signal pins (synthesis of 0605c79 and of 32f5fae). The flow places
 them by group as below, and their positions in TF6 are those of
 ``build/ccu_top/6_final.def`` and the top's abstract.
 

@@ -40,16 +40,25 @@ the sign-off configuration follow it. On this RTL:
   after three well-founded attempts. With one slice's bank held, the other slices keep none of
   their rate (design review row A2).
 * The slice F8 is signed off (SO9, **SIGNOFF PASS**, 29 checks), with
-  setup met by only 0.1 ps. The ECO stage now repairs a routed
+  setup met by only 0.1 ps. A rebuild from a clean checkout with an
+  empty `build/` (`make signoff` on commit e96c386) gave the same slice
+  and SIGNOFF PASS with 30 checks and the same figures (SO10). The ECO stage now repairs a routed
   database and routes only the changed nets (E5 took F8 from -0.16 to
   +0.05 ns in the flow's extraction), but the slice's chain does not use
   it, because new slice views would rebuild the whole top.
+* The top on the frozen RTL 32f5fae has been taken through placement
+  (lane arbiters held as one block at the spine's north centre), a
+  clock tree whose root drives three branches, global route (46
+  overflows, setup -1.595 ns) and a first detailed route with no
+  violation (runs T23, TC11, TG8, TD6, repeated to the digit by the
+  clean-checkout rebuild). Its ECO, final stage, GDS and sign-off have
+  not run, so the top figures below are still those of 0605c79.
 * The top was laid out for the first time on the amended RTL: a spine
   of 1,950 um (die 3,662.88 x 2,596.86 um), send registers held by their
   slices during placement, the designed clock tree with clock gates
   copied beside far registers, global route without overflow, detailed
   route and ECO with no routing violation, and the merged GDS (runs T20
-  to TF6). Its sign-off ST7 passes LVS, equivalence, gate simulation of
+  to TF6, RTL 0605c79). Its sign-off ST7 passes LVS, equivalence, gate simulation of
   every run, power (252 mW), static drop (0.34 %), clocks, hold,
   routing and antennas. Eight of its nine DRC deck runs found nothing,
   and one had not ended when this status was written, so ST7 has no verdict
