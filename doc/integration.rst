@@ -498,20 +498,26 @@ Every miss stands in ``signoff/pending`` with its figure.
 * The slice meets setup by 0.1 ps in SO9, so any change to its layout,
   its constraints or the kit's views needs a new sign-off before the top
   is built on it. The flow's own final timing of F8 reads -0.16 ns.
-* The top's own logic synthesizes to 57,105 cells without buffers and
-  ties (23,398 flip-flops) against the first estimate of 12,000, past
-  the sign-off's size bar.
+* The top's own logic synthesizes to 61,325 cells without buffers and
+  ties (25,098 flip-flops, commit 32f5fae) against the first estimate of
+  12,000, past the sign-off's size bar.
 * The top's setup misses by 1.225 ns on 365 endpoints in ST7: the core
   ports' pin ready paths (``core1_req_valid`` to ``core1_req_ready``)
   and the send registers at the slice pins, which the crossbar
   multiplexers feed across the spine. Flat timing (FL4) agrees
-  (-1.215 ns). A ``req_ready`` worked out from registers alone was
-  tried on a copy of the RTL (run R1) and is not taken in.
+  (-1.215 ns). These figures are of commit 0605c79. The frozen RTL
+  32f5fae works ``req_ready`` out from registers alone (run R1), and its
+  top has reached detailed routing without sign-off. At its global route
+  (TG8) setup reads -1.595 ns, led by the slices' scan outputs routed
+  through the channels, then the reply queue's gate enables and the
+  lane arbiters across the spine.
 * One output buffer (``core1_rsp_data[41]``) drives 301.3 fF against
   300 fF, and the root buffer of the top's tree drives nine loads against
-  the kit's fanout limit of 8 (ST7).
-* The ``workload`` run gives 1,864 lookups per 1,000 cycles against
-  2,000 (W2).
+  the kit's fanout limit of 8 (ST7). The flow of 32f5fae gives the root
+  three branch buffers and sizes such drivers in its ECO, which has not
+  completed on this RTL (TE3 stopped in legalization).
+* The ``workload`` run gives 1,854 lookups per 1,000 cycles against
+  2,000 (``make sim-top`` on 32f5fae).
 * With one slice's bank held, the other slices keep 0 % of their rate
   against 75 % (W2).
 * The top's DRC of the amended design is not judged. Eight of ST7's

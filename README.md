@@ -69,7 +69,7 @@ the sign-off configuration follow it. On this RTL:
 * Flat timing on the final layouts of both levels (FL4) reads -1.215 ns
   setup and -0.038 ns hold on the top's own paths, and the budget table
   after the rebudget is written from it.
-* The top's own logic synthesizes to 57,105 cells against the plan's
+* The top's own logic synthesizes to 61,325 cells (32f5fae) against the plan's
   first estimate of 12,000, and the size bar of the sign-off's limits,
   which rests on that estimate, is missed.
 
@@ -86,21 +86,21 @@ Every miss stands in `signoff/pending` with its figure.
 | slice cells, estimate | 16,000 | 17,547 without buffers and ties, 3,257 flip-flops | synthesis of 0605c79 (F7) |
 | top cells, estimate | 12,000 | 61,325 without buffers and ties, 25,098 flip-flops (open) | synthesis of 32f5fae |
 | slice start utilization | 54 % | 53.9 % at the floorplan, 64 % routed | runs F7, F8 |
-| slice outline | 1,068,400 um2 | 1,068,395 um2 | run SO9 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run SO9 |
-| slice setup, slow corner, extracted | 0 ns | +0.0001 ns | run SO9 |
-| slice hold, fast corner, extracted | 0 ns | +0.040 ns | run SO9 |
-| slice static drop | 2.0 % | 0.078 % (bench activity) | run SO9 |
-| slice DRC, LVS, antennas | clean | clean | run SO9 |
-| top setup, slow corner, extracted | 0 ns | -1.225 ns, 365 endpoints (open) | run ST7 |
-| top hold, fast corner, extracted | 0 ns | met | run ST7 |
-| top LVS | clean | clean | run ST7 |
-| top DRC | clean | eight of nine deck runs clean, one not ended (open) | run ST7 |
-| top clock slew, typical corner | 150 ps | met | run ST7 |
-| top capacitance and fanout | Liberty limits | 301.3 fF against 300 fF at one buffer, 9 against 8 at the tree's root (open) | run ST7 |
-| top power, `workload` activity | none | 252 mW | run ST7 |
-| top static drop | 1.0 % | 0.34 % | run ST7 |
-| flat setup and hold | 0 ns | -1.215 ns and -0.038 ns (open) | run FL4 |
+| slice outline | 1,068,400 um2 | 1,068,395 um2 | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (SO9), 30 checks (SO10) | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
+| slice setup, slow corner, extracted | 0 ns | +0.0001 ns | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
+| slice hold, fast corner, extracted | 0 ns | +0.040 ns | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
+| slice static drop | 2.0 % | 0.078 % (bench activity) | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
+| slice DRC, LVS, antennas | clean | clean | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
+| top setup, slow corner, extracted | 0 ns | -1.225 ns, 365 endpoints (open) | run ST7, top RTL 0605c79 |
+| top hold, fast corner, extracted | 0 ns | met | run ST7, top RTL 0605c79 |
+| top LVS | clean | clean | run ST7, top RTL 0605c79 |
+| top DRC | clean | eight of nine deck runs clean, one not ended (open) | run ST7, top RTL 0605c79 |
+| top clock slew, typical corner | 150 ps | met | run ST7, top RTL 0605c79 |
+| top capacitance and fanout | Liberty limits | 301.3 fF against 300 fF at one buffer, 9 against 8 at the tree's root (open) | run ST7, top RTL 0605c79 |
+| top power, `workload` activity | none | 252 mW | run ST7, top RTL 0605c79 |
+| top static drop | 1.0 % | 0.34 % | run ST7, top RTL 0605c79 |
+| flat setup and hold | 0 ns | -1.215 ns and -0.038 ns (open) | run FL4, RTL 0605c79 |
 
 The bench figures come from the RTL of commit 32f5fae with the benches
 of this commit, and the runs are recorded in `runs/README.rst`.
