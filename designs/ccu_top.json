@@ -20,6 +20,7 @@
   "rtl/top/ccu_core_port.v",
   "rtl/top/ccu_fifo.v",
   "rtl/top/ccu_lane_arbiter.v",
+  "rtl/top/ccu_link_send.v",
   "rtl/top/ccu_pipe_stage.v",
   "rtl/top/ccu_reg_file.v",
   "rtl/top/ccu_reg_port.v",

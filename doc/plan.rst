@@ -502,25 +502,36 @@ flow, flat             17,940      17,547
 
 The slice is 3,257 flip-flops and 8 clock gates after the amendment.
 
-========================================  =========  ==========  ===========
-top unit                                  instances  cells each  cells total
-========================================  =========  ==========  ===========
-``ccu_core_port`` (queues 4,426)          4          5,364       21,456
-``ccu_request_xbar``                      1          8,516       8,516
-``ccu_slice_link`` (response queues 5,656)  4        6,822       27,288
-``ccu_response_xbar``                     1          4,784       4,784
-``ccu_bank_port``                         4          1,132       4,528
-register port, register file, resets                             817
-unit total                                                       67,389
-flow, flat                                                       57,105
-========================================  =========  ==========  ===========
+The top table is taken again on the RTL with lane credits (the
+freeze commit named in the README).
 
-The amended top has 23,398 flip-flops and 436 clock gates, against
-19,295 cells before the amendment. Almost all of the growth is the
-per-slice header and data queues of the core ports and the per-core
-response queues of the slice links, which the throughput needs. Their
-depths (four headers, five data beats, two bursts per core) are a first
-choice and have not been reduced to the least that keeps the rate.
+============================================  =========  ==========  ===========
+top unit                                      instances  cells each  cells total
+============================================  =========  ==========  ===========
+``ccu_core_port``                             4          6,225       24,900
+``ccu_request_xbar``                          1          8,220       8,220
+``ccu_slice_link``                            4          7,941       31,764
+``ccu_response_xbar``                         1          4,784       4,784
+``ccu_bank_port``                             4          1,132       4,528
+register port, register file, resets                                 817
+unit total                                                           75,013
+flow, flat                                                           68,511
+============================================  =========  ==========  ===========
+
+Of each unit's cells, a core port's request queues take 5,289, and a
+slice link's response queues and lane buffers take 6,570 and 1,361. The
+units are mapped one by one, so optimization across their boundaries is
+left out and their total lies 9.5 % above the flat count.
+
+The top has 26,430 flip-flops and 492 clock gates in the flow's flat
+synthesis, against 19,295 cells before the amendment. Almost all of the
+growth is the per-slice header and data queues of the core ports and
+the per-core response queues of the slice links, which the throughput
+needs. Their depths (five headers, six data beats, two bursts per core)
+are a first choice and have not been reduced to the least that keeps
+the rate. The lane buffers of the links (three beats per lane, so that
+the crossbar's grant never waits on the far end of the spine) add 2,184
+flip-flops, and the flat count rose from 61,325 to 68,511 with them.
 
 Floorplan
 ---------

@@ -23,11 +23,12 @@ module                 instances                             contents
                                                              per slice, pin ready
 ``ccu_request_xbar``   ``u_request_xbar``                    header, data and reply lane per slice,
                                                              Get credits, PutM burst order
-``ccu_slice_link``     ``u_link0`` .. ``u_link3``            send registers toward the slice, capture
+``ccu_slice_link``     ``u_link0`` .. ``u_link3``            lane buffers toward the slice, capture
                                                              registers and per-core queues from it
-``ccu_spine_send``     ``u_header``, ``u_data`` and          register driving slice pins, loaded on the
-                       ``u_reply`` in each link,             slice's ready or while empty
-                       ``u_response`` in each bank port
+``ccu_link_send``      ``u_header``, ``u_data`` and          send register driving slice pins and two
+                       ``u_reply`` in each link              waiting slots, filled on credits
+``ccu_spine_send``     ``u_response`` in each bank port      register driving slice pins, loaded on the
+                                                             slice's ready or while empty
 ``ccu_spine_receive``  ``u_response``, ``u_acknowledge``,    capture register and one queue per
                        ``u_recall`` in each link             destination core
 ``ccu_response_xbar``  ``u_response_xbar``                   response, acknowledge and recall lane per
@@ -42,8 +43,8 @@ module                 instances                             contents
 ``ccu_fifo``           every queue above                     one-hot FIFO, optionally popped one cycle
                                                              after its offer
 ``ccu_pipe_stage``     core output stages, bank request      two-entry stage with registered ready
-``ccu_lane_arbiter``   header and reply lanes                round robin with burst lock, committed one
-                                                             cycle late
+``ccu_lane_arbiter``   header and reply lanes                round robin with burst lock, committed at
+                                                             the edge of its grant
 ``ccu_rr_arbiter``     response crossbar lanes               round robin with burst lock
 =====================  ====================================  =========================================
 
@@ -60,14 +61,23 @@ stages are unchanged from the first pass.
 
 Two further stages keep the spine free of logic.
 
-* A send register (``ccu_spine_send``) drives the slice pins from its
-  flip-flops. Its data loads through a clock gate whose enable is the
-  slice's ready, ORed with a local empty flag, so a slice whose ready
-  waits for ``valid`` is still served. Because the register reloads only
-  on edges where its beat was taken or it was empty, the sender learns in
-  the next cycle (``loaded``) that its offer left. The queues feeding the
-  register therefore pop one cycle after their offer, and the arbiters
-  move their pointers on the same late commit.
+* A lane buffer (``ccu_link_send``) drives a slice's request, data or
+  reply pins from its send register and holds two waiting beats behind
+  it. The send register loads through a clock gate whose enable is the
+  slice's ready ORed with the register's own empty state, so a slice
+  whose ready waits for ``valid`` is still served. The request crossbar
+  holds three credits for each lane, sends a beat only with a credit, and
+  gets the credit back from a flop (``free``) in the cycle after the
+  slice took a beat. An arriving beat goes straight into a free send
+  register when nothing waits, so the buffer adds no cycle. Three beats
+  cover the round trip of a credit, so a lane still moves one beat per
+  cycle. The queues feeding a lane pop at the edge of their grant, and
+  no path runs from a slice's ready to the crossbar and back to the pins
+  in one cycle. The waiting slots and the send register load from a
+  clock gate whose enable comes from the buffer's own flops and the
+  slice's ready, never from the far crossbar. A bank port's response
+  lane keeps the older send register (``ccu_spine_send``), whose sender
+  learns one cycle late (``loaded``) that its offer left.
 * A capture register (``ccu_spine_receive``) takes the slice's valid,
   core and data straight into flip-flops. Its ready toward the slice is a
   flip-flop worked out from registers alone. A beat that may arrive at the
@@ -88,14 +98,14 @@ lane              top register (north end for slice lanes, south      slice side
                   end for bank lanes)
 ================  ==================================================  ==================================
 ``req_``          ``u_linkN.u_header.out_valid``, ``out_data``        pins of ``u_sliceN``
-``req_ready``     ``u_linkN.u_header.u_gate``, ``ready_seen``,        ready flop in the slice
-                  ``out_valid``, ``empty``
+``req_ready``     ``u_linkN.u_header.u_gate``, ``out_valid``,         ready flop in the slice
+                  ``waiting``, ``read_slot``, ``free``
 ``wdat_``         ``u_linkN.u_data.out_valid``, ``out_data``          pins of ``u_sliceN``
-``wdat_ready``    ``u_linkN.u_data.u_gate``, ``ready_seen``,          ready flop in the slice
-                  ``out_valid``, ``empty``
+``wdat_ready``    ``u_linkN.u_data.u_gate``, ``out_valid``,           ready flop in the slice
+                  ``waiting``, ``read_slot``, ``free``
 ``rpl_``          ``u_linkN.u_reply.out_valid``, ``out_data``         pins of ``u_sliceN``
-``rpl_ready``     ``u_linkN.u_reply.u_gate``, ``ready_seen``,         ready flop in the slice
-                  ``out_valid``, ``empty``
+``rpl_ready``     ``u_linkN.u_reply.u_gate``, ``out_valid``,          ready flop in the slice
+                  ``waiting``, ``read_slot``, ``free``
 ``rsp_``          ``u_linkN.u_response.capture_core``,                egress register in the slice
                   ``capture_data``, ``arrived_valid``
 ``rsp_ready``     ``u_linkN.u_response.in_ready``                     slice egress logic
@@ -117,9 +127,9 @@ lane              top register (north end for slice lanes, south      slice side
 Two kinds of lane keep a little logic at their capture end, placed
 beside the capture register:
 
-* A slice ready reaches its send register through one OR (clock gate
-  enable) and one AND-OR (valid and empty flags), each with a local flop
-  as the other input. The interface lets a ready wait for ``valid``, and
+* A slice ready reaches its lane buffer's clock gate through one OR and
+  its valid, slot and credit flops through a few gates, each with the
+  buffer's own flops as the other inputs. The interface lets a ready wait for ``valid``, and
   the slice's ``wdat_ready`` does, so the register must load while empty
   whatever the ready.
 * The bank request stage both captures the slice's ``l2_req_`` beat and
@@ -174,15 +184,15 @@ When the pins were in its cone, the path ran from ``req_valid`` through
 the push and the counters of all eight queues, which lie beside their
 entries along the spine, and it missed setup by 1.1 ns after global
 route (TG7). The port therefore decides one beat ahead. It keeps its own
-copy of each queue's fill level, uses the crossbar's pop of the last
-cycle's offer (an AND of flip-flops) and counts the beats of the open
+copy of each queue's fill level, uses the crossbar's pop of this
+cycle's grant and counts the beats of the open
 PutM. A PutM ends on its fourth beat. ``req_last`` travels with the data
 but does not steer the split.
 
 While ``req_ready`` is high, a beat may be taken at the coming edge into
 any queue that the pins can reach, so that queue must have room for this
-beat and the next. Levels are counted in the current cycle, after the
-last cycle's pop and before this cycle's push.
+beat and the next. Levels are counted in the current cycle, after this
+cycle's pop and before this cycle's push.
 
 =============  =====================  ==========================================
 ``req_ready``  beat due at the pins   the next ``req_ready`` needs
@@ -238,7 +248,14 @@ The deeper queues cost 1,600 flip-flops and 32 clock gates over the four
 core ports, and the level copies 96 flip-flops. In the synthesized
 netlist no path from a ``core0_req_`` pin reaches the ``core0_req_ready``
 flop (slow corner, no wires). The pin now ends at the push logic of each
-queue: the counters, the tail pointer and the entry clock gates.
+queue: the counters and the tail pointer. Its entries load with
+``FREE_WRITE``: the free entry under the tail loads the pins' data at
+every edge, push or not, so the clock gate of an entry sees the queue's
+own tail and count flops and no pin. When the push still reached the
+entry gates, the pins missed setup there by 0.28 ns at global route
+(run TG11), because a gate's enable must arrive before the clock reaches
+the gate, which is earlier than the clock at the registers behind it.
+The core port's reply queue loads the same way.
 
 Crossbar arbitration
 --------------------
@@ -253,16 +270,22 @@ every slice in the same cycle, so a core never has to pick between
 slices and no matching across lanes is needed. An iSLIP-like match would
 only help if a core could send one request per cycle.
 
-The arbiters commit one cycle late. ``ccu_lane_arbiter`` registers the
-requester it granted and, when ``loaded`` shows that the send register
-took the beat, pops that requester's queue and moves its round-robin
-mask and burst lock. Until then the same head is offered again.
+The arbiters commit at the edge of their grant. A lane grants only while
+its credit count (``header_credit``, ``data_credit``, ``reply_credit``)
+is above zero, and the granted requester's queue pops, its round-robin
+mask and burst lock move and the credit count drops at that edge. The
+count rises again in the cycle after the link's ``free`` flop reports
+that the slice took a beat. Before this change the arbiters committed
+one cycle late, on the send register's ``loaded`` flag, and that flag,
+the queues' late pop, the arbitration and the multiplexer formed one
+path from the slice end of the spine to the core ports and back (the
+worst path of run ST8 in the run record).
 
 Get credits
 ~~~~~~~~~~~
 
 A GetS or GetM of core n leaves for slice s only while core n has fewer
-than two Gets open at s. A Get is open from its header's commit to the
+than two Gets open at s. A Get is open from the edge that sends its header to the
 last beat of its data grant, or to its acknowledge, leaving link s. The
 link's response queue for core n holds two bursts, so every data grant
 that a slice sends finds room, and a core that holds ``rsp_ready`` low
@@ -271,9 +294,9 @@ never stops a slice's response lane. Puts take no credit.
 Data lanes
 ~~~~~~~~~~
 
-A PutM burst is offered only after the slice has accepted its header.
-The link keeps a copy of the header register's PutM flag, core and id,
-and reports an accepted PutM when the register reloads. The crossbar
+A PutM burst is sent only after the slice has accepted its header. The
+link flags an accepted PutM, with its core and id, in the cycle after
+the slice took the header from the send register. The crossbar
 writes {core, id} into an eight-entry order queue per slice and serves
 bursts in that order, one whole burst at a time. Every burst on a data
 lane therefore belongs to a header that is already in the slice, and it
@@ -285,8 +308,9 @@ burst reaches the slice pins three cycles after its header was accepted.
 Reply lanes
 ~~~~~~~~~~~
 
-Each core has one reply queue of three entries (an entry is freed one
-cycle after the send register took it). A reply goes to the slice in
+Each core has one reply queue of three entries, sized when the lane
+freed an entry one cycle after the send register took it; the lane now
+pops at the edge of its grant, and the depth was kept. A reply goes to the slice in
 ``tag[4:3]`` and carries ``tag[2:0]``. Each slice's reply lane is a
 round-robin arbiter over the cores with a burst lock, so the four beats
 of a recall reply are never interleaved.

@@ -506,16 +506,32 @@ figure                          measurement
                                 edge
 ==============================  ==================================================
 
-The rule never decides in the top. In each ready case the port takes a
-PutM's fourth beat only if, one cycle before, it saw at most two beats of
-other PutMs in that data queue. The burst ahead has then passed its
-first beat, which is the only one that waits in the send register for a
-line buffer, and it drains one beat per cycle, because the slice holds
-``wdat_ready`` high from the buffer grant to the last beat. It has left
-the queue before the next request is decided, so every data queue then
-holds one burst at most. In the ready case of a new request taken while
-``req_ready`` is high, the two free slots asked for already mean at most
-four beats.
+Since the request crossbar sends beats to the slice links on credits
+(Top micro-architecture, section Register stages), the rule decides in
+the top. A lane buffer takes the first three beats of a burst before
+the slice grants a line buffer, and the fourth waits in its data queue,
+so a queue that also holds the next burst has more than four beats when
+a new request comes. ``make sim-top`` on that RTL printed these counts
+(seed 1, all thirteen runs pass):
+
+==============  ===========  =======  =====  ==========
+run             rule cycles  refused  taken  most PutMs
+==============  ===========  =======  =====  ==========
+``putm_queue``  501          501      0      2
+``workload``    112          112      0      2
+``stalls``      1,647        1,641    0      2
+``random``      939          630      0      2
+``buffers``     516          140      0      2
+``reset_main``  664          576      0      2
+``reset_reg``   236          145      0      2
+==============  ===========  =======  =====  ==========
+
+The other runs gave 0 rule cycles. No run took a new request that the
+rule refused, and no data queue held beats of more than two PutMs. The
+copies in the table below were made on the RTL before the credits
+(cc7549f), when the first beat of a burst waited in the send register
+and the rule never decided. They have not been made again on the
+current RTL.
 
 We ran the bench on the design RTL and on three copies made in the
 build folder: the rule replaced by a free slot (``&data_one`` for
@@ -796,8 +812,10 @@ What is not covered
   core, not each lane. Neither case varies which slice or core is held
   beyond its two rounds.
 * The rate of ``workload`` is printed but not judged by the bench.
-* The one-burst rule of the core ports never decides in the top, so no
-  run tells the design RTL from a copy without it (One-burst rule).
+* The one-burst rule of the core ports decides in seven runs since the
+  lanes take beats on credits, but no run has been made on a copy
+  without the rule at that RTL, so whether any run tells the two apart
+  is not known (One-burst rule).
 
 Scan shift and four-state checks
 --------------------------------

@@ -1,5 +1,6 @@
 # FULL SIGN-OFF
-# Rebuilds both levels to GDS, runs the sign-off command on each and then the project's own checks. Every step runs
+# Rebuilds both levels to GDS, runs the sign-off command on each and then the project's own checks. Each level's
+# sign-off writes its figures into runs/signoff.csv (--record), which is then committed with the run's record. Every step runs
 # even when an earlier one fails, and the summary line counts them. It takes hours and stays out of CI.
 SIGNOFF_STEPS := signoff-ccu_slice views-for-top signoff-ccu_top views-ccu_top check-floorplan-ccu_slice check-floorplan-ccu_top \
   clock-report-ccu_slice clock-report-ccu_top scan-shift-ccu_slice scan-shift-ccu_top reset-x-ccu_slice reset-x-ccu_top \
@@ -19,11 +20,11 @@ signoff:
 	test $$failed -eq 0
 
 signoff-ccu_slice: $(BUILD)/ccu_slice/6_final.gds $(BUILD)/ccu_slice/6_final.odb
-	$(SIGNOFF) run signoff/ccu_slice.toml --out $(BUILD)/signoff/ccu_slice
+	$(SIGNOFF) run signoff/ccu_slice.toml --record --out $(BUILD)/signoff/ccu_slice
 
 # The top reads the routed slice through its abstract, its timing views and its GDS.
 views-for-top:
 	$(MAKE) --no-print-directory abstract-ccu_slice SLICE_VIEW_STAGE=6_final
 
 signoff-ccu_top: $(BUILD)/ccu_top/6_final.gds
-	$(SIGNOFF) run signoff/ccu_top.toml --out $(BUILD)/signoff/ccu_top
+	$(SIGNOFF) run signoff/ccu_top.toml --record --out $(BUILD)/signoff/ccu_top

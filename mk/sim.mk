@@ -52,3 +52,20 @@ $(BUILD)/bench/%/runs: $(BUILD)/bench/%/bench FORCE
 	  fi; \
 	done; \
 	exit $$failed
+
+# LANE CREDIT CHECK ON A BAD INPUT
+# The request crossbar is given one credit more than a link lane holds. The probed bench must then stop on the
+# lane buffer's overflow check in the stream run; the target fails if that run passes.
+CREDIT_BAD := $(BUILD)/bench/credit_bad
+.PHONY: sim-top-credit-bad
+sim-top-credit-bad: tests/cases/lane_credits_bad.sed
+	@rm -rf $(CREDIT_BAD)
+	@mkdir -p $(CREDIT_BAD)/rtl
+	cp rtl/top/*.v $(CREDIT_BAD)/rtl/
+	sed -i -f $< $(CREDIT_BAD)/rtl/ccu_request_xbar.v
+	! cmp -s rtl/top/ccu_request_xbar.v $(CREDIT_BAD)/rtl/ccu_request_xbar.v
+	$(VERILATOR) $(SIM_FLAGS) $(ccu_top_DEFINES) --top-module ccu_top_tb --Mdir $(CREDIT_BAD)/obj -o ../bench \
+	  $(SIM_MODELS) $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/slice/*.v)) $(CREDIT_BAD)/rtl/*.v \
+	  $(ccu_top_BENCH) > $(CREDIT_BAD)/build.log 2>&1 || { grep -m5 '%Error' $(CREDIT_BAD)/build.log; exit 1; }
+	! timeout 120 $(CREDIT_BAD)/bench +verilator+seed+1 +test=stream +period_ns=7.5 > $(CREDIT_BAD)/run.stream.log 2>&1
+	grep -m1 'lane buffer overflow' $(CREDIT_BAD)/run.stream.log

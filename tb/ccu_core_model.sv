@@ -58,6 +58,7 @@ module ccu_core_model #(
   bit hold_rsp = 1'b0;
   int reply_delay = 4;
   int beat_gap_permille = 0;                 // chance of an idle cycle between PutM beats
+  int reply_gap_permille = 0;                // chance of an idle cycle between reply beats
   int max_open = 16;
   int max_per_slice = 16;                    // open requests to one home slice
 
@@ -523,6 +524,7 @@ module ccu_core_model #(
       logic [1:0] op;
       logic [26:0] line;
       bit beat_taken;
+      bit reply_taken;
 
       // sender rules on the three incoming lanes
       if (rsp_waiting && (!rsp_valid || rsp_seen != {rsp_modified, rsp_id, rsp_data, rsp_last, 1'b0}))
@@ -542,6 +544,7 @@ module ccu_core_model #(
       if (req_valid && !req_ready) req_stalls++;
       if (!req_valid) req_idle++;
       beat_taken = req_valid && req_ready && !req_last;
+      reply_taken = rpl_valid && rpl_ready && !rpl_last;
       if (req_valid && req_ready) begin
         req_beats++;
         if (send_beat == 0) open_accepted[send_id] = cycle;
@@ -597,7 +600,7 @@ module ccu_core_model #(
           end
         end
       end
-      rpl_valid <= reply_active;
+      rpl_valid <= reply_active && !(reply_gap_permille != 0 && reply_taken && $urandom_range(999) < reply_gap_permille);
       rpl_kind <= reply_now.kind;
       rpl_tag <= reply_now.tag;
       rpl_data <= reply_now.kind == RPL_ACK ? 64'd0 : reply_now.value[reply_beat];

@@ -1339,6 +1339,7 @@ module ccu_top_tb;
     set_readiness(700, 700);
     for (int c = 0; c < 4; c++) begin
       `ON_CORE(c, beat_gap_permille = 300)
+      `ON_CORE(c, reply_gap_permille = 300)
     end
     random_traffic(4000, 400);
     settle();
@@ -1543,8 +1544,8 @@ module ccu_top_tb;
 
   // PUTM BURSTS BEHIND A SLOW DATA LANE
   // The bank takes about one write beat in four, so the line buffers free slowly and a data queue holds a whole burst
-  // behind the one that drains. The lane takes a started burst without a gap, so the one-burst rule never decides in
-  // the top, and the run judges only that one queue held beats of two PutMs.
+  // behind the one that drains. The run judges only that one queue held beats of two PutMs, and prints how often the
+  // one-burst rule decided.
   task automatic test_putm_queue();
     for (int round = 0; round < 2; round++) begin
       int slice;

@@ -473,11 +473,12 @@ for {set round 0} {$round < $delay_limit} {incr round} {
 }
 
 # SEND REGISTER SKEW
-# The registers that drive the slices' request, data and reply pins end the lanes' arbitration loop, which crosses
-# the spine twice, while their paths to the slice pins had 3.1 ns or more to spare (run TF6, slow corner). They are
-# clocked later than their band by send_clock_cells coarse delay cells in front of each clock gate whose registers
-# all drive slice pins, and in front of each such register on an ungated branch. On a gate's clock pin a coarse
-# cell gives about 0.2 ns at the slow corner, not the 0.45 ns of the balance above (run TC11).
+# The registers that drive the slices' request, data and reply pins, and the waiting slots of their lane buffers,
+# take the crossbar's beat at the far end of the spine, while the send registers' paths to the slice pins had
+# 3.1 ns or more to spare (run TF6, slow corner). They are clocked later than their band by send_clock_cells
+# coarse delay cells in front of each clock gate whose registers all drive slice pins or are slots, and in front
+# of each send register on an ungated branch. On a gate's clock pin a coarse cell gives about 0.2 ns at the slow
+# corner, not the 0.45 ns of the balance above (run TC11).
 set send_registers {}
 foreach slice [$block getInsts] {
   if {![[$slice getMaster] isBlock]} continue
@@ -507,7 +508,8 @@ set skewed 0
 dict for {gate names} $gate_registers {
   set all 1
   foreach name $names {
-    if {![dict exists $send_registers [lindex [split $name /] 0]]} {
+    set inst [lindex [split $name /] 0]
+    if {![dict exists $send_registers $inst] && ![string match $send_slot_pattern $inst]} {
       set all 0
       break
     }

@@ -69,10 +69,10 @@ if {![llength $held]} {
 }
 
 # LANE CONTROL
-# A lane register's loaded flags, its arbiter and the pop of the core queue that the arbiter picked form one
-# cycle, which also carries the next pick back to the lane register. Left to wirelength, these flops spread
+# A lane's arbiter and credit counts read the heads of the four core ports' queues and drive the pops back to
+# them and the granted beat to the lane buffer at the slice pins. Left to wirelength, the lane flops spread
 # across the north end, and the worst reply path crossed the spine four times (run TF6). They are held in a
-# block at the north centre of the spine during global placement, between the core ports and the send registers.
+# block at the north centre of the spine during global placement, between the core ports and the links.
 set anchored 0
 if {[llength $lane_control]} {
   set west_edge 0

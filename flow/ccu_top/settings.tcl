@@ -22,7 +22,8 @@ set max_wire_length 500.0           ;# um, for the electrical repair
 set send_inset {60.0 200.0}        ;# um into the spine from a north and a south slice's pin edge
 set send_columns 4
 set send_column_pitch 30.0
-set lane_control {u_request_xbar.g_slice*_arbiter.* u_request_xbar.g_slice*offered* u_link*seen*} ;# flop name patterns held at the north centre during global placement
+set lane_control {u_request_xbar.g_slice*_arbiter.* u_request_xbar.g_slice*.header_credit* u_request_xbar.g_slice*.data_credit*
+  u_request_xbar.g_slice*.reply_credit*} ;# flop name patterns held at the north centre during global placement
 set lane_control_depth 120.0       ;# um below the core's north edge
 set lane_control_columns 8
 set lane_control_pitch 12.0
@@ -51,6 +52,7 @@ set fine_delay 0.12
 set delay_limit 12                 ;# rounds of the balance
 set tap_bands 4                    ;# taps of each register branch along the spine
 set send_clock_cells 2             ;# coarse cells in front of the registers that drive slice pins (four in TC12)
+set send_slot_pattern {u_link*.u_*.g_slot*}  ;# waiting slots of the lane buffers, skewed with the send registers
 set gate_reach 250.0               ;# um from the centroid of its registers, beyond which a clock gate is copied
 
 # ROUTING

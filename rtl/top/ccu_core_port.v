@@ -89,14 +89,16 @@ module ccu_core_port (
   );
 
   // REPLIES
-  // Three entries, because an entry is freed only in the cycle after the lane register took it.
+  // Three entries, as sized when a reply lane popped its queue one cycle after the offer; the lanes now pop at
+  // the edge of the grant, and the depth was not reduced.
   wire reply_full;
   wire reply_room;
 
   ccu_fifo #(
     .WIDTH (72),
     .DEPTH (3),
-    .LATE  (1)
+    .LATE  (0),
+    .FREE_WRITE (1)
   ) u_reply (
     .clk       (clk),
     .rst_n     (rst_n),

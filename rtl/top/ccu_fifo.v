@@ -2,7 +2,8 @@
 module ccu_fifo #(
   parameter WIDTH = 8,
   parameter DEPTH = 2,
-  parameter LATE = 0     // 1: pop names the entry offered in the previous cycle
+  parameter LATE = 0,        // 1: pop names the entry offered in the previous cycle
+  parameter FREE_WRITE = 0   // 1: the free entry under the tail loads push_data at every edge, push or not
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -59,6 +60,8 @@ module ccu_fifo #(
   end
 
   // ENTRIES
+  // With FREE_WRITE, a push from a pin reaches the pointers and the count but no gate enable. The entry under
+  // the tail is free while the count is below DEPTH, and a push always comes with room.
   genvar e;
   generate
     for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
@@ -67,7 +70,7 @@ module ccu_fifo #(
 
       ccu_clock_gate u_gate (
         .clk         (clk),
-        .enable      (push && tail[e]),
+        .enable      (FREE_WRITE != 0 ? tail[e] && count != DEPTH : push && tail[e]),
         .test_enable (scan_en),
         .clk_gated   (entry_clk)
       );
@@ -79,5 +82,14 @@ module ccu_fifo #(
       assign entry[WIDTH*e +: WIDTH] = data;
     end
   endgenerate
+
+`ifdef CCU_PROBES
+  always @(posedge clk) begin
+    if (rst_n && push && count_offer == DEPTH && !pop_now)
+      $error("FIFO overflow");
+    if (rst_n && FREE_WRITE != 0 && push && count == DEPTH)
+      $error("FIFO push into a held entry");
+  end
+`endif
 
 endmodule

@@ -19,7 +19,7 @@ module ccu_request_queue #(
   // CROSSBAR SIDE, ONE FIELD PER SLICE
   output wire [3:0]   header_valid,
   output wire [123:0] header_data,   // op, id, addr[26:2]
-  input  wire [3:0]   header_pop,    // taken from the last cycle's offer
+  input  wire [3:0]   header_pop,    // the head leaves at this edge
 
   output wire [3:0]   data_valid,
   output wire [259:0] data_data,     // data, last
@@ -62,7 +62,8 @@ module ccu_request_queue #(
       ccu_fifo #(
         .WIDTH (31),
         .DEPTH (HEADER_DEPTH),
-        .LATE  (1)
+        .LATE  (0),
+        .FREE_WRITE (1)
       ) u_header (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -79,7 +80,8 @@ module ccu_request_queue #(
       ccu_fifo #(
         .WIDTH (65),
         .DEPTH (DATA_DEPTH),
-        .LATE  (1)
+        .LATE  (0),
+        .FREE_WRITE (1)
       ) u_data (
         .clk       (clk),
         .rst_n     (rst_n),

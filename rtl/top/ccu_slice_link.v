@@ -7,17 +7,17 @@ module ccu_slice_link (
   // CROSSBAR SIDE
   input  wire          header_valid,
   input  wire [32:0]   header_data,       // core, op, id, addr
-  output wire          header_loaded,
-  output wire          putm_accepted,
-  output wire [5:0]    putm_source,       // core, id
+  output wire          header_free,       // a header left for the slice at the last edge
+  output reg           putm_accepted,     // that header was a PutM
+  output reg  [5:0]    putm_source,       // its core, id
 
   input  wire          data_valid,
   input  wire [70:0]   data_data,         // core, id, data, last
-  output wire          data_loaded,
+  output wire          data_free,
 
   input  wire          reply_valid,
   input  wire [71:0]   reply_data,        // core, kind, tag, data, last
-  output wire          reply_loaded,
+  output wire          reply_free,
 
   output wire [3:0]    response_valid,    // one field per core
   output wire [279:0]  response_data,     // modified, id, data, last
@@ -79,78 +79,56 @@ module ccu_slice_link (
   localparam [1:0] PUTM = 2'd3;
 
   // TOWARD THE SLICE
-  wire header_empty;
-  wire data_empty;
-  wire reply_empty;
-
-  ccu_spine_send #(.WIDTH(33)) u_header (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .offer_valid (header_valid),
-    .offer_data  (header_data),
-    .loaded      (header_loaded),
-    .empty       (header_empty),
-    .out_valid   (req_valid),
-    .out_ready   (req_ready),
-    .out_data    ({req_core, req_op, req_id, req_addr})
+  // Each lane is a send register at the slice pins with two waiting slots behind it, filled by the request
+  // crossbar on credits (ccu_link_send).
+  ccu_link_send #(.WIDTH(33)) u_header (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (header_valid),
+    .in_data   (header_data),
+    .free      (header_free),
+    .out_valid (req_valid),
+    .out_ready (req_ready),
+    .out_data  ({req_core, req_op, req_id, req_addr})
   );
 
-  ccu_spine_send #(.WIDTH(71)) u_data (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .offer_valid (data_valid),
-    .offer_data  (data_data),
-    .loaded      (data_loaded),
-    .empty       (data_empty),
-    .out_valid   (wdat_valid),
-    .out_ready   (wdat_ready),
-    .out_data    ({wdat_core, wdat_id, wdat_data, wdat_last})
+  ccu_link_send #(.WIDTH(71)) u_data (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (data_valid),
+    .in_data   (data_data),
+    .free      (data_free),
+    .out_valid (wdat_valid),
+    .out_ready (wdat_ready),
+    .out_data  ({wdat_core, wdat_id, wdat_data, wdat_last})
   );
 
-  ccu_spine_send #(.WIDTH(72)) u_reply (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .offer_valid (reply_valid),
-    .offer_data  (reply_data),
-    .loaded      (reply_loaded),
-    .empty       (reply_empty),
-    .out_valid   (rpl_valid),
-    .out_ready   (rpl_ready),
-    .out_data    ({rpl_core, rpl_kind, rpl_tag, rpl_data, rpl_last})
+  ccu_link_send #(.WIDTH(72)) u_reply (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (reply_valid),
+    .in_data   (reply_data),
+    .free      (reply_free),
+    .out_valid (rpl_valid),
+    .out_ready (rpl_ready),
+    .out_data  ({rpl_core, rpl_kind, rpl_tag, rpl_data, rpl_last})
   );
 
   // ACCEPTED PUTM HEADERS
-  // A copy of the header register's PutM flag, core and id follows it one cycle late, on loaded, so the
-  // register's outputs drive the slice pins alone. When the register reloads, the copy still names the
-  // header it held, which the slice has taken unless the register was empty.
-  reg       offer_putm;
-  reg [5:0] offer_source;
-  reg       shown_putm;
-  reg [5:0] shown_source;
-
+  // Read from the send register at the edge on which the slice takes it, one cycle before the crossbar
+  // writes {core, id} into its burst order.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offer_putm <= 1'b0;
-      offer_source <= 6'd0;
-      shown_putm <= 1'b0;
-      shown_source <= 6'd0;
+      putm_accepted <= 1'b0;
+      putm_source <= 6'd0;
     end else begin
-      offer_putm <= header_valid && header_data[30:29] == PUTM;
-      offer_source <= {header_data[32:31], header_data[28:25]};
-      if (header_loaded) begin
-        shown_putm <= offer_putm;
-        shown_source <= offer_source;
-      end
+      putm_accepted <= req_valid && req_ready && req_op == PUTM;
+      putm_source <= {req_core, req_id};
     end
   end
-
-  assign putm_accepted = header_loaded && shown_putm;
-  assign putm_source = shown_source;
-
-  wire unused = &{1'b0, header_empty, data_empty, reply_empty};
 
   // FROM THE SLICE
   // Two bursts per core, the Get credits of the request crossbar.

@@ -458,15 +458,15 @@ module ccu_top (
   // CROSSBARS
   wire [3:0]    lane_header_valid;
   wire [131:0]  lane_header_data;
-  wire [3:0]    lane_header_loaded;
+  wire [3:0]    lane_header_free;
   wire [3:0]    lane_putm_accepted;
   wire [23:0]   lane_putm_source;
   wire [3:0]    lane_data_valid;
   wire [283:0]  lane_data_data;
-  wire [3:0]    lane_data_loaded;
+  wire [3:0]    lane_data_free;
   wire [3:0]    lane_reply_valid;
   wire [287:0]  lane_reply_data;
-  wire [3:0]    lane_reply_loaded;
+  wire [3:0]    lane_reply_free;
   wire [15:0]   link_response_valid;     // [4 s + n] for slice s and core n
   wire [1119:0] link_response_data;
   wire [15:0]   link_response_take;
@@ -496,15 +496,15 @@ module ccu_top (
     .reply_pop           (core_reply_pop),
     .lane_header_valid   (lane_header_valid),
     .lane_header_data    (lane_header_data),
-    .lane_header_loaded  (lane_header_loaded),
+    .lane_header_free    (lane_header_free),
     .lane_putm_accepted  (lane_putm_accepted),
     .lane_putm_source    (lane_putm_source),
     .lane_data_valid     (lane_data_valid),
     .lane_data_data      (lane_data_data),
-    .lane_data_loaded    (lane_data_loaded),
+    .lane_data_free      (lane_data_free),
     .lane_reply_valid    (lane_reply_valid),
     .lane_reply_data     (lane_reply_data),
-    .lane_reply_loaded   (lane_reply_loaded),
+    .lane_reply_free     (lane_reply_free),
     .grant_done          (grant_done),
     .grant_done_id       (grant_done_id),
     .acknowledge_done    (acknowledge_done),
@@ -750,15 +750,15 @@ module ccu_top (
     .scan_en           (scan_en),
     .header_valid      (lane_header_valid[0]),
     .header_data       (lane_header_data[32:0]),
-    .header_loaded     (lane_header_loaded[0]),
+    .header_free       (lane_header_free[0]),
     .putm_accepted     (lane_putm_accepted[0]),
     .putm_source       (lane_putm_source[5:0]),
     .data_valid        (lane_data_valid[0]),
     .data_data         (lane_data_data[70:0]),
-    .data_loaded       (lane_data_loaded[0]),
+    .data_free         (lane_data_free[0]),
     .reply_valid       (lane_reply_valid[0]),
     .reply_data        (lane_reply_data[71:0]),
-    .reply_loaded      (lane_reply_loaded[0]),
+    .reply_free        (lane_reply_free[0]),
     .response_valid    (link_response_valid[3:0]),
     .response_data     (link_response_data[279:0]),
     .response_take     (link_response_take[3:0]),
@@ -813,15 +813,15 @@ module ccu_top (
     .scan_en           (scan_en),
     .header_valid      (lane_header_valid[1]),
     .header_data       (lane_header_data[65:33]),
-    .header_loaded     (lane_header_loaded[1]),
+    .header_free       (lane_header_free[1]),
     .putm_accepted     (lane_putm_accepted[1]),
     .putm_source       (lane_putm_source[11:6]),
     .data_valid        (lane_data_valid[1]),
     .data_data         (lane_data_data[141:71]),
-    .data_loaded       (lane_data_loaded[1]),
+    .data_free         (lane_data_free[1]),
     .reply_valid       (lane_reply_valid[1]),
     .reply_data        (lane_reply_data[143:72]),
-    .reply_loaded      (lane_reply_loaded[1]),
+    .reply_free        (lane_reply_free[1]),
     .response_valid    (link_response_valid[7:4]),
     .response_data     (link_response_data[559:280]),
     .response_take     (link_response_take[7:4]),
@@ -876,15 +876,15 @@ module ccu_top (
     .scan_en           (scan_en),
     .header_valid      (lane_header_valid[2]),
     .header_data       (lane_header_data[98:66]),
-    .header_loaded     (lane_header_loaded[2]),
+    .header_free       (lane_header_free[2]),
     .putm_accepted     (lane_putm_accepted[2]),
     .putm_source       (lane_putm_source[17:12]),
     .data_valid        (lane_data_valid[2]),
     .data_data         (lane_data_data[212:142]),
-    .data_loaded       (lane_data_loaded[2]),
+    .data_free         (lane_data_free[2]),
     .reply_valid       (lane_reply_valid[2]),
     .reply_data        (lane_reply_data[215:144]),
-    .reply_loaded      (lane_reply_loaded[2]),
+    .reply_free        (lane_reply_free[2]),
     .response_valid    (link_response_valid[11:8]),
     .response_data     (link_response_data[839:560]),
     .response_take     (link_response_take[11:8]),
@@ -939,15 +939,15 @@ module ccu_top (
     .scan_en           (scan_en),
     .header_valid      (lane_header_valid[3]),
     .header_data       (lane_header_data[131:99]),
-    .header_loaded     (lane_header_loaded[3]),
+    .header_free       (lane_header_free[3]),
     .putm_accepted     (lane_putm_accepted[3]),
     .putm_source       (lane_putm_source[23:18]),
     .data_valid        (lane_data_valid[3]),
     .data_data         (lane_data_data[283:213]),
-    .data_loaded       (lane_data_loaded[3]),
+    .data_free         (lane_data_free[3]),
     .reply_valid       (lane_reply_valid[3]),
     .reply_data        (lane_reply_data[287:216]),
-    .reply_loaded      (lane_reply_loaded[3]),
+    .reply_free        (lane_reply_free[3]),
     .response_valid    (link_response_valid[15:12]),
     .response_data     (link_response_data[1119:840]),
     .response_take     (link_response_take[15:12]),
