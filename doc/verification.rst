@@ -730,6 +730,13 @@ slice       control    19 of 20, 95.0 %     19 of 20, 95.0 %     70 %
 The new checks catch top mutants 7 (``ecc``), 23 (``reset_main``), 30 and
 32 (``latency``) and 94 (``review``). The slice bench is unchanged.
 
+On the top RTL of commit 6862a53 (lane buffers on credits, run R2) the
+draw changes with the code. The top's check then caught 30 of 30
+mutants and 14 of 20 control mutants, exactly the limit of 70 %
+(``signoff run signoff/ccu_top.toml --only
+lock,design,bench,coverage,mutants``, 805 s for the mutants). The
+survivors are listed below with that draw's numbers.
+
 What is not covered
 -------------------
 
@@ -739,25 +746,26 @@ What is not covered
   ============  ===========================================================
   mutant        reason
   ============  ===========================================================
-  top 33        The mutated netlist forces the age test of entry 0. With
-                entry 0 the oldest ready one, the selection is then empty
-                and its encoder gives entry 0 anyway, so the design does
-                not change. The same fault on entry 3 or 7 fails
-                ``workload`` and ``stream``.
-  top 91        The flag is raised only in the sleeping lookup of a PutM
+  top 90        The reply arbiter of slice 2 keeps no burst lock and no
+                rotation, so the lowest core with a reply wins. The slice
+                names a reply's entry by its tag and counts its beats
+                there, so interleaved replies are taken correctly, and the
+                bench checks no rotation on the reply lanes. Gaps between
+                reply beats in ``random`` did not catch it.
+  top 92        The flag is raised only in the sleeping lookup of a PutM
                 whose line is in a transaction. We have found no effect at
                 the pins and have no test for it.
-  top 95        A second start while busy performs the same access again
+  top 96        A second start while busy performs the same access again
                 one cycle later. No register has a read side effect, and a
                 second SNAPSHOT takes both counters together again.
-  top 99        A recall for a core whose one-message queue is full and
+  top 100       A recall for a core whose one-message queue is full and
                 popped in the same cycle waits one cycle in the capture
                 register. Nothing is lost, and the recall lane has no rate
                 of its own in the specification.
-  top 100       The synchronizer is clocked in every cycle of the register
+  top 102       The synchronizer is clocked in every cycle of the register
                 reset, which the reset synchronizer stretches to two
                 ``clk_main`` edges, so it is cleared before release.
-  top 107       ``r_valid`` loads the stage-I start, which is low through
+  top 108       ``r_valid`` loads the stage-I start, which is low through
                 the sweep, so the first edge of the reset clears it.
   slice 11      The inverted clock pin of one line buffer's beat-0 clock
                 gate stores the same value, because the buffer's write
@@ -782,8 +790,8 @@ What is not covered
   doubled write goes unseen.
 * The oldest-first rule of the pending table is checked only with PutS
   of uncached lines, and the crossbar rotation only on the acknowledge
-  lanes. The header, response and recall lane arbiters are bounded only
-  by the contended grant limit.
+  lanes. The header, reply, response and recall lane arbiters are
+  bounded only by the contended grant limit.
 * The read-slot rule is checked at the top for a fill behind a PutS of
   an uncached line, at offsets 2 to 9. Other lookups that write nothing
   (a poisoned miss, a sleeping lookup) are not tried.

@@ -30,8 +30,14 @@ buffers are released by the new rules. The RTL was changed to it and
 frozen at commit 0605c79. One later change followed a report: the core
 ports' `req_ready` is now worked out from registers alone (run R1,
 because ST7's worst paths ran from `req_valid` to `req_ready`), and the
-RTL is frozen again at commit 32f5fae. Benches, models, constraints and
-the sign-off configuration follow it. On this RTL:
+RTL was frozen again at commit 32f5fae, which release 1.0 laid out and
+signed off. A second change followed ST8's worst paths: the request
+crossbar sends beats to the slice links on credits, into lane buffers
+of three beats at the slice pins, and commits at the edge of its grant,
+so no path runs from a slice's ready to the core ports and back in one
+cycle, and the core ports' queues no longer take a pin into a clock gate
+enable (run R2). The top RTL is frozen again at commit 6862a53, and the
+slice RTL is unchanged since 0605c79. On the RTL of 32f5fae:
 
 * The benches pass at both levels, and each reset is now judged at the
   pins until its synchronizer lets the logic go. The `workload` run
@@ -80,13 +86,13 @@ Every miss stands in `signoff/pending` with its figure.
 | target | limit | measured | run |
 |---|---|---|---|
 | slice input to grant, uncontended | 7 cycles | 7 | slice bench `+test=latency`, amended RTL |
-| core request to grant, uncontended | 13 cycles | 13 | top bench `+test=latency`, RTL 32f5fae |
-| four cores on one Modified line | 128 cycles | 118 | top bench `+test=contended`, RTL 32f5fae |
-| lookups per 1,000 cycles, spread addresses | at least 2,000 | 1,854 (open) | top bench `+test=workload`, RTL 32f5fae |
-| other slices' rate with one slice held | 75 % | 0 % (open) | top bench `+test=stalls`, RTL 32f5fae |
-| other cores' rate with one core's grants held | 80 % | 101.6 % | top bench `+test=stalls`, RTL 32f5fae |
+| core request to grant, uncontended | 13 cycles | 13 | top bench `+test=latency`, RTL 6862a53 (13 on 32f5fae) |
+| four cores on one Modified line | 128 cycles | 118 | top bench `+test=contended`, RTL 6862a53 (118 on 32f5fae) |
+| lookups per 1,000 cycles, spread addresses | at least 2,000 | 1,874 (open) | top bench `+test=workload`, RTL 6862a53 (1,854 on 32f5fae) |
+| other slices' rate with one slice held | 75 % | 0 % (open) | top bench `+test=stalls`, RTL 6862a53 and 32f5fae |
+| other cores' rate with one core's grants held | 80 % | 99.2 % | top bench `+test=stalls`, RTL 6862a53 (101.6 % on 32f5fae) |
 | slice cells, estimate | 16,000 | 17,547 without buffers and ties, 3,257 flip-flops | synthesis of 0605c79 (F7) |
-| top cells, estimate | 12,000 | 61,325 without buffers and ties, 25,098 flip-flops (open) | synthesis of 32f5fae |
+| top cells, estimate | 12,000 | 68,511 without buffers and ties, 26,430 flip-flops (open) | synthesis of 6862a53 (61,325 at 32f5fae) |
 | slice start utilization | 54 % | 53.9 % at the floorplan, 64 % routed | runs F7, F8 |
 | slice outline | 1,068,400 um2 | 1,068,395 um2 | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (SO9), 30 checks (SO10) | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
@@ -105,8 +111,9 @@ Every miss stands in `signoff/pending` with its figure.
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL (open) | run ST8, top RTL 32f5fae |
 | flat setup and hold | 0 ns | -1.291 ns and -0.033 ns (open) | run FL5, RTL 32f5fae |
 
-The bench figures come from the RTL of commit 32f5fae with the benches
-of this commit, and the runs are recorded in `runs/README.rst`.
+The bench figures come from the RTL of commit 6862a53 with the benches
+of this commit, and every layout figure of the top from the RTL of
+32f5fae. The runs are recorded in `runs/README.rst`.
 Later RTL changes need a reason from a report, a review or a failing
 test, and CI judges coverage and mutants.
 
@@ -148,6 +155,7 @@ only) and the `signoff` command, which is the project's sign-off.
 | `make handoff-check-bad` | the hand-off check on a copy of the slice views with four of them spoiled, which must fail on exactly those four |
 | `make signoff` | both levels to GDS, the sign-off command on each and every check below (hours, outside CI) |
 | `make sim-slice`, `make sim-top` | the benches under Verilator; `sim-top` adds the probes inside the top (issue order at the slices, slice-cycle classes) that the sign-off bench leaves out |
+| `make sim-top-credit-bad` | the probed top bench on a copy of the RTL whose crossbar has one credit too many per lane, which must stop on the lane buffer's overflow check |
 | `make model` | the Murphi models (outside CI, about 8 minutes) |
 | `make check-floorplan-ccu_slice`, `make check-floorplan-ccu_top` | floorplan, pin, macro and scan targets on the placed slice and top |
 | `make scan-shift-ccu_slice`, `make scan-shift-ccu_top` | shift through every scan chain of the netlist |
