@@ -155,6 +155,8 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $stage_dir/7_grt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $stage_dir/7_grt_hold.rpt
+report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -format summary \
+  > $stage_dir/7_grt_setup_endpoints.rpt
 puts [format "ROUTE global: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
