@@ -21,6 +21,17 @@ core ports' ``req_ready`` logic and one more slot per queue.
 Figures of the top before the amendment (commit cd69ccd) appear only
 where they are named as such.
 
+After release 1.0 the top RTL changed once more (commit 6862a53, run
+R2): the request crossbar sends beats to lane buffers of three beats at
+the slice pins on credits, and the core ports' queues load their free
+tail entry at every edge. The top's ports, pin rules, resets and scan
+rules below are unchanged by it. It adds 2,184 flip-flops (68,511 cells
+without buffers and ties, 26,430 flip-flops), and the new RTL has been
+laid out only to global route (run TG12: -0.305 ns setup on 57
+endpoints, 33 overflows; run record, Lane buffers on credits).
+Every layout figure and view of the top in these notes is still that of
+32f5fae.
+
 Slice
 -----
 
@@ -523,8 +534,8 @@ Every miss stands in ``signoff/pending`` with its figure.
   edge at the die height (the top's floorplan check fails on it). The
   pin positions below are those of the built layouts. The fix takes
   effect at the next placement.
-* The ``workload`` run gives 1,854 lookups per 1,000 cycles against
-  2,000 (``make sim-top`` on 32f5fae).
+* The ``workload`` run gives 1,874 lookups per 1,000 cycles against
+  2,000 (``make sim-top`` on 6862a53; 1,854 on 32f5fae).
 * With one slice's bank held, the other slices keep 0 % of their rate
   against 75 % (W2).
 * The top's ``record`` check fails: ``runs/signoff.csv`` holds the

@@ -76,10 +76,28 @@ slice RTL is unchanged since 0605c79. On the RTL of 32f5fae:
   the slices, where no repeater can sit, took the top from -1.595 to
   -0.715 ns at that stage (run TG11 against TG8) and removed the scan
   port and `core2_rpl_valid` misses. It and the `spine.tcl` fix are in
-  the flow after release 1.0 and have not reached a final layout.
+  the flow after release 1.0.
 * The top's own logic synthesizes to 61,325 cells (32f5fae) against the plan's
   first estimate of 12,000, and the size bar of the sign-off's limits,
   which rests on that estimate, is missed.
+
+On the top RTL of 6862a53 (R2), built on a new machine with the slice
+rebuilt from its committed files:
+
+* The benches pass at both levels (1,874 lookups per 1,000 cycles,
+  grant 13 and 118 cycles), the four-state reset check of the top RTL
+  passes, and the top's mutant check catches 30 of 30 and 14 of 20
+  control mutants, exactly its 70 % limit. The top synthesizes to 68,511
+  cells without buffers and ties (26,430 flip-flops).
+* The rebuilt slice gave F8's layout again and SIGNOFF PASS with SO10's
+  figures (SO11).
+* The top has been laid out to global route only: TG12 reads -0.305 ns
+  setup on 57 endpoints, +0.014 ns hold and 33 overflows, against
+  -0.715 ns and 78 in TG11. No path of ST8's lane class is left. The
+  rest are `core1_req_op` into the PutM data queues' counters and the
+  data lane's order queue, launched 0.48 ns late through its entry
+  gate. With overflow left, detailed routing was not started, so this
+  RTL has no final layout and no sign-off.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -95,7 +113,7 @@ Every miss stands in `signoff/pending` with its figure.
 | top cells, estimate | 12,000 | 68,511 without buffers and ties, 26,430 flip-flops (open) | synthesis of 6862a53 (61,325 at 32f5fae) |
 | slice start utilization | 54 % | 53.9 % at the floorplan, 64 % routed | runs F7, F8 |
 | slice outline | 1,068,400 um2 | 1,068,395 um2 | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (SO9), 30 checks (SO10) | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (SO9), 30 checks (SO10, SO11) | runs SO9, SO10 and SO11, slice RTL of 0605c79, 32f5fae and 6862a53 (unchanged since 0605c79) |
 | slice setup, slow corner, extracted | 0 ns | +0.0001 ns | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
 | slice hold, fast corner, extracted | 0 ns | +0.040 ns | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
 | slice static drop | 2.0 % | 0.078 % (bench activity) | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
@@ -109,6 +127,7 @@ Every miss stands in `signoff/pending` with its figure.
 | top power, `workload` activity | none | 257.2 mW | run ST8, top RTL 32f5fae |
 | top static drop | 1.0 % | 0.365 % | run ST8, top RTL 32f5fae |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL (open) | run ST8, top RTL 32f5fae |
+| top setup at global route | none | -0.305 ns, 57 endpoints, 33 overflows (estimate) | run TG12, top RTL 6862a53 |
 | flat setup and hold | 0 ns | -1.291 ns and -0.033 ns (open) | run FL5, RTL 32f5fae |
 
 The bench figures come from the RTL of commit 6862a53 with the benches
