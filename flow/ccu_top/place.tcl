@@ -112,41 +112,6 @@ if {[llength $lane_control]} {
 }
 puts "PLACE $anchored lane control flops held at the north centre"
 
-# CORE PORT QUEUE POINTERS
-# A core's request pins reach the tail and count flops of its eight queues in the cycle of a push. Left free, the
-# placer put them beside the queues' entries, up to 1,100 um into the spine (run TG12, -0.30 ns from core1_req_op).
-# They are held below the core's quarter of the north edge during global placement.
-source $flow_dir/ccu_top/spine.tcl
-set quarter [expr {($spine_east - $spine_west) / 4.0}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set pointer_y [expr {[[$block getCoreArea] yMax] - $pointer_depth * $dbu}]
-for {set core 0} {$core < 4} {incr core} {
-  set pointer_x [expr {($spine_west + ($core + 0.5) * $quarter - $pointer_columns * $pointer_pitch / 2) * $dbu}]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential]} continue
-    set name [$inst getName]
-    set match 0
-    foreach pattern $pointer_patterns {
-      if {[string match u_core$core.$pattern $name]} {
-        set match 1
-        break
-      }
-    }
-    if {!$match} continue
-    set x [expr {int($pointer_x + ($count % $pointer_columns) * $pointer_pitch * $dbu)}]
-    set y [expr {int($pointer_y - ($count / $pointer_columns) * $row_height)}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-    incr count
-  }
-  if {!$count} {
-    error "no queue pointer flop of core $core matches $pointer_patterns"
-  }
-  puts "PLACE core $core: $count queue pointer flops held below its pins"
-}
-
 # GLOBAL PLACEMENT
 # A first pass without the pins gives the cells positions, the pins are then assigned against them within
 # their edge sections, and the second pass places with the pins in their final slots.

@@ -27,10 +27,6 @@ set lane_control {u_request_xbar.g_slice*_arbiter.* u_request_xbar.g_slice*.head
 set lane_control_depth 120.0       ;# um below the core's north edge
 set lane_control_columns 8
 set lane_control_pitch 12.0
-set pointer_patterns {u_request.g_slice*.u_*.tail* u_request.g_slice*.u_*.count* u_request.g_slice*_count* u_request.putm_*}
-set pointer_depth 60.0             ;# um below the core's north edge
-set pointer_columns 12
-set pointer_pitch 12.0
 set fanout_tree_loads 200          ;# loads above which a net gets its buffer tree before repair
 set fanout_limit 8                 ;# the kit's fanout limit
 set fanout_buffer sg13g2_buf_4
