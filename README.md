@@ -98,6 +98,14 @@ rebuilt from its committed files:
   data lane's order queue, launched 0.48 ns late through its entry
   gate. With overflow left, detailed routing was not started, so this
   RTL has no final layout and no sign-off.
+* Holding each core port's queue pointers below its pins during
+  placement (T25 to TG13) removed the pin class but read -0.564 ns and
+  115 overflows at global route, so it was taken out of the flow again.
+  The response queues of the links have the same shape as the old lane
+  class in the other direction (a valid crosses the spine to the
+  response crossbar and the pop crosses back); it read -0.06 ns in TG12
+  and -0.83 ns at T25's placement, and it is the next change for the
+  RTL.
 
 Every miss stands in `signoff/pending` with its figure.
 
