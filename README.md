@@ -96,8 +96,10 @@ rebuilt from its committed files:
   -0.715 ns and 78 in TG11. No path of ST8's lane class is left. The
   rest are `core1_req_op` into the PutM data queues' counters and the
   data lane's order queue, launched 0.48 ns late through its entry
-  gate. With overflow left, detailed routing was not started, so this
-  RTL has no final layout and no sign-off.
+  gate. The top's floorplan check passes all 65 items on TG12's
+  database, the clock pin item included. With overflow left, detailed
+  routing was not started, so this RTL has no final layout and no
+  sign-off.
 * Holding each core port's queue pointers below its pins during
   placement (T25 to TG13) removed the pin class but read -0.564 ns and
   115 overflows at global route, so it was taken out of the flow again.
