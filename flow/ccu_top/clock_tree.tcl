@@ -454,6 +454,31 @@ for {set round 0} {$round < $delay_limit} {incr round} {
   detailed_placement
 }
 
+# COMMON DELAY
+# The bands of each kind lead the slices' registers by up to a nanosecond and more, and a delay in front of a band
+# head lies on no path that two bands share. With 5 % derates such a delay costs a path between two bands a tenth
+# of its value, since clock reconvergence pessimism removal gives back only the shared part. Each kind's branch
+# buffer therefore first gets as many coarse cells as the latest band of its kind can take.
+foreach kind {gate flop} {
+  set branch [$block findInst clock_${kind}_branch]
+  set common 0
+  set lead 0.0
+  for {set round 0} {$round < $delay_limit} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [branch_arrivals]
+    set latest_band [tcl::mathfunc::max {*}[dict values [dict filter $arrivals key ${kind}*]]]
+    set lead [expr {[dict get $arrivals slice] - $latest_band}]
+    if {$lead < $coarse_delay} break
+    for {set count 0} {$count < int($lead / $coarse_delay)} {incr count} {
+      delay_in_front [$branch findITerm A] $coarse_cell
+      incr common
+    }
+    detailed_placement
+  }
+  puts [format "CTS common delay of the %s branch: %d coarse cells, its latest band %.3f ns ahead of the slices" \
+    $kind $common $lead]
+}
+
 # The branches are measured in the same way against the branch that is latest in the first round, normally the
 # slices'. A cell in front of a head unloads the root, which moves every branch together.
 estimate_parasitics -placement
