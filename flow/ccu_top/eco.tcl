@@ -330,6 +330,9 @@ foreach net [$block getNets] {
 }
 
 # DETAILED ROUTE
+# As in the route stage, the router runs alone on the machine and takes more threads.
+set_thread_count 12
+
 # Two diode rounds of the route stage left six nets over the antenna ratio (ST1), so up to eco_antenna_rounds more
 # run after the repair.
 set route_options [list -output_drc $stage_dir/9_eco_drc.rpt -verbose 1]
