@@ -91,15 +91,25 @@ rebuilt from its committed files:
   cells without buffers and ties (26,430 flip-flops).
 * The rebuilt slice gave F8's layout again and SIGNOFF PASS with SO10's
   figures (SO11).
-* The top has been laid out to global route only: TG12 reads -0.305 ns
-  setup on 57 endpoints, +0.014 ns hold and 33 overflows, against
-  -0.715 ns and 78 in TG11. No path of ST8's lane class is left. The
-  rest are `core1_req_op` into the PutM data queues' counters and the
-  data lane's order queue, launched 0.48 ns late through its entry
-  gate. The top's floorplan check passes all 65 items on TG12's
-  database, the clock pin item included. With overflow left, detailed
-  routing was not started, so this RTL has no final layout and no
-  sign-off.
+* The top of this RTL is now routed in detail. A clock tree that puts
+  the delay shared by the flop bands in front of their branch (TC15)
+  took global route to -0.247 ns setup and TNS -1.60 ns (TG14, against
+  TG12's -0.305 ns and -5.02 ns). TD9 routed it with no violation and
+  no antenna left, once the detailed route stopped taking the global
+  route's strip blockages, on which TD8 had kept four shorts at the
+  west scan pins for three hours. On the flow's own extraction the
+  routed top reads -1.111 ns before the ECO (TE5), and the ECO's sizing
+  estimated -0.53 ns before its nets were routed again. The final
+  layout (TF8) and the top's sign-off of this RTL had not ended when
+  this was written, so the top has no sign-off figure on this RTL yet.
+  The worst paths are the data lane's order queue (core 3's PutM data
+  queue head into the order count, the order head into
+  `slice3_wdat_data`, and the order entries into the cores'
+  `req_ready`), where a weak gate drives a long wire: `_065796_`
+  (`sg13g2_nand3_1`) takes 1.49 ns after routing, and 0.89 ns already
+  at global route, over the flow's slew target. The global route stage
+  repairs slew before its last legalization and route, not after them,
+  which is the next flow change.
 * Holding each core port's queue pointers below its pins during
   placement (T25 to TG13) removed the pin class but read -0.564 ns and
   115 overflows at global route, so it was taken out of the flow again.
@@ -137,7 +147,8 @@ Every miss stands in `signoff/pending` with its figure.
 | top power, `workload` activity | none | 257.2 mW | run ST8, top RTL 32f5fae |
 | top static drop | 1.0 % | 0.365 % | run ST8, top RTL 32f5fae |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL (open) | run ST8, top RTL 32f5fae |
-| top setup at global route | none | -0.305 ns, 57 endpoints, 33 overflows (estimate) | run TG12, top RTL 6862a53 |
+| top setup at global route | none | -0.247 ns, TNS -1.60 ns, 38 overflows (estimate) | run TG14, top RTL 6862a53 (TG12: -0.305 ns) |
+| top setup after detailed route, flow extraction | none | -1.111 ns before the ECO (estimate) | run TE5 on TD9, top RTL 6862a53 |
 | flat setup and hold | 0 ns | -1.291 ns and -0.033 ns (open) | run FL5, RTL 32f5fae |
 
 The bench figures come from the RTL of commit 6862a53 with the benches
