@@ -100,9 +100,10 @@ rebuilt from its committed files:
   west scan pins for three hours. On the flow's own extraction the
   routed top reads -1.111 ns before the ECO (TE5), and the ECO's sizing
   estimated -0.53 ns before its nets were routed again. The final
-  layout (TF8) and the top's sign-off of this RTL had not ended when
-  this was written, so the top has no sign-off figure on this RTL yet.
-  The worst paths are the data lane's order queue (core 3's PutM data
+  layout TF8 (fill, extraction and the merged GDS) reads -0.491 ns
+  setup, TNS -8.13 ns and hold -0.019 ns on the flow's extraction. The
+  top's sign-off of this RTL has not been run, so the top has no
+  sign-off figure on this RTL yet. The worst paths are the data lane's order queue (core 3's PutM data
   queue head into the order count, the order head into
   `slice3_wdat_data`, and the order entries into the cores'
   `req_ready`), where a weak gate drives a long wire: `_065796_`
@@ -148,7 +149,7 @@ Every miss stands in `signoff/pending` with its figure.
 | top static drop | 1.0 % | 0.365 % | run ST8, top RTL 32f5fae |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL (open) | run ST8, top RTL 32f5fae |
 | top setup at global route | none | -0.247 ns, TNS -1.60 ns, 38 overflows (estimate) | run TG14, top RTL 6862a53 (TG12: -0.305 ns) |
-| top setup after detailed route, flow extraction | none | -1.111 ns before the ECO (estimate) | run TE5 on TD9, top RTL 6862a53 |
+| top setup after detailed route, flow extraction | none | -0.491 ns, TNS -8.13 ns (-1.111 ns before the ECO) | runs TF8 and TE5, top RTL 6862a53 |
 | flat setup and hold | 0 ns | -1.291 ns and -0.033 ns (open) | run FL5, RTL 32f5fae |
 
 The bench figures come from the RTL of commit 6862a53 with the benches
