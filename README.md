@@ -102,8 +102,10 @@ rebuilt from its committed files:
   estimated -0.53 ns before its nets were routed again. The final
   layout TF8 (fill, extraction and the merged GDS) reads -0.491 ns
   setup, TNS -8.13 ns and hold -0.019 ns on the flow's extraction. The
-  top's sign-off of this RTL has not been run, so the top has no
-  sign-off figure on this RTL yet. The worst paths are the data lane's order queue (core 3's PutM data
+  sign-off's timing check alone on TF8 (ST9, `--only slack`) reads
+  -0.303 ns setup on 8 of 54,847 endpoints (TNS -1.05 ns) and +0.034 ns
+  hold, against ST8's -1.112 ns on 261. The rest of the top's sign-off
+  was not run on TF8. The worst paths are the data lane's order queue (core 3's PutM data
   queue head into the order count, the order head into
   `slice3_wdat_data`, and the order entries into the cores'
   `req_ready`), where a weak gate drives a long wire: `_065796_`
@@ -149,6 +151,7 @@ Every miss stands in `signoff/pending` with its figure.
 | top static drop | 1.0 % | 0.365 % | run ST8, top RTL 32f5fae |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL (open) | run ST8, top RTL 32f5fae |
 | top setup at global route | none | -0.247 ns, TNS -1.60 ns, 38 overflows (estimate) | run TG14, top RTL 6862a53 (TG12: -0.305 ns) |
+| top setup, sign-off timing check only | 0 ns | -0.303 ns, 8 endpoints, hold +0.034 ns (open) | run ST9 (`--only slack`) on TF8, top RTL 6862a53 |
 | top setup after detailed route, flow extraction | none | -0.491 ns, TNS -8.13 ns (-1.111 ns before the ECO) | runs TF8 and TE5, top RTL 6862a53 |
 | flat setup and hold | 0 ns | -1.291 ns and -0.033 ns (open) | run FL5, RTL 32f5fae |
 
