@@ -87,11 +87,85 @@ dict for {layer adjustment} $route_layer_adjustments {
 }
 global_route -start_incremental
 
+proc estimate_changed_nets {} {
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $::routed_pins $name] || [dict get $::routed_pins $name] ne [net_pins $net])} {
+      est::estimate_parasitic_net [sta::find_net $name]
+    }
+  }
+}
+
 # REPAIR
-# Gates are sized and pins swapped, and hold buffers are the only new cells. Buffer removal and cloning are left
-# out, since they change nets that the repair cannot judge before they are routed. repair_design is not run, as in
-# the slice's ECO, where it stopped building a tree from the stored guides (RSZ-0074).
+# Gates are sized and pins swapped, and hold buffers and the driver buffers below are the only new cells. Buffer
+# removal and cloning are left out, since they change nets that the repair cannot judge before they are routed.
+# repair_design is not run, as in the slice's ECO, where it stopped building a tree from the stored guides (RSZ-0074).
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+
+# DRIVER BUFFERS
+# Sizing alone left TE5 at -0.29 ns on its estimates (-0.30 ns in sign-off's ST9), where logic gates at their
+# largest size drove long routed wires: on the worst path sg13g2_nand2_2 _064585_ took 0.91 ns for 167 fF and
+# sg13g2_nand3_1 _065796_ 1.49 ns. The resizer's own buffering cannot serve a routed net here: it builds its
+# trees from the global routes, which do not reach every pin of a routed net (RSZ-0074, run TE6). On the paths
+# that miss, each logic gate whose stage takes more than eco_drive_delay and whose net spans more than eco_drive_span
+# therefore gets a buffer beside it that takes over every load of its net. The new cell is legalized with the other
+# changes, and both nets are estimated on their Steiner trees and routed again.
+set drive_master [[ord::get_db] findMaster $eco_drive_cell]
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $::dbu}]
+}
+set drivers [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_drive_paths -endpoint_path_count 1 \
+    -slack_max $eco_setup_margin] {
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$arrival - $previous > $eco_drive_delay && ![regexp {^sg13g2_(buf|inv|dly|sdf|df|lgcp|slgcp)} $cell]
+          && $net ne "NULL" && ![$net isSpecial] && [net_span $net] > $eco_drive_span} {
+        dict set drivers [get_full_name $pin] [list [sta::sta_to_db_inst [get_cells -of_objects $pin]] $net]
+      }
+    }
+    set previous $arrival
+  }
+}
+set drive_buffers {}
+dict for {name driver} $drivers {
+  lassign $driver inst net
+  set buffer [odb::dbInst_create $block $drive_master eco_drive_[llength $drive_buffers]]
+  set load_net [odb::dbNet_create $block eco_drive_net_[llength $drive_buffers]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $load_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $load_net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend drive_buffers [$buffer getName]
+}
+puts "ECO driver buffers: [llength $drive_buffers] on the paths under $eco_setup_margin ns"
+estimate_changed_nets
+report_worst_slack -max
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -99,16 +173,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # The routed source leaves the repair's new nets without parasitics, and a hold buffer of the slice's ECO (run E3)
 # was judged as if it had no wire. Every net that is new or has new pins is therefore estimated on its Steiner tree,
 # and setup is repaired once more on those estimates.
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net])} {
-    est::estimate_parasitic_net [sta::find_net $name]
-  }
-}
+estimate_changed_nets
 puts "after the repair, new wires estimated"
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning
 
 # ELECTRICAL
 # Without repair_design, a driver that the routed wires put over its capacitance or slew limit would stay there
@@ -168,11 +238,11 @@ proc lock_unchanged {} {
 set locked [lock_unchanged]
 
 # A driver sized up for its slew can find no free site among the locked cells (DPL-0036 in a 50 um channel between
-# slices, run TE3). The cells within eco_unlock_reach of every such driver are then freed, and their nets are
-# routed again too. Should that fail as well, the electrical sizing is taken back.
+# slices, run TE3). The cells within eco_unlock_reach of every such driver and of every driver buffer are then
+# freed, and their nets are routed again too. Should that fail as well, the electrical sizing is taken back.
 if {[catch {detailed_placement} message]} {
   set reach [expr {$eco_unlock_reach * $dbu}]
-  set centres [lmap name [dict keys $electrical_sized] { [$block findInst $name] getLocation }]
+  set centres [lmap name [concat [dict keys $electrical_sized] $drive_buffers] { [$block findInst $name] getLocation }]
   set freed 0
   foreach inst $locked {
     lassign [$inst getLocation] x y
