@@ -13,17 +13,35 @@ ccu_slice,setup_slack_ns,0.000107
 ccu_slice,synth_cells,20216
 ccu_slice,timed_endpoints,15774
 ccu_slice,wire_length_um,1.64993e+06
-ccu_top,bench_contended_grant_cycles,121
+ccu_top,bench_contended_grant_cycles,118
 ccu_top,bench_grant_cycles,13
-ccu_top,cell_area_um2,894572
-ccu_top,core_area_um2,6.08879e+06
-ccu_top,die_area_um2,6.19478e+06
-ccu_top,excepted_endpoints,1368
+ccu_top,bench_lane_core0_ack,0.28
+ccu_top,bench_lane_core0_req,0.729
+ccu_top,bench_lane_core0_rsp,0.781
+ccu_top,bench_lane_core1_ack,0.271
+ccu_top,bench_lane_core1_req,0.709
+ccu_top,bench_lane_core1_rsp,0.752
+ccu_top,bench_lane_core2_ack,0.273
+ccu_top,bench_lane_core2_req,0.708
+ccu_top,bench_lane_core2_rsp,0.761
+ccu_top,bench_lane_core3_ack,0.281
+ccu_top,bench_lane_core3_req,0.731
+ccu_top,bench_lane_core3_rsp,0.783
+ccu_top,bench_lookups_per_kcycle,1874
+ccu_top,bench_mean_open_cycles,31.3
+ccu_top,bench_open_requests_per_core,14.64
+ccu_top,bench_rsp_hold_kept_rate_pct,99.2
+ccu_top,bench_table_full_kept_rate_pct,0
+ccu_top,cell_area_um2,3.18871e+06
+ccu_top,core_area_um2,9.37702e+06
+ccu_top,die_area_um2,9.51199e+06
+ccu_top,excepted_endpoints,4238
 ccu_top,exceptions,12
-ccu_top,hold_slack_ns,-0.005207
+ccu_top,hold_slack_ns,0.034287
 ccu_top,max_delays_ns,27.5
 ccu_top,period_ns,7.5
-ccu_top,setup_slack_ns,-0.473975
-ccu_top,synth_cells,25562
-ccu_top,timed_endpoints,32174
-ccu_top,wire_length_um,4.98001e+06
+ccu_top,power_mw,157.214
+ccu_top,setup_slack_ns,-0.303201
+ccu_top,synth_cells,93038
+ccu_top,timed_endpoints,115315
+ccu_top,wire_length_um,1.29322e+07

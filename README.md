@@ -17,7 +17,7 @@ own Yosys and OpenROAD Tcl, driven by make.
 The picture is the routed slice of the amended RTL (run F8): the four
 SRAMs form a column over the west edge with their two pin channels, and
 every port is on the east edge. `runs/ccu_top_route.png` shows the
-routed top of the frozen RTL 32f5fae (run TF7), drawn from its merged
+routed top of the RTL 6862a53 after the ECO (run TF9), drawn from its merged
 GDS with the four slices in place and the 1,950 um spine between them.
 
 ## Status
@@ -113,6 +113,27 @@ rebuilt from its committed files:
   at global route, over the flow's slew target. The global route stage
   repairs slew before its last legalization and route, not after them,
   which is the next flow change.
+* The whole top sign-off of TF8 (ST10) passes the benches, coverage,
+  mutants, gate simulation, equivalence, crossings, routing, antennas,
+  power (157.2 mW) and static drop. It fails port skew by 7 ps on one
+  register of a slice link's header lane (the tree's target for the
+  links' lane-buffer gates), and DRC on `metal1_pin_Offgrid` only inside
+  the kit's SRAMs nested in the slices, which the slice's own run treats
+  as black boxes: a `tool:` row in `signoff/pending`, for which no own
+  check is in the repository yet. Its LVS found no slice report on the
+  new disk; the slice's sign-off was run again (SO12, **SIGNOFF PASS**,
+  SO10's figures) and the top's LVS has not been run since. Flat timing
+  of TF8 (FL6) passes every slice port at both corners.
+* The ECO stage now puts a buffer after each slow logic gate on a long
+  wire of the missing paths and sizes to a 0.03 ns margin (commit
+  58042b0; the resizer's own buffering stops on routed nets, run TE6).
+  TE7 estimated +0.030 ns, and the final layout TF9 reads -0.180 ns
+  setup, TNS -3.84 ns and hold -0.013 ns on the flow's extraction
+  (TF8: -0.491 ns). TF9's worst paths are the links' response queues
+  into the core ports' response registers. The sign-off's timing checks on TF9 (ST12, `--only slack,clocks,electrical`)
+  read -0.015 ns setup on 2 of 54,847 endpoints (TNS -0.019 ns), hold met
+  at every corner and the electrical check passed; its clock check and the rest
+  of the top's sign-off were not run to the end on TF9.
 * Holding each core port's queue pointers below its pins during
   placement (T25 to TG13) removed the pin class but read -0.564 ns and
   115 overflows at global route, so it was taken out of the flow again.
@@ -150,9 +171,17 @@ Every miss stands in `signoff/pending` with its figure.
 | top power, `workload` activity | none | 257.2 mW | run ST8, top RTL 32f5fae |
 | top static drop | 1.0 % | 0.365 % | run ST8, top RTL 32f5fae |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL (open) | run ST8, top RTL 32f5fae |
+| top DRC | clean | `metal1_pin_Offgrid` inside the kit's SRAMs within the slices only (open, `tool:`) | run ST10 on TF8, top RTL 6862a53 |
+| top slew, capacitance and fanout | Liberty limits | met | run ST10 on TF8, top RTL 6862a53 |
+| top clock port skew | 0.5 ns | 0.507 ns on 1 of 11,667 port registers (open) | run ST10 on TF8, top RTL 6862a53 |
+| top power, `workload` activity | none | 157.2 mW (estimate, as the drop) | run ST10 on TF8, top RTL 6862a53 |
+| top static drop | 1.0 % | 0.462 % (estimate: the slices draw only what their views state) | run ST10 on TF8, top RTL 6862a53 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc (`tool:`), clocks, and lvs and levels for want of a slice report, then run again (SO12) | run ST10 on TF8, top RTL 6862a53 |
+| slice sign-off on the new disk | SIGNOFF PASS | SIGNOFF PASS, 29 checks, SO10's figures | run SO12, slice F8 |
+| flat timing, final layouts | 0 ns | top's own paths -0.491 ns setup (slow) and -0.019 ns hold (fast), every slice port met | run FL6 on TF8 and F8 |
 | top setup at global route | none | -0.247 ns, TNS -1.60 ns, 38 overflows (estimate) | run TG14, top RTL 6862a53 (TG12: -0.305 ns) |
-| top setup, sign-off timing check only | 0 ns | -0.303 ns, 8 endpoints, hold +0.034 ns (open) | run ST9 (`--only slack`) on TF8, top RTL 6862a53 |
-| top setup after detailed route, flow extraction | none | -0.491 ns, TNS -8.13 ns (-1.111 ns before the ECO) | runs TF8 and TE5, top RTL 6862a53 |
+| top setup, sign-off timing check only | 0 ns | -0.015 ns, 2 endpoints, hold met (open) | run ST12 (`--only slack,clocks,electrical`) on TF9, top RTL 6862a53 (ST9 on TF8: -0.303 ns) |
+| top setup after detailed route, flow extraction | none | -0.180 ns, TNS -3.84 ns (-1.111 ns before the ECO) | runs TF9 and TE7, top RTL 6862a53 |
 | flat setup and hold | 0 ns | -1.291 ns and -0.033 ns (open) | run FL5, RTL 32f5fae |
 
 The bench figures come from the RTL of commit 6862a53 with the benches
