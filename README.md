@@ -178,7 +178,7 @@ Every miss stands in `signoff/pending` with its figure.
 | top static drop | 1.0 % | 0.462 % (estimate: the slices draw only what their views state) | run ST10 on TF8, top RTL 6862a53 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc (`tool:`), clocks, and lvs and levels for want of a slice report, then run again (SO12) | run ST10 on TF8, top RTL 6862a53 |
 | slice sign-off on the new disk | SIGNOFF PASS | SIGNOFF PASS, 29 checks, SO10's figures | run SO12, slice F8 |
-| flat timing, final layouts | 0 ns | top's own paths -0.491 ns setup (slow) and -0.019 ns hold (fast), every slice port met | run FL6 on TF8 and F8 |
+| flat timing, final layouts | 0 ns | top's own paths -0.180 ns setup (slow) and -0.013 ns hold (fast), every slice port met (open) | run FL7 on TF9 and F8 (FL6 on TF8: -0.491 ns) |
 | top setup at global route | none | -0.247 ns, TNS -1.60 ns, 38 overflows (estimate) | run TG14, top RTL 6862a53 (TG12: -0.305 ns) |
 | top setup, sign-off timing check only | 0 ns | -0.015 ns, 2 endpoints, hold met (open) | run ST12 (`--only slack,clocks,electrical`) on TF9, top RTL 6862a53 (ST9 on TF8: -0.303 ns) |
 | top setup after detailed route, flow extraction | none | -0.180 ns, TNS -3.84 ns (-1.111 ns before the ECO) | runs TF9 and TE7, top RTL 6862a53 |
