@@ -130,7 +130,7 @@ rebuilt from its committed files:
   TE7 estimated +0.030 ns, and the final layout TF9 reads -0.180 ns
   setup, TNS -3.84 ns and hold -0.013 ns on the flow's extraction
   (TF8: -0.491 ns). TF9's worst paths are the links' response queues
-  into the core ports' response registers. The sign-off's timing checks on TF9 (ST12, `--only slack,clocks,electrical`)
+  into the core ports' response registers. The top's floorplan check passes every item on TF9. The sign-off's timing checks on TF9 (ST12, `--only slack,clocks,electrical`)
   read -0.015 ns setup on 2 of 54,847 endpoints (TNS -0.019 ns), hold met
   at every corner and the electrical check passed; its clock check and the rest
   of the top's sign-off were not run to the end on TF9.
