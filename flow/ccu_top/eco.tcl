@@ -87,13 +87,31 @@ dict for {layer adjustment} $route_layer_adjustments {
 }
 global_route -start_incremental
 
-proc estimate_changed_nets {} {
-  foreach net [$::block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $::routed_pins $name] || [dict get $::routed_pins $name] ne [net_pins $net])} {
-      est::estimate_parasitic_net [sta::find_net $name]
+# A net is touched when its pins changed or a cell on it is new, resized or moved: it loses its wires and is routed
+# again, and until then its parasitics are estimated on its Steiner tree.
+proc net_touched {net} {
+  set name [$net getName]
+  if {![dict exists $::routed_pins $name] || [dict get $::routed_pins $name] ne [net_pins $net]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set cell [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $::routed_cells [$inst getName]] || [dict get $::routed_cells [$inst getName]] ne $cell} {
+      return 1
     }
   }
+  return 0
+}
+proc estimate_changed_nets {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [net_touched $net]} {
+      est::estimate_parasitic_net [sta::find_net [$net getName]]
+      incr count
+    }
+  }
+  return $count
 }
 
 # REPAIR
@@ -171,8 +189,8 @@ repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # The routed source leaves the repair's new nets without parasitics, and a hold buffer of the slice's ECO (run E3)
-# was judged as if it had no wire. Every net that is new or has new pins is therefore estimated on its Steiner tree,
-# and setup is repaired once more on those estimates.
+# was judged as if it had no wire. Every touched net is therefore estimated on its Steiner tree, and setup is
+# repaired once more on those estimates.
 estimate_changed_nets
 puts "after the repair, new wires estimated"
 report_worst_slack -max
@@ -185,7 +203,9 @@ repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffe
 # (an output port buffer at 301 fF against 300 fF in run ST7). Each such driver takes the next drive strength of
 # its family, up to three steps.
 set electrical_sized {}
-for {set step 0} {$step < 3} {incr step} {
+proc repair_electrical {} {
+ global block stage_dir electrical_sized
+ for {set step 0} {$step < 3} {incr step} {
   report_check_types -max_slew -max_capacitance -violators > $stage_dir/9_eco_electrical.rpt
   set file [open $stage_dir/9_eco_electrical.rpt]
   set sized 0
@@ -219,7 +239,9 @@ for {set step 0} {$step < 3} {incr step} {
   close $file
   puts "ECO electrical round $step: $sized drivers sized up"
   if {!$sized} break
+ }
 }
+repair_electrical
 
 # PLACEMENT OF THE CHANGES
 # Every cell that kept its master is locked while the new and resized cells are legalized, so no routed cell moves.
@@ -270,6 +292,52 @@ if {[catch {detailed_placement} message]} {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# SETUP AFTER LEGALIZATION
+# In TE7 the repair ended at +0.030 ns on its estimates and the routed layout read -0.180 ns (TF9). The electrical
+# sizing and the legalization came after the last timing repair (legalization moved cells by up to 95 um), so every
+# net that is touched by then is estimated again, setup is repaired once more to the margin by sizing, and the sized
+# cells are legalized with every other cell locked as before. In TE8 this round found little to mend (+0.074 ns
+# before legalization, +0.07 after it): most of the loss is between the Steiner estimates and the routed wires
+# (a mux driving a wire buffer sized from buf_4 to buf_8 saw 19 % more capacitance once routed in TF9), which the
+# margin covers.
+puts "ECO nets estimated after legalization: [estimate_changed_nets]"
+report_worst_slack -max
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning
+repair_electrical
+set locked [lock_unchanged]
+if {[catch {detailed_placement} message]} {
+  set reach [expr {$eco_unlock_reach * $dbu}]
+  set centres {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed_cells $name] || [lindex [dict get $routed_cells $name] 0] ne [[$inst getMaster] getName]} {
+      lappend centres [$inst getLocation]
+    }
+  }
+  set freed 0
+  foreach inst $locked {
+    lassign [$inst getLocation] x y
+    foreach centre $centres {
+      if {abs($x - [lindex $centre 0]) < $reach && abs($y - [lindex $centre 1]) < $reach} {
+        $inst setPlacementStatus PLACED
+        incr freed
+        break
+      }
+    }
+  }
+  puts "ECO second legalization failed ($message), $freed cells near the new and sized cells freed"
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO nets estimated after the second legalization: [estimate_changed_nets]"
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -digits 3 > $stage_dir/9_eco_setup_after.rpt
+
 check_placement -verbose
 global_connect
 
@@ -280,15 +348,7 @@ set kept [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set touched [expr {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set cell [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![dict exists $routed_cells [$inst getName]] || [dict get $routed_cells [$inst getName]] ne $cell} {
-      set touched 1
-    }
-  }
-  if {$touched} {
+  if {[net_touched $net]} {
     lappend changed $name
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

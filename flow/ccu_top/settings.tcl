@@ -74,7 +74,7 @@ set rc_spread {slow 1.12 typ 1.0 fast 0.88}
 # ECO
 set eco_antenna_rounds 3
 set eco_unlock_reach 30.0           ;# um around a sized driver whose cells may move when it finds no site
-set eco_setup_margin 0.03           ;# ns of setup the ECO repairs to; its estimates read TE5 0.01 ns better than sign-off (ST9)
+set eco_setup_margin 0.10           ;# ns of setup the ECO repairs to; TE7 repaired to 0.03 on its estimates and its layout read -0.180 (TF9)
 set eco_drive_cell sg13g2_buf_8     ;# buffer that takes over the loads of a slow logic gate on a long wire
 set eco_drive_delay 0.35            ;# ns of stage delay from which a logic gate on a missing path gets one
 set eco_drive_span 100.0            ;# um of half-perimeter of its net, from which it does
