@@ -92,6 +92,16 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# LANE BUFFER SLOTS CLOCKED LATER
+# The waiting slots of the slice links' lane buffers take the crossbar's beat at the far end of the spine, and the
+# top's clock tree clocks them, with the registers that drive the slices' pins, two coarse delay cells later than
+# their band (clock tree script, send register skew), about 0.2 ns at the slow corner. One slot bit counts as a port
+# register, and it lands 0.507 ns after the port registers' mean (run ST10). Every path into and out of the slots is
+# still held by the slack check at their real clock.
+[[timing.offset]]
+name = ["u_link*.u_*.g_slot*"]
+reason = "lane buffer slots of the slice links, clocked two coarse delay cells later than their band for the crossbar's beat at the far end of the spine (clock tree script, send register skew); the slack check times every path through them at that clock"
+
 # RATES KEPT UNDER A STALL
 # The table_full run holds one slice's bank and the rsp_hold run one core's response lane; the other slices and
 # cores must keep the share of their unheld rate that the testbench derives (Poplar-CCU verification notes).
