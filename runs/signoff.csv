@@ -32,16 +32,16 @@ ccu_top,bench_mean_open_cycles,31.3
 ccu_top,bench_open_requests_per_core,14.64
 ccu_top,bench_rsp_hold_kept_rate_pct,99.2
 ccu_top,bench_table_full_kept_rate_pct,0
-ccu_top,cell_area_um2,3.18871e+06
+ccu_top,cell_area_um2,3.19187e+06
 ccu_top,core_area_um2,9.37702e+06
 ccu_top,die_area_um2,9.51199e+06
 ccu_top,excepted_endpoints,4238
 ccu_top,exceptions,12
-ccu_top,hold_slack_ns,0.034287
+ccu_top,hold_slack_ns,0.031718
 ccu_top,max_delays_ns,27.5
 ccu_top,period_ns,7.5
-ccu_top,power_mw,157.214
-ccu_top,setup_slack_ns,-0.303201
+ccu_top,power_mw,293.008
+ccu_top,setup_slack_ns,0.038836
 ccu_top,synth_cells,93038
 ccu_top,timed_endpoints,115315
-ccu_top,wire_length_um,1.29322e+07
+ccu_top,wire_length_um,1.29329e+07

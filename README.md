@@ -17,7 +17,7 @@ own Yosys and OpenROAD Tcl, driven by make.
 The picture is the routed slice of the amended RTL (run F8): the four
 SRAMs form a column over the west edge with their two pin channels, and
 every port is on the east edge. `runs/ccu_top_route.png` shows the
-routed top of the RTL 6862a53 after the ECO (run TF9), drawn from its merged
+routed top of the RTL 6862a53 after the ECO (run TF10), drawn from its merged
 GDS with the four slices in place and the 1,950 um spine between them.
 
 ## Status
@@ -119,8 +119,8 @@ rebuilt from its committed files:
   register of a slice link's header lane (the tree's target for the
   links' lane-buffer gates), and DRC on `metal1_pin_Offgrid` only inside
   the kit's SRAMs nested in the slices, which the slice's own run treats
-  as black boxes: a `tool:` row in `signoff/pending`, for which no own
-  check is in the repository yet. Its LVS found no slice report on the
+  as black boxes: a `tool:` row in `signoff/pending` then, removed
+  once the command's version 1.6d took the slice as a black box (ST13). Its LVS found no slice report on the
   new disk; the slice's sign-off was run again (SO12, **SIGNOFF PASS**,
   SO10's figures) and the top's LVS has not been run since. Flat timing
   of TF8 (FL6) passes every slice port at both corners.
@@ -134,6 +134,23 @@ rebuilt from its committed files:
   read -0.015 ns setup on 2 of 54,847 endpoints (TNS -0.019 ns), hold met
   at every corner and the electrical check passed; its clock check and the rest
   of the top's sign-off were not run to the end on TF9.
+* The ECO now estimates every touched net again after legalization,
+  repairs setup once more and repairs to a 0.10 ns margin (commit
+  ef09b33, run TE8). The final layout TF10 reads -0.103 ns setup, TNS
+  -0.97 ns and hold -0.023 ns on the flow's extraction, and flat timing
+  of TF10 (FL8) gives the same two paths and passes every slice port at
+  both corners. With the sign-off command at version 1.6d, which takes
+  a slice that passed at its own level as a black box in DRC (ST13 on
+  TF9), and with the lane buffer slots listed under `[[timing.offset]]`
+  as the clock tree skews them on purpose (ST14 on TF9), the whole top
+  sign-off of TF10 (ST16, `make signoff-ccu_top`'s command on commit
+  b751b6b) ends **SIGNOFF OPEN**: 28 checks pass, among them slack
+  (setup +0.039 ns, hold +0.032 ns), clocks, electrical, DRC, LVS,
+  routing, antennas and static drop (0.491 %, estimate), and only
+  `size` and `goals` stay open, on their pending rows (the cell
+  estimate, the 2,000 lookup rate and the kept rate with one slice
+  held). Power is 293.0 mW (estimate), which now counts the slices'
+  views (135.7 mW).
 * Holding each core port's queue pointers below its pins during
   placement (T25 to TG13) removed the pin class but read -0.564 ns and
   115 overflows at global route, so it was taken out of the flow again.
@@ -171,22 +188,27 @@ Every miss stands in `signoff/pending` with its figure.
 | top power, `workload` activity | none | 257.2 mW | run ST8, top RTL 32f5fae |
 | top static drop | 1.0 % | 0.365 % | run ST8, top RTL 32f5fae |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL (open) | run ST8, top RTL 32f5fae |
-| top DRC | clean | `metal1_pin_Offgrid` inside the kit's SRAMs within the slices only (open, `tool:`) | run ST10 on TF8, top RTL 6862a53 |
+| top DRC | clean | clean, the slices as black boxes after their own pass (ST10 on TF8 had judged the kit's SRAMs inside them) | runs ST13 on TF9 and ST16 on TF10, top RTL 6862a53, commit b751b6b |
 | top slew, capacitance and fanout | Liberty limits | met | run ST10 on TF8, top RTL 6862a53 |
-| top clock port skew | 0.5 ns | 0.507 ns on 1 of 11,667 port registers (open) | run ST10 on TF8, top RTL 6862a53 |
+| top clock port skew | 0.5 ns | 0.231 ns, lane buffer slots listed as clocked apart (0.507 ns in ST10 without the list) | runs ST14 on TF9 and ST16 on TF10, commit b751b6b |
 | top power, `workload` activity | none | 157.2 mW (estimate, as the drop) | run ST10 on TF8, top RTL 6862a53 |
 | top static drop | 1.0 % | 0.462 % (estimate: the slices draw only what their views state) | run ST10 on TF8, top RTL 6862a53 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc (`tool:`), clocks, and lvs and levels for want of a slice report, then run again (SO12) | run ST10 on TF8, top RTL 6862a53 |
 | slice sign-off on the new disk | SIGNOFF PASS | SIGNOFF PASS, 29 checks, SO10's figures | run SO12, slice F8 |
-| flat timing, final layouts | 0 ns | top's own paths -0.180 ns setup (slow) and -0.013 ns hold (fast), every slice port met (open) | run FL7 on TF9 and F8 (FL6 on TF8: -0.491 ns) |
+| flat timing, final layouts | 0 ns | top's own paths -0.103 ns setup (slow) and -0.023 ns hold (fast) in the flow's extraction, every slice port met (open) | run FL8 on TF10 and F8 (FL7 on TF9: -0.180 ns) |
 | top setup at global route | none | -0.247 ns, TNS -1.60 ns, 38 overflows (estimate) | run TG14, top RTL 6862a53 (TG12: -0.305 ns) |
-| top setup, sign-off timing check only | 0 ns | -0.015 ns, 2 endpoints, hold met (open) | run ST12 (`--only slack,clocks,electrical`) on TF9, top RTL 6862a53 (ST9 on TF8: -0.303 ns) |
-| top setup after detailed route, flow extraction | none | -0.180 ns, TNS -3.84 ns (-1.111 ns before the ECO) | runs TF9 and TE7, top RTL 6862a53 |
+| top setup, slow corner, extracted | 0 ns | +0.039 ns | run ST16 on TF10, top RTL 6862a53, commit b751b6b (ST12 on TF9: -0.015 ns) |
+| top hold, fast corner, extracted | 0 ns | +0.032 ns | run ST16 on TF10, commit b751b6b |
+| top LVS, routing, antennas, slew, capacitance and fanout | clean, Liberty limits | clean, met | run ST16 on TF10, commit b751b6b |
+| top power, `workload` activity | none | 293.0 mW (estimate; the slices' views 135.7 mW) | run ST16 on TF10, commit b751b6b |
+| top static drop | 1.0 % | 0.491 % (estimate) | run ST16 on TF10, commit b751b6b |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, open only `size` and `goals` (pending rows) | run ST16 on TF10, top RTL 6862a53, commit b751b6b |
+| top setup after detailed route, flow extraction | none | -0.103 ns, TNS -0.97 ns (-1.111 ns before the ECO) | runs TF10 and TE8, top RTL 6862a53, commit ef09b33 (TF9: -0.180 ns) |
 | flat setup and hold | 0 ns | -1.291 ns and -0.033 ns (open) | run FL5, RTL 32f5fae |
 
 The bench figures come from the RTL of commit 6862a53 with the benches
-of this commit, and every layout figure of the top from the RTL of
-32f5fae. The runs are recorded in `runs/README.rst`.
+of this commit, and each layout figure of the top from the RTL that its
+row names (32f5fae for ST8 and before, 6862a53 since). The runs are recorded in `runs/README.rst`.
 Later RTL changes need a reason from a report, a review or a failing
 test, and CI judges coverage and mutants.
 
