@@ -150,7 +150,11 @@ rebuilt from its committed files:
   `size` and `goals` stay open, on their pending rows (the cell
   estimate, the 2,000 lookup rate and the kept rate with one slice
   held). Power is 293.0 mW (estimate), which now counts the slices'
-  views (135.7 mW).
+  views (135.7 mW). The top's floorplan, clock report, scan shift and
+  gate-level four-state reset checks pass on TF10. Flat timing stays
+  open: in the flow's extraction and Liberty the top's own paths read
+  -0.103 ns setup and -0.023 ns hold, and the paths inside each slice
+  -0.158 ns, where the sign-off reads the same paths as met.
 * Holding each core port's queue pointers below its pins during
   placement (T25 to TG13) removed the pin class but read -0.564 ns and
   115 overflows at global route, so it was taken out of the flow again.
