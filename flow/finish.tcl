@@ -1,6 +1,8 @@
 source [file dirname [info script]]/common.tcl
 
-read_db $stage_dir/8_route.odb
+# The final stage reads the ECO's database. FINAL_IN names another, such as the detailed route that the top's
+# implementation views are written from.
+read_db [expr {[info exists ::env(FINAL_IN)] ? $::env(FINAL_IN) : "$stage_dir/9_eco.odb"}]
 define_corners slow fast
 dict for {corner files} $corner_views {
   if {$corner ni {slow fast}} continue

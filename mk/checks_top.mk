@@ -53,7 +53,7 @@ define clock_report
 	@mkdir -p $(CLOCK_REPORT_DIR)
 	@for corner in slow fast; do \
 	  log=$(CLOCK_REPORT_DIR)/$(1)_$$corner.log; \
-	  DESIGN=$(1) CORNER=$$corner ODB="$(ODB)" SPEF_DIR="$(SPEF_DIR)" PRE_ROUTE="$(PRE_ROUTE)" SLICE_VIEWS="$(SLICE_VIEWS)" \
+	  DESIGN=$(1) CORNER=$$corner ODB="$(ODB)" SPEF_DIR="$(SPEF_DIR)" PRE_ROUTE="$(PRE_ROUTE)" SLICE_VIEWS="$(SLICE_FINAL)" \
 	    FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) scripts/clock_report.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  sed -n '/^clock report of/,$$p' $$log | grep -v "^\[INFO"; \
@@ -104,7 +104,7 @@ clock-report-top-bad: $(CLOCK_TOP_BAD_ODB) tests/cases/clock_report_top_bad.tcl
 	ODB=$< BAD_ODB=$(CLOCK_REPORT_BAD)/top_open.odb $(CHECK_OPENROAD) tests/cases/clock_report_top_bad.tcl \
 	  > $(CLOCK_REPORT_BAD)/top_open_write.log 2>&1 || { tail -5 $(CLOCK_REPORT_BAD)/top_open_write.log; exit 1; }
 	! DESIGN=ccu_top CORNER=slow ODB=$(CLOCK_REPORT_BAD)/top_open.odb SPEF_DIR=$(dir $(abspath $<)) \
-	  SLICE_VIEWS="$(SLICE_VIEWS)" FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) scripts/clock_report.tcl \
+	  SLICE_VIEWS="$(SLICE_FINAL)" FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) scripts/clock_report.tcl \
 	  > $(CLOCK_REPORT_BAD)/top_open.log 2>&1
 	@grep -h "^FAIL" $(CLOCK_REPORT_BAD)/top_open.log
 	@grep -q "^FAIL u_slice2 rsp_ out: none of 73 pins reaches a clk_main register" $(CLOCK_REPORT_BAD)/top_open.log \

@@ -132,9 +132,8 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/8_route.stamp
 	@grep -E "DRT-0199|^Design area" $(@D)/drt.log | tail -2
 
 # ECO
-# Repairs on the routed database, run on its own with 'make eco-NAME'. The routed database is extracted in a first
-# session (ECO_STEP=extract), because extraction reorders the wires that the router must read back. The final stage
-# still reads the detailed route.
+# Repairs on the routed database. The routed database is extracted in a first session (ECO_STEP=extract), because
+# extraction reorders the wires that the router must read back. The final stage reads the ECO's database.
 $(BUILD)/%/9_eco.stamp: $(BUILD)/%/8_route.odb flow/eco.tcl $(FLOW_COMMON) $$(wildcard constraints/$$**.sdc) FORCE
 	$(call stamp,,SYNTHESIS CONSTRAINTS PLACEMENT CTS ROUTING FINISH ECO)
 
@@ -145,7 +144,7 @@ $(BUILD)/%/9_eco.odb: $(BUILD)/%/9_eco.stamp
 	@grep -E "^(tns|wns|worst slack)|^ECO|DRT-0199" $(@D)/eco.log | tail -10
 
 # FILL, EXTRACTION AND FINAL TIMING
-$(BUILD)/%/6_final.stamp: $(BUILD)/%/8_route.odb flow/finish.tcl $(FLOW_COMMON) $$(wildcard constraints/$$**.sdc) FORCE
+$(BUILD)/%/6_final.stamp: $(BUILD)/%/9_eco.odb flow/finish.tcl $(FLOW_COMMON) $$(wildcard constraints/$$**.sdc) FORCE
 	$(call stamp,,SYNTHESIS CONSTRAINTS CTS FINISH)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.stamp
@@ -153,6 +152,14 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.stamp
 	@grep -E "^(tns|wns|worst slack)|^Design area" $(@D)/finish.log
 
 $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb ;
+
+# The same stage on the detailed route before the ECO, in a folder of its own, for the views that the top is built on.
+$(BUILD)/%/before_eco/6_final.stamp: $(BUILD)/%/8_route.odb flow/finish.tcl $(FLOW_COMMON) $$(wildcard constraints/$$**.sdc) FORCE
+	$(call stamp,,SYNTHESIS CONSTRAINTS CTS FINISH)
+
+$(BUILD)/%/before_eco/6_final.odb: $(BUILD)/%/before_eco/6_final.stamp
+	DESIGN=$* STAGE_DIR=$(@D) FINAL_IN=$(BUILD)/$*/8_route.odb $(OPENROAD) -no_init -exit flow/finish.tcl > $(@D)/finish.log 2>&1 || \
+	  { tail -20 $(@D)/finish.log; exit 1; }
 
 # GDS
 KLAYOUT ?= klayout
@@ -184,7 +191,7 @@ $(foreach design,$(FLOW_DESIGNS),$(BUILD)/$(design)/$(design).lef): $(BUILD)/%.l
 
 .SECONDARY: $(foreach design,$(FLOW_DESIGNS),$(addprefix $(BUILD)/$(design)/, 5_place.odb 6_cts.stamp 6_cts.odb \
   7_grt.stamp 7_grt.odb 8_route.stamp 8_route.odb 9_eco.stamp 9_eco.odb 6_final.stamp 6_final.odb 6_final.def 6_final.v 6_final.gds.stamp \
-  views.sdc views.stamp))
+  views.sdc views.stamp before_eco/6_final.stamp before_eco/6_final.odb))
 
 # STAGE TARGETS AFTER PLACEMENT
 cts-%: $(BUILD)/%/6_cts.odb ;

@@ -8,30 +8,39 @@ TOP_SETTINGS := flow/ccu_top/settings.tcl
 FLOW_HOME ?= /opt/orfs/flow
 
 # SLICE VIEWS
-# The top reads the slice through its abstract, its timing views and its GDS. The abstract and the timing views are
-# written from the slice database named by SLICE_DB. With SLICE_DB empty, the views already in SLICE_VIEWS are used
-# as they stand and the slice flow is never entered.
+# The top reads the slice through its abstract, its timing views and its GDS, written from two slice databases. The
+# implementation views (SLICE_VIEWS) come from the slice's detailed route, filled and extracted as in its final stage
+# but without its ECO (SLICE_DB), and serve the top from its floorplan to its detailed route. The final views
+# (SLICE_FINAL) come from the slice's final database (SLICE_FINAL_DB) and serve the top's ECO, its final stage, its
+# hand-off views and its sign-off. The slice's ECO resizes a few gates inside the slice and moves the arcs of its
+# views by less than a picosecond, so the top is not placed again for it, while everything that times the finished
+# top reads the finished slice. With SLICE_DB empty, the views already in SLICE_VIEWS are used as they stand.
 SLICE_BUILD ?= $(BUILD)/ccu_slice
-SLICE_VIEW_STAGE ?= 6_final
+SLICE_VIEW_STAGE ?= before_eco/6_final
 SLICE_DB ?= $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb
-SLICE_SPEF_DIR ?= $(dir $(SLICE_DB))
+SLICE_FINAL_DB ?= $(SLICE_BUILD)/6_final.odb
 
-# A view of the routed slice reads the SPEF of its own corner, which the slice's final stage writes beside its
-# database (ccu_slice_slow.spef for slow_1p08V_125C).
-slice_spef = $(if $(filter %6_final.odb,$(SLICE_DB)),$(SLICE_SPEF_DIR)ccu_slice_$(firstword $(subst _, ,$(1))).spef)
+# A view of the routed slice reads the SPEF of its own corner, which the final stage writes beside its database
+# (ccu_slice_slow.spef for slow_1p08V_125C).
+slice_spef = $(if $(filter %6_final.odb,$(2)),$(dir $(2))ccu_slice_$(firstword $(subst _, ,$(1))).spef)
 SLICE_VIEWS ?= $(BUILD)/ccu_top/slice_views
 SLICE_LEF ?= $(SLICE_VIEWS)/ccu_slice.lef
 SLICE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/ccu_slice_slow_1p08V_125C.lib
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/ccu_slice_fast_1p32V_m40C.lib
+SLICE_FINAL ?= $(BUILD)/ccu_top/slice_final
+SLICE_FINAL_LEF ?= $(SLICE_FINAL)/ccu_slice.lef
+SLICE_FINAL_SLOW ?= $(SLICE_FINAL)/ccu_slice_slow_1p08V_125C.lib
+SLICE_FINAL_FAST ?= $(SLICE_FINAL)/ccu_slice_fast_1p32V_m40C.lib
 SLICE_GDS ?= $(SLICE_BUILD)/6_final.gds
 SLICE_RTL_TOP ?= rtl/slice/ccu_slice.v
 
 TOP_ENV = QT_QPA_PLATFORM=offscreen DESIGN=ccu_top STAGE_DIR=$(TOP_BUILD) FLOW_HOME=$(FLOW_HOME) \
   SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
+TOP_FINAL_ENV = $(TOP_ENV) SLICE_LEF=$(SLICE_FINAL_LEF) SLICE_LIB=$(SLICE_FINAL_SLOW) SLICE_LIB_FAST=$(SLICE_FINAL_FAST)
 
 .PHONY: synth-ccu_top floorplan-ccu_top scan-ccu_top place-ccu_top cts-ccu_top grt-ccu_top route-ccu_top eco-ccu_top \
-  final-ccu_top gds-ccu_top slice-gds-ccu_top abstract-ccu_slice
+  final-ccu_top gds-ccu_top slice-gds-ccu_top abstract-ccu_slice final-views-ccu_slice
 
 # STAMPS
 # As in the slice flow, a stage reruns when the content of its inputs changes, never on a date alone. The stamp holds
@@ -46,33 +55,37 @@ endef
 # Stage scripts run from flow/ccu_top/ or, where the generic one serves the top, from flow/.
 define run_top_stage
 	@mkdir -p $(TOP_BUILD)
-	$(TOP_ENV) $(OPENROAD) -no_init -exit $(1) > $(TOP_BUILD)/$(2).log 2>&1 || { tail -n 30 $(TOP_BUILD)/$(2).log; exit 1; }
+	$(or $(3),$(TOP_ENV)) $(OPENROAD) -no_init -exit $(1) > $(TOP_BUILD)/$(2).log 2>&1 || { tail -n 30 $(TOP_BUILD)/$(2).log; exit 1; }
 	@grep -h "^FLOORPLAN\|^PLACE\|^SCAN\|^POWER\|^scan\|^CTS\|^ROUTE\|^ECO\|^FINAL" $(TOP_BUILD)/$(2).log || true
 endef
 
 abstract-ccu_slice: $(SLICE_LEF) $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/ccu_slice_$(corner).lib)
+final-views-ccu_slice: $(SLICE_FINAL_LEF) $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/ccu_slice_$(corner).lib)
 
 # Timing views come from an SDC without the port driver, because write_timing_model would count the driver
-# into every arc and the top adds its own.
-$(SLICE_VIEWS)/ccu_slice_views.sdc: constraints/ccu_slice_func.sdc constraints/ccu_slice.sdc
-	@mkdir -p $(SLICE_VIEWS)
-	cat $^ | grep -v "^set_driving_cell" > $@
+# into every arc and the top adds its own. The abstract is written in the slow corner's session.
+define slice_view_rules
+$(1)/ccu_slice_views.sdc: constraints/ccu_slice_func.sdc constraints/ccu_slice.sdc
+	@mkdir -p $(1)
+	cat $$^ | grep -v "^set_driving_cell" > $$@
 
-$(SLICE_VIEWS)/ccu_slice_ports.odb: $(SLICE_DB) flow/ccu_top/slice_abstract.tcl
-	@test -n "$(SLICE_DB)" || { echo "$@ is missing and SLICE_DB is empty"; exit 1; }
-	@mkdir -p $(SLICE_VIEWS)
-	SLICE_DB=$< PORTS_DB=$@ $(OPENROAD) -no_init -exit flow/ccu_top/slice_abstract.tcl > $(SLICE_VIEWS)/ports.log 2>&1 \
-	  || { tail -n 30 $(SLICE_VIEWS)/ports.log; exit 1; }
+$(1)/ccu_slice_ports.odb: $(2) flow/ccu_top/slice_abstract.tcl
+	@test -n "$(2)" || { echo "$$@ is missing and no slice database is named"; exit 1; }
+	@mkdir -p $(1)
+	SLICE_DB=$$< PORTS_DB=$$@ $(OPENROAD) -no_init -exit flow/ccu_top/slice_abstract.tcl > $(1)/ports.log 2>&1 \
+	  || { tail -n 30 $(1)/ports.log; exit 1; }
 
-$(SLICE_VIEWS)/ccu_slice_%.lib: $(SLICE_VIEWS)/ccu_slice_ports.odb $(SLICE_VIEWS)/ccu_slice_views.sdc flow/ccu_top/slice_timing.tcl \
-    $$(call slice_spef,$$*)
-	PORTS_DB=$< SDC=$(SLICE_VIEWS)/ccu_slice_views.sdc CORNER=$* OUT=$@ LEF=$(SLICE_VIEWS)/ccu_slice.lef FLOW_HOME=$(FLOW_HOME) \
-	  SPEF="$(call slice_spef,$*)" \
-	  $(OPENROAD) -no_init -exit flow/ccu_top/slice_timing.tcl > $(SLICE_VIEWS)/timing_$*.log 2>&1 \
-	  || { tail -n 30 $(SLICE_VIEWS)/timing_$*.log; exit 1; }
+$(1)/ccu_slice_%.lib: $(1)/ccu_slice_ports.odb $(1)/ccu_slice_views.sdc flow/ccu_top/slice_timing.tcl \
+    $$$$(call slice_spef,$$$$*,$(2))
+	PORTS_DB=$$< SDC=$(1)/ccu_slice_views.sdc CORNER=$$* OUT=$$@ LEF=$(1)/ccu_slice.lef FLOW_HOME=$(FLOW_HOME) \
+	  SPEF="$$(call slice_spef,$$*,$(2))" \
+	  $(OPENROAD) -no_init -exit flow/ccu_top/slice_timing.tcl > $(1)/timing_$$*.log 2>&1 \
+	  || { tail -n 30 $(1)/timing_$$*.log; exit 1; }
 
-# The abstract is written in the slow corner's session.
-$(SLICE_VIEWS)/ccu_slice.lef: $(SLICE_VIEWS)/ccu_slice_slow_1p08V_125C.lib
+$(1)/ccu_slice.lef: $(1)/ccu_slice_slow_1p08V_125C.lib
+endef
+$(eval $(call slice_view_rules,$(SLICE_VIEWS),$(SLICE_DB)))
+$(eval $(call slice_view_rules,$(SLICE_FINAL),$(SLICE_FINAL_DB)))
 
 # SYNTHESIS
 synth-ccu_top: $(TOP_BUILD)/1_synth.v
@@ -155,29 +168,44 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/8_route.stamp
 	$(call run_top_stage,flow/ccu_top/drt.tcl,8_route)
 
 # ECO
-# Sizing, hold buffers and further diode rounds on the routed database, as in the slice's ECO. Only the nets that
-# they touch are routed again, and the database is extracted in a session of its own first.
-eco-ccu_top: $(TOP_BUILD)/9_eco.odb
+# Sizing, hold buffers, driver buffers and further diode rounds on the routed database, in two rounds on the finished
+# slice's views. Only the nets that a round touches are routed again, and each round first extracts the database it
+# reads in a session of its own. The second round starts from the first one's routed wires, so it sees the
+# detours that the first one's Steiner estimates missed (TE8 ended at +0.10 ns on its estimates and TF10 read
+# -0.103 ns).
+eco-ccu_top: $(TOP_BUILD)/9_eco_2.odb
 
-$(TOP_BUILD)/9_eco.stamp: $(TOP_BUILD)/8_route.odb $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC_ALL) \
-    flow/common.tcl $(TOP_SETTINGS) flow/ccu_top/corners.tcl flow/ccu_top/eco.tcl FORCE
+ECO_DEPS = $(SLICE_FINAL_LEF) $(SLICE_FINAL_SLOW) $(SLICE_FINAL_FAST) $(TOP_SDC_ALL) flow/common.tcl $(TOP_SETTINGS) \
+  flow/ccu_top/corners.tcl flow/ccu_top/eco.tcl
+
+$(TOP_BUILD)/9_eco.stamp: $(TOP_BUILD)/8_route.odb $(ECO_DEPS) FORCE
 	$(call top_stamp,,SYNTHESIS CONSTRAINTS PLACEMENT CTS ROUTING GLOBAL FINISH ECO)
 
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco.stamp
+$(TOP_BUILD)/9_eco_2.stamp: $(TOP_BUILD)/9_eco.odb $(ECO_DEPS) FORCE
+	$(call top_stamp,,SYNTHESIS CONSTRAINTS PLACEMENT CTS ROUTING GLOBAL FINISH ECO)
+
+define eco_round
 	@mkdir -p $(TOP_BUILD)
-	$(TOP_ENV) ECO_STEP=extract $(OPENROAD) -no_init -exit flow/ccu_top/eco.tcl > $(TOP_BUILD)/9_eco_extract.log 2>&1 || \
-	  { tail -n 30 $(TOP_BUILD)/9_eco_extract.log; exit 1; }
-	$(call run_top_stage,flow/ccu_top/eco.tcl,9_eco)
+	$(TOP_FINAL_ENV) ECO_IN=$(1) ECO_OUT=$(2) ECO_STEP=extract $(OPENROAD) -no_init -exit flow/ccu_top/eco.tcl \
+	  > $(TOP_BUILD)/$(2)_extract.log 2>&1 || { tail -n 30 $(TOP_BUILD)/$(2)_extract.log; exit 1; }
+	$(call run_top_stage,flow/ccu_top/eco.tcl,$(2),$(TOP_FINAL_ENV) ECO_IN=$(1) ECO_OUT=$(2))
+endef
+
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco.stamp
+	$(call eco_round,8_route,9_eco)
+
+$(TOP_BUILD)/9_eco_2.odb: $(TOP_BUILD)/9_eco_2.stamp
+	$(call eco_round,9_eco,9_eco_2)
 
 # FILL, EXTRACTION AND FINAL TIMING
 final-ccu_top: $(TOP_BUILD)/6_final.odb
 
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/9_eco.odb $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_SDC_ALL) \
-    flow/common.tcl $(TOP_SETTINGS) flow/ccu_top/corners.tcl flow/ccu_top/finish.tcl FORCE
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/9_eco_2.odb $(SLICE_FINAL_LEF) $(SLICE_FINAL_SLOW) $(SLICE_FINAL_FAST) \
+    $(TOP_SDC_ALL) flow/common.tcl $(TOP_SETTINGS) flow/ccu_top/corners.tcl flow/ccu_top/finish.tcl FORCE
 	$(call top_stamp,,SYNTHESIS CONSTRAINTS CTS FINISH)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
-	$(call run_top_stage,flow/ccu_top/finish.tcl,6_final)
+	$(call run_top_stage,flow/ccu_top/finish.tcl,6_final,$(TOP_FINAL_ENV))
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb ;
 
@@ -188,11 +216,11 @@ gds-ccu_top: $(TOP_BUILD)/6_final.gds
 slice-gds-ccu_top:
 	@test -f "$(SLICE_GDS)" || { echo "gds-ccu_top: the slice GDS $(SLICE_GDS) does not exist (make gds-ccu_slice)"; exit 1; }
 
-$(TOP_BUILD)/6_final.gds.stamp: slice-gds-ccu_top $(TOP_BUILD)/6_final.def $(SLICE_LEF) flow/ccu_top/gds.py FORCE
+$(TOP_BUILD)/6_final.gds.stamp: slice-gds-ccu_top $(TOP_BUILD)/6_final.def $(SLICE_FINAL_LEF) flow/ccu_top/gds.py FORCE
 	$(call top_stamp,SLICE_GDS=$(shell sha256sum $(SLICE_GDS)),)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.gds.stamp
-	$(KLAYOUT) -b -rd design=ccu_top -rd def_file=$(TOP_BUILD)/6_final.def -rd out_file=$@ -rd slice_lef=$(SLICE_LEF) \
+	$(KLAYOUT) -b -rd design=ccu_top -rd def_file=$(TOP_BUILD)/6_final.def -rd out_file=$@ -rd slice_lef=$(SLICE_FINAL_LEF) \
 	  -rd slice_gds=$(SLICE_GDS) -r flow/ccu_top/gds.py > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/gds.log
 
@@ -209,8 +237,8 @@ $(TOP_BUILD)/views.sdc: $(TOP_SDC_FUNC) constraints/ccu_top_common.sdc
 	sed -e '\|^source constraints/ccu_top_common.sdc|{r constraints/ccu_top_common.sdc' -e 'd;}' $< \
 	  | grep -v "^set_driving_cell" > $@
 
-$(TOP_BUILD)/ccu_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/views.sdc $(SLICE_VIEWS)/ccu_slice_%.lib flow/ccu_top/views.tcl
-	STAGE_DIR=$(TOP_BUILD) CORNER=$* SDC=$(TOP_BUILD)/views.sdc SLICE_VIEWS=$(SLICE_VIEWS) \
+$(TOP_BUILD)/ccu_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/views.sdc $(SLICE_FINAL)/ccu_slice_%.lib flow/ccu_top/views.tcl
+	STAGE_DIR=$(TOP_BUILD) CORNER=$* SDC=$(TOP_BUILD)/views.sdc SLICE_VIEWS=$(SLICE_FINAL) \
 	  $(OPENROAD) -no_init -exit flow/ccu_top/views.tcl > $(TOP_BUILD)/views_$*.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/views_$*.log; exit 1; }
 

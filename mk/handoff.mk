@@ -24,12 +24,12 @@ $(foreach rc,$(HANDOFF_RC),$(SLICE_BUILD)/ccu_slice_$(rc).spef): $(SLICE_BUILD)/
 $(foreach rc,$(HANDOFF_RC),$(TOP_BUILD)/ccu_top_$(rc).spef): $(TOP_BUILD)/6_final.odb ;
 
 # SLICE
-# The slice's abstract and timing views are the ones the top is built on, whose pins carry the bus names of the
-# slice's netlist.
+# The slice's abstract and timing views are the ones the finished top is timed with, whose pins carry the bus names
+# of the slice's netlist.
 $(eval $(call handoff_copy,ccu_slice/ccu_slice.gds,$(SLICE_BUILD)/6_final.gds))
-$(eval $(call handoff_copy,ccu_slice/ccu_slice.lef,$(SLICE_LEF)))
+$(eval $(call handoff_copy,ccu_slice/ccu_slice.lef,$(SLICE_FINAL_LEF)))
 $(eval $(call handoff_copy,ccu_slice/ccu_slice.v,$(SLICE_BUILD)/6_final.v))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,ccu_slice/ccu_slice_$(corner).lib,$(SLICE_VIEWS)/ccu_slice_$(corner).lib)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,ccu_slice/ccu_slice_$(corner).lib,$(SLICE_FINAL)/ccu_slice_$(corner).lib)))
 $(foreach rc,$(HANDOFF_RC),$(eval $(call handoff_copy,ccu_slice/ccu_slice_$(rc).spef,$(SLICE_BUILD)/ccu_slice_$(rc).spef)))
 
 # TOP

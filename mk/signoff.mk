@@ -22,9 +22,9 @@ signoff:
 signoff-ccu_slice: $(BUILD)/ccu_slice/6_final.gds $(BUILD)/ccu_slice/6_final.odb
 	$(SIGNOFF) run signoff/ccu_slice.toml --record --out $(BUILD)/signoff/ccu_slice
 
-# The top reads the routed slice through its abstract, its timing views and its GDS.
+# The top is built on the views of the routed slice before its ECO and timed with those of the finished slice.
 views-for-top:
-	$(MAKE) --no-print-directory abstract-ccu_slice SLICE_VIEW_STAGE=6_final
+	$(MAKE) --no-print-directory abstract-ccu_slice final-views-ccu_slice
 
 signoff-ccu_top: $(BUILD)/ccu_top/6_final.gds
 	$(SIGNOFF) run signoff/ccu_top.toml --record --out $(BUILD)/signoff/ccu_top

@@ -56,7 +56,7 @@ foreach macro $macros {
   read_liberty [need $kit/sg13g2_sram/lib/${macro}_$sram_view.lib]
 }
 if {$design eq "ccu_top"} {
-  set slice_view [need [setting SLICE_VIEWS build/ccu_top/slice_views]/ccu_slice_$cell_view.lib]
+  set slice_view [need [setting SLICE_VIEWS build/ccu_top/slice_final]/ccu_slice_$cell_view.lib]
   read_liberty $slice_view
 }
 

@@ -24,9 +24,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "ccu_slice"
-lef = "$stage/slice_views/ccu_slice.lef"
+lef = "$stage/slice_final/ccu_slice.lef"
 gds = "$slice/6_final.gds"
-lib = { slow = "$stage/slice_views/ccu_slice_slow_1p08V_125C.lib", typical = "$stage/slice_views/ccu_slice_typ_1p20V_25C.lib", fast = "$stage/slice_views/ccu_slice_fast_1p32V_m40C.lib" }
+lib = { slow = "$stage/slice_final/ccu_slice_slow_1p08V_125C.lib", typical = "$stage/slice_final/ccu_slice_typ_1p20V_25C.lib", fast = "$stage/slice_final/ccu_slice_fast_1p32V_m40C.lib" }
 
 # DRC
 # The kit's main rules run in full. Its further rules are left out, as the release bar leaves them out above 10,000

@@ -1,6 +1,10 @@
 source [file dirname [file dirname [file normalize [info script]]]]/common.tcl
 
-read_db $stage_dir/8_route.odb
+# ROUNDS
+# Each round reads the routed result of the one before it (ECO_IN) and writes its own (ECO_OUT).
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "8_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "9_eco"}]
+read_db $stage_dir/$eco_in.odb
 
 # PARASITICS
 # Extraction rewrites every wire of the block in tree order (odb::orderWires), and the router misreads such wires.
@@ -10,13 +14,13 @@ read_db $stage_dir/8_route.odb
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $stage_dir/9_eco_routed.spef
-  set file [open $stage_dir/9_eco_routed.spef]
+  write_spef $stage_dir/${eco_out}_routed.spef
+  set file [open $stage_dir/${eco_out}_routed.spef]
   set nominal [read $file]
   close $file
   dict for {corner scale} $rc_spread {
     if {$corner ni {slow fast}} continue
-    set file [open $stage_dir/9_eco_routed_$corner.spef w]
+    set file [open $stage_dir/${eco_out}_routed_$corner.spef w]
     puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
     close $file
   }
@@ -29,7 +33,7 @@ read_constraints
 set_max_transition $max_transition [current_design]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/9_eco_routed_$corner.spef
+  read_spef -corner $corner $stage_dir/${eco_out}_routed_$corner.spef
 }
 # read_spef sets no parasitics source for the resizer, which then repaired on wire load models and saw no setup
 # violation. Nets that the repair changes are estimated on the incremental global routes.
@@ -40,8 +44,8 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 10 -digits 3 > $stage_dir/9_eco_setup_before.rpt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $stage_dir/9_eco_hold_before.rpt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $stage_dir/${eco_out}_setup_before.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $stage_dir/${eco_out}_hold_before.rpt
 
 # ROUTED STATE
 proc net_pins {net} {
@@ -159,11 +163,16 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_drive
     set previous $arrival
   }
 }
+# A later round numbers its buffers on from the earlier rounds' ones.
 set drive_buffers {}
+set drive_index 0
 dict for {name driver} $drivers {
   lassign $driver inst net
-  set buffer [odb::dbInst_create $block $drive_master eco_drive_[llength $drive_buffers]]
-  set load_net [odb::dbNet_create $block eco_drive_net_[llength $drive_buffers]]
+  while {[$block findInst eco_drive_$drive_index] ne "NULL" || [$block findNet eco_drive_net_$drive_index] ne "NULL"} {
+    incr drive_index
+  }
+  set buffer [odb::dbInst_create $block $drive_master eco_drive_$drive_index]
+  set load_net [odb::dbNet_create $block eco_drive_net_$drive_index]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
@@ -204,10 +213,10 @@ repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffe
 # its family, up to three steps.
 set electrical_sized {}
 proc repair_electrical {} {
- global block stage_dir electrical_sized
+ global block stage_dir eco_out electrical_sized
  for {set step 0} {$step < 3} {incr step} {
-  report_check_types -max_slew -max_capacitance -violators > $stage_dir/9_eco_electrical.rpt
-  set file [open $stage_dir/9_eco_electrical.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $stage_dir/${eco_out}_electrical.rpt
+  set file [open $stage_dir/${eco_out}_electrical.rpt]
   set sized 0
   set sized_now {}
   foreach line [split [read $file] "\n"] {
@@ -336,7 +345,7 @@ foreach inst $locked {
 puts "ECO nets estimated after the second legalization: [estimate_changed_nets]"
 report_worst_slack -max
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 10 -digits 3 > $stage_dir/9_eco_setup_after.rpt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $stage_dir/${eco_out}_setup_after.rpt
 
 check_placement -verbose
 global_connect
@@ -359,7 +368,7 @@ foreach net [$block getNets] {
 }
 puts "ECO nets routed again: [llength $changed], [lrange $changed 0 19]"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/9_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/${eco_out}_congestion.rpt
 
 # MISREAD WIRES
 # The router reads a stored wire run by run. It ends a straight run only at a plain point, never at one with an
@@ -465,14 +474,14 @@ set_thread_count 12
 
 # Two diode rounds of the route stage left six nets over the antenna ratio (ST1), so up to eco_antenna_rounds more
 # run after the repair.
-set route_options [list -output_drc $stage_dir/9_eco_drc.rpt -verbose 1]
+set route_options [list -output_drc $stage_dir/${eco_out}_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 puts "ECO nets over the antenna ratio: [check_antennas]"
 for {set round 1} {$round <= $eco_antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas $antenna_diode -ratio_margin 10
   detailed_route {*}$route_options
 }
-set left [check_antennas -report_file $stage_dir/9_eco_antennas.rpt]
+set left [check_antennas -report_file $stage_dir/${eco_out}_antennas.rpt]
 puts "ECO nets over the antenna ratio after $eco_antenna_rounds rounds: $left"
 
 dict for {name rule} $lifted {
@@ -490,4 +499,4 @@ set rerouted [dict keys [dict filter $kept script {name text} {
 puts "ECO kept nets that the router changed: [llength $rerouted] of [dict size $kept], [lrange $rerouted 0 9]"
 report_design_area
 
-write_db $stage_dir/9_eco.odb
+write_db $stage_dir/$eco_out.odb
