@@ -38,7 +38,7 @@ flat-timing:
 budget-table: flat-timing
 	$(call flat_session,slice,slow,func)
 	$(call flat_session,slice,fast,func)
-	tclsh scripts/budget_table.tcl $(FLAT_BUILD) $(BUDGET_TABLE)
+	FLAT_RUN=$(FLAT_RUN) tclsh scripts/budget_table.tcl $(FLAT_BUILD) $(BUDGET_TABLE)
 
 # BAD INPUTS
 # A small top with four slice instances passes as it stands. Each case then breaks one input, and the script must
