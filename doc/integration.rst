@@ -32,6 +32,15 @@ endpoints, 33 overflows; run record, Lane buffers on credits).
 Every layout figure and view of the top in these notes is still that of
 32f5fae.
 
+The slice's ECO has since joined its chain. The slice of record is now
+run F9, F8 with one buffer on a stage-X net sized up, signed off in SO13
+(SIGNOFF PASS, setup +0.186 ns, hold +0.040 ns). Its abstract and pins
+are F8's, and its timing views differ from F8's by at most 0.3 ps in any
+arc, so every pin figure below still holds for F9. The latest layout of
+the top RTL 6862a53 is TF11, whose whole sign-off has not been run
+(ST16 on TF10 is the last whole one; run record, A second ECO round on
+the routed wires).
+
 Slice
 -----
 
@@ -438,14 +447,14 @@ GDS       ``make gds-ccu_slice``, a KLayout merge of the    Slice: DRC and LVS c
           final DEF with the kit's cells and SRAMs. ``make  and DRC clean in ST8.
           gds-ccu_top`` puts the slice's GDS in place of
           each slice abstract.
-LEF       ``make abstract-ccu_slice`` in the slow corner's  Slice: read by the top's flow T20 to TF6,
-          session, with the ports renamed to bus bits.      never compared with its GDS. Top: written from
-          ``make views-ccu_top`` for the top.               TF7, not read back by any tool.
-Liberty   ``make abstract-ccu_slice`` at the slow, typical  Slice: read by ST7 and ST8, not compared with a flat
-          and fast corners, one session per corner with     timing of F8. Top: written from TF7, not
-          the final database, that corner's SPEF and the    compared with flat timing.
-          built tree. ``make views-ccu_top`` the same way
-          on the slice's views.
+LEF       ``make final-views-ccu_slice`` in the slow        Slice: read by the top's flow T20 to TF11,
+          corner's session, with the ports renamed to bus   never compared with its GDS. Top: written from
+          bits. ``make views-ccu_top`` for the top.         TF7, not read back by any tool.
+Liberty   ``make final-views-ccu_slice`` at the slow,       Slice: read by ST7 to ST17, not compared with a
+          typical and fast corners, one session per corner  flat timing of F9. Top: written from TF7, not
+          with the final database, that corner's SPEF and   compared with flat timing.
+          the built tree. ``make views-ccu_top`` the same
+          way on the slice's views.
 netlist   the final stage of each level                     Slice: LVS, equivalence and gate-level runs in
                                                             SO9. Top: the same in ST8.
 SPEF      the final stage of each level, from the kit's     Used by the flow and the flat timing (FL5)
@@ -454,6 +463,12 @@ SPEF      the final stage of each level, from the kit's     Used by the flow and
 SDC       each mode file (``func``, ``shift``) with its     the sign-off's SDC and exception checks on the
           common file written in place                      source files (SO9, ST8)
 ========  ================================================  ==============================================
+
+The top is placed, clocked and routed on the views of the slice's
+detailed route before the slice's ECO (``make abstract-ccu_slice``), and
+its ECO, final stage and sign-off read the views of the finished slice,
+which are the ones handed over. In F9 the two sets have the same
+abstract and differ by at most 0.3 ps in any arc.
 
 The slice's Liberty views at the fast corner read the kit's SRAM view
 at -55 C, the nearest to the cells' -40 C, so fast-corner hold at the

@@ -1,18 +1,18 @@
 name,figure,value
 ccu_slice,bench_putm_stream_lookups_per_cycle,0.498
 ccu_slice,bench_slice_grant_cycles,7
-ccu_slice,cell_area_um2,455024
+ccu_slice,cell_area_um2,455030
 ccu_slice,core_area_um2,1.02421e+06
 ccu_slice,die_area_um2,1.06839e+06
 ccu_slice,excepted_endpoints,0
 ccu_slice,exceptions,4
-ccu_slice,hold_slack_ns,0.039618
+ccu_slice,hold_slack_ns,0.039577
 ccu_slice,period_ns,7.5
-ccu_slice,power_mw,33.9254
-ccu_slice,setup_slack_ns,0.000107
+ccu_slice,power_mw,33.9255
+ccu_slice,setup_slack_ns,0.185532
 ccu_slice,synth_cells,20216
 ccu_slice,timed_endpoints,15774
-ccu_slice,wire_length_um,1.64993e+06
+ccu_slice,wire_length_um,1.64964e+06
 ccu_top,bench_contended_grant_cycles,118
 ccu_top,bench_grant_cycles,13
 ccu_top,bench_lane_core0_ack,0.28

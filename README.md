@@ -50,8 +50,8 @@ slice RTL is unchanged since 0605c79. On the RTL of 32f5fae:
   empty `build/` (`make signoff` on commit e96c386) gave the same slice
   and SIGNOFF PASS with 30 checks and the same figures (SO10). The ECO stage now repairs a routed
   database and routes only the changed nets (E5 took F8 from -0.16 to
-  +0.05 ns in the flow's extraction), but the slice's chain does not use
-  it, because new slice views would rebuild the whole top.
+  +0.05 ns in the flow's extraction). The slice's chain now includes it
+  (F9, SO13 below).
 * Release 1.0 is the clean-checkout `make signoff` of commit e96c386
   (this RTL), started with an empty `build/` and resumed once from its
   build folder. It gave slice SIGNOFF PASS (SO10) and top SIGNOFF FAIL
@@ -155,6 +155,29 @@ rebuilt from its committed files:
   open: in the flow's extraction and Liberty the top's own paths read
   -0.103 ns setup and -0.023 ns hold, and the paths inside each slice
   -0.158 ns, where the sign-off reads the same paths as met.
+* The slice's ECO is now in its chain (F9): the paths inside the slice
+  read -0.158 ns in the flow's timing because the flow reads the kit's
+  cell Liberty 0.1.4, whose input pin capacitances are up to 5 % above
+  those of the 0.1.3 copy that the sign-off reads, and the ECO takes
+  them to +0.05 ns. F9 is signed off (SO13, **SIGNOFF PASS**, 29 checks,
+  setup +0.186 ns, hold +0.040 ns). The top is placed and routed on the
+  views of the slice's route before its ECO, which came out
+  byte-identical to F8's, and its ECO, final stage and sign-off read the
+  views of F9. The top's ECO now runs a second round on the first
+  round's routed wires (commit 21dc2b2, runs TE10, TE11). The final
+  layout TF11 reads -0.091 ns setup, TNS -0.39 ns and hold +0.002 ns on
+  the flow's extraction, and the sign-off's timing check alone on it
+  (ST17, `--only slack`) passes with setup +0.046 ns and hold +0.063 ns.
+  The rest of the top's sign-off has not been run on TF11, so ST16 on
+  TF10 is still the top's whole sign-off. Flat timing of F9 and TF11
+  (FL9) passes every slice port and the paths inside the slices
+  (+0.051 ns setup, +0.063 ns hold) and misses only on the top's own
+  paths (-0.091 ns setup, -0.009 ns hold). The worst setup path keeps
+  its cells through both ECO rounds, because the repair's pin swaps and
+  its Steiner estimate of every resized cell's nets judge it met. A probe
+  of the repair without either resized cells on that path and estimated
+  it met, but it was stopped before routing, so the change is not yet in
+  the flow (runs/README.rst, TE9 to TE11).
 * Holding each core port's queue pointers below its pins during
   placement (T25 to TG13) removed the pin class but read -0.564 ns and
   115 overflows at global route, so it was taken out of the flow again.
@@ -178,9 +201,9 @@ Every miss stands in `signoff/pending` with its figure.
 | top cells, estimate | 12,000 | 68,511 without buffers and ties, 26,430 flip-flops (open) | synthesis of 6862a53 (61,325 at 32f5fae) |
 | slice start utilization | 54 % | 53.9 % at the floorplan, 64 % routed | runs F7, F8 |
 | slice outline | 1,068,400 um2 | 1,068,395 um2 | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (SO9), 30 checks (SO10, SO11) | runs SO9, SO10 and SO11, slice RTL of 0605c79, 32f5fae and 6862a53 (unchanged since 0605c79) |
-| slice setup, slow corner, extracted | 0 ns | +0.0001 ns | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
-| slice hold, fast corner, extracted | 0 ns | +0.040 ns | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (SO9, SO13), 30 checks (SO10, SO11) | run SO13 on F9 (the slice with its ECO), commit 21dc2b2; runs SO9, SO10 and SO11 on F8, slice RTL of 0605c79, 32f5fae and 6862a53 (unchanged since 0605c79) |
+| slice setup, slow corner, extracted | 0 ns | +0.186 ns (+0.0001 ns on F8) | run SO13 on F9, commit 21dc2b2 (SO9 and SO10 on F8) |
+| slice hold, fast corner, extracted | 0 ns | +0.040 ns | run SO13 on F9, commit 21dc2b2 (the same on F8 in SO9 and SO10) |
 | slice static drop | 2.0 % | 0.078 % (bench activity) | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
 | slice DRC, LVS, antennas | clean | clean | runs SO9 and SO10, slice RTL of 0605c79 and 32f5fae |
 | top setup, slow corner, extracted | 0 ns | -1.112 ns, 261 endpoints (open) | run ST8, top RTL 32f5fae |
@@ -199,7 +222,7 @@ Every miss stands in `signoff/pending` with its figure.
 | top static drop | 1.0 % | 0.462 % (estimate: the slices draw only what their views state) | run ST10 on TF8, top RTL 6862a53 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc (`tool:`), clocks, and lvs and levels for want of a slice report, then run again (SO12) | run ST10 on TF8, top RTL 6862a53 |
 | slice sign-off on the new disk | SIGNOFF PASS | SIGNOFF PASS, 29 checks, SO10's figures | run SO12, slice F8 |
-| flat timing, final layouts | 0 ns | top's own paths -0.103 ns setup (slow) and -0.023 ns hold (fast) in the flow's extraction, every slice port met (open) | run FL8 on TF10 and F8 (FL7 on TF9: -0.180 ns) |
+| flat timing, final layouts | 0 ns | top's own paths -0.091 ns setup (slow) and -0.009 ns hold (fast) in the flow's extraction (open); every slice port and the paths inside the slices met (+0.051 ns setup, +0.063 ns hold) | run FL9 on TF11 and F9, commit db01e85 (FL8 on TF10 and F8: -0.103 ns, -0.023 ns, inside the slices -0.158 ns) |
 | top setup at global route | none | -0.247 ns, TNS -1.60 ns, 38 overflows (estimate) | run TG14, top RTL 6862a53 (TG12: -0.305 ns) |
 | top setup, slow corner, extracted | 0 ns | +0.039 ns | run ST16 on TF10, top RTL 6862a53, commit b751b6b (ST12 on TF9: -0.015 ns) |
 | top hold, fast corner, extracted | 0 ns | +0.032 ns | run ST16 on TF10, commit b751b6b |
@@ -207,7 +230,8 @@ Every miss stands in `signoff/pending` with its figure.
 | top power, `workload` activity | none | 293.0 mW (estimate; the slices' views 135.7 mW) | run ST16 on TF10, commit b751b6b |
 | top static drop | 1.0 % | 0.491 % (estimate) | run ST16 on TF10, commit b751b6b |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, open only `size` and `goals` (pending rows) | run ST16 on TF10, top RTL 6862a53, commit b751b6b |
-| top setup after detailed route, flow extraction | none | -0.103 ns, TNS -0.97 ns (-1.111 ns before the ECO) | runs TF10 and TE8, top RTL 6862a53, commit ef09b33 (TF9: -0.180 ns) |
+| top setup after detailed route, flow extraction | none | -0.091 ns, TNS -0.39 ns, hold +0.002 ns | runs TE10, TE11 and TF11, top RTL 6862a53, commit 21dc2b2 (TF10: -0.103 ns, TNS -0.97 ns) |
+| top setup and hold in sign-off's timing, TF11 | 0 ns | +0.046 ns and +0.063 ns (timing check alone) | run ST17 (`--only slack`) on TF11, commit db01e85 |
 | flat setup and hold | 0 ns | -1.291 ns and -0.033 ns (open) | run FL5, RTL 32f5fae |
 
 The bench figures come from the RTL of commit 6862a53 with the benches
@@ -245,10 +269,10 @@ only) and the `signoff` command, which is the project's sign-off.
 | `make ci` | **the test command**: lock, design, benches and coverage of both levels, mutants of the slice, the probed top bench, the four-state reset checks and their bad case, the slice flow through placement, the floorplan and scan check (and its bad case), and early sign-off of the placed slice and the synthesized top |
 | `make place-ccu_slice` | slice from RTL through placement |
 | `make gds-ccu_slice` | slice through clock tree, global and detailed route, fill, extraction and GDS (about 10 to 60 minutes on eight threads, depending on the machine) |
-| `make eco-ccu_slice` | repair of the routed slice on its extracted wires, routing only the changed nets (not in the slice's chain, see runs E2 to E5) |
-| `make views-ccu_slice`, `make abstract-ccu_slice` | the slice's LEF abstract and a Liberty view per corner, each corner in a session of its own |
+| `make eco-ccu_slice` | repair of the routed slice on its extracted wires, routing only the changed nets; the slice's final stage reads its result |
+| `make views-ccu_slice`, `make abstract-ccu_slice`, `make final-views-ccu_slice` | the slice's LEF abstract and a Liberty view per corner, each corner in a session of its own; `abstract-ccu_slice` writes the views that the top is placed and routed on (the slice's route before its ECO), `final-views-ccu_slice` those of the finished slice, which the top's ECO, final stage and sign-off read |
 | `make place-ccu_top` | top from RTL through placement, with the slice's abstract |
-| `make gds-ccu_top`, `make views-ccu_top` | top through clock tree, routing, ECO, finish and the merged GDS; its abstract and a Liberty view per corner |
+| `make gds-ccu_top`, `make views-ccu_top` | top through clock tree, routing, two ECO rounds, finish and the merged GDS; its abstract and a Liberty view per corner |
 | `make picture-ccu_top` | the picture of the top's merged GDS that `runs/ccu_top_route.png` is copied from |
 | `make handoff`, `make handoff-ccu_slice`, `make handoff-ccu_top` | the views handed over for each level, collected in `build/handoff/` and checked (doc/integration.rst) |
 | `make handoff-check-bad` | the hand-off check on a copy of the slice views with four of them spoiled, which must fail on exactly those four |
