@@ -17,7 +17,7 @@ own Yosys and OpenROAD Tcl, driven by make.
 The picture is the routed slice of the amended RTL (run F8): the four
 SRAMs form a column over the west edge with their two pin channels, and
 every port is on the east edge. `runs/ccu_top_route.png` shows the
-routed top of the RTL 6862a53 after the ECO (run TF10), drawn from its merged
+routed top of the RTL 6862a53 after both ECO rounds (run TF11), drawn from its merged
 GDS with the four slices in place and the 1,950 um spine between them.
 
 ## Status
