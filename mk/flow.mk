@@ -25,8 +25,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
+# The second argument puts further variables in the stage's environment.
 define openroad_stage
-	DESIGN=$* STAGE_DIR=$(@D) $(OPENROAD) -no_init -exit flow/$(1).tcl > $(@D)/$(1).log 2>&1 || \
+	$(2) DESIGN=$* STAGE_DIR=$(@D) $(OPENROAD) -no_init -exit flow/$(1).tcl > $(@D)/$(1).log 2>&1 || \
 	  { tail -20 $(@D)/$(1).log; exit 1; }
 endef
 
@@ -158,8 +159,7 @@ $(BUILD)/%/before_eco/6_final.stamp: $(BUILD)/%/8_route.odb flow/finish.tcl $(FL
 	$(call stamp,,SYNTHESIS CONSTRAINTS CTS FINISH)
 
 $(BUILD)/%/before_eco/6_final.odb: $(BUILD)/%/before_eco/6_final.stamp
-	DESIGN=$* STAGE_DIR=$(@D) FINAL_IN=$(BUILD)/$*/8_route.odb $(OPENROAD) -no_init -exit flow/finish.tcl > $(@D)/finish.log 2>&1 || \
-	  { tail -20 $(@D)/finish.log; exit 1; }
+	$(call openroad_stage,finish,FINAL_IN=$(BUILD)/$*/8_route.odb)
 
 # GDS
 KLAYOUT ?= klayout

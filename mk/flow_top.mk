@@ -35,9 +35,9 @@ SLICE_FINAL_FAST ?= $(SLICE_FINAL)/ccu_slice_fast_1p32V_m40C.lib
 SLICE_GDS ?= $(SLICE_BUILD)/6_final.gds
 SLICE_RTL_TOP ?= rtl/slice/ccu_slice.v
 
-TOP_ENV = QT_QPA_PLATFORM=offscreen DESIGN=ccu_top STAGE_DIR=$(TOP_BUILD) FLOW_HOME=$(FLOW_HOME) \
-  SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
-TOP_FINAL_ENV = $(TOP_ENV) SLICE_LEF=$(SLICE_FINAL_LEF) SLICE_LIB=$(SLICE_FINAL_SLOW) SLICE_LIB_FAST=$(SLICE_FINAL_FAST)
+TOP_BASE_ENV = QT_QPA_PLATFORM=offscreen DESIGN=ccu_top STAGE_DIR=$(TOP_BUILD) FLOW_HOME=$(FLOW_HOME)
+TOP_ENV = $(TOP_BASE_ENV) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
+TOP_FINAL_ENV = $(TOP_BASE_ENV) SLICE_LEF=$(SLICE_FINAL_LEF) SLICE_LIB=$(SLICE_FINAL_SLOW) SLICE_LIB_FAST=$(SLICE_FINAL_FAST)
 
 .PHONY: synth-ccu_top floorplan-ccu_top scan-ccu_top place-ccu_top cts-ccu_top grt-ccu_top route-ccu_top eco-ccu_top \
   final-ccu_top gds-ccu_top slice-gds-ccu_top abstract-ccu_slice final-views-ccu_slice
