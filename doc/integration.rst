@@ -9,43 +9,30 @@ register file. Every port is synchronous to ``clk_main`` except the
 ``cfg_*`` port, which runs on ``clk_reg``. The port behaviour is given in
 Poplar-CCU interface.
 
-These notes describe the amended design, whose RTL is frozen at commit
-32f5fae. The slice of record is run F8, signed off in SO9 (SIGNOFF
-PASS, 29 checks) and again, rebuilt from a clean checkout, in SO10. The
-top of record is run TF7, the final layout of 32f5fae from the
-clean-checkout ``make signoff`` of release 1.0, built on the slice's
-views and signed off with misses in ST8. Where a section below still
-gives a figure of TF6 (the first routed top of the amended RTL, commit
-0605c79, sign-off ST7), it names that run; TF6 differs from TF7 in the
-core ports' ``req_ready`` logic and one more slot per queue.
-Figures of the top before the amendment (commit cd69ccd) appear only
-where they are named as such.
+These notes describe the delivered design. The top RTL is frozen at
+commit 6862a53, and the slice RTL is unchanged since 0605c79. The slice
+of record is run F9, the routed slice F8 with one buffer on a stage-X
+net sized up, signed off in SO13 (SIGNOFF PASS, setup +0.186 ns, hold
++0.040 ns). Its abstract and pins are F8's, and its timing views differ
+from F8's by at most 0.3 ps in any arc, so every pin figure of F8 below
+holds for F9. The top of record is run TF11, the final layout of 6862a53
+on the views of F9 after both ECO rounds. The views handed off are those
+of F9 and TF11.
 
-After release 1.0 the top RTL changed once more (commit 6862a53, run
-R2): the request crossbar sends beats to lane buffers of three beats at
-the slice pins on credits, and the core ports' queues load their free
-tail entry at every edge. The top's ports, pin rules, resets and scan
-rules below are unchanged by it. It adds 2,184 flip-flops (68,511 cells
-without buffers and ties, 26,430 flip-flops), and the new RTL has been
-laid out only to global route (run TG12: -0.305 ns setup on 57
-endpoints, 33 overflows; run record, Lane buffers on credits).
-Every layout figure and view of the top in these notes is still that of
-32f5fae.
-
-The slice's ECO has since joined its chain. The slice of record is now
-run F9, F8 with one buffer on a stage-X net sized up, signed off in SO13
-(SIGNOFF PASS, setup +0.186 ns, hold +0.040 ns). Its abstract and pins
-are F8's, and its timing views differ from F8's by at most 0.3 ps in any
-arc, so every pin figure below still holds for F9. The latest layout of
-the top RTL 6862a53 is TF11, whose whole sign-off has not been run
-(ST16 on TF10 is the last whole one; run record, A second ECO round on
-the routed wires).
+The whole top sign-off was last run on TF10, the layout before the ECO's
+second round (ST16, SIGNOFF OPEN with only ``size`` and ``goals``
+open). On TF11 the sign-off's timing check (ST17) and the flat timing
+(FL9) have run. Every figure below names the layout or run that it
+comes from. Where a section gives a figure of an earlier top layout,
+TF6 (commit 0605c79) or TF7 (commit 32f5fae), that figure has not been
+taken again on TF11. The ports, pin rules, resets and scan rules are the
+same on all three layouts.
 
 Slice
 -----
 
-The slice is a block of 846.24 x 1,262.52 um (1,068,395 um2, F8 and
-SO9). Its four directory SRAMs form a column against the west edge, and
+The slice is a block of 846.24 x 1,262.52 um (1,068,395 um2, F8 and F9,
+SO13). Its four directory SRAMs form a column against the west edge, and
 every signal pin is on the east edge, which faces the spine. The pins
 are 0.8 x 0.2 um on Metal3, in three bands whose heights are given from
 the south edge. ``VDD`` and ``VSS`` are TopMetal1 straps (see Power).
@@ -78,13 +65,13 @@ instance       position    orientation
 ``u_slice3``   south-east  MY
 =============  ==========  ===========
 
-The die is 3,662.88 x 2,596.86 um (runs T20 to TF6). The spine between
-the slice columns is 1,950.24 um wide and 46.1 % full after placement
-(T20). The channel between the slice rows is 49.14 um, and the edge
+The die is 3,662.88 x 2,596.86 um (runs T20 to TF11). The spine between
+the slice columns is 1,950.24 um wide and 53.0 % full after placement
+(T24). The channel between the slice rows is 49.14 um, and the edge
 strips are 10.08 um at the sides and 11.34 um at the top and bottom.
 
 The top has 1,936 signal pins (synthesis of 0605c79 and of 32f5fae). The flow places
-them by group as below, and their positions in TF6 are those of
+them by group as below, and their positions in TF11 are those of
 ``build/ccu_top/6_final.def`` and the top's abstract.
 
 =====================================  =====  =====================================  ======================
@@ -117,8 +104,8 @@ level          share  measured from                                result
 =============  =====  ===========================================  =====================================
 ``ccu_slice``  2.0 %  its TopMetal1 supply pins to its cells and   0.078 % with bench activity (SO9)
                       SRAMs
-``ccu_top``    1.0 %  the feed points on the east and west die     0.34 % on each rail with ``workload``
-                      edges to the top cells and the slice pins    activity, 252 mW (ST7)
+``ccu_top``    1.0 %  the feed points on the east and west die     0.491 % with ``workload`` activity,
+                      edges to the top cells and the slice pins    293.0 mW, both estimates (ST16)
 =============  =====  ===========================================  =====================================
 
 The slice brings ``VDD`` out on 17 and ``VSS`` on 18 vertical TopMetal1
@@ -147,10 +134,10 @@ SDRAM clock with aligned edges, because L2 refills cross into the CCU
 without a synchronizer. The cores and the L2 controllers must be clocked
 from the same tree as ``clk_main`` and balanced against the insertion
 delay in the top's Liberty view (``make views-ccu_top``). Inside the
-top, the clock report of TF6 with its extracted parasitics gives 23,307
-registers at a depth of 23 to 25, a mean arrival of 3.657 ns at the slow
-corner (spread 0.611 ns) and 1.593 ns at the fast corner (spread
-0.258 ns), and real-path skew of -0.527 to +0.419 ns (slow).
+top, the clock report of TF11 with its extracted parasitics gives 26,339
+``clk_main`` registers at a depth of 24 to 28, a mean arrival of 3.632 ns
+at the slow corner (spread 0.845 ns) and 1.589 ns at the fast corner
+(spread 0.328 ns), and real-path skew of -0.614 to +0.641 ns (slow).
 
 Inside the top, the root buffer at the ``clk_main`` pin drives three
 branch buffers, one for the slice arms, one for the taps of the clock
@@ -323,13 +310,13 @@ south and cuts that order into chains 16 to 19. The stage folder's
 chains      clock       contents                         flip-flops
 ==========  ==========  ===============================  =============================
 0 to 15     clk_main    chain c of slice n on 4n + c      814 to 815 each (F8)
-16 to 19    clk_main    top fabric                       6,252, 6,252, 6,252, 6,251
+16 to 19    clk_main    top fabric                       6,584 to 6,585 each
 20          clk_reg     register port interface          91
 ==========  ==========  ===============================  =============================
 
-At 40 ns the longest chain shifts in 250 us. The lengths of chains 16
-to 20 follow from the synthesis of 32f5fae (25,098 flip-flops) and
-change only with it.
+At 40 ns the longest chain shifts in 263 us. The lengths of chains 16
+to 20 follow from the synthesis of 6862a53 (26,430 flip-flops, counted
+on TG12's database) and change only with it.
 
 Constraints
 -----------
@@ -443,25 +430,25 @@ copy and requires the check to fail on exactly those four.
 ========  ================================================  ==============================================
 view      made by                                           checked with
 ========  ================================================  ==============================================
-GDS       ``make gds-ccu_slice``, a KLayout merge of the    Slice: DRC and LVS clean in SO9. Top: LVS
-          final DEF with the kit's cells and SRAMs. ``make  and DRC clean in ST8.
-          gds-ccu_top`` puts the slice's GDS in place of
+GDS       ``make gds-ccu_slice``, a KLayout merge of the    Slice: DRC and LVS clean in SO13. Top: DRC
+          final DEF with the kit's cells and SRAMs. ``make  and LVS clean in ST16 (TF10), not run on
+          gds-ccu_top`` puts the slice's GDS in place of    TF11.
           each slice abstract.
 LEF       ``make final-views-ccu_slice`` in the slow        Slice: read by the top's flow T20 to TF11,
-          corner's session, with the ports renamed to bus   never compared with its GDS. Top: written from
-          bits. ``make views-ccu_top`` for the top.         TF7, not read back by any tool.
+          corner's session, with the ports renamed to bus   never compared with its GDS. Top: not read
+          bits. ``make views-ccu_top`` for the top.         back by any tool.
 Liberty   ``make final-views-ccu_slice`` at the slow,       Slice: read by ST7 to ST17, not compared with a
-          typical and fast corners, one session per corner  flat timing of F9. Top: written from TF7, not
-          with the final database, that corner's SPEF and   compared with flat timing.
+          typical and fast corners, one session per corner  flat timing of F9. Top: not compared with
+          with the final database, that corner's SPEF and   flat timing.
           the built tree. ``make views-ccu_top`` the same
           way on the slice's views.
 netlist   the final stage of each level                     Slice: LVS, equivalence and gate-level runs in
-                                                            SO9. Top: the same in ST8.
-SPEF      the final stage of each level, from the kit's     Used by the flow and the flat timing (FL5)
+                                                            SO13. Top: the same in ST16 (TF10).
+SPEF      the final stage of each level, from the kit's     Used by the flow and the flat timing (FL9)
           nominal rules with every capacitance scaled by    only, since sign-off extracts its own.
           1.12 (slow), 1.0 (typical) and 0.88 (fast)
 SDC       each mode file (``func``, ``shift``) with its     the sign-off's SDC and exception checks on the
-          common file written in place                      source files (SO9, ST8)
+          common file written in place                      source files (SO13, ST16)
 ========  ================================================  ==============================================
 
 The top is placed, clocked and routed on the views of the slice's
@@ -522,49 +509,30 @@ Known limitations and open items
 
 Every miss stands in ``signoff/pending`` with its figure.
 
-* The slice meets setup by 0.1 ps in SO9, so any change to its layout,
-  its constraints or the kit's views needs a new sign-off before the top
-  is built on it. The flow's own final timing of F8 reads -0.16 ns.
-* The top's own logic synthesizes to 61,325 cells without buffers and
-  ties (25,098 flip-flops, commit 32f5fae) against the first estimate of
-  12,000, past the sign-off's size bar.
-* The top's setup misses by 1.112 ns on 261 endpoints in ST8 (TNS
-  -34.84 ns), led by the lane class: the links' ``empty_seen`` and
-  ``ready_seen`` registers at the north centre of the spine feed the
-  offer and send registers at the slice pins in the same cycle. Flat
-  timing (FL5) reads -1.291 ns on the same paths in the flow's
-  extraction, and -0.033 ns of hold at the fast corner on the top's own
-  paths, which ST8 does not see.
-* One slice port misses flat, ``scan_in`` of ``u_slice2`` in mode
-  ``func`` (-0.14 ns, FL5), whose port is on the west edge.
-* One repeater input, ``wire30022/A``, is over the slew limit (2.906 ns
-  against 2.507 ns, ST8). It sits at the spine's west edge and is driven
-  from the west channel 620 um away (Manhattan), so its wire is long,
-  but its route was not traced. Run TG11 keeps top wires out of the
-  strips beside the slices and took the global route from -1.595 to
-  -0.715 ns, but has no final layout.
-* ``clk_main`` and ``rst_main_n`` stand 105 um west of the spine's
-  centre line, and the core port groups share 1,740 um of the north edge
-  in place of 1,950 um, because ``spine.tcl`` started the spine's east
-  edge at the die height (the top's floorplan check fails on it). The
-  pin positions below are those of the built layouts. The fix takes
-  effect at the next placement.
+* The top's own logic synthesizes to 68,511 cells without buffers and
+  ties (26,430 flip-flops, commit 6862a53) against the first estimate of
+  12,000, past the sign-off's size bar (``size`` open in ST16).
 * The ``workload`` run gives 1,874 lookups per 1,000 cycles against
-  2,000 (``make sim-top`` on 6862a53; 1,854 on 32f5fae).
+  2,000 (run R2).
 * With one slice's bank held, the other slices keep 0 % of their rate
-  against 75 % (W2).
-* The top's ``record`` check fails: ``runs/signoff.csv`` holds the
-  top's figures of ST4, because ``make signoff-ccu_top`` runs the
-  sign-off without ``--record``.
+  against 75 % (run R2).
+* The whole top sign-off has not been run on TF11. ST16 ran it on TF10,
+  and ST17 ran only its timing check on TF11 (setup +0.046 ns, hold
+  +0.063 ns).
+* Flat timing of TF11 and F9 (FL9) misses on the top's own paths by
+  0.091 ns of setup at the slow corner and 0.009 ns of hold at the fast
+  corner in the flow's extraction, where the sign-off reads the same
+  paths as met.
 * The directory SRAMs have no test access at the block boundary.
 
 Flat timing and port budgets
 ----------------------------
 
-FL1 to FL3 read layouts of the frozen RTL (commit cd69ccd). FL4 read the
-final layouts of the amended design (slice F8, top TF6). FL5 reads the
-final layouts of release 1.0 (slice SO10's layout, top TF7, RTL
-32f5fae), and ``runs/budget_table_after.rst`` is written from it.
+The budget table after the rebudget is written from FL9, the flat timing
+of the delivered layouts at the end of this section. FL1 to FL5 read
+earlier layouts: the frozen RTL of commit cd69ccd (FL1 to FL3), the
+amended design (FL4, slice F8 and top TF6) and release 1.0 (FL5, top
+TF7, RTL 32f5fae).
 
 We time the assembled block flat in OpenSTA with
 ``scripts/flat_timing.tcl``. A session reads the top's netlist, in which
@@ -871,3 +839,24 @@ ports are on the west edge, and the path was not read further. The top's own pat
 in the flow's extraction, the lane class of ST8 (-1.112 ns in
 sign-off's), and by 0.033 ns of hold at the fast corner. The design
 does not close flat on the final layouts of release 1.0.
+
+FL9 times the delivered layouts, F9 with TF11, on the same constraint
+set (``make budget-table`` on commit db01e85, 25 minutes).
+
+=====================  ========  =========  ========  =========
+FL9 session            setup ns  setup TNS  hold ns   hold TNS
+=====================  ========  =========  ========  =========
+flat, slow, func       -0.091    -0.27      0.163     0
+flat, fast, func       1.435     0          -0.009    -0.01
+flat, slow, shift      5.945     0          0.163     0
+flat, fast, shift      6.939     0          -0.009    -0.01
+slice alone, slow      0.051     0          0.137     0
+slice alone, fast      0.800     0          0.038     0
+=====================  ========  =========  ========  =========
+
+Every slice port passes in both directions at both corners, the least
+by +0.109 ns of setup, and the paths inside
+each slice read +0.051 ns of setup and +0.063 ns of hold. The setup
+miss is TF11's own worst path, and the hold miss is
+``l2b1_rsp_data[29]`` into ``u_bank_port1.u_response_queue.entry[30]``.
+The sign-off reads both as met (ST17).

@@ -19,7 +19,9 @@ Conventions
 * A line address is A[31:5], 27 bits. The home slice of a line is
   A[6:5], the directory set is A[14:7] and the tag is A[31:15].
 * A burst is four 64-bit beats, lowest address first, with ``last`` high
-  on the fourth. A message without data is one beat with ``last`` high.
+  on the fourth. Idle cycles may come between the beats of a burst, but
+  no beat of another message. A message without data is one beat with
+  ``last`` high.
 * Latency is counted in ``clk_main`` cycles between handshakes.
 
 Top ports
@@ -198,9 +200,9 @@ clock and reset    2      in    clk_main, rst_main_n (the top's
 
 Every request reaches the slice as one header on ``req_``. The four data
 beats of a PutM come on their own lane, ``wdat_``, with the core and id
-of their header. A burst is offered only after the slice has accepted
-its header, the bursts come in the order in which the slice accepted
-their headers, and the beats of one burst are consecutive on the lane.
+of their header. A burst may be offered from the cycle of its header's
+handshake on, and the bursts come in the order in which the slice
+accepted their headers.
 The slice raises ``wdat_ready`` for a burst once a line buffer has been
 given to it. ``req_ready`` never depends on ``wdat_``, so a header never
 waits behind data beats.
@@ -213,8 +215,9 @@ high for one cycle with ``csr_write``, ``csr_addr`` and ``csr_wdata``;
 ``csr_done`` is high for exactly one cycle, the second cycle after the
 one in which ``csr_valid`` is high, with ``csr_rdata`` (zero for a
 write). A new access is issued only after
-``csr_done``. ``csr_snapshot`` is a one-cycle pulse that captures the
-lookup counter. ``csr_alarm`` is high while the slice's alarm is set.
+``csr_done``. ``csr_snapshot`` is a one-cycle pulse, and the slice
+captures the lookup counter as it stands in the cycle after the pulse.
+``csr_alarm`` is high while the slice's alarm is set.
 
 Protocol
 --------
@@ -261,8 +264,9 @@ data before any core sees it.
 A new line in a set whose four ways are all valid evicts one stable way,
 chosen by a round-robin pointer per slice: its sharers are invalidated,
 or its owner is recalled to I and the line written back, before the way
-is reused. A request whose set has no stable way waits and is looked up
-again.
+is reused. A way is stable once its completion lookup has written its
+final state, even while its forward waits for the write acknowledge. A
+request whose set has no stable way waits and is looked up again.
 
 A PutS or PutM for a line that no way holds never takes or evicts a
 way.
@@ -299,7 +303,8 @@ Core rules
 The cores (and the testbench's core models) obey these rules. The design
 relies on them.
 
-* At most sixteen requests outstanding, at most one per line.
+* At most sixteen requests outstanding, at most one per line. No two
+  open requests of a core share an id.
 * A core always accepts responses, acknowledges and recalls; it may
   delay ``ready`` but never makes it depend on its own requests.
 * An invalidation is acknowledged four cycles after it is accepted. If
@@ -390,11 +395,23 @@ little queueing on the lanes.
 The way that a new line takes in a set with free ways is not specified.
 
 The contended figure holds with recall replies four cycles after the
-recall and L2 write acknowledges four cycles after the last write beat.
-The ``workload`` run sends, from every core, a balanced mix on addresses
-spread over the four slices: per five lookups two fills (GetS or GetM
-from I), one PutM, one upgrade and one PutS. It reads the lookup rate
-through the snapshot registers.
+recall, a held recall answered in the cycle after its grant's last beat
+or four cycles after its handshake if that is later, and L2 write
+acknowledges four cycles after the last write beat.
+
+The ``workload`` run gives each core a list of 16 lines of its own.
+Line i of core c has set 16c + i and tag 100 + c, and lines 2k and
+2k + 1 have home slice k mod 4, so the list runs through the slices
+0, 0, 1, 1, 2, 2, 3, 3 twice. The even lines of the list cycle through a
+fill (GetS), an upgrade (GetM) and a PutM, and the odd lines through a
+fill (GetS) and a PutS, which gives two fills, one upgrade, one PutM and
+one PutS in every five lookups. A core issues whenever fewer than
+sixteen of its requests are open. Starting after the last line used, it
+takes the first line of the list that has no request open and is not in
+its writeback buffer, looking first for an even line while the even
+lines have made at most 1.5 times as many requests as the odd lines, and
+for an odd line otherwise. The rate is read through the snapshot
+registers.
 
 Registers
 ---------
@@ -417,27 +434,30 @@ address                    access  contents
 0x1000 + 0x100 n + offset          slice n registers, below
 =========================  ======  ======================================
 
-=================  ======  ==============================================
-offset             access  contents
-=================  ======  ==============================================
-0x00 ``LOOKUPS``   R       lookups started since reset, at the last
-                           snapshot; completion lookups and repeated
-                           lookups of waiting requests count, each
-                           from the cycle after it starts
-0x04 ``ECC_CORR``  R       single-bit errors corrected since reset
-0x08 ``ECC_UNCORR``R       double-bit errors found since reset
-0x0C ``ECC_LAST``  R       last error: [7:0] set, [9:8] way,
-                           [15:10] syndrome {overall parity, Hamming
-                           syndrome}, [16] double, [31] valid; with
-                           several bad ways in one lookup the lowest
-                           way is logged
-0x10 ``INJ_MASK``  RW      bits to flip in an injected codeword
-0x14 ``INJ_CTRL``  RW      [0] armed, [2:1] way. While armed, the next
-                           codeword that a lookup writes to that way has
-                           the mask's bits flipped, and [0] then clears.
-                           Sweep writes are never injected.
-0x18 ``ALARM``     RW      [0] alarm; writing 1 to [0] clears it
-=================  ======  ==============================================
+===================  ======  ==============================================
+offset               access  contents
+===================  ======  ==============================================
+0x00 ``LOOKUPS``     R       lookups started since reset, at the last
+                             snapshot; completion lookups and repeated
+                             lookups of waiting requests count, each
+                             from the second cycle after it starts
+0x04 ``ECC_CORR``    R       single-bit errors corrected since reset
+0x08 ``ECC_UNCORR``  R       double-bit errors found since reset
+0x0C ``ECC_LAST``    R       last error: [7:0] set, [9:8] way,
+                             [15:10] syndrome {overall parity, Hamming
+                             syndrome}, [16] double, [31] valid; with
+                             several bad ways in one lookup the lowest
+                             way is logged
+0x10 ``INJ_MASK``    RW      bits to flip in an injected codeword
+0x14 ``INJ_CTRL``    RW      [0] armed, [2:1] way. While armed, the next
+                             codeword that a lookup writes to that way has
+                             the mask's bits flipped, and [0] then clears.
+                             Sweep writes are never injected.
+0x18 ``ALARM``       RW      [0] alarm; writing 1 to [0] clears it
+===================  ======  ==============================================
+
+``SNAPSHOT`` reads 0. ``CYCLES`` and ``LOOKUPS`` read 0 until the first
+snapshot after reset.
 
 Directory codeword
 ~~~~~~~~~~~~~~~~~~
@@ -489,7 +509,9 @@ test mode the synchronizers pass the reset pins straight through.
   ``req_ready`` low, and then starts. The top may accept core
   requests during that sweep and holds them until the slices start.
 * ``rst_reg_n`` resets the register port interface. ``cfg_ack`` is low
-  while it is asserted.
+  while it is asserted. ``clk_reg`` may stop, or stay idle from
+  power-up, while ``rst_reg_n`` is held asserted, and the main domain
+  runs on.
 * When ``rst_main_n`` is asserted during an access, ``cfg_ack`` falls
   within three ``clk_reg`` cycles and does not rise before the main
   domain has left reset.

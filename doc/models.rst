@@ -408,8 +408,10 @@ present text, and the others close gaps.
   invalidation acknowledge), and only then is it reused. The buffer is
   free earlier, once the L2 path has accepted the write.
 * The X-stage register holds the last lookup's update and the W-stage
-  register the update before it, each with its set and way, until the next
-  lookup replaces it. Idle cycles do not clear them.
+  register the update before it, each with its set and way. Each is live
+  for three cycles, which is exactly the window in which a read can miss
+  its write. The model keeps the registers until the next lookup replaces
+  them, which covers those three cycles.
 * The bypass registers carry every way that a lookup writes, corrected
   ways included. Stage C counts and writes back a correction only for a
   way that the bypass did not replace, and the correction write uses the

@@ -170,8 +170,9 @@ register would add a cycle to each lookup. The lookups 2 and 4 cycles
 behind a lookup read its set before its write lands. Every write of
 stage X (update, correction or poison mark) is kept for all four ways,
 unencoded, in the X-stage register, and the previous content moves to a
-second register when the next update arrives. Idle cycles do not clear
-them. Stage C takes a way from the newer register when its set and way
+second register when the next update arrives. Each is live for three
+cycles, which is exactly the window in which a read can miss its write.
+Stage C takes a way from the newer live register when its set and way
 match, else from the older, else from the decoder. This bypass is the
 only way a slice sees its last update.
 
@@ -344,14 +345,10 @@ a header queue and a PutM data queue per slice in each core port, a
 header lane and a data lane into each slice, and a response queue per
 core in each slice link (Top-level micro-architecture).
 
-The top bench's ``workload`` run gives 1,864 lookups per 1,000 cycles on
-the amended RTL (run W2), against 824 before, and 1,854 on the frozen
-RTL of commit 32f5fae (run R1). The cores hold 14.3 of
-their 16 requests open, and the slices start a lookup in 46.7 % of their
-cycles against the 50 % of the peak. The rest is lost to headers that
-wait on a full table (3.0 %), to the write parity (1.7 %) and to cycles
-with no request at the slice (1.9 %). The limit of 2,000 is the peak
-itself and is not met; it stays open with this figure.
+The top bench's ``workload`` run gives 1,874 lookups per 1,000 cycles on
+the delivered RTL (run R2), with 14.6 of each core's 16 requests open.
+The limit of 2,000 is the peak itself. It is not met and stays open with
+this figure.
 
 Clocks
 ------

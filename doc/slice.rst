@@ -302,9 +302,11 @@ Eviction (GetS or GetM miss, no free way)
   The round-robin pointer picks the first stable way at or after it, and
   the pointer moves past it. X marks the way evicting and sends
   invalidations to its sharers, or recall to I with a buffer to an M owner.
-  After the last acknowledge, or after the bank has acknowledged the
-  writeback, the request is looked up again and takes the freed way as a
-  fill.
+  The request that started the eviction waits in the table, and no wake
+  of the sleeping entries reaches it. It is looked up again only after
+  the last acknowledge, or after the bank has acknowledged the
+  writeback, and then fills a free way of its set. Both of its
+  lookups count in ``LOOKUPS``.
   Requests for the evicted line find the evicting way and sleep until then.
 
 Error (double-bit error)
@@ -420,7 +422,8 @@ straight through. After every release the slice writes the all-zero Invalid
 codeword to one set in all four ways per cycle, 256 cycles in all, through
 the same write registers. ``req_ready`` stays low until the last sweep write
 has left the write registers. ``rpl_ready`` and ``l2_rsp_ready`` rise one
-cycle after release, since nothing can arrive on them before a request.
+cycle after release, since nothing can arrive on them before a request,
+and ``rpl_ready`` then stays high.
 ``wdat_ready`` stays low until a burst is granted a buffer, which needs its
 header in the table.
 ``A_MEN`` is held low while ``test_mode`` is high.

@@ -584,21 +584,23 @@ bench check uses the same files and test names.
 Results
 -------
 
-The runs below are ``make sim-top`` and ``make sim-slice`` on the frozen
-RTL of commit 32f5fae with ``LINE_BUFFERS`` = 2, each bench built once
-with Verilator. Every run takes under four seconds of simulation.
+The runs below are ``make sim-top`` on the top RTL of commit 6862a53
+(run R2) and ``make sim-slice`` on the slice RTL, which is unchanged
+since 0605c79, with ``LINE_BUFFERS`` = 2, each bench built once with
+Verilator. The slice figures are those that the sign-off's bench check
+recorded in SO13.
 
 =============================  ==================================  =========================================
 run                            result                              figures
 =============================  ==================================  =========================================
 slice, 13 runs                 pass                                ``slice_grant_cycles`` 7,
                                                                    ``putm_stream_lookups_per_cycle`` 0.498
-top ``workload``               pass                                ``lookups_per_kcycle`` 1,854
+top ``workload``               pass                                ``lookups_per_kcycle`` 1,874
 top ``latency``                pass                                ``grant_cycles`` 13
 top ``contended``              pass                                ``contended_grant_cycles`` 118
-top ``stalls``                 pass                                ``rsp_hold_kept_rate_pct`` 101.6,
+top ``stalls``                 pass                                ``rsp_hold_kept_rate_pct`` 99.2,
                                                                    ``table_full_kept_rate_pct`` 0.0
-top ``putm_queue``             pass                                ``putm_queue_rule_cycles`` 0
+top ``putm_queue``             pass                                ``putm_queue_rule_cycles`` 501
 eight other top runs           pass
 =============================  ==================================  =========================================
 
@@ -606,26 +608,25 @@ The two rates of ``stalls`` are judged by sign-off goals, not by the
 run, and the held-slice rate misses its 75 %. ``putm_queue`` runs only
 in ``make sim-top``, since it needs the probes.
 
-The ``workload`` window gave the figures below (mean over the four cores
-or slices, each of which was within 0.02 of the mean).
+The ``workload`` window gave the figures below, as the sign-off's bench
+check recorded them in ST16 on the same RTL (mean over the four cores,
+each within 0.02 of the mean).
 
-==================================  ======  ==================================  ======
-figure                              value   figure                              value
-==================================  ======  ==================================  ======
-``open_requests_per_core``          14.34   ``slice_cycles_lookup_pct``         46.4
-``mean_open_cycles``                30.9    ``slice_cycles_after_lookup_pct``   46.4
-``lane_coreN_req``                  0.72    ``slice_cycles_write_parity_pct``   1.8
-``lane_coreN_rsp``                  0.76    ``slice_cycles_putm_buffer_pct``    0.0
-``lane_coreN_ack``                  0.27    ``slice_cycles_table_full_pct``     3.0
-``lane_sliceN_req``                 0.46    ``slice_cycles_no_request_pct``     2.5
-``lane_sliceN_wdat``                0.34    ``slice_cycles_sweep_pct``          0.0
-``lane_sliceN_rsp``                 0.76
-==================================  ======  ==================================  ======
+==================================  ======
+figure                              value
+==================================  ======
+``open_requests_per_core``          14.64
+``mean_open_cycles``                31.3
+``lane_coreN_req``                  0.72
+``lane_coreN_rsp``                  0.77
+``lane_coreN_ack``                  0.28
+==================================  ======
 
-The slices start a lookup in 46.4 % of their cycles against the 50 % that
-the parity rule allows, and 14.3 open requests per core over 30.9 cycles
-give the 1.85 requests per cycle that the counters show. The rate is
-below the specification's 2,000, which the sign-off goal judges.
+Four cores with 14.64 open requests each over 31.3 cycles give the 1.87
+requests per cycle that the counters show. The rate is below the specification's
+2,000, which the sign-off goal judges. The slices' lanes and cycle
+classes were not recorded on this RTL. Those of 32f5fae are kept in
+Runs, Lane buffers on credits (R2).
 
 In the held-slice case of ``stalls`` the held slice keeps ``req_ready``
 low for the whole window, with seven or eight PutMs and four to nine Gets
