@@ -2,6 +2,7 @@
  "top": "ccu_top",
  "files": [
   "rtl/common/ccu_clock_gate.v",
+  "rtl/common/ccu_reset_state_sync.v",
   "rtl/common/ccu_reset_sync.v",
   "rtl/common/ccu_sync.v",
   "rtl/slice/ccu_dir_sram.v",

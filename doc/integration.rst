@@ -281,7 +281,7 @@ no transfer in reset         every run, from the fall of the pin to  every run, 
 Each of these checks was seen to fail on a bad input (Poplar-CCU
 verification notes, section Reset rules). A register port whose
 synchronizer were bypassed cannot be seen at the pins, because
-``cfg_ack`` answers an access about 12 ``clk_reg`` cycles after
+``cfg_ack`` answers an access about 14 ``clk_reg`` cycles after
 ``cfg_req``.
 
 Scan

@@ -485,7 +485,7 @@ The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` and holds them until ``cfg_ack`` rises. ``cfg_rdata`` is
 valid while ``cfg_ack`` is high and undefined while it is low. The host then lowers ``cfg_req``, and
 ``cfg_ack`` falls before the next access may start. An access takes
-about 12 ``clk_reg`` cycles end to end.
+about 14 ``clk_reg`` cycles end to end.
 
 Resets
 ------
@@ -498,9 +498,9 @@ test mode the synchronizers pass the reset pins straight through.
 
 * ``rst_main_n`` resets every ``clk_main`` register (the slices, core
   ports, crossbars, L2 ports, register file and counters) except the
-  ``clk_main`` side of the register-port handshake (request synchronizer
-  and done level), which belongs to the register port and is reset by
-  ``rst_reg_n``. Transactions in
+  ``clk_main`` side of the register-port handshake (its synchronizers
+  and done level), which belongs to the register port and is cleared
+  only through ``rst_reg_n``. Transactions in
   flight are dropped. The cores and the L2 banks are reset with it.
   While it is asserted every ``ready`` output is low, every ``valid``
   output is low and ``cfg_ack`` stays low. Each slice retimes the

@@ -37,7 +37,7 @@ module                 instances                             contents
 ``ccu_bank_port``      ``u_bank_port0`` .. ``u_bank_port3``  request stage between slice and bank pins,
                                                              response queue and send register
 ``ccu_reg_port``       ``u_reg_port``                        ``cfg_*`` pin registers, handshake
-                                                             state, both synchronizers, alarm output
+                                                             state, its synchronizers, alarm output
 ``ccu_reg_file``       ``u_reg_file``                        access sequencer, local registers,
                                                              cycle counter, slice register buses
 ``ccu_fifo``           every queue above                     one-hot FIFO, optionally popped one cycle
@@ -374,15 +374,19 @@ The reg side keeps a small state machine (idle, request, acknowledge).
 A read of a local register runs as follows:
 
 #. ``clk_reg`` edge 1 samples ``cfg_req`` high.
-#. Edge 2 raises the request level and freezes the address, data and
-   direction registers, which load only while the port is idle.
+#. Edge 2 loads the address, data and direction registers for the last
+   time and freezes them. Edge 3 raises the request level.
 #. Two ``clk_main`` edges later the synchronized level starts the
    register file, which captures the frozen fields on the next edge and
-   finishes on the edge after. A slice register adds the slice bus round
-   trip (``csr_valid``, then ``csr_done`` two cycles later).
+   performs the access on the edge after. A slice register adds the
+   slice bus round trip (``csr_valid``, then ``csr_done`` two cycles
+   later).
+#. The register file loads its read data as the access ends and raises
+   ``access_finished`` one edge later. The finish passes two flip-flops
+   of its own, and the done level rises on the next edge.
 #. The done level returns through two ``clk_reg`` flip-flops. The reg side
    then loads ``cfg_rdata``, drops its request level and raises
-   ``cfg_ack``, about six ``clk_reg`` edges after the host raised
+   ``cfg_ack``, about eight ``clk_reg`` edges after the host raised
    ``cfg_req``.
 #. The main side sees the request fall and clears its done level. The
    reg side holds ``cfg_ack`` until the host lowers ``cfg_req``, and
@@ -397,10 +401,14 @@ access, which cannot begin before the reg side has loaded ``cfg_rdata``.
 Resets
 ------
 
-Each domain has its own ``ccu_reset_sync``. A second pair synchronizes
-each reset pin into the other clock, which gives each side the other
-domain's in-reset state with an asynchronous assertion. ``test_mode``
-bypasses all four, so the tester controls every reset during shift.
+Each domain has its own ``ccu_reset_sync``. Two more synchronizers give
+each side the other domain's in-reset state. In ``clk_reg`` the main
+reset's state is a ``ccu_reset_sync`` with an asynchronous assertion,
+and it clears only ``cfg_ack``. In ``clk_main`` the register reset's
+state is a ``ccu_reset_state_sync``, whose two flip-flops have no reset,
+so the state rises and falls on ``clk_main`` edges and the main side of
+the handshake reads it as data. ``test_mode`` bypasses all four, so the
+tester controls every reset during shift.
 
 Main reset alone:
 
@@ -408,24 +416,38 @@ Main reset alone:
   slices is reset, and every ready and valid output is low while
   ``rst_main_n`` is asserted. Core requests are accepted again one cycle
   after release and held until the slices finish their sweep.
-* The main-side handshake flip-flops (the request synchronizer and the
-  done level) belong to the register port and are reset by ``rst_reg_n``
-  only. An access whose done level was set before the reset is not
-  repeated, and its ``cfg_ack`` follows once the reg side sees the main
-  domain out of reset. An access without a done level is performed once
-  after release, because the request level is still up.
+* The main-side handshake flip-flops (the request and finish
+  synchronizers and the done level) have no reset and keep their state.
+  An access whose done level was set before the reset is not repeated,
+  and its ``cfg_ack`` follows once the reg side sees the main domain out
+  of reset. An access without a done level is performed once after
+  release, because the request level is still up. This includes an
+  access that the register file had finished when the reset came but
+  whose finish had not yet reached the done level.
+* The reset clears the register file's finish at any moment, so the
+  finish reaches the done level only through its synchronizer, and only
+  its rising edge counts. It rises one edge after the read data load,
+  and a reset that disturbs the load clears it before the port sees it.
+  The read data register has no reset, so a result whose done level is
+  set stays until the reg side has loaded ``cfg_rdata``.
 * ``cfg_ack`` is reset by the main domain's in-reset state as well, so it
   is low during a main reset even when the access was already
   acknowledged.
 
 Register reset alone:
 
-* The reg side and the main-side handshake flip-flops are reset. A
-  register file access already started finishes, but its result is never
-  acknowledged, because the done level is only set while the request is
-  up. An access the main side had not yet started is dropped.
-* The pin address and data registers have no reset and hold their value,
-  so the main side never reads a half-reset field.
+* The reg side is reset at once. The main side sees the register
+  reset's state two ``clk_main`` edges after the pin falls and drops its
+  request and done level on that edge. A register file access already
+  started runs to its end, but it does not finish, because its request
+  fell on the way. It is never acknowledged, and its result never
+  completes a later request. An access the main side had not yet started
+  is dropped.
+* The pin address and data registers have no reset. They load only
+  while the reg side's loading flag is set, which the reset clears, and
+  the last load comes one ``clk_reg`` edge before the request level
+  rises. A reset freezes them, so the main side never reads a field that
+  is changing.
 * ``cfg_alarm`` and ``cfg_ack`` are low while ``rst_reg_n`` is asserted.
 
 Scan
@@ -452,14 +474,20 @@ These points were open and are settled here:
   per-core buffers with speedup (see Response buffering).
 * Every stage has a registered ready, and every ready toward a slice is a
   flip-flop.
-* The main-side handshake state resets with ``rst_reg_n``, so that a
-  main reset never repeats a performed access.
+* The main side of the handshake has no asynchronous reset. It follows
+  the register reset's state on ``clk_main`` edges, so a main reset
+  never repeats a performed access and a register reset never clears a
+  signal in the middle of a ``clk_main`` cycle. The reset-domain crossing
+  check (Poplar-CCU verification notes) finds every register that
+  samples logic which another reset clears asynchronously.
 * ``CYCLES`` is captured one cycle after the ``csr_snapshot`` pulse,
   because every slice registers the pulse at its edge before it captures
   ``LOOKUPS``. Both counters are then taken on the same clock edge.
-* A register reset that cuts an access in progress relies on the register
-  file finishing (at most five ``clk_main`` cycles) before the port can
-  raise a new request, which takes more than three ``clk_reg`` cycles.
+* After a register reset the reg side keeps its request level low for
+  at least three ``clk_reg`` cycles, and the done level falls within three
+  ``clk_main`` cycles of the request level. The port relies on three
+  ``clk_main`` cycles being shorter than two ``clk_reg`` cycles, so the
+  main side is idle before the reg side can sample a stale done level.
 
 Size
 ----

@@ -149,7 +149,7 @@ because the registers start random.
   that the pin is low is judged.
 
 A register port whose synchronizer were bypassed would not be seen at
-the pins, because ``cfg_ack`` answers an access about 12 ``clk_reg``
+the pins, because ``cfg_ack`` answers an access about 14 ``clk_reg``
 cycles after ``cfg_req`` and so never rises within the two edges. An
 RTL copy with ``rst_reg_n`` taken straight to the register-domain logic
 passed ``reset_reg`` and ``regs``.
@@ -897,6 +897,48 @@ Icarus then needs ``-gspecify``, because the models drive their delayed
 pins from their timing checks, and every flop and SRAM word starts
 unknown.
 
+Reset-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset of the top can be asserted alone, and asynchronously, so a
+register of one reset domain must not sample logic that the other
+domain's reset clears in the middle of a cycle. Zero-delay simulation
+cannot show such a crossing, and the sign-off's crossing check judges
+clock crossings only. ``scripts/reset_crossings.py`` finds them in the
+top RTL:
+
+* Yosys elaborates ``ccu_top`` flat in functional mode (``test_mode``
+  and ``scan_en`` tied low), with the slices and the kit's clock gate as
+  black boxes. Every flop and latch, every clock gate and every slice
+  output is a register. A slice output is cleared by whatever reaches
+  its ``rst_main_n`` pin.
+* The clear set of a register is the set of reset pins that reach its
+  asynchronous reset through logic or through another register's
+  asynchronous reset. A reset pin that reaches a D input does not count,
+  since that register changes on its clock edge only.
+* A register is controlled by its clear set. One without a reset is
+  controlled by its clock's own reset (``rst_main_n`` for ``clk_main``,
+  ``rst_reg_n`` for ``clk_reg``), unless the table
+  ``scripts/reset_crossings_ccu_top.tsv`` lists it as kept through that
+  reset (the register port's done level and synchronizers in
+  ``clk_main``, and the read data).
+* A register samples the logic cone of its D and enable inputs and of
+  the enable of every clock gate on its clock. A source in that cone
+  whose clear set is not inside the register's control is a crossing,
+  unless the register is the first stage of a synchronizer.
+* A crossing that the table qualifies, with its reason, is printed and
+  passes. Any other crossing, a table entry that matches nothing, an
+  unknown cell or a tool error fails the check.
+
+On the RTL of the previous register port (commit 68d5b9a) the check
+fails on 17 crossings: the register file's state and held fields
+sampling the request synchronizer and done level that ``rst_reg_n``
+cleared, and the done level sampling the register file's state and the
+slices' ``csr_done``, which ``rst_main_n`` clears. On the present RTL it
+finds 1,713 registers and 18 crossings, all of them into the register
+file's read data and qualified by the finish synchronizer (Top-level
+micro-architecture, Resets).
+
 Commands
 ~~~~~~~~
 
@@ -928,6 +970,10 @@ command                           what it does
                                   reset must fail at both levels and name
                                   ``l2_req_valid`` (``l2b0_req_valid`` to
                                   ``l2b3_req_valid`` at the top) alone
+``make reset-crossings-ccu_top``  reset-domain crossing check of the top RTL
+``make reset-crossings-bad``      a top RTL copy whose register reset state in
+                                  ``clk_main`` is asserted asynchronously again
+                                  must fail and name crossings from that state
 ================================  ===============================================
 
 Check results
@@ -1005,6 +1051,12 @@ What these checks leave out
   ``reset_reg`` runs.
 * The runs above predate the clock tree. Neither check has run on a
   routed netlist.
+* The reset-domain crossing check reads the RTL, not the netlist, and
+  treats the slices as registers at their outputs. It does not look
+  inside a slice, whose single reset reaches every register. A qualified
+  crossing rests on its written reason, which the check cannot prove.
+  Wide arithmetic and compare cells are traced as whole words, so a
+  cone can hold bits that do not reach the register.
 
 Floorplan and clock checks
 --------------------------

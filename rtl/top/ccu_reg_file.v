@@ -9,7 +9,7 @@ module ccu_reg_file (
   input  wire         access_write,
   input  wire [15:2]  access_addr,
   input  wire [31:0]  access_wdata,
-  output wire         access_done,
+  output reg          access_finished,
   output reg  [31:0]  access_rdata,
 
   // SLICE REGISTER BUSES
@@ -28,6 +28,8 @@ module ccu_reg_file (
   localparam [31:0] ID_VALUE = 32'h43435531;
 
   reg        busy;
+  reg        kept;             // request held since the start
+  reg        finished;
   reg        issued;
   reg        held_write;
   reg [15:2] held_addr;
@@ -58,29 +60,41 @@ module ccu_reg_file (
   wire       local_space = held_addr[15:5] == 11'd0;
   wire       slice_space = held_addr[15:10] == 6'b000100;
   wire [1:0] slice = held_addr[9:8];
-  wire       local_step = busy & !issued & !slice_space;
-  wire       issue = busy & !issued & slice_space;
+  wire       local_step = busy & !finished & !issued & !slice_space;
+  wire       issue = busy & !finished & !issued & slice_space;
   wire       slice_back = issued & |(csr_done & awaited);
   wire       local_write = local_step & held_write & local_space;
 
   wire write_scratch = local_write & (held_addr[4:2] == 3'd1);
   wire write_snapshot = local_write & (held_addr[4:2] == 3'd2);
 
-  assign access_done = local_step | slice_back;
+  wire access_done = local_step | slice_back;
 
   assign csr_write = held_write;
   assign csr_addr = {held_addr[7:2], 2'b00};
   assign csr_wdata = held_wdata;
 
   // SEQUENCE
+  // An access runs to its end once started. It stays finished until the port drops its request, and one whose
+  // request fell on the way ends without finishing, so a register reset never hands its result to the next
+  // request. access_finished rises one edge after the read data load, so a main reset that disturbs the load
+  // clears the finish before the port can see it.
+  wire finish_next = access_request & kept & (finished | access_done);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      kept <= 1'b0;
+      finished <= 1'b0;
+      access_finished <= 1'b0;
       issued <= 1'b0;
       csr_valid <= 4'd0;
       awaited <= 4'd0;
     end else begin
-      busy <= start | (busy & !access_done);
+      busy <= start | (busy & !finished & !access_done) | finish_next;
+      kept <= start | (kept & access_request);
+      finished <= finish_next;
+      access_finished <= finished;
       issued <= issue | (issued & !slice_back);
       csr_valid <= {4{issue}} & (4'b0001 << slice);
       if (issue) begin

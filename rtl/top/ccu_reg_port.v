@@ -17,31 +17,33 @@ module ccu_reg_port (
 
   // CLK_MAIN SIDE
   input  wire        clk_main,
-  input  wire        rst_reg_in_main_n,  // register domain reset state seen in clk_main
+  input  wire        rst_reg_in_main_n,  // register domain reset state, clk_main edges only
 
   output wire        access_request,
   output reg         access_write,
   output reg  [15:2] access_addr,
   output reg  [31:0] access_wdata,
-  input  wire        access_done,
+  input  wire        access_finished,
   input  wire [31:0] access_rdata,
   input  wire        alarm
 );
 
   reg  request_pin;
+  reg  loading;           // pin registers follow the pins
+  reg  armed;             // fields frozen, request level rises next
   reg  request_level;
   reg  acknowledged;
   wire done_reg;
 
   // PIN REGISTERS
-  // Address and data carry no reset and load only while the port is idle, so the main side
-  // never sees them change or clear under a raised request.
-  wire idle = !request_level & !acknowledged;
+  // Address and data carry no reset and load only while loading is set. loading is a register that a reset
+  // clears, so a register reset freezes the fields instead of reloading them, and the last load comes one
+  // edge before the request level rises. The main side never reads a field that is changing.
   wire capture_clk;
 
   ccu_clock_gate u_capture_gate (
     .clk         (clk_reg),
-    .enable      (idle),
+    .enable      (loading),
     .test_enable (scan_en),
     .clk_gated   (capture_clk)
   );
@@ -53,18 +55,22 @@ module ccu_reg_port (
   end
 
   // HANDSHAKE STATE
-  wire start = idle & request_pin & !done_reg;
+  wire start = loading & request_pin & !done_reg;
   wire finish = request_level & done_reg;
   wire acknowledged_next = finish | (acknowledged & request_pin);
 
   always @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       request_pin <= 1'b0;
+      loading <= 1'b0;
+      armed <= 1'b0;
       request_level <= 1'b0;
       acknowledged <= 1'b0;
     end else begin
       request_pin <= cfg_req;
-      request_level <= start | (request_level & !done_reg);
+      loading <= !start & !armed & !request_level & !acknowledged;
+      armed <= start;
+      request_level <= armed | (request_level & !done_reg);
       acknowledged <= acknowledged_next;
     end
   end
@@ -96,27 +102,37 @@ module ccu_reg_port (
   end
 
   // CROSSING INTO CLK_MAIN
-  // These flip-flops belong to the port and reset with rst_reg_n only, so a main reset
-  // never forgets that an access was already performed.
+  // The main side has no asynchronous reset. A main reset must not forget a performed access, and the
+  // register domain's state arrives as a level that changes on clk_main edges only. The register file's
+  // finish passes a synchronizer of its own, because a main reset clears it at any moment, and the done
+  // level takes only its rising edge, so a finish left over from a withdrawn request never completes the next.
   wire request_main;
+  wire finished_main;
+  reg  finished_seen;
   reg  done_main;
 
   ccu_sync u_request_sync (
     .clk   (clk_main),
-    .rst_n (rst_reg_in_main_n),
+    .rst_n (1'b1),
     .d     (request_level),
     .q     (request_main)
   );
 
-  always @(posedge clk_main or negedge rst_reg_in_main_n) begin
-    if (!rst_reg_in_main_n) begin
-      done_main <= 1'b0;
-    end else begin
-      done_main <= request_main & (done_main | access_done);
-    end
+  ccu_sync u_finish_sync (
+    .clk   (clk_main),
+    .rst_n (1'b1),
+    .d     (access_finished),
+    .q     (finished_main)
+  );
+
+  wire finish_main = finished_main & !finished_seen;
+
+  always @(posedge clk_main) begin
+    finished_seen <= finished_main;
+    done_main <= rst_reg_in_main_n & request_main & (done_main | finish_main);
   end
 
-  assign access_request = request_main & !done_main;
+  assign access_request = rst_reg_in_main_n & request_main & !done_main;
 
   // CROSSING BACK INTO CLK_REG
   ccu_sync u_done_sync (

@@ -220,7 +220,9 @@ module ccu_top (
     .rst_out_n (rst_main_in_reg_n)
   );
 
-  ccu_reset_sync u_reg_reset_in_main (
+  // The main side of the register port reads this state as data on clk_main edges. An asynchronous
+  // assertion would clear its request in the middle of a clk_main cycle, while the register file samples it.
+  ccu_reset_state_sync u_reg_reset_in_main (
     .clk       (clk_main),
     .rst_in_n  (rst_reg_n),
     .test_mode (test_mode),
@@ -1374,7 +1376,7 @@ module ccu_top (
   wire        access_write;
   wire [15:2] access_addr;
   wire [31:0] access_wdata;
-  wire        access_done;
+  wire        access_finished;
   wire [31:0] access_rdata;
   wire        alarm;
 
@@ -1396,30 +1398,30 @@ module ccu_top (
     .access_write      (access_write),
     .access_addr       (access_addr),
     .access_wdata      (access_wdata),
-    .access_done       (access_done),
+    .access_finished   (access_finished),
     .access_rdata      (access_rdata),
     .alarm             (alarm)
   );
 
   ccu_reg_file u_reg_file (
-    .clk            (clk_main),
-    .rst_n          (rst_main_sync_n),
-    .scan_en        (scan_en),
-    .access_request (access_request),
-    .access_write   (access_write),
-    .access_addr    (access_addr),
-    .access_wdata   (access_wdata),
-    .access_done    (access_done),
-    .access_rdata   (access_rdata),
-    .csr_valid      (csr_valid),
-    .csr_write      (csr_write),
-    .csr_addr       (csr_addr),
-    .csr_wdata      (csr_wdata),
-    .csr_done       (csr_done),
-    .csr_rdata      (csr_rdata),
-    .csr_snapshot   (csr_snapshot),
-    .csr_alarm      (csr_alarm),
-    .alarm          (alarm)
+    .clk             (clk_main),
+    .rst_n           (rst_main_sync_n),
+    .scan_en         (scan_en),
+    .access_request  (access_request),
+    .access_write    (access_write),
+    .access_addr     (access_addr),
+    .access_wdata    (access_wdata),
+    .access_finished (access_finished),
+    .access_rdata    (access_rdata),
+    .csr_valid       (csr_valid),
+    .csr_write       (csr_write),
+    .csr_addr        (csr_addr),
+    .csr_wdata       (csr_wdata),
+    .csr_done        (csr_done),
+    .csr_rdata       (csr_rdata),
+    .csr_snapshot    (csr_snapshot),
+    .csr_alarm       (csr_alarm),
+    .alarm           (alarm)
   );
 
   // TOP SCAN CHAINS
