@@ -23,6 +23,8 @@ SLICE_FINAL_DB ?= $(SLICE_BUILD)/6_final.odb
 # A view of the routed slice reads the SPEF of its own corner, which the final stage writes beside its database
 # (ccu_slice_slow.spef for slow_1p08V_125C).
 slice_spef = $(if $(filter %6_final.odb,$(2)),$(dir $(2))ccu_slice_$(firstword $(subst _, ,$(1))).spef)
+$(if $(filter %before_eco/6_final.odb,$(SLICE_DB)),$(addprefix $(dir $(SLICE_DB))ccu_slice_,slow.spef typ.spef fast.spef)): \
+  $(SLICE_DB) ;
 SLICE_VIEWS ?= $(BUILD)/ccu_top/slice_views
 SLICE_LEF ?= $(SLICE_VIEWS)/ccu_slice.lef
 SLICE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
