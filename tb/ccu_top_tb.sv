@@ -1701,6 +1701,11 @@ module ccu_top_tb;
     if (value != 32'h0 && value != 32'h0000_BEEF) scoreboard.fail($sformatf("SCRATCH %08h after a write cut by rst_main_n", value));
     wait_sweep();
 
+    // reads cut at each cycle of their crossing
+    reset_read_sweep(slice_reg(1, 'h10), "INJ_MASK of slice 1");
+    reset_read_sweep(REG_SCRATCH, "SCRATCH");
+    wait_sweep();
+
     // resets at other points of busy pipelines, each followed by requests and a register access in the first cycle
     for (int round = 0; round < 3; round++) begin
       for (int c = 0; c < 4; c++) begin
@@ -1767,6 +1772,39 @@ module ccu_top_tb;
     wait_sweep();
     for (int c = 0; c < 4; c++) plan(c, c % 2 == 0 ? OP_GETM : OP_GETS, line_at(c, 9, 4));
     settle();
+  endtask
+
+  // A read cut by rst_main_n returns the value from before the reset or the reset value, never the register file's
+  // last result. k runs past cfg_ack, about 31 clk_main cycles after cfg_req, and each round writes a value of its
+  // own, so a result left from an earlier round also fails.
+  task automatic reset_read_sweep(logic [15:0] address, string name);
+    for (int k = 0; k <= 40; k++) begin
+      logic [31:0] written;
+      logic [31:0] value;
+      bit ok;
+
+      // value before the reset, then another last result
+      written = 32'h5A00_0000 | (32'(k) << 16) | 32'(address);
+      u_host.write_word(address, written);
+      u_host.expect_word(REG_ID, 32'hFFFF_FFFF, 32'h4343_5531, "ID before a read cut by rst_main_n");
+
+      // read cut k clk_main cycles after cfg_req
+      fork
+        begin
+          u_host.access(1'b0, address, '0, value, ok, 200);
+          if (!ok) scoreboard.fail($sformatf("read of %s cut by rst_main_n %0d clk_main cycles after cfg_req was dropped", name, k));
+          else if (value != written && value != 32'h0)
+            scoreboard.fail($sformatf("read of %s cut by rst_main_n %0d clk_main cycles after cfg_req returns %08h, expected %08h or 0",
+                                      name, k, value, written));
+        end
+        begin
+          @(posedge cfg_req);
+          repeat (k) @(posedge clk_main);
+          main_reset(40);
+        end
+      join
+      u_host.expect_word(address, 32'hFFFF_FFFF, 32'h0, $sformatf("%s after a main reset", name));
+    end
   endtask
 
   task automatic test_reset_reg();
