@@ -9,8 +9,12 @@ register file. Every port is synchronous to ``clk_main`` except the
 ``cfg_*`` port, which runs on ``clk_reg``. The port behaviour is given in
 Poplar-CCU interface.
 
-These notes describe the delivered design. The top RTL is frozen at
-commit 6862a53, and the slice RTL is unchanged since 0605c79. The slice
+These notes describe the delivered design. The slice RTL is unchanged
+since 0605c79. The top RTL of commit 8e4ff09 changes only the inside of
+the register port from 6862a53, the RTL that the top layouts below were
+made from, and its own layout is not finished (run records, Register
+port reset crossings). The ports, pin rules and reset rules below hold
+for both. The slice
 of record is run F9, the routed slice F8 with one buffer on a stage-X
 net sized up, signed off in SO13 (SIGNOFF PASS, setup +0.186 ns, hold
 +0.040 ns). Its abstract and pins are F8's, and its timing views differ
@@ -509,11 +513,13 @@ Known limitations and open items
 
 Every miss stands in ``signoff/pending`` with its figure.
 
-* The top's own logic synthesizes to 68,511 cells without buffers and
-  ties (26,430 flip-flops, commit 6862a53) against the first estimate of
+* The top's own logic synthesizes to 68,505 cells without buffers and
+  ties (26,438 flip-flops, commit 8e4ff09) against the first estimate of
   12,000, past the sign-off's size bar (``size`` open in ST16).
-* The ``workload`` run gives 1,874 lookups per 1,000 cycles against
-  2,000 (run R2).
+* The ``workload`` run gives 1,876 lookups per 1,000 cycles against
+  2,000 (run R3).
+* The top RTL of 8e4ff09 has no finished layout, and the hand-off views
+  of the top are those of TF11 (RTL 6862a53).
 * With one slice's bank held, the other slices keep 0 % of their rate
   against 75 % (run R2).
 * The whole top sign-off has not been run on TF11. ST16 ran it on TF10,

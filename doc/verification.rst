@@ -731,12 +731,12 @@ slice       control    19 of 20, 95.0 %     19 of 20, 95.0 %     70 %
 The new checks catch top mutants 7 (``ecc``), 23 (``reset_main``), 30 and
 32 (``latency``) and 94 (``review``). The slice bench is unchanged.
 
-On the top RTL of commit 6862a53 (lane buffers on credits, run R2) the
-draw changes with the code. The top's check then caught 30 of 30
-mutants and 14 of 20 control mutants, exactly the limit of 70 %
-(``signoff run signoff/ccu_top.toml --only
-lock,design,bench,coverage,mutants``, 805 s for the mutants). The
-survivors are listed below with that draw's numbers.
+The draw changes with the code. On the top RTL of commit 8e4ff09 (run
+R3) the top's check caught 29 of 30 mutants and 15 of 20 control
+mutants against the limit of 70 % (``signoff run signoff/ccu_top.toml
+--only mutants``, 746 s on four threads), once the ``reset_main`` run
+cut a register read with the main reset at every cycle of the access.
+The survivors are listed below with that draw's numbers.
 
 What is not covered
 -------------------
@@ -747,6 +747,13 @@ What is not covered
   ============  ===========================================================
   mutant        reason
   ============  ===========================================================
+  top 29        The register reset's state in ``clk_main`` follows the
+                pin at once instead of two edges later, which moves only
+                the cycle in which the main side drops a cut access, and
+                the interface leaves that open. It is a structural fault,
+                a raw reset reaching logic past its synchronizer, which
+                the sign-off's reset crossing entry forbids. No layout
+                of this mutant was made to try it.
   top 90        The reply arbiter of slice 2 keeps no burst lock and no
                 rotation, so the lowest core with a reply wins. The slice
                 names a reply's entry by its tag and counts its beats
@@ -756,16 +763,16 @@ What is not covered
   top 92        The flag is raised only in the sleeping lookup of a PutM
                 whose line is in a transaction. We have found no effect at
                 the pins and have no test for it.
-  top 96        A second start while busy performs the same access again
-                one cycle later. No register has a read side effect, and a
-                second SNAPSHOT takes both counters together again.
+  top 96        A start while busy reloads the held fields with the
+                same frozen values and marks the access as kept. It
+                differs only where a register reset withdraws a request
+                and a new one arrives before the cut access ends, which
+                the clock rates rule out (Top-level micro-architecture,
+                Decisions).
   top 100       A recall for a core whose one-message queue is full and
                 popped in the same cycle waits one cycle in the capture
                 register. Nothing is lost, and the recall lane has no rate
                 of its own in the specification.
-  top 102       The synchronizer is clocked in every cycle of the register
-                reset, which the reset synchronizer stretches to two
-                ``clk_main`` edges, so it is cleared before release.
   top 108       ``r_valid`` loads the stage-I start, which is low through
                 the sweep, so the first edge of the reset clears it.
   slice 11      The inverted clock pin of one line buffer's beat-0 clock

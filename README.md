@@ -22,15 +22,20 @@ GDS with the four slices in place and the 1,950 um spine between them.
 
 ## Status
 
-The design is **not signed off**. The top RTL is frozen at commit
-6862a53, and the slice RTL is unchanged since 0605c79. The slice of
-record is F9, the routed slice after its ECO, and the top layout of
-record is TF11, the final layout of 6862a53 on the views of F9 after
-both ECO rounds. The hand-off views are those of F9 and TF11.
+The design is **not signed off**. The slice RTL is unchanged since
+0605c79, and the slice of record is F9, the routed slice after its ECO.
+The top RTL of commit 8e4ff09 differs from the laid-out top RTL 6862a53
+in its register port alone: no register samples logic that the other
+domain's reset clears asynchronously (run R3). That RTL has **no finished
+layout**. The top layout of record is TF11, the final layout of 6862a53
+on the views of F9 after both ECO rounds, and every top layout figure
+below is of TF11 or TF10. The hand-off views are those of F9 and TF11.
+The layout of 8e4ff09 (TF12) has been started and is recorded in Runs.
 
-* The benches pass at both levels (runs R2 and SO13), and so does the
-  four-state reset check of the top RTL. The top's mutant check catches
-  30 of 30 mutants and 14 of 20 control mutants, exactly its 70 % limit.
+* The benches pass at both levels on the delivered RTL (runs R3 and
+  SO13), and so do the four-state reset check and the reset-domain
+  crossing check of the top RTL. The top's mutant check catches 29 of
+  30 mutants and 15 of 20 control mutants against its 70 % limit (R3).
 * F9 is signed off (SO13, **SIGNOFF PASS**, 29 checks).
 * The whole top sign-off last ran on TF10, the layout before the ECO's
   second round (ST16). It ends **SIGNOFF OPEN**: 28 checks pass, and
@@ -56,13 +61,13 @@ Every miss stands in `signoff/pending` with its figure.
 | target | limit | measured | run |
 |---|---|---|---|
 | slice input to grant, uncontended | 7 cycles | 7 | slice bench `+test=latency`, slice RTL 0605c79 |
-| core request to grant, uncontended | 13 cycles | 13 | top bench `+test=latency`, RTL 6862a53 (R2) |
-| four cores on one Modified line | 128 cycles | 118 | top bench `+test=contended`, RTL 6862a53 (R2) |
-| lookups per 1,000 cycles, `workload`: each core on 16 lines of its own, taken in turn (home slices 0, 0, 1, 1, 2, 2, 3, 3, twice) | at least 2,000 | 1,874 (open) | top bench `+test=workload`, RTL 6862a53 (R2) |
-| other slices' rate with one slice held | 75 % | 0 % (open) | top bench `+test=stalls`, RTL 6862a53 (R2) |
-| other cores' rate with one core's grants held | 80 % | 99.2 % | top bench `+test=stalls`, RTL 6862a53 (R2) |
+| core request to grant, uncontended | 13 cycles | 13 | top bench `+test=latency`, RTL 8e4ff09 (R3) |
+| four cores on one Modified line | 128 cycles | 118 | top bench `+test=contended`, RTL 8e4ff09 (R3) |
+| lookups per 1,000 cycles, `workload`: each core on 16 lines of its own, taken in turn (home slices 0, 0, 1, 1, 2, 2, 3, 3, twice) | at least 2,000 | 1,876 (open) | top bench `+test=workload`, RTL 8e4ff09 (R3) |
+| other slices' rate with one slice held | 75 % | 0 % (open) | top bench `+test=stalls`, RTL 8e4ff09 (R3) |
+| other cores' rate with one core's grants held | 80 % | 103.2 % | top bench `+test=stalls`, RTL 8e4ff09 (R3) |
 | slice cells, estimate | 16,000 | 17,547 without buffers and ties, 3,257 flip-flops | synthesis of 0605c79 (F7) |
-| top cells, estimate | 12,000 | 68,511 without buffers and ties, 26,430 flip-flops (open) | synthesis of 6862a53 (R2) |
+| top cells, estimate | 12,000 | 68,505 without buffers and ties, 26,438 flip-flops (open) | synthesis of 8e4ff09 (R3) |
 | slice start utilization | 54 % | 53.9 % at the floorplan, 64 % routed | runs F7 and F9 |
 | slice outline | 1,068,400 um2 | 1,068,395 um2 | run SO13 on F9 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run SO13 on F9, commit 21dc2b2 |
@@ -81,7 +86,7 @@ Every miss stands in `signoff/pending` with its figure.
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, open only `size` and `goals` (pending rows) | run ST16 on TF10, commit b751b6b |
 | flat timing, final layouts | 0 ns | top's own paths -0.091 ns setup (slow) and -0.009 ns hold (fast) in the flow's extraction (open), and every slice port and the paths inside the slices met (+0.051 ns setup, +0.063 ns hold inside the slices) | run FL9 on TF11 and F9, commit db01e85 |
 
-The bench figures come from the top RTL of commit 6862a53 and the slice
+The bench figures come from the top RTL of commit 8e4ff09 and the slice
 RTL of 0605c79 with the benches of this commit. Every run, the earlier
 ones included, is recorded in the run records (Runs).
 Later RTL changes need a reason from a report, a review or a failing
@@ -95,7 +100,7 @@ test, and CI judges coverage and mutants.
 | `tb/`, `model/` | self-checking testbenches, the SystemVerilog reference model, the Murphi protocol models |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | one script per stage: synthesis, floorplan, power grid, scan, placement, clock tree, global and detailed route, ECO, finish, GDS, views |
-| `scripts/` | the project's own checks: floorplan, scan shift, clock report, flat timing and budget table |
+| `scripts/` | the project's own checks: floorplan, scan shift, clock report, reset-domain crossings, flat timing and budget table |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `designs/` | design descriptions read by the sign-off command |
 | `doc/` | plan (specification), interface, slice and top notes, models, verification, design review, integration notes |
@@ -113,7 +118,7 @@ only) and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | **the test command**: lock, design, benches and coverage of both levels, mutants of the slice, the probed top bench, the four-state reset checks and their bad case, the slice flow through placement, the floorplan and scan check (and its bad case), and early sign-off of the placed slice and the synthesized top |
+| `make ci` | **the test command**: lock, design, benches and coverage of both levels, mutants of the slice, the probed top bench, the four-state reset checks and the reset-domain crossing check with their bad cases, the slice flow through placement, the floorplan and scan check (and its bad case), and early sign-off of the placed slice and the synthesized top |
 | `make place-ccu_slice` | slice from RTL through placement |
 | `make gds-ccu_slice` | slice through clock tree, global and detailed route, fill, extraction and GDS (about 10 to 60 minutes on eight threads, depending on the machine) |
 | `make eco-ccu_slice` | repair of the routed slice on its extracted wires, routing only the changed nets; the slice's final stage reads its result |
@@ -130,6 +135,7 @@ only) and the `signoff` command, which is the project's sign-off.
 | `make check-floorplan-ccu_slice`, `make check-floorplan-ccu_top` | floorplan, pin, macro and scan targets on the placed slice and top |
 | `make scan-shift-ccu_slice`, `make scan-shift-ccu_top` | shift through every scan chain of the netlist |
 | `make reset-x-ccu_slice`, `make reset-x-ccu_top` | four-state reset simulation (Icarus) |
+| `make reset-crossings-ccu_top`, `make reset-crossings-bad` | the top's registers that sample logic another reset clears asynchronously, and a copy with the register reset state asserted asynchronously again, which must fail |
 | `make clock-report-ccu_slice`, `make clock-report-ccu_top` | insertion delay and skew of each clock tree |
 | `make flat-timing`, `make budget-table` | flat timing of the top with its four slices, and the slice's port budget table |
 
