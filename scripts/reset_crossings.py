@@ -35,30 +35,6 @@ STUBS = f"""
 (* blackbox *)
 module {GATE_CELL} (input CLK, input GATE, input SCE, output GCLK);
 endmodule
-
-(* blackbox *)
-module {SLICE_CELL} #(parameter LINE_BUFFERS = 2) (
-  input clk_main, input rst_main_n,
-  input req_valid, output req_ready, input [1:0] req_core, input [1:0] req_op, input [3:0] req_id,
-  input [24:0] req_addr,
-  input wdat_valid, output wdat_ready, input [1:0] wdat_core, input [3:0] wdat_id, input [63:0] wdat_data,
-  input wdat_last,
-  input rpl_valid, output rpl_ready, input [1:0] rpl_core, input [1:0] rpl_kind, input [2:0] rpl_tag,
-  input [63:0] rpl_data, input rpl_last,
-  output rsp_valid, input rsp_ready, output [1:0] rsp_core, output rsp_modified, output [3:0] rsp_id,
-  output [63:0] rsp_data, output rsp_last,
-  output rsp_ack_valid, input rsp_ack_ready, output [1:0] rsp_ack_core, output [1:0] rsp_ack_kind,
-  output [3:0] rsp_ack_id,
-  output rcl_valid, input rcl_ready, output [1:0] rcl_core, output [1:0] rcl_kind, output [24:0] rcl_addr,
-  output [2:0] rcl_tag,
-  output l2_req_valid, input l2_req_ready, output l2_req_write, output [24:0] l2_req_addr,
-  output [63:0] l2_req_data, output l2_req_last,
-  input l2_rsp_valid, output l2_rsp_ready, input l2_rsp_write, input [63:0] l2_rsp_data, input l2_rsp_last,
-  input csr_valid, input csr_write, input [7:0] csr_addr, input [31:0] csr_wdata, output csr_done,
-  output [31:0] csr_rdata, input csr_snapshot, output csr_alarm,
-  input scan_en, input test_mode, input [3:0] scan_in, output [3:0] scan_out
-);
-endmodule
 """
 
 # CELL TYPES
@@ -97,15 +73,24 @@ class CheckError(Exception):
 
 
 # ELABORATION
-def elaborate(rtl, out):
+def elaborate(rtl, slice_rtl, out):
     if shutil.which("yosys") is None:
         raise CheckError("yosys is not on PATH")
+    if not os.path.isfile(slice_rtl):
+        raise CheckError(f"{slice_rtl} not found")
     files = sorted(glob.glob(os.path.join(rtl, "common", "*.v"))) + sorted(glob.glob(os.path.join(rtl, "top", "*.v")))
     if not os.path.isfile(os.path.join(rtl, "top", f"{TOP}.v")):
         raise CheckError(f"{rtl}/top/{TOP}.v not found")
     stubs = os.path.join(out, "stubs.v")
     with open(stubs, "w") as handle:
         handle.write(STUBS)
+
+    # The slice's ports come from its own RTL, read as a black box.
+    slice_stub = os.path.join(out, f"{SLICE_CELL}_blackbox.v")
+    status = subprocess.run(["yosys", "-q", "-p", f"read_verilog -sv -lib {slice_rtl}; write_verilog -blackboxes {slice_stub}"],
+                            stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT).returncode
+    if status != 0 or not os.path.isfile(slice_stub):
+        raise CheckError(f"yosys could not read the ports of {slice_rtl}")
     names = os.path.join(out, "register_names.txt")
     netlist = os.path.join(out, f"{TOP}.json")
     log = os.path.join(out, "yosys.log")
@@ -115,7 +100,7 @@ def elaborate(rtl, out):
 
     # The register list is taken before opt, which renames the flip-flops that it splits.
     script = "; ".join([
-        "read_slang " + " ".join(files + [stubs]),
+        "read_slang " + " ".join(files + [stubs, slice_stub]),
         f"hierarchy -top {TOP}",
         "proc",
         f"tee -q -o {names} select -list t:$*dff* t:$*dlatch* t:$sr",
@@ -392,7 +377,7 @@ def check(arguments):
     if not os.path.isfile(arguments.table):
         raise CheckError(f"{arguments.table} not found")
     kept, qualified = read_table(arguments.table)
-    netlist, files, register_names = elaborate(arguments.rtl, arguments.out)
+    netlist, files, register_names = elaborate(arguments.rtl, arguments.slice, arguments.out)
     ports, drivers, fanin, registers, loads = build(netlist, files, register_names)
     cleared = clear_sets(ports, loads)
     clocks = {}
@@ -458,6 +443,7 @@ def check(arguments):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--slice", default="rtl/slice/ccu_slice.v")
     parser.add_argument("--table", default="scripts/reset_crossings_ccu_top.tsv")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
