@@ -15,33 +15,33 @@ ccu_slice,timed_endpoints,15774
 ccu_slice,wire_length_um,1.64964e+06
 ccu_top,bench_contended_grant_cycles,118
 ccu_top,bench_grant_cycles,13
-ccu_top,bench_lane_core0_ack,0.28
-ccu_top,bench_lane_core0_req,0.729
-ccu_top,bench_lane_core0_rsp,0.781
-ccu_top,bench_lane_core1_ack,0.271
-ccu_top,bench_lane_core1_req,0.709
-ccu_top,bench_lane_core1_rsp,0.752
-ccu_top,bench_lane_core2_ack,0.273
-ccu_top,bench_lane_core2_req,0.708
-ccu_top,bench_lane_core2_rsp,0.761
+ccu_top,bench_lane_core0_ack,0.281
+ccu_top,bench_lane_core0_req,0.731
+ccu_top,bench_lane_core0_rsp,0.779
+ccu_top,bench_lane_core1_ack,0.272
+ccu_top,bench_lane_core1_req,0.711
+ccu_top,bench_lane_core1_rsp,0.754
+ccu_top,bench_lane_core2_ack,0.274
+ccu_top,bench_lane_core2_req,0.711
+ccu_top,bench_lane_core2_rsp,0.763
 ccu_top,bench_lane_core3_ack,0.281
-ccu_top,bench_lane_core3_req,0.731
-ccu_top,bench_lane_core3_rsp,0.783
-ccu_top,bench_lookups_per_kcycle,1874
+ccu_top,bench_lane_core3_req,0.733
+ccu_top,bench_lane_core3_rsp,0.781
+ccu_top,bench_lookups_per_kcycle,1876
 ccu_top,bench_mean_open_cycles,31.3
 ccu_top,bench_open_requests_per_core,14.64
-ccu_top,bench_rsp_hold_kept_rate_pct,99.2
+ccu_top,bench_rsp_hold_kept_rate_pct,103.2
 ccu_top,bench_table_full_kept_rate_pct,0
-ccu_top,cell_area_um2,3.19187e+06
+ccu_top,cell_area_um2,3.18522e+06
 ccu_top,core_area_um2,9.37702e+06
 ccu_top,die_area_um2,9.51199e+06
-ccu_top,excepted_endpoints,4238
+ccu_top,excepted_endpoints,4242
 ccu_top,exceptions,12
-ccu_top,hold_slack_ns,0.031718
+ccu_top,hold_slack_ns,0.05667
 ccu_top,max_delays_ns,27.5
 ccu_top,period_ns,7.5
-ccu_top,power_mw,293.008
-ccu_top,setup_slack_ns,0.038836
-ccu_top,synth_cells,93038
-ccu_top,timed_endpoints,115315
-ccu_top,wire_length_um,1.29329e+07
+ccu_top,power_mw,293.05
+ccu_top,setup_slack_ns,0.08596
+ccu_top,synth_cells,93039
+ccu_top,timed_endpoints,115308
+ccu_top,wire_length_um,1.28708e+07

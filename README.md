@@ -17,44 +17,44 @@ own Yosys and OpenROAD Tcl, driven by make.
 The picture is the routed slice of the amended RTL (run F8): the four
 SRAMs form a column over the west edge with their two pin channels, and
 every port is on the east edge. `runs/ccu_top_route.png` shows the
-routed top of the RTL 6862a53 after both ECO rounds (run TF11), drawn from its merged
+routed top of the RTL 8e4ff09 after both ECO rounds (run TF12), drawn from its merged
 GDS with the four slices in place and the 1,950 um spine between them.
 
 ## Status
 
 The design is **not signed off**. The slice RTL is unchanged since
-0605c79, and the slice of record is F9, the routed slice after its ECO.
-The top RTL of commit 8e4ff09 differs from the laid-out top RTL 6862a53
-in its register port alone: no register samples logic that the other
-domain's reset clears asynchronously (run R3). That RTL has **no finished
-layout**. The top layout of record is TF11, the final layout of 6862a53
-on the views of F9 after both ECO rounds, and every top layout figure
-below is of TF11 or TF10. The hand-off views are those of F9 and TF11.
-The layout of 8e4ff09 (TF12) has been started and is recorded in Runs.
+0605c79, and the slice of record is F9, the routed slice after its ECO,
+rebuilt from the committed files as F10 with the same layout and
+figures. The top RTL is that of commit 8e4ff09, whose register port
+samples no logic that the other domain's reset clears asynchronously
+(run R3). The top layout of record is TF12, the final layout of 8e4ff09
+on the views of F10 after both ECO rounds, and `make handoff` builds the
+hand-off views from F10 and TF12.
 
-* The benches pass at both levels on the delivered RTL (runs R3 and
-  SO13), and so do the four-state reset check and the reset-domain
-  crossing check of the top RTL. The top's mutant check catches 29 of
-  30 mutants and 15 of 20 control mutants against its 70 % limit (R3).
-* F9 is signed off (SO13, **SIGNOFF PASS**, 29 checks).
-* The whole top sign-off last ran on TF10, the layout before the ECO's
-  second round (ST16). It ends **SIGNOFF OPEN**: 28 checks pass, and
-  only `size` and `goals` stay open on their pending rows (the top's
-  cells against the first estimate, the `workload` rate and the other
-  slices' rate with one slice held). On TF11 only the sign-off's timing
-  check has run (ST17), and it meets setup and hold.
-* Flat timing of F9 and TF11 (FL9) passes every slice port and the paths
-  inside the slices. It misses on the top's own paths in the flow's
-  extraction, where the sign-off reads the same paths as met.
+* The benches pass at both levels (runs R3 and SO14), and so do the
+  four-state reset checks of the top RTL and of TF12's netlist and the
+  reset-domain crossing check of the top RTL. The top's mutant check
+  catches 29 of 30 mutants and 15 of 20 control mutants against its
+  70 % limit (ST19).
+* F10 is signed off (SO14, **SIGNOFF PASS**, 29 checks, the figures of
+  F9's sign-off SO13).
+* The whole top sign-off of TF12 (ST19) ends **SIGNOFF OPEN**: 28 checks
+  pass, among them slack, clocks, electrical, DRC, LVS, routing,
+  antennas and static drop, and only `size` and `goals` stay open on
+  their pending rows (the top's cells against the first estimate, the
+  `workload` rate and the other slices' rate with one slice held).
+* Flat timing of F10 and TF12 (FL10) misses by -0.042 ns setup and
+  -0.022 ns hold on the top's own paths and by -0.041 ns on the reset
+  pin of `u_slice1` in the flow's extraction and the kit's cell Liberty,
+  where the sign-off reads the same paths as met.
 * The top's floorplan, clock report, scan shift and gate-level
-  four-state checks pass on TF11.
-* TF11's worst setup path keeps its cells through both ECO rounds,
-  because the repair's pin swaps and its Steiner estimate of every
-  resized cell's nets judge it met. The change to the ECO that a probe
-  tried has not been routed and is not in the flow.
+  four-state checks pass on TF12.
 * The links' response queues and the response crossbar form the same
   loop across the spine in one cycle that the request lanes formed
-  before R2, and they are the next change for the RTL.
+  before R2. They hold TF12's worst setup paths and are the next change
+  for the RTL. The ECO stage's pin swaps and its Steiner estimate of
+  every resized cell's nets still judge some missing paths met (TF11's
+  record), and the change that a probe tried is not in the flow.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -69,22 +69,22 @@ Every miss stands in `signoff/pending` with its figure.
 | slice cells, estimate | 16,000 | 17,547 without buffers and ties, 3,257 flip-flops | synthesis of 0605c79 (F7) |
 | top cells, estimate | 12,000 | 68,505 without buffers and ties, 26,438 flip-flops (open) | synthesis of 8e4ff09 (R3) |
 | slice start utilization | 54 % | 53.9 % at the floorplan, 64 % routed | runs F7 and F9 |
-| slice outline | 1,068,400 um2 | 1,068,395 um2 | run SO13 on F9 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run SO13 on F9, commit 21dc2b2 |
-| slice setup, slow corner, extracted | 0 ns | +0.186 ns | run SO13 on F9, commit 21dc2b2 |
-| slice hold, fast corner, extracted | 0 ns | +0.040 ns | run SO13 on F9, commit 21dc2b2 |
-| slice static drop | 2.0 % | 0.078 % (bench activity) | run SO12 on F8 (not recorded for F9) |
-| slice DRC, LVS, antennas | clean | clean | run SO13 on F9 |
-| top setup, slow corner, extracted | 0 ns | +0.046 ns | run ST17 (timing check alone) on TF11, commit db01e85 |
-| top hold, fast corner, extracted | 0 ns | +0.063 ns | run ST17 (timing check alone) on TF11, commit db01e85 |
-| top DRC | clean | clean, each slice as a black box after its own pass | run ST16 on TF10, commit b751b6b |
-| top LVS, routing, antennas | clean | clean | run ST16 on TF10, commit b751b6b |
-| top slew, capacitance and fanout | Liberty limits | met | run ST16 on TF10, commit b751b6b |
-| top clock port skew | 0.5 ns | 0.231 ns, lane buffer slots listed as clocked apart | run ST16 on TF10, commit b751b6b |
-| top power, `workload` activity | none | 293.0 mW (estimate, of which the slices' views 135.7 mW) | run ST16 on TF10, commit b751b6b |
-| top static drop | 1.0 % | 0.491 % (estimate) | run ST16 on TF10, commit b751b6b |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, open only `size` and `goals` (pending rows) | run ST16 on TF10, commit b751b6b |
-| flat timing, final layouts | 0 ns | top's own paths -0.091 ns setup (slow) and -0.009 ns hold (fast) in the flow's extraction (open), and every slice port and the paths inside the slices met (+0.051 ns setup, +0.063 ns hold inside the slices) | run FL9 on TF11 and F9, commit db01e85 |
+| slice outline | 1,068,400 um2 | 1,068,395 um2 | run SO14 on F10 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run SO14 on F10 (SO13 on F9 gave the same figures) |
+| slice setup, slow corner, extracted | 0 ns | +0.186 ns | run SO14 on F10 |
+| slice hold, fast corner, extracted | 0 ns | +0.040 ns | run SO14 on F10 |
+| slice static drop | 2.0 % | 0.078 % (bench activity) | run SO14 on F10 |
+| slice DRC, LVS, antennas | clean | clean | run SO14 on F10 |
+| top setup, slow corner, extracted | 0 ns | +0.086 ns | run ST19 on TF12 |
+| top hold, fast corner, extracted | 0 ns | +0.057 ns | run ST19 on TF12 |
+| top DRC | clean | clean, each slice as a black box after its own pass | run ST19 on TF12 |
+| top LVS, routing, antennas | clean | clean | run ST19 on TF12 |
+| top slew, capacitance and fanout | Liberty limits | met | run ST19 on TF12 |
+| top clock port skew | 0.5 ns | 0.240 ns, lane buffer slots listed as clocked apart | run ST19 on TF12 |
+| top power, `workload` activity | none | 293.1 mW (estimate, of which the slices' views 135.7 mW) | run ST19 on TF12 |
+| top static drop | 1.0 % | 0.511 % (estimate) | run ST19 on TF12 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, open only `size` and `goals` (pending rows) | run ST19 on TF12 |
+| flat timing, final layouts | 0 ns | top's own paths -0.042 ns setup (slow) and -0.022 ns hold (fast), and the reset pins of `u_slice1` and `u_slice3` -0.041 and -0.008 ns setup, in the flow's extraction (open); every other slice port and the paths inside the slices met (+0.051 ns setup, +0.065 ns hold inside the slices) | run FL10 on TF12 and F10, commit a7ac838 |
 
 The bench figures come from the top RTL of commit 8e4ff09 and the slice
 RTL of 0605c79 with the benches of this commit. Every run, the earlier
