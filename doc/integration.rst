@@ -10,27 +10,23 @@ register file. Every port is synchronous to ``clk_main`` except the
 Poplar-CCU interface.
 
 These notes describe the delivered design. The slice RTL is unchanged
-since 0605c79. The top RTL of commit 8e4ff09 changes only the inside of
-the register port from 6862a53, the RTL that the top layouts below were
-made from, and its own layout is not finished (run records, Register
-port reset crossings). The ports, pin rules and reset rules below hold
-for both. The slice
-of record is run F9, the routed slice F8 with one buffer on a stage-X
-net sized up, signed off in SO13 (SIGNOFF PASS, setup +0.186 ns, hold
-+0.040 ns). Its abstract and pins are F8's, and its timing views differ
-from F8's by at most 0.3 ps in any arc, so every pin figure of F8 below
-holds for F9. The top of record is run TF11, the final layout of 6862a53
-on the views of F9 after both ECO rounds. The views handed off are those
-of F9 and TF11.
+since 0605c79, and the top RTL is that of commit 8e4ff09. The slice of
+record is run F9, the routed slice F8 with one buffer on a stage-X net
+sized up, rebuilt from the committed files as F10 with the same layout,
+and signed off in SO14 (SIGNOFF PASS, setup +0.186 ns, hold +0.040 ns,
+the figures of SO13 on F9). Its abstract and pins are F8's, and its
+timing views differ from F8's by at most 0.3 ps in any arc, so every pin
+figure of F8 below holds for F10. The top of record is run TF12, the
+final layout of 8e4ff09 on the views of F10 after both ECO rounds,
+signed off in ST19 (SIGNOFF OPEN with only ``size`` and ``goals``
+open), and the views handed off are those of F10 and TF12.
 
-The whole top sign-off was last run on TF10, the layout before the ECO's
-second round (ST16, SIGNOFF OPEN with only ``size`` and ``goals``
-open). On TF11 the sign-off's timing check (ST17) and the flat timing
-(FL9) have run. Every figure below names the layout or run that it
-comes from. Where a section gives a figure of an earlier top layout,
-TF6 (commit 0605c79) or TF7 (commit 32f5fae), that figure has not been
-taken again on TF11. The ports, pin rules, resets and scan rules are the
-same on all three layouts.
+Every figure below names the layout or run that it comes from. TF11 and
+TF10 are the final layouts of 6862a53, whose register port differs from
+8e4ff09's inside only. Where a section gives a figure of TF11 or of an
+earlier top layout, TF6 (commit 0605c79) or TF7 (commit 32f5fae), that
+figure has not been taken again on TF12. The ports, pin rules, resets
+and scan rules are the same on all of these layouts.
 
 Slice
 -----
@@ -69,13 +65,13 @@ instance       position    orientation
 ``u_slice3``   south-east  MY
 =============  ==========  ===========
 
-The die is 3,662.88 x 2,596.86 um (runs T20 to TF11). The spine between
+The die is 3,662.88 x 2,596.86 um (runs T20 to TF12). The spine between
 the slice columns is 1,950.24 um wide and 53.0 % full after placement
 (T24). The channel between the slice rows is 49.14 um, and the edge
 strips are 10.08 um at the sides and 11.34 um at the top and bottom.
 
 The top has 1,936 signal pins (synthesis of 0605c79 and of 32f5fae). The flow places
-them by group as below, and their positions in TF11 are those of
+them by group as below, and their positions in TF12 are those of
 ``build/ccu_top/6_final.def`` and the top's abstract.
 
 =====================================  =====  =====================================  ======================
@@ -108,8 +104,8 @@ level          share  measured from                                result
 =============  =====  ===========================================  =====================================
 ``ccu_slice``  2.0 %  its TopMetal1 supply pins to its cells and   0.078 % with bench activity (SO9)
                       SRAMs
-``ccu_top``    1.0 %  the feed points on the east and west die     0.491 % with ``workload`` activity,
-                      edges to the top cells and the slice pins    293.0 mW, both estimates (ST16)
+``ccu_top``    1.0 %  the feed points on the east and west die     0.511 % with ``workload`` activity,
+                      edges to the top cells and the slice pins    293.1 mW, both estimates (ST19)
 =============  =====  ===========================================  =====================================
 
 The slice brings ``VDD`` out on 17 and ``VSS`` on 18 vertical TopMetal1
@@ -138,10 +134,10 @@ SDRAM clock with aligned edges, because L2 refills cross into the CCU
 without a synchronizer. The cores and the L2 controllers must be clocked
 from the same tree as ``clk_main`` and balanced against the insertion
 delay in the top's Liberty view (``make views-ccu_top``). Inside the
-top, the clock report of TF11 with its extracted parasitics gives 26,339
-``clk_main`` registers at a depth of 24 to 28, a mean arrival of 3.632 ns
-at the slow corner (spread 0.845 ns) and 1.589 ns at the fast corner
-(spread 0.328 ns), and real-path skew of -0.614 to +0.641 ns (slow).
+top, the clock report of TF12 with its extracted parasitics gives 26,345
+``clk_main`` registers at a depth of 24 to 28, a mean arrival of 3.656 ns
+at the slow corner (spread 0.799 ns) and 1.595 ns at the fast corner
+(spread 0.334 ns), and real-path skew of -0.644 to +0.621 ns (slow).
 
 Inside the top, the root buffer at the ``clk_main`` pin drives three
 branch buffers, one for the slice arms, one for the taps of the clock
@@ -434,25 +430,25 @@ copy and requires the check to fail on exactly those four.
 ========  ================================================  ==============================================
 view      made by                                           checked with
 ========  ================================================  ==============================================
-GDS       ``make gds-ccu_slice``, a KLayout merge of the    Slice: DRC and LVS clean in SO13. Top: DRC
-          final DEF with the kit's cells and SRAMs. ``make  and LVS clean in ST16 (TF10), not run on
-          gds-ccu_top`` puts the slice's GDS in place of    TF11.
+GDS       ``make gds-ccu_slice``, a KLayout merge of the    Slice: DRC and LVS clean in SO14. Top: DRC
+          final DEF with the kit's cells and SRAMs. ``make  and LVS clean in ST19 (TF12).
+          gds-ccu_top`` puts the slice's GDS in place of
           each slice abstract.
-LEF       ``make final-views-ccu_slice`` in the slow        Slice: read by the top's flow T20 to TF11,
+LEF       ``make final-views-ccu_slice`` in the slow        Slice: read by the top's flow T20 to TF12,
           corner's session, with the ports renamed to bus   never compared with its GDS. Top: not read
           bits. ``make views-ccu_top`` for the top.         back by any tool.
-Liberty   ``make final-views-ccu_slice`` at the slow,       Slice: read by ST7 to ST17, not compared with a
-          typical and fast corners, one session per corner  flat timing of F9. Top: not compared with
+Liberty   ``make final-views-ccu_slice`` at the slow,       Slice: read by ST7 to ST19, not compared with a
+          typical and fast corners, one session per corner  flat timing of F10. Top: not compared with
           with the final database, that corner's SPEF and   flat timing.
           the built tree. ``make views-ccu_top`` the same
           way on the slice's views.
 netlist   the final stage of each level                     Slice: LVS, equivalence and gate-level runs in
-                                                            SO13. Top: the same in ST16 (TF10).
-SPEF      the final stage of each level, from the kit's     Used by the flow and the flat timing (FL9)
+                                                            SO14. Top: the same in ST19 (TF12).
+SPEF      the final stage of each level, from the kit's     Used by the flow and the flat timing (FL10)
           nominal rules with every capacitance scaled by    only, since sign-off extracts its own.
           1.12 (slow), 1.0 (typical) and 0.88 (fast)
 SDC       each mode file (``func``, ``shift``) with its     the sign-off's SDC and exception checks on the
-          common file written in place                      source files (SO13, ST16)
+          common file written in place                      source files (SO14, ST19)
 ========  ================================================  ==============================================
 
 The top is placed, clocked and routed on the views of the slice's
@@ -515,27 +511,23 @@ Every miss stands in ``signoff/pending`` with its figure.
 
 * The top's own logic synthesizes to 68,505 cells without buffers and
   ties (26,438 flip-flops, commit 8e4ff09) against the first estimate of
-  12,000, past the sign-off's size bar (``size`` open in ST16).
+  12,000, past the sign-off's size bar (``size`` open in ST19).
 * The ``workload`` run gives 1,876 lookups per 1,000 cycles against
   2,000 (run R3).
-* The top RTL of 8e4ff09 has no finished layout, and the hand-off views
-  of the top are those of TF11 (RTL 6862a53).
 * With one slice's bank held, the other slices keep 0 % of their rate
   against 75 % (run R2).
-* The whole top sign-off has not been run on TF11. ST16 ran it on TF10,
-  and ST17 ran only its timing check on TF11 (setup +0.046 ns, hold
-  +0.063 ns).
-* Flat timing of TF11 and F9 (FL9) misses on the top's own paths by
-  0.091 ns of setup at the slow corner and 0.009 ns of hold at the fast
-  corner in the flow's extraction, where the sign-off reads the same
-  paths as met.
+* Flat timing of TF12 and F10 (FL10) misses on the top's own paths by
+  0.042 ns of setup at the slow corner and 0.022 ns of hold at the fast
+  corner, and on the ``rst_main_n`` pins of ``u_slice1`` and ``u_slice3``
+  by 0.041 and 0.008 ns of setup, in the flow's extraction, where the
+  sign-off reads the same paths as met (ST19).
 * The directory SRAMs have no test access at the block boundary.
 
 Flat timing and port budgets
 ----------------------------
 
-The budget table after the rebudget is written from FL9, the flat timing
-of the delivered layouts at the end of this section. FL1 to FL5 read
+The budget table after the rebudget is written from FL10, the flat
+timing of the delivered layouts at the end of this section. FL1 to FL5 read
 earlier layouts: the frozen RTL of commit cd69ccd (FL1 to FL3), the
 amended design (FL4, slice F8 and top TF6) and release 1.0 (FL5, top
 TF7, RTL 32f5fae).
@@ -846,7 +838,7 @@ in the flow's extraction, the lane class of ST8 (-1.112 ns in
 sign-off's), and by 0.033 ns of hold at the fast corner. The design
 does not close flat on the final layouts of release 1.0.
 
-FL9 times the delivered layouts, F9 with TF11, on the same constraint
+FL9 timed the layouts of 6862a53, F9 with TF11, on the same constraint
 set (``make budget-table`` on commit db01e85, 25 minutes).
 
 =====================  ========  =========  ========  =========
@@ -866,3 +858,27 @@ each slice read +0.051 ns of setup and +0.063 ns of hold. The setup
 miss is TF11's own worst path, and the hold miss is
 ``l2b1_rsp_data[29]`` into ``u_bank_port1.u_response_queue.entry[30]``.
 The sign-off reads both as met (ST17).
+
+FL10 times the layouts of 8e4ff09, F10 with TF12, on the same
+constraint set (``make budget-table FLAT_RUN=FL10`` on commit a7ac838,
+20 minutes).
+
+=====================  ========  =========  ========  =========
+FL10 session           setup ns  setup TNS  hold ns   hold TNS
+=====================  ========  =========  ========  =========
+flat, slow, func       -0.042    -0.28      0.133     0
+flat, fast, func       1.417     0          -0.022    -0.04
+flat, slow, shift      6.188     0          0.133     0
+flat, fast, shift      7.032     0          -0.022    -0.04
+slice alone, slow      0.051     0          0.137     0
+slice alone, fast      0.800     0          0.038     0
+=====================  ========  =========  ========  =========
+
+The setup miss is TF12's own worst path, the links' response valid into
+a core port's response register. The hold miss is ``l2b0_rsp_data[48]``
+into ``u_bank_port0.u_response_queue.entry[49]``. Two slice ports miss
+setup: ``rst_main_n`` of ``u_slice1`` (-0.041 ns) and of ``u_slice3``
+(-0.008 ns), the release of the top's reset synchronizer into each
+slice's own. Every other slice port passes in both directions at both
+corners, and the paths inside each slice read +0.051 ns of setup and
++0.065 ns of hold. The sign-off reads all of these as met (ST19).
