@@ -466,24 +466,21 @@ slice's SPEF is read once for each instance. The views that
 ``make views-ccu_slice`` writes keep the netlist's scalar port names,
 which the top cannot bind, so they are not handed over.
 
-``make handoff-ccu_slice`` wrote the slice views below from the slice
-of the clean-checkout rebuild (run SO10), whose layout repeats F8. Every
-file has the size of F8's, except the SPEF files, which are two bytes
-longer.
-``make handoff-ccu_top`` on TF7 (release 1.0) wrote the top's views below.
+``make handoff`` (commit b63cbae) wrote the views below from F10 and
+TF12, and the check passed for both levels.
 
 ===================================  ===========
 file                                 bytes
 ===================================  ===========
-``ccu_top.gds``                      200,361,876
-``ccu_top.lef``                          349,325
-``ccu_top.v``                         21,907,467
-``ccu_top_slow_1p08V_125C.lib``        1,534,171
-``ccu_top_typ_1p20V_25C.lib``          1,534,168
-``ccu_top_fast_1p32V_m40C.lib``        1,534,182
-``ccu_top_slow.spef``                156,596,836
-``ccu_top_typ.spef``                 156,596,835
-``ccu_top_fast.spef``                156,596,836
+``ccu_top.gds``                      202,960,754
+``ccu_top.lef``                          349,306
+``ccu_top.v``                         23,060,506
+``ccu_top_slow_1p08V_125C.lib``        1,534,240
+``ccu_top_typ_1p20V_25C.lib``          1,534,252
+``ccu_top_fast_1p32V_m40C.lib``        1,534,254
+``ccu_top_slow.spef``                163,802,447
+``ccu_top_typ.spef``                 163,802,446
+``ccu_top_fast.spef``                163,802,447
 ``ccu_top_func.sdc``                       4,252
 ``ccu_top_shift.sdc``                      3,401
 ===================================  ===========
@@ -491,15 +488,15 @@ file                                 bytes
 ===================================  ==========
 file                                 bytes
 ===================================  ==========
-``ccu_slice.gds``                    31,990,900
+``ccu_slice.gds``                    31,994,472
 ``ccu_slice.lef``                        90,509
 ``ccu_slice.v``                       3,113,825
 ``ccu_slice_slow_1p08V_125C.lib``       431,847
 ``ccu_slice_typ_1p20V_25C.lib``         431,845
 ``ccu_slice_fast_1p32V_m40C.lib``       431,849
-``ccu_slice_slow.spef``              28,555,927
-``ccu_slice_typ.spef``               28,555,926
-``ccu_slice_fast.spef``              28,555,927
+``ccu_slice_slow.spef``              28,550,597
+``ccu_slice_typ.spef``               28,550,596
+``ccu_slice_fast.spef``              28,550,597
 ``ccu_slice_func.sdc``                    3,448
 ``ccu_slice_shift.sdc``                   3,449
 ===================================  ==========
