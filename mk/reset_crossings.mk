@@ -1,8 +1,9 @@
 # RESET CROSSINGS
 RESET_CROSSINGS_DIR ?= $(BUILD)/reset_crossings
-RESET_CROSSINGS_RTL := $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/slice/ccu_slice.v
+RESET_CROSSINGS_RTL := $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) $(TOP_BUILD)/ccu_slice_blackbox.v
 RESET_CROSSINGS_TABLE := scripts/reset_crossings_ccu_top.tsv
-RESET_CROSSINGS = python3 scripts/reset_crossings.py --table $(RESET_CROSSINGS_TABLE)
+RESET_CROSSINGS = python3 scripts/reset_crossings.py --table $(RESET_CROSSINGS_TABLE) \
+  --slice-blackbox $(TOP_BUILD)/ccu_slice_blackbox.v
 
 .PHONY: reset-crossings-ccu_top reset-crossings-bad
 

@@ -73,24 +73,17 @@ class CheckError(Exception):
 
 
 # ELABORATION
-def elaborate(rtl, slice_rtl, out):
+def elaborate(rtl, slice_blackbox, out):
     if shutil.which("yosys") is None:
         raise CheckError("yosys is not on PATH")
-    if not os.path.isfile(slice_rtl):
-        raise CheckError(f"{slice_rtl} not found")
+    if not os.path.isfile(slice_blackbox):
+        raise CheckError(f"{slice_blackbox} not found")
     files = sorted(glob.glob(os.path.join(rtl, "common", "*.v"))) + sorted(glob.glob(os.path.join(rtl, "top", "*.v")))
     if not os.path.isfile(os.path.join(rtl, "top", f"{TOP}.v")):
         raise CheckError(f"{rtl}/top/{TOP}.v not found")
     stubs = os.path.join(out, "stubs.v")
     with open(stubs, "w") as handle:
         handle.write(STUBS)
-
-    # The slice's ports come from its own RTL, read as a black box.
-    slice_stub = os.path.join(out, f"{SLICE_CELL}_blackbox.v")
-    status = subprocess.run(["yosys", "-q", "-p", f"read_verilog -sv -lib {slice_rtl}; write_verilog -blackboxes {slice_stub}"],
-                            stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT).returncode
-    if status != 0 or not os.path.isfile(slice_stub):
-        raise CheckError(f"yosys could not read the ports of {slice_rtl}")
     names = os.path.join(out, "register_names.txt")
     netlist = os.path.join(out, f"{TOP}.json")
     log = os.path.join(out, "yosys.log")
@@ -100,7 +93,7 @@ def elaborate(rtl, slice_rtl, out):
 
     # The register list is taken before opt, which renames the flip-flops that it splits.
     script = "; ".join([
-        "read_slang " + " ".join(files + [stubs, slice_stub]),
+        "read_slang " + " ".join(files + [stubs, slice_blackbox]),
         f"hierarchy -top {TOP}",
         "proc",
         f"tee -q -o {names} select -list t:$*dff* t:$*dlatch* t:$sr",
@@ -377,7 +370,7 @@ def check(arguments):
     if not os.path.isfile(arguments.table):
         raise CheckError(f"{arguments.table} not found")
     kept, qualified = read_table(arguments.table)
-    netlist, files, register_names = elaborate(arguments.rtl, arguments.slice, arguments.out)
+    netlist, files, register_names = elaborate(arguments.rtl, arguments.slice_blackbox, arguments.out)
     ports, drivers, fanin, registers, loads = build(netlist, files, register_names)
     cleared = clear_sets(ports, loads)
     clocks = {}
@@ -443,7 +436,7 @@ def check(arguments):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default="rtl")
-    parser.add_argument("--slice", default="rtl/slice/ccu_slice.v")
+    parser.add_argument("--slice-blackbox", required=True)
     parser.add_argument("--table", default="scripts/reset_crossings_ccu_top.tsv")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
