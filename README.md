@@ -44,9 +44,10 @@ hand-off views from F10 and TF12.
   their pending rows (the top's cells against the first estimate, the
   `workload` rate and the other slices' rate with one slice held).
 * Flat timing of F10 and TF12 (FL10) misses by -0.042 ns setup and
-  -0.022 ns hold on the top's own paths and by -0.041 ns on the reset
-  pin of `u_slice1` in the flow's extraction and the kit's cell Liberty,
-  where the sign-off reads the same paths as met.
+  -0.022 ns hold on the top's own paths and by -0.041 and -0.008 ns on
+  the reset pins of `u_slice1` and `u_slice3` in the flow's extraction
+  and the kit's cell Liberty, where the sign-off reads the same paths as
+  met.
 * The top's floorplan, clock report, scan shift and gate-level
   four-state checks pass on TF12.
 * The links' response queues and the response crossbar form the same
