@@ -26,7 +26,8 @@ ci-function-top:
 # so they run in the probed build of make sim-top.
 ci-probes-top: sim-top
 
-ci-reset-x: reset-x-ccu_slice reset-x-ccu_top reset-x-bad reset-crossings-ccu_top reset-crossings-bad
+ci-reset-x: reset-x-ccu_slice reset-x-ccu_top reset-x-bad reset-crossings-ccu_top reset-crossings-bad reset-skew \
+  reset-skew-bad
 
 ci-place-slice: place-ccu_slice
 

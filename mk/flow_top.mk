@@ -65,11 +65,12 @@ abstract-ccu_slice: $(SLICE_LEF) $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS
 final-views-ccu_slice: $(SLICE_FINAL_LEF) $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/ccu_slice_$(corner).lib)
 
 # Timing views come from an SDC without the port driver, because write_timing_model would count the driver
-# into every arc and the top adds its own. The abstract is written in the slow corner's session.
+# into every arc and the top adds its own. The common file is put in place of the line that sources it, as for the
+# hand-off views, since sourcing it would bring the driver back. The abstract is written in the slow corner's session.
 define slice_view_rules
 $(1)/ccu_slice_views.sdc: constraints/ccu_slice_func.sdc constraints/ccu_slice.sdc
 	@mkdir -p $(1)
-	cat $$^ | grep -v "^set_driving_cell" > $$@
+	sed -e '\|^source constraints/ccu_slice.sdc|{r constraints/ccu_slice.sdc' -e 'd;}' $$< | grep -v "^set_driving_cell" > $$@
 
 $(1)/ccu_slice_ports.odb: $(2) flow/ccu_top/slice_abstract.tcl
 	@test -n "$(2)" || { echo "$$@ is missing and no slice database is named"; exit 1; }

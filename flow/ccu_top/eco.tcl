@@ -195,6 +195,46 @@ report_worst_slack -max
 
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
+
+# HOLD PADS
+# The resizer's hold repair can leave a path under the margin untouched: in TE13 it put no buffer anywhere, and
+# l2b0_rsp_data[48] into u_bank_port0.u_response_queue.entry[49] stayed at -0.004 ns with 1.06 ns of setup slack
+# (-0.022 ns flat in FL10, whose mean clock arrival, the reference of the port delays, is 0.019 ns earlier at the
+# fast corner). Each endpoint still under the margin gets a delay cell in front of its pin, the first of
+# eco_hold_pads whose setup slack need the endpoint's setup slack covers. The pad is put beside the pin, and it is
+# legalized and routed with the other changes.
+set hold_pads {}
+set pad_index 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_hold_pad_paths -endpoint_path_count 1 \
+    -slack_max $hold_margin] {
+  set pin [get_property $path_end endpoint]
+  set setup [get_property $pin slack_max]
+  set pad_cell ""
+  foreach {cell need} $eco_hold_pads {
+    if {$setup >= $need} {
+      set pad_cell $cell
+      break
+    }
+  }
+  if {$pad_cell eq "" || [get_property $pin direction] ne "input"} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  while {[$block findInst eco_hold_$pad_index] ne "NULL" || [$block findNet eco_hold_net_$pad_index] ne "NULL"} {
+    incr pad_index
+  }
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] eco_hold_$pad_index]
+  set pad_net [odb::dbNet_create $block eco_hold_net_$pad_index]
+  $iterm disconnect
+  $iterm connect $pad_net
+  [$pad findITerm A] connect $net
+  [$pad findITerm X] connect $pad_net
+  set box [$iterm getBBox]
+  $pad setLocation [$box xCenter] [$box yCenter]
+  $pad setPlacementStatus PLACED
+  lappend hold_pads [$pad getName]
+}
+puts "ECO hold pads: [llength $hold_pads] on the paths under $hold_margin ns"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # The routed source leaves the repair's new nets without parasitics, and a hold buffer of the slice's ECO (run E3)
@@ -273,7 +313,7 @@ set locked [lock_unchanged]
 # freed, and their nets are routed again too. Should that fail as well, the electrical sizing is taken back.
 if {[catch {detailed_placement} message]} {
   set reach [expr {$eco_unlock_reach * $dbu}]
-  set centres [lmap name [concat [dict keys $electrical_sized] $drive_buffers] { [$block findInst $name] getLocation }]
+  set centres [lmap name [concat [dict keys $electrical_sized] $drive_buffers $hold_pads] { [$block findInst $name] getLocation }]
   set freed 0
   foreach inst $locked {
     lassign [$inst getLocation] x y

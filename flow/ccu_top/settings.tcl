@@ -78,4 +78,6 @@ set eco_setup_margin 0.10           ;# ns of setup the ECO repairs to; TE7 repai
 set eco_drive_cell sg13g2_buf_8     ;# buffer that takes over the loads of a slow logic gate on a long wire
 set eco_drive_delay 0.35            ;# ns of stage delay from which a logic gate on a missing path gets one
 set eco_drive_span 100.0            ;# um of half-perimeter of its net, from which it does
+set eco_hold_pads {sg13g2_dlygate4sd1_1 0.70 sg13g2_buf_1 0.30} ;# hold pad cells with the setup slack (ns) each needs
+set eco_hold_pad_paths 400          ;# hold endpoints under the margin that the pads look at
 set eco_drive_paths 200             ;# worst paths searched, one for each endpoint

@@ -13,8 +13,26 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
 }]] {
   read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
 }
+# The views must not carry a port driver: write_timing_model would count it into every arc, the top adds its own,
+# and on the clock pin it made the slice's insertion 0.33 ns longer than the top's tap gives it (F10's views).
+set file [open $::env(SDC)]
+set sdc_text [read $file]
+close $file
+if {[regexp -line {^\s*(?:set_driving_cell|source\s+constraints/).*$} $sdc_text line]} {
+  error "$::env(SDC) must hold the slice's constraints inline and no port driver: $line"
+}
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# PORT SLEWS
+# The top drives the slice's data inputs over its own wires, and the input buffer behind each pin slows with the
+# slew it is given (0.43 ns against 0.26 ns for rst_main_n at 0.29 ns, run FL10). The slow view, which times setup,
+# takes every data input at input_slew and gives that slew to the pin as its max_transition, which the top's repair
+# keeps. The fast view, which times hold, takes them sharp. The clock pin comes from the top's tap buffer, sharp.
+set input_slew 0.30
+if {$corner eq "slow_1p08V_125C"} {
+  set_input_transition $input_slew [all_inputs -no_clocks]
+}
 
 # PARASITICS
 # A routed slice is read with its own extracted parasitics for this corner and its built clock tree, so the view
@@ -27,6 +45,20 @@ if {$::env(SPEF) ne ""} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name ccu_slice_$corner -cell_name ccu_slice $::env(OUT)
+if {$corner eq "slow_1p08V_125C"} {
+  set file [open $::env(OUT)]
+  set view [read $file]
+  close $file
+  set limited [regsub -all {(\n( *)pin\("(?!clk_main")[^"]+"\) \{\n *direction : input;)} $view \
+    "\\1\n\\2  max_transition : $input_slew;" view]
+  if {$limited < 100} {
+    error "expected a max_transition on every data input of $::env(OUT), set $limited"
+  }
+  set file [open $::env(OUT) w]
+  puts -nonewline $file $view
+  close $file
+  puts "the slow view limits $limited data inputs to $input_slew ns"
+}
 
 # IDEAL CLOCK BEFORE THE TREE
 # Without its tree, the slice's clock port and clock gates drive their flops unbuffered, and the view's

@@ -28,6 +28,7 @@ module ccu_reg_file (
   localparam [31:0] ID_VALUE = 32'h43435531;
 
   reg        busy;
+  reg        stepping;         // started and not yet done
   reg        kept;             // request held since the start
   reg        finished;
   reg        issued;
@@ -60,8 +61,8 @@ module ccu_reg_file (
   wire       local_space = held_addr[15:5] == 11'd0;
   wire       slice_space = held_addr[15:10] == 6'b000100;
   wire [1:0] slice = held_addr[9:8];
-  wire       local_step = busy & !finished & !issued & !slice_space;
-  wire       issue = busy & !finished & !issued & slice_space;
+  wire       local_step = stepping & !slice_space;
+  wire       issue = stepping & !issued & slice_space;
   wire       slice_back = issued & |(csr_done & awaited);
   wire       local_write = local_step & held_write & local_space;
 
@@ -79,11 +80,15 @@ module ccu_reg_file (
   // request fell on the way ends without finishing, so a register reset never hands its result to the next
   // request. access_finished rises one edge after the read data load, so a main reset that disturbs the load
   // clears the finish before the port can see it.
+  // access_done, the read data's load enable, is high only with stepping or issued set. Both are cleared to 0 by
+  // the main reset and by the load edge itself, so the enable cannot rise while that reset is asserted, in
+  // whatever order the reset reaches the flip-flops.
   wire finish_next = access_request & kept & (finished | access_done);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      stepping <= 1'b0;
       kept <= 1'b0;
       finished <= 1'b0;
       access_finished <= 1'b0;
@@ -92,6 +97,7 @@ module ccu_reg_file (
       awaited <= 4'd0;
     end else begin
       busy <= start | (busy & !finished & !access_done) | finish_next;
+      stepping <= start | (stepping & !access_done);
       kept <= start | (kept & access_request);
       finished <= finish_next;
       access_finished <= finished;

@@ -1,0 +1,1 @@
+s/^\( *wire *local_step = \)stepping & !slice_space;/\1busy \& !finished \& !issued \& !slice_space;/
