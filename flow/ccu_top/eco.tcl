@@ -205,9 +205,23 @@ repair_timing -hold -hold_margin $hold_margin
 # legalized and routed with the other changes.
 set hold_pads {}
 set pad_index 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_hold_pad_paths -endpoint_path_count 1 \
-    -slack_max $hold_margin] {
-  set pin [get_property $path_end endpoint]
+# The endpoints are read from a report, since get_property on a min path end of this session stops OpenROAD
+# (an assertion in sta::Properties::getProperty).
+sta::redirect_string_begin
+report_checks -path_delay min -group_path_count $eco_hold_pad_paths -endpoint_path_count 1 -slack_max $hold_margin \
+  -format end
+set hold_report [sta::redirect_string_end]
+set hold_pins {}
+foreach line [split $hold_report "\n"] {
+  if {[regexp {^(\S+/\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+} $line -> name]} {
+    lappend hold_pins $name
+  }
+}
+foreach name [lsort -unique $hold_pins] {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    error "hold pads: no single pin named $name"
+  }
   set setup [get_property $pin slack_max]
   set pad_cell ""
   foreach {cell need} $eco_hold_pads {
