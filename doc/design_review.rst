@@ -18,9 +18,10 @@ Slice runs and Top runs). Model runs are the variants of the message and
 pipeline models with the fix removed, each of which must stop on the
 error given (Protocol models, Runs). Every model run behaves as
 expected. Every bench run on the RTL passes. Two rates are judged by
-sign-off goals and miss them: ``workload`` gives 1,874 lookups per 1,000
-cycles against 2,000 (run R2), and the held-slice case of ``stalls``
-keeps none of the other slices' rate against 75 % (A2).
+sign-off goals and miss them: ``workload`` stays below 2,000 lookups per
+1,000 cycles, and the held-slice case of ``stalls`` keeps none of the
+other slices' rate against 75 % (A2); the README (Status) gives both
+figures and their runs.
 
 .. list-table::
    :header-rows: 1

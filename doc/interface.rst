@@ -518,8 +518,10 @@ test mode the synchronizers pass the reset pins straight through.
 * A register access whose ``clk_main`` side has not yet been performed
   when ``rst_main_n`` is asserted is performed once after the main domain
   leaves reset. An access whose ``clk_main`` side was performed keeps its
-  result; its ``cfg_ack`` is withheld while the main domain is in reset
-  and given after. An access cut by ``rst_reg_n`` is performed at most
-  once and is never acknowledged.
+  result, except that one performed in the last few ``clk_main`` cycles
+  before ``rst_main_n`` is asserted may be performed once more after the
+  main domain leaves reset; either way its ``cfg_ack`` is withheld while
+  the main domain is in reset and given after. An access cut by
+  ``rst_reg_n`` is performed at most once and is never acknowledged.
 * ``cfg_alarm`` is driven from ``clk_reg`` registers and is low while
   ``rst_reg_n`` is asserted.

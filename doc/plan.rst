@@ -345,10 +345,9 @@ a header queue and a PutM data queue per slice in each core port, a
 header lane and a data lane into each slice, and a response queue per
 core in each slice link (Top-level micro-architecture).
 
-The top bench's ``workload`` run gives 1,874 lookups per 1,000 cycles on
-the delivered RTL (run R2), with 14.6 of each core's 16 requests open.
-The limit of 2,000 is the peak itself. It is not met and stays open with
-this figure.
+The top bench's ``workload`` run on the delivered RTL stays below the
+limit of 2,000, which is the peak itself; the README (Status) gives its
+figure and run. The target stays open.
 
 Clocks
 ------
@@ -499,8 +498,10 @@ flow, flat             17,940      17,547
 
 The slice is 3,257 flip-flops and 8 clock gates after the amendment.
 
-The top table is taken again on the RTL with lane credits (the
-freeze commit named in the README).
+The top table is taken on the RTL of commit 6862a53, with lane credits.
+The register port's later reset repairs change a few dozen cells of the
+register port and file. The flow's flat count of the delivered RTL is in
+the README (Status).
 
 ============================================  =========  ==========  ===========
 top unit                                      instances  cells each  cells total
@@ -512,13 +513,13 @@ top unit                                      instances  cells each  cells total
 ``ccu_bank_port``                             4          1,132       4,528
 register port, register file, resets                                 817
 unit total                                                           75,013
-flow, flat                                                           68,511
 ============================================  =========  ==========  ===========
 
 Of each unit's cells, a core port's request queues take 5,289, and a
 slice link's response queues and lane buffers take 6,570 and 1,361. The
 units are mapped one by one, so optimization across their boundaries is
-left out and their total lies 9.5 % above the flat count.
+left out and their total lies 9.5 % above the flat count of the same
+RTL (68,511).
 
 The top has 26,430 flip-flops and 492 clock gates in the flow's flat
 synthesis, against 19,295 cells before the amendment. Almost all of the
@@ -631,9 +632,10 @@ signals run in the spine on Metal2, Metal4 and TopMetal1.
   on Metal4 and TopMetal1, about 1,860 after the router's reductions,
   so the pins take about 62 %.
 * The top's own logic synthesized to about 19,300 cells before the
-  amendment. The amended top synthesizes to 57,105 cells (see Cell
-  estimates), about 1.4 mm2 at 25 um2 a cell, against the spine's
-  1.7 mm2. The spine must therefore widen for the amended top. Run T19
+  amendment. The amended top synthesizes to more than three times as
+  many (the README, Status, gives the count), well above the spine's
+  1.7 mm2 at 25 um2 a cell. The spine must therefore widen for the
+  amended top. Run T19
   placed it on a 1,300 um spine at 67.7 %, too full, and about 1,950 um
   would give the first top's 45 %. The die below is the first top's.
 

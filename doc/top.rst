@@ -429,7 +429,12 @@ Main reset alone:
   its rising edge counts. It rises one edge after the read data load,
   and a reset that disturbs the load clears it before the port sees it.
   The read data register has no reset, so a result whose done level is
-  set stays until the reg side has loaded ``cfg_rdata``.
+  set stays until the reg side has loaded ``cfg_rdata``. Its load enable
+  is high only while the register file's ``stepping`` flag (set at the
+  start, cleared at the load) or its ``issued`` flag is set. Both are
+  flip-flops that the main reset clears to 0, so the enable cannot rise
+  while the reset is asserted, in whatever order the reset reaches the
+  register file's flip-flops.
 * ``cfg_ack`` is reset by the main domain's in-reset state as well, so it
   is low during a main reset even when the access was already
   acknowledged.
@@ -476,10 +481,11 @@ These points were open and are settled here:
   flip-flop.
 * The main side of the handshake has no asynchronous reset. It follows
   the register reset's state on ``clk_main`` edges, so a main reset
-  never repeats a performed access and a register reset never clears a
-  signal in the middle of a ``clk_main`` cycle. The reset-domain crossing
-  check (Poplar-CCU verification notes) finds every register that
-  samples logic which another reset clears asynchronously.
+  never repeats an access whose finish has reached the done level and a
+  register reset never clears a signal in the middle of a ``clk_main``
+  cycle. The reset-domain crossing check (Poplar-CCU verification
+  notes) finds every register that samples logic which another reset
+  clears asynchronously.
 * ``CYCLES`` is captured one cycle after the ``csr_snapshot`` pulse,
   because every slice registers the pulse at its edge before it captures
   ``LOOKUPS``. Both counters are then taken on the same clock edge.
@@ -493,27 +499,9 @@ Size
 ----
 
 Yosys (``synth``, then ``abc`` with the slow library) with the slice as a
-black box gives 57,105 cells for the top without buffers and ties, of
-which 23,398 are flip-flops and 436 are clock gates. A run of the same
-script without flattening gives the split below (its total is higher,
-because optimization stops at the module boundaries).
-
-=====================  =========  ======  ==========  ===========
-unit                   instances  cells   flip-flops  cells, all
-=====================  =========  ======  ==========  ===========
-``ccu_core_port``      4          5,364   2,350       21,456
-of which queues        4          4,426   1,896       17,704
-``ccu_request_xbar``   1          8,516   720         8,516
-``ccu_slice_link``     4          6,822   2,845       27,288
-``ccu_response_xbar``  1          4,784   96          4,784
-``ccu_bank_port``      4          1,132   395         4,528
-``ccu_reg_port``       1          107     90          107
-``ccu_reg_file``       1          686     188         686
-``ccu_reset_sync``     4          6       2           24
-total                                                 67,389
-=====================  =========  ======  ==========  ===========
-
-The first pass gave 19,295 cells. The increase is storage that the
-amendment needs: the PutM data queues (20 beats per core port), the
-header queues (16 per core port), and the response queues at the links
-(two bursts per core and slice, 5,656 cells per link).
+black box gives the top the cell count that the README states (Status),
+well above the first estimate of 12,000 that the sign-off's ``size``
+check holds it to. Most of it is storage that the amendment needs: the
+PutM data queues (20 beats per core port), the header queues (16 per
+core port) and the response queues at the links (two bursts per core and
+slice).

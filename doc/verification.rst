@@ -584,8 +584,8 @@ bench check uses the same files and test names.
 Results
 -------
 
-The runs below are ``make sim-top`` on the top RTL of commit 6862a53
-(run R2) and ``make sim-slice`` on the slice RTL, which is unchanged
+The runs below are ``make sim-top`` on the top RTL of commit bc1ac39
+(run R4) and ``make sim-slice`` on the slice RTL, which is unchanged
 since 0605c79, with ``LINE_BUFFERS`` = 2, each bench built once with
 Verilator. The slice figures are those that the sign-off's bench check
 recorded in SO13.
@@ -595,10 +595,10 @@ run                            result                              figures
 =============================  ==================================  =========================================
 slice, 13 runs                 pass                                ``slice_grant_cycles`` 7,
                                                                    ``putm_stream_lookups_per_cycle`` 0.498
-top ``workload``               pass                                ``lookups_per_kcycle`` 1,874
+top ``workload``               pass                                ``lookups_per_kcycle`` 1,876
 top ``latency``                pass                                ``grant_cycles`` 13
 top ``contended``              pass                                ``contended_grant_cycles`` 118
-top ``stalls``                 pass                                ``rsp_hold_kept_rate_pct`` 99.2,
+top ``stalls``                 pass                                ``rsp_hold_kept_rate_pct`` 103.2,
                                                                    ``table_full_kept_rate_pct`` 0.0
 top ``putm_queue``             pass                                ``putm_queue_rule_cycles`` 501
 eight other top runs           pass
@@ -608,9 +608,8 @@ The two rates of ``stalls`` are judged by sign-off goals, not by the
 run, and the held-slice rate misses its 75 %. ``putm_queue`` runs only
 in ``make sim-top``, since it needs the probes.
 
-The ``workload`` window gave the figures below, as the sign-off's bench
-check recorded them in ST16 on the same RTL (mean over the four cores,
-each within 0.02 of the mean).
+The ``workload`` window of R4 gave the figures below (mean over the four
+cores, each within 0.02 of the mean).
 
 ==================================  ======
 figure                              value
@@ -625,8 +624,7 @@ figure                              value
 Four cores with 14.64 open requests each over 31.3 cycles give the 1.87
 requests per cycle that the counters show. The rate is below the specification's
 2,000, which the sign-off goal judges. The slices' lanes and cycle
-classes were not recorded on this RTL. Those of 32f5fae are kept in
-Runs, Lane buffers on credits (R2).
+classes of R4 are in the run records (R4).
 
 In the held-slice case of ``stalls`` the held slice keeps ``req_ready``
 low for the whole window, with seven or eight PutMs and four to nine Gets
@@ -942,9 +940,46 @@ fails on 17 crossings: the register file's state and held fields
 sampling the request synchronizer and done level that ``rst_reg_n``
 cleared, and the done level sampling the register file's state and the
 slices' ``csr_done``, which ``rst_main_n`` clears. On the present RTL it
-finds 1,713 registers and 18 crossings, all of them into the register
-file's read data and qualified by the finish synchronizer (Top-level
-micro-architecture, Resets).
+finds 1,714 registers and 17 crossings, all of them into the register
+file's read data. The table qualifies them: the read data's load enable
+is high only with the ``stepping`` or ``issued`` flag set, both cleared
+to 0 by the main reset, and a reset before the load keeps the finish
+from the done level (Top-level micro-architecture, Resets).
+
+The check does not judge whether an enable can rise while a reset is
+asserted; that rests on the table's reasons and on the bench below.
+
+Main reset with skew at assertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An asynchronous reset reaches its flip-flops at different times, and
+nothing bounds that skew at assertion. ``tb/ccu_reg_reset_skew_tb.sv``
+(``make reset-skew``, Icarus) holds the register port and register file
+with the top's four reset synchronizers and one register per slice. In
+each trial the main reset reaches one chosen flip-flop of the register
+file (``busy``, ``kept``, ``finished``, ``issued``, ``awaited``,
+``stepping``, the upper half of ``SCRATCH``, or ``busy`` and that half
+together) 100 ps after the others. A read of ``SCRATCH`` or of a slice
+register holding 0xA5A55A5A is in flight, and ``rst_main_n`` is asserted
+50 ps before the ``clk_main`` edge E+k, where E loads the read data and
+k runs from 0 to 6, past the fall of ``busy``. Each trial checks:
+
+* from an assertion after E to the release, the read data register
+  keeps its value, so its load enable did not rise;
+* a read whose finish was taken by the finish synchronizer before the
+  assertion (k of 3 or more) returns 0xA5A55A5A;
+* every read returns the value from before the reset or after it (0).
+
+The present RTL passes all 126 trials. ``make reset-skew-bad`` builds a
+copy of the register file whose local load enable is formed from
+``busy`` and the inverted ``finished`` and ``issued`` again
+(``tests/cases/reg_reset_skew_bad.sed``). The bench fails 16 trials on
+it: with ``busy`` late, a ``SCRATCH`` read reloads 0x00000000 in the
+reset at k from 1 to 5, and with ``busy`` and the upper half late it
+reloads 0xA5A50000, a value ``SCRATCH`` never held; from k = 3 on, the
+read returns that value. The bench models a late arrival at the listed
+flip-flops only, in zero-delay simulation of the RTL, and a clock gate
+whose latch closes on a moving enable only as the model's latch does.
 
 Commands
 ~~~~~~~~
@@ -954,7 +989,8 @@ Commands
 stage is named by its database with ``.netlist.v`` in place of ``.odb``
 (for example ``build/ccu_slice/5_place.netlist.v``), and make writes that
 netlist without fill cells. The logs are kept in
-``build/checks/scan_shift/`` and ``build/checks/reset_x/``.
+``build/checks/scan_shift/``, ``build/checks/reset_x/`` and
+``build/checks/reset_skew/``.
 
 ================================  ===============================================
 command                           what it does
@@ -981,6 +1017,11 @@ command                           what it does
 ``make reset-crossings-bad``      a top RTL copy whose register reset state in
                                   ``clk_main`` is asserted asynchronously again
                                   must fail and name crossings from that state
+``make reset-skew``               the register port and file under a main reset
+                                  with skew at assertion
+``make reset-skew-bad``           a register file copy with the former load
+                                  enable must fail and name a change of the
+                                  read data in the reset
 ================================  ===============================================
 
 Check results

@@ -119,7 +119,7 @@ only) and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | **the test command**: lock, design, benches and coverage of both levels, mutants of the slice, the probed top bench, the four-state reset checks and the reset-domain crossing check with their bad cases, the slice flow through placement, the floorplan and scan check (and its bad case), and early sign-off of the placed slice and the synthesized top |
+| `make ci` | **the test command**: lock, design, benches and coverage of both levels, mutants of the slice, the probed top bench, the four-state reset checks, the reset-domain crossing check and the main reset skew bench with their bad cases, the slice flow through placement, the floorplan and scan check (and its bad case), and early sign-off of the placed slice and the synthesized top |
 | `make place-ccu_slice` | slice from RTL through placement |
 | `make gds-ccu_slice` | slice through clock tree, global and detailed route, fill, extraction and GDS (about 10 to 60 minutes on eight threads, depending on the machine) |
 | `make eco-ccu_slice` | repair of the routed slice on its extracted wires, routing only the changed nets; the slice's final stage reads its result |
@@ -137,6 +137,7 @@ only) and the `signoff` command, which is the project's sign-off.
 | `make scan-shift-ccu_slice`, `make scan-shift-ccu_top` | shift through every scan chain of the netlist |
 | `make reset-x-ccu_slice`, `make reset-x-ccu_top` | four-state reset simulation (Icarus) |
 | `make reset-crossings-ccu_top`, `make reset-crossings-bad` | the top's registers that sample logic another reset clears asynchronously, and a copy with the register reset state asserted asynchronously again, which must fail |
+| `make reset-skew`, `make reset-skew-bad` | the register port and file under a main reset that reaches one flip-flop late (Icarus), and a copy with the former read data load enable, which must fail |
 | `make clock-report-ccu_slice`, `make clock-report-ccu_top` | insertion delay and skew of each clock tree |
 | `make flat-timing`, `make budget-table` | flat timing of the top with its four slices, and the slice's port budget table |
 
