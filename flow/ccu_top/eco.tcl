@@ -405,13 +405,35 @@ check_placement -verbose
 global_connect
 
 # NETS ROUTED AGAIN
-# A net loses its wires when a cell on it is new, resized or moved, or when its pins changed.
+# A net loses its wires when a cell on it is new, resized or moved, or when its pins changed. A signal net that the
+# previous router left in a violation loses them too: TD11 ended its main pass with five shorts on TopMetal1, which
+# fifty further iterations did not clear.
+set drc_nets [dict create]
+set drc_report $stage_dir/${eco_in}_drc.rpt
+if {![file exists $drc_report]} {
+  error "no DRC report of $eco_in: $drc_report"
+}
+set file [open $drc_report]
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^\s*srcs:} $line]} continue
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set drc_nets [$net getName] 1
+    }
+  }
+}
+close $file
+puts "ECO nets in violations of $eco_in: [dict size $drc_nets], [lrange [dict keys $drc_nets] 0 9]"
 set changed {}
 set kept [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[net_touched $net]} {
+  if {[net_touched $net] || [dict exists $drc_nets $name]} {
     lappend changed $name
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
