@@ -85,8 +85,37 @@ foreach net [$block getNets] {
   dict set routed_pins [$net getName] [net_pins $net]
 }
 
-set_routing_layers -signal Metal2-$max_routing_layer -clock Metal2-$max_routing_layer
+# ROUTING LAYERS
+# TD11 ended with five shorts on TopMetal1 that fifty further iterations kept, and TE14 routed those nets again
+# into the same shorts. Each net came out of the channel between two slices, ran up TopMetal1 over the slice's
+# edge strip and turned east to the spine across one of the slice's VSS straps, since the slice's obstruction holds
+# Metal1 to Metal5 up to its edge. Every signal net named in the previous router's DRC report is routed again, and
+# when there is one, this round routes its nets on Metal2 to Metal5 only.
+set drc_nets [dict create]
+set drc_report $stage_dir/${eco_in}_drc.rpt
+if {![file exists $drc_report]} {
+  error "no DRC report of $eco_in: $drc_report"
+}
+set file [open $drc_report]
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^\s*srcs:} $line]} continue
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set drc_nets [$net getName] 1
+    }
+  }
+}
+close $file
+puts "ECO nets in violations of $eco_in: [dict size $drc_nets], [lrange [dict keys $drc_nets] 0 9]"
+set eco_top_layer [expr {[dict size $drc_nets] ? "Metal5" : $max_routing_layer}]
+puts "ECO routing layers: Metal2 to $eco_top_layer"
+set_routing_layers -signal Metal2-$eco_top_layer -clock Metal2-$eco_top_layer
 dict for {layer adjustment} $route_layer_adjustments {
+  if {$eco_top_layer eq "Metal5" && $layer eq "TopMetal1"} continue
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
@@ -405,29 +434,8 @@ check_placement -verbose
 global_connect
 
 # NETS ROUTED AGAIN
-# A net loses its wires when a cell on it is new, resized or moved, or when its pins changed. A signal net that the
-# previous router left in a violation loses them too: TD11 ended its main pass with five shorts on TopMetal1, which
-# fifty further iterations did not clear.
-set drc_nets [dict create]
-set drc_report $stage_dir/${eco_in}_drc.rpt
-if {![file exists $drc_report]} {
-  error "no DRC report of $eco_in: $drc_report"
-}
-set file [open $drc_report]
-foreach line [split [read $file] "\n"] {
-  if {![regexp {^\s*srcs:} $line]} continue
-  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set drc_nets [$net getName] 1
-    }
-  }
-}
-close $file
-puts "ECO nets in violations of $eco_in: [dict size $drc_nets], [lrange [dict keys $drc_nets] 0 9]"
+# A net loses its wires when a cell on it is new, resized or moved, or when its pins changed, or when the previous
+# router left it in a violation (see ROUTING LAYERS).
 set changed {}
 set kept [dict create]
 foreach net [$block getNets] {
