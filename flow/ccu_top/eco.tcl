@@ -85,12 +85,13 @@ foreach net [$block getNets] {
   dict set routed_pins [$net getName] [net_pins $net]
 }
 
-# ROUTING LAYERS
-# TD11 ended with five shorts on TopMetal1 that fifty further iterations kept, and TE14 routed those nets again
-# into the same shorts. Each net came out of the channel between two slices, ran up TopMetal1 over the slice's
-# edge strip and turned east to the spine across one of the slice's VSS straps, since the slice's obstruction holds
-# Metal1 to Metal5 up to its edge. Every signal net named in the previous router's DRC report is routed again, and
-# when there is one, this round routes its nets on Metal2 to Metal5 only.
+# NETS IN VIOLATIONS
+# TD11 ended with five shorts on TopMetal1 that fifty further iterations kept. Each net came out of the channel
+# between two slices, ran up TopMetal1 over the slice's edge strip and turned east to the spine across one of the
+# slice's supply straps, since the slice's obstruction holds Metal1 to Metal5 up to its edge. Every signal net named
+# in the previous router's DRC report is routed again from its global route. Limiting a round to Metal2 to Metal5
+# instead stopped OpenROAD in the setup repair that follows the start of the incremental global route (an assertion
+# in std::vector::operator[], run TE15).
 set drc_nets [dict create]
 set drc_report $stage_dir/${eco_in}_drc.rpt
 if {![file exists $drc_report]} {
@@ -111,11 +112,8 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 puts "ECO nets in violations of $eco_in: [dict size $drc_nets], [lrange [dict keys $drc_nets] 0 9]"
-set eco_top_layer [expr {[dict size $drc_nets] ? "Metal5" : $max_routing_layer}]
-puts "ECO routing layers: Metal2 to $eco_top_layer"
-set_routing_layers -signal Metal2-$eco_top_layer -clock Metal2-$eco_top_layer
+set_routing_layers -signal Metal2-$max_routing_layer -clock Metal2-$max_routing_layer
 dict for {layer adjustment} $route_layer_adjustments {
-  if {$eco_top_layer eq "Metal5" && $layer eq "TopMetal1"} continue
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
@@ -435,7 +433,7 @@ global_connect
 
 # NETS ROUTED AGAIN
 # A net loses its wires when a cell on it is new, resized or moved, or when its pins changed, or when the previous
-# router left it in a violation (see ROUTING LAYERS).
+# router left it in a violation (see NETS IN VIOLATIONS).
 set changed {}
 set kept [dict create]
 foreach net [$block getNets] {
