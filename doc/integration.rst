@@ -10,7 +10,9 @@ register file. Every port is synchronous to ``clk_main`` except the
 Poplar-CCU interface.
 
 These notes describe the delivered design. The slice RTL is unchanged
-since 0605c79, and the top RTL is that of commit 8e4ff09. The slice of
+since 0605c79, and the top RTL is that of commit bc1ac39, which differs
+from 8e4ff09, the RTL of the top layouts below, in the load enable of
+the register file's read data only. The slice of
 record is run F9, the routed slice F8 with one buffer on a stage-X net
 sized up, rebuilt from the committed files as F10 with the same layout,
 and signed off in SO14 (SIGNOFF PASS, setup +0.186 ns, hold +0.040 ns,
@@ -19,7 +21,10 @@ timing views differ from F8's by at most 0.3 ps in any arc, so every pin
 figure of F8 below holds for F10. The top of record is run TF12, the
 final layout of 8e4ff09 on the views of F10 after both ECO rounds,
 signed off in ST19 (SIGNOFF OPEN with only ``size`` and ``goals``
-open), and the views handed off are those of F10 and TF12.
+open), and the views handed off are those of F10 and TF12. The layout
+of bc1ac39 was not finished (run records, TF13 chain). The slice's timing
+views are now written without a port driver (Clocks), so their arcs
+differ from the ones that TF12 was built and signed off on.
 
 Every figure below names the layout or run that it comes from. TF11 and
 TF10 are the final layouts of 6862a53, whose register port differs from
@@ -151,19 +156,27 @@ clock gates and registers that clock them get two coarse delay cells
 ahead of their clock pins, about 0.4 ns at the slow corner. The top balances its own
 register branches against the arrival at the slice registers, which is
 the pin arrival plus the slice's insertion delay below. The slice's
-views give that delay as the clock tree path of ``clk_main``, read with
-F8's own parasitics of each corner.
+views give that delay as the clock tree path of ``clk_main`` (rising
+edge), read with F10's own parasitics of each corner and with no driver
+on the pin, since the top's tap drives it.
 
 =================  =========  =============  =============  =============
 corner             pin load   insertion min  insertion max  register mean
 =================  =========  =============  =============  =============
-slow_1p08V_125C    0.111 pF   1.522 ns       1.785 ns       1.691 ns
-typ_1p20V_25C      0.105 pF   0.963 ns       1.147 ns       not run
-fast_1p32V_m40C    0.100 pF   0.645 ns       0.788 ns       0.723 ns
+slow_1p08V_125C    0.111 pF   1.170 ns       1.397 ns       1.691 ns
+typ_1p20V_25C      0.105 pF   0.968 ns       1.137 ns       not run
+fast_1p32V_m40C    0.100 pF   0.536 ns       0.654 ns       0.723 ns
 =================  =========  =============  =============  =============
 
+The slow view also gives every data input a ``max_transition`` of
+0.30 ns, the slew at which its setup constraints are taken; its setup
+constraints hold only for inputs driven within that slew. The fast view
+takes the inputs sharp, which is the worse case for hold.
+
 The register mean comes from the clock report of F8's database
-(``make clock-report-ccu_slice``), which also gives 3,257 registers at a
+(``make clock-report-ccu_slice``), the slice alone with the ``sg13g2_buf_2``
+driver of its SDC on the clock port, which adds about 0.3 ns at the slow
+corner. The same report gives 3,257 registers at a
 depth of 8 to 11 buffers, a spread of 0.196 ns at the slow corner and
 real-path skew of -0.146 to +0.132 ns. In TF6 the slice registers sit
 -0.033, -0.172, -0.178 and -0.155 ns against the top's mean at the slow
@@ -506,13 +519,13 @@ Known limitations and open items
 
 Every miss stands in ``signoff/pending`` with its figure.
 
-* The top's own logic synthesizes to 68,505 cells without buffers and
-  ties (26,438 flip-flops, commit 8e4ff09) against the first estimate of
-  12,000, past the sign-off's size bar (``size`` open in ST19).
+* The top's own logic synthesizes to 68,012 cells without buffers and
+  ties (26,439 flip-flops, commit bc1ac39) against the first estimate of
+  12,000, past the sign-off's size bar (``size`` open).
 * The ``workload`` run gives 1,876 lookups per 1,000 cycles against
-  2,000 (run R3).
+  2,000 (run R4).
 * With one slice's bank held, the other slices keep 0 % of their rate
-  against 75 % (run R2).
+  against 75 % (run R4).
 * Flat timing of TF12 and F10 (FL10) misses on the top's own paths by
   0.042 ns of setup at the slow corner and 0.022 ns of hold at the fast
   corner, and on the ``rst_main_n`` pins of ``u_slice1`` and ``u_slice3``

@@ -25,17 +25,21 @@ GDS with the four slices in place and the 1,950 um spine between them.
 The design is **not signed off**. The slice RTL is unchanged since
 0605c79, and the slice of record is F9, the routed slice after its ECO,
 rebuilt from the committed files as F10 with the same layout and
-figures. The top RTL is that of commit 8e4ff09, whose register port
-samples no logic that the other domain's reset clears asynchronously
-(run R3). The top layout of record is TF12, the final layout of 8e4ff09
-on the views of F10 after both ECO rounds, and `make handoff` builds the
-hand-off views from F10 and TF12.
+figures. The top RTL is that of commit bc1ac39, whose register file
+keeps a finished read's result through a main reset that reaches its
+flip-flops in any order (run R4). The top layout of record is still
+TF12, the final layout of the previous top RTL 8e4ff09 on the views of
+F10; bc1ac39 changes only the load enable of the register file's read
+data (one flip-flop and its gates). The layout of bc1ac39 on the
+corrected slice views (the TF13 chain) was not finished in this
+checkout, so no layout, sign-off or flat run of bc1ac39 is on record.
 
-* The benches pass at both levels (runs R3 and SO14), and so do the
-  four-state reset checks of the top RTL and of TF12's netlist and the
-  reset-domain crossing check of the top RTL. The top's mutant check
-  catches 29 of 30 mutants and 15 of 20 control mutants against its
-  70 % limit (ST19).
+* The benches pass at both levels (runs R4 and SO14), and so do the
+  four-state reset checks of the top RTL and of TF12's netlist, the
+  reset-domain crossing check and the main reset skew bench of the top
+  RTL. The top's mutant check caught 29 of 30 mutants and 15 of 20
+  control mutants against its 70 % limit on 8e4ff09 (ST19); it has not
+  run on bc1ac39.
 * F10 is signed off (SO14, **SIGNOFF PASS**, 29 checks, the figures of
   F9's sign-off SO13).
 * The whole top sign-off of TF12 (ST19) ends **SIGNOFF OPEN**: 28 checks
@@ -45,9 +49,17 @@ hand-off views from F10 and TF12.
   `workload` rate and the other slices' rate with one slice held).
 * Flat timing of F10 and TF12 (FL10) misses by -0.042 ns setup and
   -0.022 ns hold on the top's own paths and by -0.041 and -0.008 ns on
-  the reset pins of `u_slice1` and `u_slice3` in the flow's extraction
-  and the kit's cell Liberty, where the sign-off reads the same paths as
-  met.
+  the reset pins of `u_slice1` and `u_slice3`. The slice views that the
+  top was built and signed off on carried the slice SDC's `sg13g2_buf_2`
+  port driver on every pin, the clock included, which read every slice
+  input about 0.33 ns optimistic; the views are now written without it
+  and with a 0.30 ns input slew at the slow corner, and the top's ECO
+  pads the hold paths that the resizer leaves under its margin. Both
+  changes take effect in the next top layout.
+* The TF13 chain (bc1ac39 on the corrected views) reached detailed
+  routing with five shorts on TopMetal1 between nets leaving the
+  channels between the slice rows and the slices' supply straps; its
+  ECO rounds had not finished. The run records give its figures.
 * The top's floorplan, clock report, scan shift and gate-level
   four-state checks pass on TF12.
 * The links' response queues and the response crossbar form the same
@@ -62,13 +74,13 @@ Every miss stands in `signoff/pending` with its figure.
 | target | limit | measured | run |
 |---|---|---|---|
 | slice input to grant, uncontended | 7 cycles | 7 | slice bench `+test=latency`, slice RTL 0605c79 |
-| core request to grant, uncontended | 13 cycles | 13 | top bench `+test=latency`, RTL 8e4ff09 (R3) |
-| four cores on one Modified line | 128 cycles | 118 | top bench `+test=contended`, RTL 8e4ff09 (R3) |
-| lookups per 1,000 cycles, `workload`: each core on 16 lines of its own, taken in turn (home slices 0, 0, 1, 1, 2, 2, 3, 3, twice) | at least 2,000 | 1,876 (open) | top bench `+test=workload`, RTL 8e4ff09 (R3) |
-| other slices' rate with one slice held | 75 % | 0 % (open) | top bench `+test=stalls`, RTL 8e4ff09 (R3) |
-| other cores' rate with one core's grants held | 80 % | 103.2 % | top bench `+test=stalls`, RTL 8e4ff09 (R3) |
+| core request to grant, uncontended | 13 cycles | 13 | top bench `+test=latency`, RTL bc1ac39 (R4) |
+| four cores on one Modified line | 128 cycles | 118 | top bench `+test=contended`, RTL bc1ac39 (R4) |
+| lookups per 1,000 cycles, `workload`: each core on 16 lines of its own, taken in turn (home slices 0, 0, 1, 1, 2, 2, 3, 3, twice) | at least 2,000 | 1,876 (open) | top bench `+test=workload`, RTL bc1ac39 (R4) |
+| other slices' rate with one slice held | 75 % | 0 % (open) | top bench `+test=stalls`, RTL bc1ac39 (R4) |
+| other cores' rate with one core's grants held | 80 % | 103.2 % | top bench `+test=stalls`, RTL bc1ac39 (R4) |
 | slice cells, estimate | 16,000 | 17,547 without buffers and ties, 3,257 flip-flops | synthesis of 0605c79 (F7) |
-| top cells, estimate | 12,000 | 68,505 without buffers and ties, 26,438 flip-flops (open) | synthesis of 8e4ff09 (R3) |
+| top cells, estimate | 12,000 | 68,012 without buffers and ties, 26,439 flip-flops (open) | synthesis of bc1ac39 (TF13 chain) |
 | slice start utilization | 54 % | 53.9 % at the floorplan, 64 % routed | runs F7 and F9 |
 | slice outline | 1,068,400 um2 | 1,068,395 um2 | run SO14 on F10 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run SO14 on F10 (SO13 on F9 gave the same figures) |
@@ -76,19 +88,20 @@ Every miss stands in `signoff/pending` with its figure.
 | slice hold, fast corner, extracted | 0 ns | +0.040 ns | run SO14 on F10 |
 | slice static drop | 2.0 % | 0.078 % (bench activity) | run SO14 on F10 |
 | slice DRC, LVS, antennas | clean | clean | run SO14 on F10 |
-| top setup, slow corner, extracted | 0 ns | +0.086 ns | run ST19 on TF12 |
-| top hold, fast corner, extracted | 0 ns | +0.057 ns | run ST19 on TF12 |
-| top DRC | clean | clean, each slice as a black box after its own pass | run ST19 on TF12 |
-| top LVS, routing, antennas | clean | clean | run ST19 on TF12 |
-| top slew, capacitance and fanout | Liberty limits | met | run ST19 on TF12 |
-| top clock port skew | 0.5 ns | 0.240 ns, lane buffer slots listed as clocked apart | run ST19 on TF12 |
-| top power, `workload` activity | none | 293.1 mW (estimate, of which the slices' views 135.7 mW) | run ST19 on TF12 |
-| top static drop | 1.0 % | 0.511 % (estimate) | run ST19 on TF12 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, open only `size` and `goals` (pending rows) | run ST19 on TF12 |
+| top setup, slow corner, extracted | 0 ns | +0.086 ns | run ST19 on TF12 (RTL 8e4ff09) |
+| top hold, fast corner, extracted | 0 ns | +0.057 ns | run ST19 on TF12 (RTL 8e4ff09) |
+| top DRC | clean | clean, each slice as a black box after its own pass | run ST19 on TF12 (RTL 8e4ff09) |
+| top LVS, routing, antennas | clean | clean | run ST19 on TF12 (RTL 8e4ff09) |
+| top slew, capacitance and fanout | Liberty limits | met | run ST19 on TF12 (RTL 8e4ff09) |
+| top clock port skew | 0.5 ns | 0.240 ns, lane buffer slots listed as clocked apart | run ST19 on TF12 (RTL 8e4ff09) |
+| top power, `workload` activity | none | 293.1 mW (estimate, of which the slices' views 135.7 mW) | run ST19 on TF12 (RTL 8e4ff09) |
+| top static drop | 1.0 % | 0.511 % (estimate) | run ST19 on TF12 (RTL 8e4ff09) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, open only `size` and `goals` (pending rows) | run ST19 on TF12 (RTL 8e4ff09) |
 | flat timing, final layouts | 0 ns | top's own paths -0.042 ns setup (slow) and -0.022 ns hold (fast), and the reset pins of `u_slice1` and `u_slice3` -0.041 and -0.008 ns setup, in the flow's extraction (open); every other slice port and the paths inside the slices met (+0.051 ns setup, +0.065 ns hold inside the slices) | run FL10 on TF12 and F10, commit a7ac838 |
 
-The bench figures come from the top RTL of commit 8e4ff09 and the slice
-RTL of 0605c79 with the benches of this commit. Every run, the earlier
+The bench figures come from the top RTL of commit bc1ac39 and the slice
+RTL of 0605c79 with the benches of this commit. The layout figures of the
+top come from TF12, the layout of the previous top RTL 8e4ff09. Every run, the earlier
 ones included, is recorded in the run records (Runs).
 Later RTL changes need a reason from a report, a review or a failing
 test, and CI judges coverage and mutants.
