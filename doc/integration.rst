@@ -22,9 +22,10 @@ figure of F8 below holds for F10. The top of record is run TF12, the
 final layout of 8e4ff09 on the views of F10 after both ECO rounds,
 signed off in ST19 (SIGNOFF OPEN with only ``size`` and ``goals``
 open), and the views handed off are those of F10 and TF12. The layout
-of bc1ac39 was not finished (run records, TF13 chain). The slice's timing
-views are now written without a port driver (Clocks), so their arcs
-differ from the ones that TF12 was built and signed off on.
+of bc1ac39 is TF13, on the slice's timing views written without a port
+driver (Clocks), whose arcs differ from the ones that TF12 was built and
+signed off on. TF13 keeps eleven short markers on TopMetal1 and was not
+handed off.
 
 Every figure below names the layout or run that it comes from. TF11 and
 TF10 are the final layouts of 6862a53, whose register port differs from
@@ -457,7 +458,7 @@ Liberty   ``make final-views-ccu_slice`` at the slow,       Slice: read by ST7 t
           way on the slice's views.
 netlist   the final stage of each level                     Slice: LVS, equivalence and gate-level runs in
                                                             SO14. Top: the same in ST19 (TF12).
-SPEF      the final stage of each level, from the kit's     Used by the flow and the flat timing (FL10)
+SPEF      the final stage of each level, from the kit's     Used by the flow and the flat timing (FL11)
           nominal rules with every capacitance scaled by    only, since sign-off extracts its own.
           1.12 (slow), 1.0 (typical) and 0.88 (fast)
 SDC       each mode file (``func``, ``shift``) with its     the sign-off's SDC and exception checks on the
@@ -526,17 +527,17 @@ Every miss stands in ``signoff/pending`` with its figure.
   2,000 (run R4).
 * With one slice's bank held, the other slices keep 0 % of their rate
   against 75 % (run R4).
-* Flat timing of TF12 and F10 (FL10) misses on the top's own paths by
-  0.042 ns of setup at the slow corner and 0.022 ns of hold at the fast
-  corner, and on the ``rst_main_n`` pins of ``u_slice1`` and ``u_slice3``
-  by 0.041 and 0.008 ns of setup, in the flow's extraction, where the
-  sign-off reads the same paths as met (ST19).
+* Flat timing of TF13 and F10 (FL11) misses on the top's own paths by
+  0.144 ns of setup at the slow corner (TF13's own worst path); every
+  slice port and hold close flat.
+* TF13 keeps eleven short markers on TopMetal1 between five signal nets
+  and the slices' supply straps (run records, TF13 chain).
 * The directory SRAMs have no test access at the block boundary.
 
 Flat timing and port budgets
 ----------------------------
 
-The budget table after the rebudget is written from FL10, the flat
+The budget table after the rebudget is written from FL11, the flat
 timing of the delivered layouts at the end of this section. FL1 to FL5 read
 earlier layouts: the frozen RTL of commit cd69ccd (FL1 to FL3), the
 amended design (FL4, slice F8 and top TF6) and release 1.0 (FL5, top
@@ -892,3 +893,24 @@ setup: ``rst_main_n`` of ``u_slice1`` (-0.041 ns) and of ``u_slice3``
 slice's own. Every other slice port passes in both directions at both
 corners, and the paths inside each slice read +0.051 ns of setup and
 +0.065 ns of hold. The sign-off reads all of these as met (ST19).
+
+FL11 times the layouts of bc1ac39, F10 with TF13 on the slice views
+without a port driver, on the same constraint set (``make budget-table
+FLAT_RUN=FL11`` on commit 18e84ba, 17 minutes).
+
+=====================  ========  =========  ========  =========
+FL11 session           setup ns  setup TNS  hold ns   hold TNS
+=====================  ========  =========  ========  =========
+flat, slow, func       -0.144    -0.38      0.191     0
+flat, fast, func       1.359     0          0.015     0
+flat, slow, shift      6.383     0          0.191     0
+flat, fast, shift      7.088     0          0.015     0
+slice alone, slow      0.051     0          0.137     0
+slice alone, fast      0.800     0          0.038     0
+=====================  ========  =========  ========  =========
+
+The setup miss is TF13's own worst path, the order queue of slice 0 into
+``core2_req_ready``. Every slice port passes in both directions at both
+corners, the ``rst_main_n`` pins included, the least by +0.144 ns of
+setup (``u_slice3`` inputs) and +0.015 ns of hold, and the paths inside
+each slice read +0.051 ns of setup and +0.064 ns of hold.

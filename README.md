@@ -17,7 +17,7 @@ own Yosys and OpenROAD Tcl, driven by make.
 The picture is the routed slice of the amended RTL (run F8): the four
 SRAMs form a column over the west edge with their two pin channels, and
 every port is on the east edge. `runs/ccu_top_route.png` shows the
-routed top of the RTL 8e4ff09 after both ECO rounds (run TF12), drawn from its merged
+routed top of the RTL bc1ac39 after both ECO rounds (run TF13), drawn from its merged
 GDS with the four slices in place and the 1,950 um spine between them.
 
 ## Status
@@ -27,12 +27,13 @@ The design is **not signed off**. The slice RTL is unchanged since
 rebuilt from the committed files as F10 with the same layout and
 figures. The top RTL is that of commit bc1ac39, whose register file
 keeps a finished read's result through a main reset that reaches its
-flip-flops in any order (run R4). The top layout of record is still
-TF12, the final layout of the previous top RTL 8e4ff09 on the views of
-F10; bc1ac39 changes only the load enable of the register file's read
-data (one flip-flop and its gates). The layout of bc1ac39 on the
-corrected slice views (the TF13 chain) was not finished in this
-checkout, so no layout, sign-off or flat run of bc1ac39 is on record.
+flip-flops in any order (run R4). Its layout is TF13, on F10's views
+written without the port driver that the earlier views carried, after
+both ECO rounds. TF13 keeps eleven short markers on TopMetal1 (five
+nets that leave the channels between the slice rows and cross a slice
+supply strap) and misses setup by 0.144 ns on its worst path. TF12, the
+layout of the previous top RTL 8e4ff09, is the last top layout with a
+sign-off that passed DRC (ST19).
 
 * The benches pass at both levels (runs R4 and SO14), and so do the
   four-state reset checks of the top RTL and of TF12's netlist, the
@@ -47,24 +48,23 @@ checkout, so no layout, sign-off or flat run of bc1ac39 is on record.
   antennas and static drop, and only `size` and `goals` stay open on
   their pending rows (the top's cells against the first estimate, the
   `workload` rate and the other slices' rate with one slice held).
-* Flat timing of F10 and TF12 (FL10) misses by -0.042 ns setup and
-  -0.022 ns hold on the top's own paths and by -0.041 and -0.008 ns on
-  the reset pins of `u_slice1` and `u_slice3`. The slice views that the
-  top was built and signed off on carried the slice SDC's `sg13g2_buf_2`
-  port driver on every pin, the clock included, which read every slice
-  input about 0.33 ns optimistic; the views are now written without it
-  and with a 0.30 ns input slew at the slow corner, and the top's ECO
-  pads the hold paths that the resizer leaves under its margin. Both
-  changes take effect in the next top layout.
-* The TF13 chain (bc1ac39 on the corrected views) reached detailed
-  routing with five shorts on TopMetal1 between nets leaving the
-  channels between the slice rows and the slices' supply straps; its
-  ECO rounds had not finished. The run records give its figures.
+* Flat timing of F10 and TF13 (FL11) closes every slice port in both
+  directions at both corners (least +0.144 ns setup and +0.015 ns hold)
+  and hold on the top's own paths (+0.024 ns); the top's own setup
+  misses by TF13's worst path, -0.144 ns (FL10 on TF12: -0.042 ns and
+  -0.022 ns hold on the top's paths, -0.041 ns on two slice reset pins).
+  The slice views that TF12 was built on carried the slice SDC's
+  `sg13g2_buf_2` port driver on every pin, the clock included, which
+  read every slice input about 0.33 ns optimistic; TF13's views have no
+  driver and take a 0.30 ns input slew at the slow corner, and the
+  top's ECO pads the hold paths that the resizer leaves under its
+  margin.
 * The top's floorplan, clock report, scan shift and gate-level
-  four-state checks pass on TF12.
+  four-state checks pass on TF12; they were not run on TF13.
 * The links' response queues and the response crossbar form the same
   loop across the spine in one cycle that the request lanes formed
-  before R2. They hold TF12's worst setup paths and are the next change
+  before R2, and the order queues feed `req_ready` in the same cycle.
+  They hold TF12's and TF13's worst setup paths and are the next change
   for the RTL. The ECO stage's pin swaps and its Steiner estimate of
   every resized cell's nets still judge some missing paths met (TF11's
   record), and the change that a probe tried is not in the flow.
@@ -97,7 +97,7 @@ Every miss stands in `signoff/pending` with its figure.
 | top power, `workload` activity | none | 293.1 mW (estimate, of which the slices' views 135.7 mW) | run ST19 on TF12 (RTL 8e4ff09) |
 | top static drop | 1.0 % | 0.511 % (estimate) | run ST19 on TF12 (RTL 8e4ff09) |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, open only `size` and `goals` (pending rows) | run ST19 on TF12 (RTL 8e4ff09) |
-| flat timing, final layouts | 0 ns | top's own paths -0.042 ns setup (slow) and -0.022 ns hold (fast), and the reset pins of `u_slice1` and `u_slice3` -0.041 and -0.008 ns setup, in the flow's extraction (open); every other slice port and the paths inside the slices met (+0.051 ns setup, +0.065 ns hold inside the slices) | run FL10 on TF12 and F10, commit a7ac838 |
+| flat timing, final layouts | 0 ns | top's own paths -0.144 ns setup (slow, open) and +0.024 ns hold (fast); every slice port met (least +0.144 ns setup, +0.015 ns hold); inside the slices +0.051 ns setup, +0.064 ns hold | run FL11 on TF13 and F10, commit 18e84ba |
 
 The bench figures come from the top RTL of commit bc1ac39 and the slice
 RTL of 0605c79 with the benches of this commit. The layout figures of the
