@@ -31,19 +31,24 @@ flip-flops in any order (run R4). Its layout is TF13, on F10's views
 written without the port driver that the earlier views carried, after
 both ECO rounds. TF13 keeps eleven short markers on TopMetal1 (five
 nets that leave the channels between the slice rows and cross a slice
-supply strap) and misses setup by 0.144 ns on its worst path. TF12, the
+supply strap) and misses setup by 0.144 ns on its worst path in the
+flow's extraction. TF12, the
 layout of the previous top RTL 8e4ff09, is the last top layout with a
 sign-off that passed DRC (ST19).
 
 * The benches pass at both levels (runs R4 and SO14), and so do the
   four-state reset checks of the top RTL and of TF12's netlist, the
   reset-domain crossing check and the main reset skew bench of the top
-  RTL. The top's mutant check caught 29 of 30 mutants and 15 of 20
-  control mutants against its 70 % limit on 8e4ff09 (ST19); it has not
-  run on bc1ac39.
+  RTL. The top's mutant check passes its 70 % limit on bc1ac39 (ST20).
 * F10 is signed off (SO14, **SIGNOFF PASS**, 29 checks, the figures of
   F9's sign-off SO13).
-* The whole top sign-off of TF12 (ST19) ends **SIGNOFF OPEN**: 28 checks
+* The whole top sign-off of TF13 (ST20) ends **SIGNOFF FAIL**: 26 checks
+  pass, among them slack (+0.025 ns setup, +0.023 ns hold), clocks
+  (port skew 0.308 ns), electrical, DRC with the slices as black boxes,
+  static drop (0.498 %) and mutants; `routing` and `lvs` fail on the five
+  TopMetal1 shorts, and `size` and `goals` stay open on their pending
+  rows. `runs/signoff.csv` holds ST20's top figures.
+* The whole top sign-off of TF12 (ST19) ended **SIGNOFF OPEN**: 28 checks
   pass, among them slack, clocks, electrical, DRC, LVS, routing,
   antennas and static drop, and only `size` and `goals` stay open on
   their pending rows (the top's cells against the first estimate, the
@@ -59,8 +64,9 @@ sign-off that passed DRC (ST19).
   driver and take a 0.30 ns input slew at the slow corner, and the
   top's ECO pads the hold paths that the resizer leaves under its
   margin.
-* The top's floorplan, clock report, scan shift and gate-level
-  four-state checks pass on TF12; they were not run on TF13.
+* The top's floorplan check and clock report pass on TF13; the scan
+  shift and gate-level four-state checks pass on TF12 and were not run
+  on TF13.
 * The links' response queues and the response crossbar form the same
   loop across the spine in one cycle that the request lanes formed
   before R2, and the order queues feed `req_ready` in the same cycle.
@@ -88,20 +94,20 @@ Every miss stands in `signoff/pending` with its figure.
 | slice hold, fast corner, extracted | 0 ns | +0.040 ns | run SO14 on F10 |
 | slice static drop | 2.0 % | 0.078 % (bench activity) | run SO14 on F10 |
 | slice DRC, LVS, antennas | clean | clean | run SO14 on F10 |
-| top setup, slow corner, extracted | 0 ns | +0.086 ns | run ST19 on TF12 (RTL 8e4ff09) |
-| top hold, fast corner, extracted | 0 ns | +0.057 ns | run ST19 on TF12 (RTL 8e4ff09) |
-| top DRC | clean | clean, each slice as a black box after its own pass | run ST19 on TF12 (RTL 8e4ff09) |
-| top LVS, routing, antennas | clean | clean | run ST19 on TF12 (RTL 8e4ff09) |
-| top slew, capacitance and fanout | Liberty limits | met | run ST19 on TF12 (RTL 8e4ff09) |
-| top clock port skew | 0.5 ns | 0.240 ns, lane buffer slots listed as clocked apart | run ST19 on TF12 (RTL 8e4ff09) |
-| top power, `workload` activity | none | 293.1 mW (estimate, of which the slices' views 135.7 mW) | run ST19 on TF12 (RTL 8e4ff09) |
-| top static drop | 1.0 % | 0.511 % (estimate) | run ST19 on TF12 (RTL 8e4ff09) |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, open only `size` and `goals` (pending rows) | run ST19 on TF12 (RTL 8e4ff09) |
+| top setup, slow corner, extracted | 0 ns | +0.025 ns | run ST20 on TF13 |
+| top hold, fast corner, extracted | 0 ns | +0.023 ns | run ST20 on TF13 |
+| top DRC | clean | clean, each slice as a black box after its own pass | run ST20 on TF13 |
+| top LVS, routing, antennas | clean | LVS and routing fail on five TopMetal1 shorts (open); antennas clean | run ST20 on TF13 |
+| top slew, capacitance and fanout | Liberty limits | met | run ST20 on TF13 |
+| top clock port skew | 0.5 ns | 0.308 ns, lane buffer slots listed as clocked apart | run ST20 on TF13 |
+| top power, `workload` activity | none | 294.1 mW (estimate) | run ST20 on TF13 |
+| top static drop | 1.0 % | 0.498 % (estimate) | run ST20 on TF13 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, failed `routing` and `lvs`, open `size` and `goals` (pending rows); ST19 on TF12 (RTL 8e4ff09) was SIGNOFF OPEN with 28 passed | run ST20 on TF13 |
 | flat timing, final layouts | 0 ns | top's own paths -0.144 ns setup (slow, open) and +0.024 ns hold (fast); every slice port met (least +0.144 ns setup, +0.015 ns hold); inside the slices +0.051 ns setup, +0.064 ns hold | run FL11 on TF13 and F10, commit 18e84ba |
 
 The bench figures come from the top RTL of commit bc1ac39 and the slice
 RTL of 0605c79 with the benches of this commit. The layout figures of the
-top come from TF12, the layout of the previous top RTL 8e4ff09. Every run, the earlier
+top come from TF13 and its sign-off ST20. Every run, the earlier
 ones included, is recorded in the run records (Runs).
 Later RTL changes need a reason from a report, a review or a failing
 test, and CI judges coverage and mutants.
