@@ -11,8 +11,8 @@ Poplar-CCU interface.
 
 These notes describe the delivered design. The slice RTL is unchanged
 since 0605c79, and the top RTL is that of commit bc1ac39, which differs
-from 8e4ff09, the RTL of the top layouts below, in the load enable of
-the register file's read data only. The slice of
+from 8e4ff09, the RTL of TF12 and of the earlier top layouts below, in
+the load enable of the register file's read data only. The slice of
 record is run F9, the routed slice F8 with one buffer on a stage-X net
 sized up, rebuilt from the committed files as F10 with the same layout,
 and signed off in SO14 (SIGNOFF PASS, setup +0.186 ns, hold +0.040 ns,
