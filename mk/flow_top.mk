@@ -179,7 +179,7 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/8_route.stamp
 eco-ccu_top: $(TOP_BUILD)/9_eco_2.odb
 
 ECO_DEPS = $(SLICE_FINAL_LEF) $(SLICE_FINAL_SLOW) $(SLICE_FINAL_FAST) $(TOP_SDC_ALL) flow/common.tcl $(TOP_SETTINGS) \
-  flow/ccu_top/corners.tcl flow/ccu_top/eco.tcl
+  flow/ccu_top/corners.tcl flow/ccu_top/eco.tcl flow/ccu_top/wire_over.tcl
 
 $(TOP_BUILD)/9_eco.stamp: $(TOP_BUILD)/8_route.odb $(ECO_DEPS) FORCE
 	$(call top_stamp,,SYNTHESIS CONSTRAINTS PLACEMENT CTS ROUTING GLOBAL FINISH ECO)

@@ -86,12 +86,9 @@ foreach net [$block getNets] {
 }
 
 # NETS IN VIOLATIONS
-# TD11 ended with five shorts on TopMetal1 that fifty further iterations kept. Each net came out of the channel
-# between two slices, ran up TopMetal1 over the slice's edge strip and turned east to the spine across one of the
-# slice's supply straps, since the slice's obstruction holds Metal1 to Metal5 up to its edge. Every signal net named
-# in the previous router's DRC report is routed again from its global route. Limiting a round to Metal2 to Metal5
-# instead stopped OpenROAD in the setup repair that follows the start of the incremental global route (an assertion
-# in std::vector::operator[], run TE15).
+# Every signal net named in the previous router's DRC report loses its wires and gets a new global route in the
+# incremental session. Limiting a round to Metal2 to Metal5 instead stopped OpenROAD in the setup repair that follows
+# the start of the incremental global route (an assertion in std::vector::operator[], run TE15).
 set drc_nets [dict create]
 set drc_report $stage_dir/${eco_in}_drc.rpt
 if {![file exists $drc_report]} {
@@ -112,6 +109,31 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 puts "ECO nets in violations of $eco_in: [dict size $drc_nets], [lrange [dict keys $drc_nets] 0 9]"
+
+# TOPMETAL1 OVER THE SLICES
+# TD11 ended with five shorts on TopMetal1 that fifty further iterations kept, and two ECO rounds that routed the
+# nets again brought the same shorts back (TE16, TE17). Each net came out of the channel between two slices, ran up
+# TopMetal1 over the slice and crossed one of the slice's supply straps, since the slice's obstruction holds only
+# Metal1 to Metal5 and its TopMetal1 is open between the straps. While a round routes, each slice is therefore
+# covered by an obstruction on TopMetal1, and every net with a TopMetal1 wire over a slice is routed again with the
+# nets in violations. The obstructions serve the router only and are taken out before the database is written.
+source $flow_dir/ccu_top/wire_over.tcl
+set keepout_layer [[ord::get_db_tech] findLayer TopMetal1]
+set keepout_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend keepout_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set keepout_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [wire_over $net TopMetal1 $keepout_boxes]} {
+    dict set drc_nets [$net getName] 1
+    lappend keepout_nets [$net getName]
+  }
+}
+set keepouts [lmap box $keepout_boxes { odb::dbObstruction_create $block $keepout_layer {*}$box }]
+puts "ECO nets on TopMetal1 over a slice, routed again: [llength $keepout_nets], $keepout_nets"
 set_routing_layers -signal Metal2-$max_routing_layer -clock Metal2-$max_routing_layer
 dict for {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -217,6 +239,71 @@ dict for {name driver} $drivers {
   lappend drive_buffers [$buffer getName]
 }
 puts "ECO driver buffers: [llength $drive_buffers] on the paths under $eco_setup_margin ns"
+estimate_changed_nets
+report_worst_slack -max
+
+# CLOCK PADS
+# Sizing and driver buffers cannot give back clock skew. TF13 ended at -0.144 ns into core2_req_ready, which the
+# order queue of slice 0 reaches from a register clocked 0.64 ns later (3.972 against 3.331 ns at the slow corner),
+# while the paths that start at core2_req_ready had 2.35 ns to spare and its inputs 0.355 ns of hold. A register
+# whose data input still misses setup here, and whose own output paths keep eco_clock_pad_setup, therefore takes its
+# clock later through a cell in front of its clock pin (useful skew): the first of eco_clock_pads whose hold need
+# the least hold slack of the register's inputs covers. The hold repair below then judges the new skew, in shift
+# mode too. A register on a port path moves against the mean of the port registers, which sign-off's port skew
+# check bounds.
+set clock_pads {}
+set clock_pad_index 0
+# The end pins are all read from the paths' last points first: a slack query below updates the timing and leaves
+# the remaining path ends dangling, and get_property on them then stops OpenROAD (sta::PathExpanded::expand).
+set clock_pad_ends {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_drive_paths -endpoint_path_count 1 \
+    -slack_max 0.0] {
+  lappend clock_pad_ends [get_full_name [get_property [lindex [get_property $path_end points] end] pin]]
+}
+foreach name $clock_pad_ends {
+  if {![string match */D $name]} continue
+  set endpoint [get_pins [string map {[ \\[ ] \\]} $name]]
+  set cell [get_cells -of_objects $endpoint]
+  if {![regexp {^sg13g2_s?df} [get_property $cell ref_name]]} continue
+  set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+  set output_slack 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set output_slack [expr {min($output_slack, [get_property $pin slack_max])}]
+  }
+  set hold_slack 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_full_name $pin] eq [get_full_name $clock_pin]} continue
+    set hold_slack [expr {min($hold_slack, [get_property $pin slack_min])}]
+  }
+  set pad_cell ""
+  foreach {candidate need} $eco_clock_pads {
+    if {$hold_slack >= $need} {
+      set pad_cell $candidate
+      break
+    }
+  }
+  puts [format "ECO clock pad candidate %s: setup %.3f ns, output paths %.3f ns, input hold %.3f ns, pad %s" \
+    [get_full_name $cell] [get_property $endpoint slack_max] $output_slack $hold_slack \
+    [expr {$pad_cell eq "" || $output_slack < $eco_clock_pad_setup ? "none" : $pad_cell}]]
+  if {$pad_cell eq "" || $output_slack < $eco_clock_pad_setup} continue
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set net [$iterm getNet]
+  while {[$block findInst eco_clock_$clock_pad_index] ne "NULL" || [$block findNet eco_clock_net_$clock_pad_index] ne "NULL"} {
+    incr clock_pad_index
+  }
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] eco_clock_$clock_pad_index]
+  set pad_net [odb::dbNet_create $block eco_clock_net_$clock_pad_index]
+  $pad_net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $pad_net
+  [$pad findITerm A] connect $net
+  [$pad findITerm X] connect $pad_net
+  set box [$iterm getBBox]
+  $pad setLocation [$box xCenter] [$box yCenter]
+  $pad setPlacementStatus PLACED
+  lappend clock_pads [$pad getName]
+}
+puts "ECO clock pads: [llength $clock_pads] on registers that miss setup"
 estimate_changed_nets
 report_worst_slack -max
 
@@ -354,7 +441,7 @@ set locked [lock_unchanged]
 # freed, and their nets are routed again too. Should that fail as well, the electrical sizing is taken back.
 if {[catch {detailed_placement} message]} {
   set reach [expr {$eco_unlock_reach * $dbu}]
-  set centres [lmap name [concat [dict keys $electrical_sized] $drive_buffers $hold_pads] { [$block findInst $name] getLocation }]
+  set centres [lmap name [concat [dict keys $electrical_sized] $drive_buffers $clock_pads $hold_pads] { [$block findInst $name] getLocation }]
   set freed 0
   foreach inst $locked {
     lassign [$inst getLocation] x y
@@ -568,6 +655,10 @@ puts "ECO nets over the antenna ratio after $eco_antenna_rounds rounds: $left"
 
 dict for {name rule} $lifted {
   [$block findNet $name] setNonDefaultRule $rule
+}
+
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
 }
 
 # CHECKS

@@ -80,4 +80,7 @@ set eco_drive_delay 0.35            ;# ns of stage delay from which a logic gate
 set eco_drive_span 100.0            ;# um of half-perimeter of its net, from which it does
 set eco_hold_pads {sg13g2_dlygate4sd1_1 0.70 sg13g2_buf_1 0.30} ;# hold pad cells with the setup slack (ns) each needs
 set eco_hold_pad_paths 400          ;# hold endpoints under the margin that the pads look at
+set eco_clock_pads {sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_2 0.15} ;# clock pad cells with the input hold slack (ns) each needs:
+                                    ;# its fast-corner delay on one clock pin (0.12, 0.07 ns) and the hold margin
+set eco_clock_pad_setup 0.80        ;# ns of setup that the paths from a padded register keep
 set eco_drive_paths 200             ;# worst paths searched, one for each endpoint
