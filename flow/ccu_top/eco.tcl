@@ -646,8 +646,10 @@ set_thread_count 12
 set route_options [list -output_drc $stage_dir/${eco_out}_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 puts "ECO nets over the antenna ratio: [check_antennas]"
+# The diodes' incremental global route runs with congestion allowed, as the round's own did: on a layout whose global
+# route kept overflows (TG17) it otherwise marks the guides congested, and the router refuses them (DRT-0352, TE20).
 for {set round 1} {$round <= $eco_antenna_rounds && [check_antennas]} {incr round} {
-  repair_antennas $antenna_diode -ratio_margin 10
+  repair_antennas $antenna_diode -ratio_margin 10 -allow_congestion
   detailed_route {*}$route_options
 }
 set left [check_antennas -report_file $stage_dir/${eco_out}_antennas.rpt]

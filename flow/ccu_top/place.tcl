@@ -112,6 +112,24 @@ if {[llength $lane_control]} {
 }
 puts "PLACE $anchored lane control flops held at the north centre"
 
+# CHANNELS
+# The placer filled the channels between the slice rows with about 1,000 cells (800 in the west channel beside the
+# register port's pins, 200 in the east one), whose nets all leave through the channel mouths, and global routing
+# overflowed 445 times in the 250 um round each mouth (run TG16). The router then sent nets out of the channels up
+# TopMetal1 over the slices, where five crossed a slice supply strap (TD11). A soft blockage over each channel keeps
+# global placement out of it; the port buffers, repair and legalization may still put cells there.
+source $flow_dir/ccu_top/spine.tcl
+set core [$block getCoreArea]
+set channels 0
+set channel_blockages {}
+foreach {x_low x_high} [list [$core xMin] [expr {int($spine_west * $dbu)}] [expr {int($spine_east * $dbu)}] [$core xMax]] {
+  set blockage [odb::dbBlockage_create $block $x_low [expr {int($channel_low * $dbu)}] $x_high [expr {int($channel_high * $dbu)}]]
+  $blockage setSoft
+  lappend channel_blockages $blockage
+  incr channels
+}
+puts [format "PLACE soft blockages over %d channels, y %.2f to %.2f um" $channels $channel_low $channel_high]
+
 # GLOBAL PLACEMENT
 # A first pass without the pins gives the cells positions, the pins are then assigned against them within
 # their edge sections, and the second pass places with the pins in their final slots.
@@ -120,6 +138,10 @@ source $flow_dir/ccu_top/pins.tcl
 # Timing-driven mode is left out, because its buffering pass stops on this die with RSZ-2008 (wire step
 # options empty) on a fanout buffer that it has just inserted. Repair follows once the chains are stitched.
 global_placement -routability_driven -density $place_density -pad_left 1 -pad_right 1
+# The blockages serve global placement only, and no later stage or view carries them.
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
