@@ -18,20 +18,19 @@ sized up, rebuilt from the committed files as F10 with the same layout,
 and signed off in SO14 (SIGNOFF PASS, setup +0.186 ns, hold +0.040 ns,
 the figures of SO13 on F9). Its abstract and pins are F8's, and its
 timing views differ from F8's by at most 0.3 ps in any arc, so every pin
-figure of F8 below holds for F10. The top of record is run TF12, the
-final layout of 8e4ff09 on the views of F10 after both ECO rounds,
-signed off in ST19 (SIGNOFF OPEN with only ``size`` and ``goals``
-open), and the views handed off are those of F10 and TF12. The layout
-of bc1ac39 is TF13, on the slice's timing views written without a port
-driver (Clocks), whose arcs differ from the ones that TF12 was built and
-signed off on. TF13 keeps eleven short markers on TopMetal1 and was not
-handed off.
+figure of F8 below holds for F10. The top of record is run TF15, the
+final layout of bc1ac39 on the slice's timing views written without a port driver (Clocks), after both
+ECO rounds, with the flow of commit b013bfd. It routes with no
+violation, and the views handed off are those of F10 and TF15. TF12, the
+final layout of 8e4ff09 on the views of F10 that carried the driver,
+was signed off in ST19 (SIGNOFF OPEN with only ``size`` and ``goals``
+open).
 
 Every figure below names the layout or run that it comes from. TF11 and
 TF10 are the final layouts of 6862a53, whose register port differs from
-8e4ff09's inside only. Where a section gives a figure of TF11 or of an
-earlier top layout, TF6 (commit 0605c79) or TF7 (commit 32f5fae), that
-figure has not been taken again on TF12. The ports, pin rules, resets
+8e4ff09's inside only. Where a section gives a figure of TF12, TF11 or
+an earlier top layout, TF6 (commit 0605c79) or TF7 (commit 32f5fae),
+that figure has not been taken again on TF15. The ports, pin rules, resets
 and scan rules are the same on all of these layouts.
 
 Slice
@@ -71,13 +70,13 @@ instance       position    orientation
 ``u_slice3``   south-east  MY
 =============  ==========  ===========
 
-The die is 3,662.88 x 2,596.86 um (runs T20 to TF12). The spine between
+The die is 3,662.88 x 2,596.86 um (runs T20 to TF15). The spine between
 the slice columns is 1,950.24 um wide and 53.0 % full after placement
 (T24). The channel between the slice rows is 49.14 um, and the edge
 strips are 10.08 um at the sides and 11.34 um at the top and bottom.
 
 The top has 1,936 signal pins (synthesis of 0605c79 and of 32f5fae). The flow places
-them by group as below, and their positions in TF12 are those of
+them by group as below, and their positions in TF15 are those of
 ``build/ccu_top/6_final.def`` and the top's abstract.
 
 =====================================  =====  =====================================  ======================
@@ -110,8 +109,8 @@ level          share  measured from                                result
 =============  =====  ===========================================  =====================================
 ``ccu_slice``  2.0 %  its TopMetal1 supply pins to its cells and   0.078 % with bench activity (SO9)
                       SRAMs
-``ccu_top``    1.0 %  the feed points on the east and west die     0.511 % with ``workload`` activity,
-                      edges to the top cells and the slice pins    293.1 mW, both estimates (ST19)
+``ccu_top``    1.0 %  the feed points on the east and west die     0.507 % with ``workload`` activity,
+                      edges to the top cells and the slice pins    292.7 mW, both estimates (ST22)
 =============  =====  ===========================================  =====================================
 
 The slice brings ``VDD`` out on 17 and ``VSS`` on 18 vertical TopMetal1
@@ -140,10 +139,10 @@ SDRAM clock with aligned edges, because L2 refills cross into the CCU
 without a synchronizer. The cores and the L2 controllers must be clocked
 from the same tree as ``clk_main`` and balanced against the insertion
 delay in the top's Liberty view (``make views-ccu_top``). Inside the
-top, the clock report of TF12 with its extracted parasitics gives 26,345
-``clk_main`` registers at a depth of 24 to 28, a mean arrival of 3.656 ns
-at the slow corner (spread 0.799 ns) and 1.595 ns at the fast corner
-(spread 0.334 ns), and real-path skew of -0.644 to +0.621 ns (slow).
+top, the clock report of TF15 with its extracted parasitics gives 26,346
+``clk_main`` registers at a depth of 22 to 26, a mean arrival of 3.365 ns
+at the slow corner (spread 0.818 ns) and 1.471 ns at the fast corner
+(spread 0.315 ns), and real-path skew of -0.614 to +0.675 ns (slow).
 
 Inside the top, the root buffer at the ``clk_main`` pin drives three
 branch buffers, one for the slice arms, one for the taps of the clock
@@ -154,7 +153,12 @@ cell drives more than the kit's fanout limit of 8. Each slice's
 top's registers that drive slice pins (the send registers, 716 in all)
 capture late data from the lane arbiters across the spine, so the 24
 clock gates and registers that clock them get two coarse delay cells
-ahead of their clock pins, about 0.4 ns at the slow corner. The top balances its own
+ahead of their clock pins, about 0.4 ns at the slow corner. The top's
+ECO may also put one delay cell, a clock pad, in front of the clock pin
+of a register whose input still misses setup in a round while its output
+paths and its input hold have room; TF15 has three, on
+``l2b1_rsp_ready``, ``u_bank_port1.u_response_queue.tail[1]`` and
+``core0_req_ready`` (run records). The top balances its own
 register branches against the arrival at the slice registers, which is
 the pin arrival plus the slice's insertion delay below. The slice's
 views give that delay as the clock tree path of ``clk_main`` (rising
@@ -424,6 +428,14 @@ Keep-outs and blockages
 * The top cuts its rows 4 um around each slice and keeps an edge strip of
   10.08 um at the sides and 11.34 um at the north and south between the
   slices and the die edge, where the pins and the strap ends sit.
+* The top's global placement keeps out of the two channels between the
+  slice rows through soft blockages, which are removed after it; port
+  buffers, repair and legalization may still use the channels.
+* The top's global route obstructs TopMetal1 over each slice, and the
+  obstruction stays while the detailed router runs, so no top wire
+  crosses a slice's supply straps. Detailed route removes it before it
+  writes its database; each ECO round sets its own and removes it in the
+  same way, so the final layout carries none.
 * The top routes signals up to TopMetal1 and covers the whole die with
   its TopMetal2 straps, so chip wiring must route around the block.
 
@@ -445,24 +457,24 @@ copy and requires the check to fail on exactly those four.
 view      made by                                           checked with
 ========  ================================================  ==============================================
 GDS       ``make gds-ccu_slice``, a KLayout merge of the    Slice: DRC and LVS clean in SO14. Top: DRC
-          final DEF with the kit's cells and SRAMs. ``make  and LVS clean in ST19 (TF12).
+          final DEF with the kit's cells and SRAMs. ``make  and LVS clean in ST22 (TF15).
           gds-ccu_top`` puts the slice's GDS in place of
           each slice abstract.
-LEF       ``make final-views-ccu_slice`` in the slow        Slice: read by the top's flow T20 to TF12,
+LEF       ``make final-views-ccu_slice`` in the slow        Slice: read by the top's flow T20 to TF15,
           corner's session, with the ports renamed to bus   never compared with its GDS. Top: not read
           bits. ``make views-ccu_top`` for the top.         back by any tool.
-Liberty   ``make final-views-ccu_slice`` at the slow,       Slice: read by ST7 to ST19, not compared with a
+Liberty   ``make final-views-ccu_slice`` at the slow,       Slice: read by ST7 to ST22, not compared with a
           typical and fast corners, one session per corner  flat timing of F10. Top: not compared with
           with the final database, that corner's SPEF and   flat timing.
           the built tree. ``make views-ccu_top`` the same
           way on the slice's views.
 netlist   the final stage of each level                     Slice: LVS, equivalence and gate-level runs in
-                                                            SO14. Top: the same in ST19 (TF12).
-SPEF      the final stage of each level, from the kit's     Used by the flow and the flat timing (FL11)
+                                                            SO14. Top: the same in ST22 (TF15).
+SPEF      the final stage of each level, from the kit's     Used by the flow and the flat timing (FL13)
           nominal rules with every capacitance scaled by    only, since sign-off extracts its own.
           1.12 (slow), 1.0 (typical) and 0.88 (fast)
 SDC       each mode file (``func``, ``shift``) with its     the sign-off's SDC and exception checks on the
-          common file written in place                      source files (SO14, ST19)
+          common file written in place                      source files (SO14, ST22)
 ========  ================================================  ==============================================
 
 The top is placed, clocked and routed on the views of the slice's
@@ -480,21 +492,21 @@ slice's SPEF is read once for each instance. The views that
 ``make views-ccu_slice`` writes keep the netlist's scalar port names,
 which the top cannot bind, so they are not handed over.
 
-``make handoff`` (commit b63cbae) wrote the views below from F10 and
-TF12, and the check passed for both levels.
+``make handoff`` (commit b013bfd) wrote the views below from F10 and
+TF15, and the check passed for both levels.
 
 ===================================  ===========
 file                                 bytes
 ===================================  ===========
-``ccu_top.gds``                      202,960,754
-``ccu_top.lef``                          349,306
-``ccu_top.v``                         23,060,506
-``ccu_top_slow_1p08V_125C.lib``        1,534,240
-``ccu_top_typ_1p20V_25C.lib``          1,534,252
-``ccu_top_fast_1p32V_m40C.lib``        1,534,254
-``ccu_top_slow.spef``                163,802,447
-``ccu_top_typ.spef``                 163,802,446
-``ccu_top_fast.spef``                163,802,447
+``ccu_top.gds``                      206,700,198
+``ccu_top.lef``                          349,298
+``ccu_top.v``                         23,034,670
+``ccu_top_slow_1p08V_125C.lib``        1,534,222
+``ccu_top_typ_1p20V_25C.lib``          1,534,245
+``ccu_top_fast_1p32V_m40C.lib``        1,534,260
+``ccu_top_slow.spef``                164,473,907
+``ccu_top_typ.spef``                 164,473,906
+``ccu_top_fast.spef``                164,473,907
 ``ccu_top_func.sdc``                       4,252
 ``ccu_top_shift.sdc``                      3,401
 ===================================  ===========
@@ -505,9 +517,9 @@ file                                 bytes
 ``ccu_slice.gds``                    31,994,472
 ``ccu_slice.lef``                        90,509
 ``ccu_slice.v``                       3,113,825
-``ccu_slice_slow_1p08V_125C.lib``       431,847
-``ccu_slice_typ_1p20V_25C.lib``         431,845
-``ccu_slice_fast_1p32V_m40C.lib``       431,849
+``ccu_slice_slow_1p08V_125C.lib``       440,603
+``ccu_slice_typ_1p20V_25C.lib``         431,842
+``ccu_slice_fast_1p32V_m40C.lib``       431,847
 ``ccu_slice_slow.spef``              28,550,597
 ``ccu_slice_typ.spef``               28,550,596
 ``ccu_slice_fast.spef``              28,550,597
@@ -527,17 +539,15 @@ Every miss stands in ``signoff/pending`` with its figure.
   2,000 (run R4).
 * With one slice's bank held, the other slices keep 0 % of their rate
   against 75 % (run R4).
-* Flat timing of TF13 and F10 (FL11) misses on the top's own paths by
-  0.144 ns of setup at the slow corner (TF13's own worst path); every
+* Flat timing of TF15 and F10 (FL13) misses on the top's own paths by
+  0.105 ns of setup at the slow corner (TF15's own worst path); every
   slice port and hold close flat.
-* TF13 keeps eleven short markers on TopMetal1 between five signal nets
-  and the slices' supply straps (run records, TF13 chain).
 * The directory SRAMs have no test access at the block boundary.
 
 Flat timing and port budgets
 ----------------------------
 
-The budget table after the rebudget is written from FL11, the flat
+The budget table after the rebudget is written from FL13, the flat
 timing of the delivered layouts at the end of this section. FL1 to FL5 read
 earlier layouts: the frozen RTL of commit cd69ccd (FL1 to FL3), the
 amended design (FL4, slice F8 and top TF6) and release 1.0 (FL5, top
@@ -914,3 +924,31 @@ The setup miss is TF13's own worst path, the order queue of slice 0 into
 corners, the ``rst_main_n`` pins included, the least by +0.144 ns of
 setup (``u_slice3`` inputs) and +0.015 ns of hold, and the paths inside
 each slice read +0.051 ns of setup and +0.064 ns of hold.
+
+FL12 and FL13 time the two later layouts of bc1ac39 with F10 on the
+same constraint set: TF14, TF13's routed layout taken through the ECO
+again with TopMetal1 kept free over the slices and with clock pads
+(``make budget-table FLAT_RUN=FL12`` on commit 716186e), and TF15, the
+layout of record, placed and routed again with the channels between the
+slice rows kept free at global placement (``FLAT_RUN=FL13`` on commit
+b013bfd), 17 minutes each.
+
+=====================  ========  =========  ========  =========
+FL13 session           setup ns  setup TNS  hold ns   hold TNS
+=====================  ========  =========  ========  =========
+flat, slow, func       -0.105    -0.85      0.199     0
+flat, fast, func       1.404     0          0.025     0
+flat, slow, shift      6.158     0          0.199     0
+flat, fast, shift      7.019     0          0.025     0
+slice alone, slow      0.051     0          0.137     0
+slice alone, fast      0.800     0          0.038     0
+=====================  ========  =========  ========  =========
+
+The setup miss is TF15's own worst path, a core port's header queue for
+slice 2 into the credit registers of that lane, clocked 0.60 ns earlier.
+Every slice port passes in both directions at both corners, the least
+by +0.137 ns of setup (``u_slice1`` outputs) and +0.025 ns of hold
+(``u_slice3`` inputs), and the top's own paths by +0.050 ns of hold.
+FL12 read -0.086 ns of setup on the top's own paths, +0.023 ns of hold
+and every slice port met; TF14 was not taken as the layout of record,
+since two of its nets cross a slice's corner (run records).

@@ -17,8 +17,9 @@ own Yosys and OpenROAD Tcl, driven by make.
 The picture is the routed slice of the amended RTL (run F8): the four
 SRAMs form a column over the west edge with their two pin channels, and
 every port is on the east edge. `runs/ccu_top_route.png` shows the
-routed top of the RTL bc1ac39 after both ECO rounds (run TF13), drawn from its merged
-GDS with the four slices in place and the 1,950 um spine between them.
+routed top of the RTL bc1ac39 after both ECO rounds (run TF15), drawn
+from its merged GDS with the four slices in place and the 1,950 um spine
+between them; `runs/ccu_top_place.png` shows its placement (run T28).
 
 ## Status
 
@@ -27,53 +28,48 @@ The design is **not signed off**. The slice RTL is unchanged since
 rebuilt from the committed files as F10 with the same layout and
 figures. The top RTL is that of commit bc1ac39, whose register file
 keeps a finished read's result through a main reset that reaches its
-flip-flops in any order (run R4). Its layout is TF13, on F10's views
-written without the port driver that the earlier views carried, after
-both ECO rounds. TF13 keeps eleven short markers on TopMetal1 (five
-nets that leave the channels between the slice rows and cross a slice
-supply strap) and misses setup by 0.144 ns on its worst path in the
-flow's extraction. TF12, the
-layout of the previous top RTL 8e4ff09, is the last top layout with a
-sign-off that passed DRC (ST19).
+flip-flops in any order (run R4). Its layout of record is TF15 (flow of
+commit b013bfd), on F10's views written without a port driver, after
+both ECO rounds. Global placement keeps out of the channels between the
+slice rows, and the routers keep TopMetal1 free over the slices, so
+TF15 routes with no violation. It misses setup by 0.105 ns on its worst
+path in the flow's extraction and in flat timing.
 
 * The benches pass at both levels (runs R4 and SO14), and so do the
-  four-state reset checks of the top RTL and of TF12's netlist, the
+  four-state reset checks of the top RTL and of TF15's netlist, the
   reset-domain crossing check and the main reset skew bench of the top
-  RTL. The top's mutant check passes its 70 % limit on bc1ac39 (ST20).
+  RTL. The top's mutant check passes its 70 % limit on bc1ac39 (ST22).
 * F10 is signed off (SO14, **SIGNOFF PASS**, 29 checks, the figures of
   F9's sign-off SO13).
-* The whole top sign-off of TF13 (ST20) ends **SIGNOFF FAIL**: 26 checks
-  pass, among them slack (+0.025 ns setup, +0.023 ns hold), clocks
-  (port skew 0.308 ns), electrical, DRC with the slices as black boxes,
-  static drop (0.498 %) and mutants; `routing` and `lvs` fail on the five
-  TopMetal1 shorts, and `size` and `goals` stay open on their pending
-  rows. `runs/signoff.csv` holds ST20's top figures.
-* The whole top sign-off of TF12 (ST19) ended **SIGNOFF OPEN**: 28 checks
-  pass, among them slack, clocks, electrical, DRC, LVS, routing,
-  antennas and static drop, and only `size` and `goals` stay open on
-  their pending rows (the top's cells against the first estimate, the
-  `workload` rate and the other slices' rate with one slice held).
-* Flat timing of F10 and TF13 (FL11) closes every slice port in both
-  directions at both corners (least +0.144 ns setup and +0.015 ns hold)
-  and hold on the top's own paths (+0.024 ns); the top's own setup
-  misses by TF13's worst path, -0.144 ns (FL10 on TF12: -0.042 ns and
-  -0.022 ns hold on the top's paths, -0.041 ns on two slice reset pins).
-  The slice views that TF12 was built on carried the slice SDC's
-  `sg13g2_buf_2` port driver on every pin, the clock included, which
-  read every slice input about 0.33 ns optimistic; TF13's views have no
-  driver and take a 0.30 ns input slew at the slow corner, and the
-  top's ECO pads the hold paths that the resizer leaves under its
-  margin.
-* The top's floorplan check and clock report pass on TF13; the scan
-  shift and gate-level four-state checks pass on TF12 and were not run
-  on TF13.
+* The whole top sign-off of TF15 (ST22) ends **SIGNOFF FAIL** with 26
+  checks passed, among them slack (+0.064 ns setup, +0.056 ns hold),
+  clocks (port skew 0.247 ns), electrical, DRC with the slices as black
+  boxes, antennas, static drop (0.507 %) and mutants. `routing` and
+  `lvs` find no short, open or rule violation, and fail only because
+  their pending rows from TF13 were still listed; the rows are removed,
+  and ST23 ran those two checks again (ST23_RESULT). `size` and `goals`
+  stay open on their pending rows. `runs/signoff.csv` holds ST22's top
+  figures.
+* Flat timing of F10 and TF15 (FL13) closes every slice port in both
+  directions at both corners (least +0.137 ns setup and +0.025 ns hold)
+  and hold on the top's own paths (+0.050 ns). The top's own setup
+  misses by TF15's worst path, -0.105 ns, 0.014 ns more than FL9's
+  -0.091 ns: ten credit registers of slice 2's request lane clocked
+  0.60 ns before the header queue that feeds them.
+* TF14, the ECO of TF13's routed layout with TopMetal1 kept free over
+  the slices and clock pads, stayed within FL9's flat setup (-0.086 ns
+  in FL12)
+  but kept two nets through a slice's corner on Metal4 and Metal5, which
+  the router's check of its sign-off (ST21) reads against the slice's
+  abstract; its LVS was clean.
+* The top's floorplan check, clock report and scan shift pass on TF15.
 * The links' response queues and the response crossbar form the same
   loop across the spine in one cycle that the request lanes formed
-  before R2, and the order queues feed `req_ready` in the same cycle.
-  They hold TF12's and TF13's worst setup paths and are the next change
-  for the RTL. The ECO stage's pin swaps and its Steiner estimate of
-  every resized cell's nets still judge some missing paths met (TF11's
-  record), and the change that a probe tried is not in the flow.
+  before R2, and the core ports' queue heads reach the crossbar's order
+  queues, credit counts and `req_ready` in the same cycle. They hold the
+  top layouts' worst setup paths and are the next change for the RTL. The
+  ECO's clock pads judge a register on the round's estimates, which had
+  TF15's worst paths met.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -86,7 +82,7 @@ Every miss stands in `signoff/pending` with its figure.
 | other slices' rate with one slice held | 75 % | 0 % (open) | top bench `+test=stalls`, RTL bc1ac39 (R4) |
 | other cores' rate with one core's grants held | 80 % | 103.2 % | top bench `+test=stalls`, RTL bc1ac39 (R4) |
 | slice cells, estimate | 16,000 | 17,547 without buffers and ties, 3,257 flip-flops | synthesis of 0605c79 (F7) |
-| top cells, estimate | 12,000 | 68,012 without buffers and ties, 26,439 flip-flops (open) | synthesis of bc1ac39 (TF13 chain) |
+| top cells, estimate | 12,000 | 68,012 without buffers and ties, 26,439 flip-flops (open) | synthesis of bc1ac39 (TF13 to TF15 chains) |
 | slice start utilization | 54 % | 53.9 % at the floorplan, 64 % routed | runs F7 and F9 |
 | slice outline | 1,068,400 um2 | 1,068,395 um2 | run SO14 on F10 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run SO14 on F10 (SO13 on F9 gave the same figures) |
@@ -94,20 +90,20 @@ Every miss stands in `signoff/pending` with its figure.
 | slice hold, fast corner, extracted | 0 ns | +0.040 ns | run SO14 on F10 |
 | slice static drop | 2.0 % | 0.078 % (bench activity) | run SO14 on F10 |
 | slice DRC, LVS, antennas | clean | clean | run SO14 on F10 |
-| top setup, slow corner, extracted | 0 ns | +0.025 ns | run ST20 on TF13 |
-| top hold, fast corner, extracted | 0 ns | +0.023 ns | run ST20 on TF13 |
-| top DRC | clean | clean, each slice as a black box after its own pass | run ST20 on TF13 |
-| top LVS, routing, antennas | clean | LVS and routing fail on five TopMetal1 shorts (open); antennas clean | run ST20 on TF13 |
-| top slew, capacitance and fanout | Liberty limits | met | run ST20 on TF13 |
-| top clock port skew | 0.5 ns | 0.308 ns, lane buffer slots listed as clocked apart | run ST20 on TF13 |
-| top power, `workload` activity | none | 294.1 mW (estimate) | run ST20 on TF13 |
-| top static drop | 1.0 % | 0.498 % (estimate) | run ST20 on TF13 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, failed `routing` and `lvs`, open `size` and `goals` (pending rows); ST19 on TF12 (RTL 8e4ff09) was SIGNOFF OPEN with 28 passed | run ST20 on TF13 |
-| flat timing, final layouts | 0 ns | top's own paths -0.144 ns setup (slow, open) and +0.024 ns hold (fast); every slice port met (least +0.144 ns setup, +0.015 ns hold); inside the slices +0.051 ns setup, +0.064 ns hold | run FL11 on TF13 and F10, commit 18e84ba |
+| top setup, slow corner, extracted | 0 ns | +0.064 ns | run ST22 on TF15 |
+| top hold, fast corner, extracted | 0 ns | +0.065 ns (fast), +0.056 ns (typical, the least) | run ST22 on TF15 |
+| top DRC | clean | clean, each slice as a black box after its own pass | run ST22 on TF15 |
+| top LVS, routing, antennas | clean | clean (LVS compared 343,707 instances) | runs ST22 and ST23 on TF15 |
+| top slew, capacitance and fanout | Liberty limits | met | run ST22 on TF15 |
+| top clock port skew | 0.5 ns | 0.247 ns, lane buffer slots listed as clocked apart | run ST22 on TF15 |
+| top power, `workload` activity | none | 292.7 mW (estimate) | run ST22 on TF15 |
+| top static drop | 1.0 % | 0.507 % (estimate) | run ST22 on TF15 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, failed `routing` and `lvs` on their stale pending rows alone, open `size` and `goals` (pending rows) | run ST22 on TF15 |
+| flat timing, final layouts | 0 ns | top's own paths -0.105 ns setup (slow, open) and +0.050 ns hold (fast); every slice port met (least +0.137 ns setup, +0.025 ns hold); inside the slices +0.051 ns setup, +0.063 ns hold | run FL13 on TF15 and F10, commit b013bfd |
 
 The bench figures come from the top RTL of commit bc1ac39 and the slice
 RTL of 0605c79 with the benches of this commit. The layout figures of the
-top come from TF13 and its sign-off ST20. Every run, the earlier
+top come from TF15 and its sign-off ST22. Every run, the earlier
 ones included, is recorded in the run records (Runs).
 Later RTL changes need a reason from a report, a review or a failing
 test, and CI judges coverage and mutants.
