@@ -47,14 +47,15 @@ path in the flow's extraction and in flat timing.
   boxes, antennas, static drop (0.507 %) and mutants. `routing` and
   `lvs` find no short, open or rule violation, and fail only because
   their pending rows from TF13 were still listed; the rows are removed,
-  and ST23 ran those two checks again (ST23_RESULT). `size` and `goals`
-  stay open on their pending rows. `runs/signoff.csv` holds ST22's top
-  figures.
+  and ST23 ran those two checks again, both passing (routing 6 of 6,
+  LVS 10 of 10 items); a whole sign-off without the rows was not run.
+  `size` and `goals` stay open on their pending rows. `runs/signoff.csv`
+  holds ST22's top figures.
 * Flat timing of F10 and TF15 (FL13) closes every slice port in both
   directions at both corners (least +0.137 ns setup and +0.025 ns hold)
   and hold on the top's own paths (+0.050 ns). The top's own setup
   misses by TF15's worst path, -0.105 ns, 0.014 ns more than FL9's
-  -0.091 ns: ten credit registers of slice 2's request lane clocked
+  -0.091 ns: credit registers of slice 2's request lane clocked
   0.60 ns before the header queue that feeds them.
 * TF14, the ECO of TF13's routed layout with TopMetal1 kept free over
   the slices and clock pads, stayed within FL9's flat setup (-0.086 ns
@@ -98,7 +99,7 @@ Every miss stands in `signoff/pending` with its figure.
 | top clock port skew | 0.5 ns | 0.247 ns, lane buffer slots listed as clocked apart | run ST22 on TF15 |
 | top power, `workload` activity | none | 292.7 mW (estimate) | run ST22 on TF15 |
 | top static drop | 1.0 % | 0.507 % (estimate) | run ST22 on TF15 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, failed `routing` and `lvs` on their stale pending rows alone, open `size` and `goals` (pending rows) | run ST22 on TF15 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, failed `routing` and `lvs` on their stale pending rows alone (both pass in ST23 with the rows removed), open `size` and `goals` (pending rows) | runs ST22 and ST23 on TF15 |
 | flat timing, final layouts | 0 ns | top's own paths -0.105 ns setup (slow, open) and +0.050 ns hold (fast); every slice port met (least +0.137 ns setup, +0.025 ns hold); inside the slices +0.051 ns setup, +0.063 ns hold | run FL13 on TF15 and F10, commit b013bfd |
 
 The bench figures come from the top RTL of commit bc1ac39 and the slice
