@@ -19,9 +19,10 @@ and signed off in SO14 (SIGNOFF PASS, setup +0.186 ns, hold +0.040 ns,
 the figures of SO13 on F9). Its abstract and pins are F8's, and its
 timing views differ from F8's by at most 0.3 ps in any arc, so every pin
 figure of F8 below holds for F10. The top of record is run TF15, the
-final layout of bc1ac39 on the slice's timing views written without a port driver (Clocks), after both
-ECO rounds, with the flow of commit b013bfd. It routes with no
-violation, and the views handed off are those of F10 and TF15. TF12, the
+final layout of bc1ac39 on the slice's timing views written without a
+port driver (Clocks), after both ECO rounds, with the flow of commit
+b013bfd. It routes with no violation, and the views handed off are
+those of F10 and TF15. TF12, the
 final layout of 8e4ff09 on the views of F10 that carried the driver,
 was signed off in ST19 (SIGNOFF OPEN with only ``size`` and ``goals``
 open).

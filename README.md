@@ -59,11 +59,11 @@ path in the flow's extraction and in flat timing.
   0.60 ns before the header queue that feeds them.
 * TF14, the ECO of TF13's routed layout with TopMetal1 kept free over
   the slices and clock pads, stayed within FL9's flat setup (-0.086 ns
-  in FL12)
-  but kept two nets through a slice's corner on Metal4 and Metal5, which
-  the router's check of its sign-off (ST21) reads against the slice's
-  abstract; its LVS was clean.
-* The top's floorplan check, clock report and scan shift pass on TF15.
+  in FL12) but kept two nets through a slice's corner on Metal4 and
+  Metal5, which the router's check of its sign-off (ST21) reads against
+  the slice's abstract; its LVS was clean.
+* The top's floorplan check, clock report, scan shift and `make handoff`
+  pass on TF15.
 * The links' response queues and the response crossbar form the same
   loop across the spine in one cycle that the request lanes formed
   before R2, and the core ports' queue heads reach the crossbar's order
