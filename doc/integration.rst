@@ -22,10 +22,8 @@ figure of F8 below holds for F10. The top of record is run TF15, the
 final layout of bc1ac39 on the slice's timing views written without a
 port driver (Clocks), after both ECO rounds, with the flow of commit
 b013bfd. It routes with no violation, and the views handed off are
-those of F10 and TF15. TF12, the
-final layout of 8e4ff09 on the views of F10 that carried the driver,
-was signed off in ST19 (SIGNOFF OPEN with only ``size`` and ``goals``
-open).
+those of F10 and TF15. Its sign-off result is given in the README's
+Status.
 
 Every figure below names the layout or run that it comes from. TF11 and
 TF10 are the final layouts of 6862a53, whose register port differs from

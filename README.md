@@ -57,11 +57,6 @@ path in the flow's extraction and in flat timing.
   misses by TF15's worst path, -0.105 ns, 0.014 ns more than FL9's
   -0.091 ns: credit registers of slice 2's request lane clocked
   0.60 ns before the header queue that feeds them.
-* TF14, the ECO of TF13's routed layout with TopMetal1 kept free over
-  the slices and clock pads, stayed within FL9's flat setup (-0.086 ns
-  in FL12) but kept two nets through a slice's corner on Metal4 and
-  Metal5, which the router's check of its sign-off (ST21) reads against
-  the slice's abstract; its LVS was clean.
 * The top's floorplan check, clock report, scan shift and `make handoff`
   pass on TF15.
 * The links' response queues and the response crossbar form the same
