@@ -175,8 +175,8 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/8_route.stamp
 # slice's views. Only the nets that a round touches are routed again, and each round first extracts the database it
 # reads in a session of its own. The second round starts from the first one's routed wires, so it sees the
 # detours that the first one's Steiner estimates missed (TE8 ended at +0.10 ns on its estimates and TF10 read
-# -0.103 ns).
-eco-ccu_top: $(TOP_BUILD)/9_eco_2.odb
+# -0.103 ns). A third round only pads the clocks of registers that still miss on the second round's routed wires.
+eco-ccu_top: $(TOP_BUILD)/9_eco_3.odb
 
 ECO_DEPS = $(SLICE_FINAL_LEF) $(SLICE_FINAL_SLOW) $(SLICE_FINAL_FAST) $(TOP_SDC_ALL) flow/common.tcl $(TOP_SETTINGS) \
   flow/ccu_top/corners.tcl flow/ccu_top/eco.tcl flow/ccu_top/wire_over.tcl
@@ -187,11 +187,14 @@ $(TOP_BUILD)/9_eco.stamp: $(TOP_BUILD)/8_route.odb $(ECO_DEPS) FORCE
 $(TOP_BUILD)/9_eco_2.stamp: $(TOP_BUILD)/9_eco.odb $(ECO_DEPS) FORCE
 	$(call top_stamp,,SYNTHESIS CONSTRAINTS PLACEMENT CTS ROUTING GLOBAL FINISH ECO)
 
+$(TOP_BUILD)/9_eco_3.stamp: $(TOP_BUILD)/9_eco_2.odb $(ECO_DEPS) FORCE
+	$(call top_stamp,ECO_MODE=clock,SYNTHESIS CONSTRAINTS PLACEMENT CTS ROUTING GLOBAL FINISH ECO CLOCK)
+
 define eco_round
 	@mkdir -p $(TOP_BUILD)
 	$(TOP_FINAL_ENV) ECO_IN=$(1) ECO_OUT=$(2) ECO_STEP=extract $(OPENROAD) -no_init -exit flow/ccu_top/eco.tcl \
 	  > $(TOP_BUILD)/$(2)_extract.log 2>&1 || { tail -n 30 $(TOP_BUILD)/$(2)_extract.log; exit 1; }
-	$(call run_top_stage,flow/ccu_top/eco.tcl,$(2),$(TOP_FINAL_ENV) ECO_IN=$(1) ECO_OUT=$(2))
+	$(call run_top_stage,flow/ccu_top/eco.tcl,$(2),$(TOP_FINAL_ENV) ECO_IN=$(1) ECO_OUT=$(2) $(3))
 endef
 
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco.stamp
@@ -200,10 +203,13 @@ $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco.stamp
 $(TOP_BUILD)/9_eco_2.odb: $(TOP_BUILD)/9_eco_2.stamp
 	$(call eco_round,9_eco,9_eco_2)
 
+$(TOP_BUILD)/9_eco_3.odb: $(TOP_BUILD)/9_eco_3.stamp
+	$(call eco_round,9_eco_2,9_eco_3,ECO_MODE=clock)
+
 # FILL, EXTRACTION AND FINAL TIMING
 final-ccu_top: $(TOP_BUILD)/6_final.odb
 
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/9_eco_2.odb $(SLICE_FINAL_LEF) $(SLICE_FINAL_SLOW) $(SLICE_FINAL_FAST) \
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/9_eco_3.odb $(SLICE_FINAL_LEF) $(SLICE_FINAL_SLOW) $(SLICE_FINAL_FAST) \
     $(TOP_SDC_ALL) flow/common.tcl $(TOP_SETTINGS) flow/ccu_top/corners.tcl flow/ccu_top/finish.tcl FORCE
 	$(call top_stamp,,SYNTHESIS CONSTRAINTS CTS FINISH)
 

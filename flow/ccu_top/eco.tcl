@@ -4,6 +4,8 @@ source [file dirname [file dirname [file normalize [info script]]]]/common.tcl
 # Each round reads the routed result of the one before it (ECO_IN) and writes its own (ECO_OUT).
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "8_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "9_eco"}]
+# The last round (ECO_MODE=clock) adds clock pads and hold repair only, see CLOCK PADS.
+set clock_round [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "clock"}]
 read_db $stage_dir/$eco_in.odb
 
 # PARASITICS
@@ -171,7 +173,9 @@ proc estimate_changed_nets {} {
 # Gates are sized and pins swapped, and hold buffers and the driver buffers below are the only new cells. Buffer
 # removal and cloning are left out, since they change nets that the repair cannot judge before they are routed.
 # repair_design is not run, as in the slice's ECO, where it stopped building a tree from the stored guides (RSZ-0074).
-repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+if {!$clock_round} {
+  repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+}
 
 # DRIVER BUFFERS
 # Sizing alone left TE5 at -0.29 ns on its estimates (-0.30 ns in sign-off's ST9), where logic gates at their
@@ -195,8 +199,12 @@ proc net_span {net} {
   return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $::dbu}]
 }
 set drivers [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_drive_paths -endpoint_path_count 1 \
-    -slack_max $eco_setup_margin] {
+set drive_ends {}
+if {!$clock_round} {
+  set drive_ends [find_timing_paths -path_delay max -group_path_count $eco_drive_paths -endpoint_path_count 1 \
+    -slack_max $eco_setup_margin]
+}
+foreach path_end $drive_ends {
   set previous ""
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
@@ -251,13 +259,18 @@ report_worst_slack -max
 # the least hold slack of the register's inputs covers. The hold repair below then judges the new skew, in shift
 # mode too. A register on a port path moves against the mean of the port registers, which sign-off's port skew
 # check bounds.
+# The sizing rounds judge these registers on their estimates, which read TF15's worst paths as met: the repair had
+# sized cells beside them and estimated their nets on Steiner trees, and the routed nets came out up to 0.1 ns
+# slower. The clock round therefore sizes nothing and pads every register under eco_clock_round_slack on the
+# routed reading. It judges hold at the data and reset inputs only, since the scan input has several ns of setup
+# in shift mode and the hold repair below pads it where it needs to.
 set clock_pads {}
 set clock_pad_index 0
 # The end pins are all read from the paths' last points first: a slack query below updates the timing and leaves
 # the remaining path ends dangling, and get_property on them then stops OpenROAD (sta::PathExpanded::expand).
 set clock_pad_ends {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_drive_paths -endpoint_path_count 1 \
-    -slack_max 0.0] {
+    -slack_max [expr {$clock_round ? $eco_clock_round_slack : 0.0}]] {
   lappend clock_pad_ends [get_full_name [get_property [lindex [get_property $path_end points] end] pin]]
 }
 foreach name $clock_pad_ends {
@@ -273,6 +286,7 @@ foreach name $clock_pad_ends {
   set hold_slack 1e30
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     if {[get_full_name $pin] eq [get_full_name $clock_pin]} continue
+    if {$clock_round && [get_property $pin name] in {SCD SCE}} continue
     set hold_slack [expr {min($hold_slack, [get_property $pin slack_min])}]
   }
   set pad_cell ""
@@ -304,8 +318,13 @@ foreach name $clock_pad_ends {
   lappend clock_pads [$pad getName]
 }
 puts "ECO clock pads: [llength $clock_pads] on registers that miss setup"
-estimate_changed_nets
-report_worst_slack -max
+# The estimator is set up by the session's first repair that changes something, and estimating a net before that
+# stops OpenROAD (a segmentation fault in est::EstimateParasitics::computeAverageCutResistance). In the clock round
+# the pads' nets, a few um long, are therefore first estimated after the hold repair.
+if {!$clock_round} {
+  estimate_changed_nets
+  report_worst_slack -max
+}
 
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
@@ -372,8 +391,10 @@ estimate_changed_nets
 puts "after the repair, new wires estimated"
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
-  -skip_gate_cloning
+if {!$clock_round} {
+  repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning
+}
 
 # ELECTRICAL
 # Without repair_design, a driver that the routed wires put over its capacitance or slew limit would stay there
@@ -480,8 +501,10 @@ foreach inst $locked {
 # margin covers.
 puts "ECO nets estimated after legalization: [estimate_changed_nets]"
 report_worst_slack -max
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
-  -skip_gate_cloning
+if {!$clock_round} {
+  repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning
+}
 repair_electrical
 set locked [lock_unchanged]
 if {[catch {detailed_placement} message]} {

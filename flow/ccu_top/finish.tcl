@@ -1,6 +1,6 @@
 source [file dirname [file dirname [file normalize [info script]]]]/common.tcl
 
-read_db $stage_dir/9_eco_2.odb
+read_db $stage_dir/9_eco_3.odb
 source $flow_dir/ccu_top/corners.tcl
 set ::clock_tree_built 1
 read_constraints

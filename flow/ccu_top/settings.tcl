@@ -84,3 +84,6 @@ set eco_clock_pads {sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_2 0.15} ;# clock pad ce
                                     ;# its fast-corner delay on one clock pin (0.12, 0.07 ns) and the hold margin
 set eco_clock_pad_setup 0.80        ;# ns of setup that the paths from a padded register keep
 set eco_drive_paths 200             ;# worst paths searched, one for each endpoint
+
+# CLOCK ROUND
+set eco_clock_round_slack 0.03      ;# ns of routed setup slack under which the clock round pads a register
