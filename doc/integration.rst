@@ -18,18 +18,18 @@ sized up, rebuilt from the committed files as F10 with the same layout,
 and signed off in SO14 (SIGNOFF PASS, setup +0.186 ns, hold +0.040 ns,
 the figures of SO13 on F9). Its abstract and pins are F8's, and its
 timing views differ from F8's by at most 0.3 ps in any arc, so every pin
-figure of F8 below holds for F10. The top of record is run TF15, the
+figure of F8 below holds for F10. The top of record is run TF16, the
 final layout of bc1ac39 on the slice's timing views written without a
-port driver (Clocks), after both ECO rounds, with the flow of commit
-b013bfd. It routes with no violation, and the views handed off are
-those of F10 and TF15. Its sign-off result is given in the README's
+port driver (Clocks), after three ECO rounds, with the flow of commit
+ec999fe. It routes with no violation, and the views handed off are
+those of F10 and TF16. Its sign-off result is given in the README's
 Status.
 
 Every figure below names the layout or run that it comes from. TF11 and
 TF10 are the final layouts of 6862a53, whose register port differs from
 8e4ff09's inside only. Where a section gives a figure of TF12, TF11 or
 an earlier top layout, TF6 (commit 0605c79) or TF7 (commit 32f5fae),
-that figure has not been taken again on TF15. The ports, pin rules, resets
+that figure has not been taken again on TF16. The ports, pin rules, resets
 and scan rules are the same on all of these layouts.
 
 Slice
@@ -69,13 +69,13 @@ instance       position    orientation
 ``u_slice3``   south-east  MY
 =============  ==========  ===========
 
-The die is 3,662.88 x 2,596.86 um (runs T20 to TF15). The spine between
+The die is 3,662.88 x 2,596.86 um (runs T20 to TF16). The spine between
 the slice columns is 1,950.24 um wide and 53.0 % full after placement
 (T24). The channel between the slice rows is 49.14 um, and the edge
 strips are 10.08 um at the sides and 11.34 um at the top and bottom.
 
 The top has 1,936 signal pins (synthesis of 0605c79 and of 32f5fae). The flow places
-them by group as below, and their positions in TF15 are those of
+them by group as below, and their positions in TF16 are those of
 ``build/ccu_top/6_final.def`` and the top's abstract.
 
 =====================================  =====  =====================================  ======================
@@ -109,7 +109,7 @@ level          share  measured from                                result
 ``ccu_slice``  2.0 %  its TopMetal1 supply pins to its cells and   0.078 % with bench activity (SO9)
                       SRAMs
 ``ccu_top``    1.0 %  the feed points on the east and west die     0.507 % with ``workload`` activity,
-                      edges to the top cells and the slice pins    292.7 mW, both estimates (ST22)
+                      edges to the top cells and the slice pins    292.8 mW, both estimates (ST24)
 =============  =====  ===========================================  =====================================
 
 The slice brings ``VDD`` out on 17 and ``VSS`` on 18 vertical TopMetal1
@@ -138,7 +138,7 @@ SDRAM clock with aligned edges, because L2 refills cross into the CCU
 without a synchronizer. The cores and the L2 controllers must be clocked
 from the same tree as ``clk_main`` and balanced against the insertion
 delay in the top's Liberty view (``make views-ccu_top``). Inside the
-top, the clock report of TF15 with its extracted parasitics gives 26,346
+top, the clock report of TF16 with its extracted parasitics gives 26,346
 ``clk_main`` registers at a depth of 22 to 26, a mean arrival of 3.365 ns
 at the slow corner (spread 0.818 ns) and 1.471 ns at the fast corner
 (spread 0.315 ns), and real-path skew of -0.614 to +0.675 ns (slow).
@@ -153,11 +153,16 @@ top's registers that drive slice pins (the send registers, 716 in all)
 capture late data from the lane arbiters across the spine, so the 24
 clock gates and registers that clock them get two coarse delay cells
 ahead of their clock pins, about 0.4 ns at the slow corner. The top's
-ECO may also put one delay cell, a clock pad, in front of the clock pin
-of a register whose input still misses setup in a round while its output
-paths and its input hold have room; TF15 has three, on
-``l2b1_rsp_ready``, ``u_bank_port1.u_response_queue.tail[1]`` and
-``core0_req_ready`` (run records). The top balances its own
+ECO also puts one delay cell, a clock pad, in front of the clock pin of
+a register whose input misses setup while its output paths keep 0.80 ns
+and its inputs have the pad's hold need. The two sizing rounds pad a
+register that misses on their estimates after sizing, and the last
+round, which sizes nothing, one under 0.03 ns of routed setup slack.
+TF16 has 29:
+``l2b1_rsp_ready``, ``u_bank_port1.u_response_queue.tail[1]``,
+``core0_req_ready``, ``core1_req_ready``,
+``u_request_xbar.g_slice[3].g_credit[3].open_count[1]`` and 24 credit
+registers of slice 2's request lane (run records). The top balances its own
 register branches against the arrival at the slice registers, which is
 the pin arrival plus the slice's insertion delay below. The slice's
 views give that delay as the clock tree path of ``clk_main`` (rising
@@ -456,24 +461,24 @@ copy and requires the check to fail on exactly those four.
 view      made by                                           checked with
 ========  ================================================  ==============================================
 GDS       ``make gds-ccu_slice``, a KLayout merge of the    Slice: DRC and LVS clean in SO14. Top: DRC
-          final DEF with the kit's cells and SRAMs. ``make  and LVS clean in ST22 (TF15).
+          final DEF with the kit's cells and SRAMs. ``make  and LVS clean in ST24 (TF16).
           gds-ccu_top`` puts the slice's GDS in place of
           each slice abstract.
-LEF       ``make final-views-ccu_slice`` in the slow        Slice: read by the top's flow T20 to TF15,
+LEF       ``make final-views-ccu_slice`` in the slow        Slice: read by the top's flow T20 to TF16,
           corner's session, with the ports renamed to bus   never compared with its GDS. Top: not read
           bits. ``make views-ccu_top`` for the top.         back by any tool.
-Liberty   ``make final-views-ccu_slice`` at the slow,       Slice: read by ST7 to ST22, not compared with a
+Liberty   ``make final-views-ccu_slice`` at the slow,       Slice: read by ST7 to ST24, not compared with a
           typical and fast corners, one session per corner  flat timing of F10. Top: not compared with
           with the final database, that corner's SPEF and   flat timing.
           the built tree. ``make views-ccu_top`` the same
           way on the slice's views.
 netlist   the final stage of each level                     Slice: LVS, equivalence and gate-level runs in
-                                                            SO14. Top: the same in ST22 (TF15).
-SPEF      the final stage of each level, from the kit's     Used by the flow and the flat timing (FL13)
+                                                            SO14. Top: the same in ST24 (TF16).
+SPEF      the final stage of each level, from the kit's     Used by the flow and the flat timing (FL14)
           nominal rules with every capacitance scaled by    only, since sign-off extracts its own.
           1.12 (slow), 1.0 (typical) and 0.88 (fast)
 SDC       each mode file (``func``, ``shift``) with its     the sign-off's SDC and exception checks on the
-          common file written in place                      source files (SO14, ST22)
+          common file written in place                      source files (SO14, ST24)
 ========  ================================================  ==============================================
 
 The top is placed, clocked and routed on the views of the slice's
@@ -491,21 +496,21 @@ slice's SPEF is read once for each instance. The views that
 ``make views-ccu_slice`` writes keep the netlist's scalar port names,
 which the top cannot bind, so they are not handed over.
 
-``make handoff`` (commit b013bfd) wrote the views below from F10 and
-TF15, and the check passed for both levels.
+``make handoff`` (commit ec999fe) wrote the views below from F10 and
+TF16, and the check passed for both levels.
 
 ===================================  ===========
 file                                 bytes
 ===================================  ===========
-``ccu_top.gds``                      206,700,198
+``ccu_top.gds``                      206,715,564
 ``ccu_top.lef``                          349,298
-``ccu_top.v``                         23,034,670
+``ccu_top.v``                         23,037,741
 ``ccu_top_slow_1p08V_125C.lib``        1,534,222
 ``ccu_top_typ_1p20V_25C.lib``          1,534,245
 ``ccu_top_fast_1p32V_m40C.lib``        1,534,260
-``ccu_top_slow.spef``                164,473,907
-``ccu_top_typ.spef``                 164,473,906
-``ccu_top_fast.spef``                164,473,907
+``ccu_top_slow.spef``                164,490,851
+``ccu_top_typ.spef``                 164,490,850
+``ccu_top_fast.spef``                164,490,851
 ``ccu_top_func.sdc``                       4,252
 ``ccu_top_shift.sdc``                      3,401
 ===================================  ===========
@@ -538,19 +543,15 @@ Every miss stands in ``signoff/pending`` with its figure.
   2,000 (run R4).
 * With one slice's bank held, the other slices keep 0 % of their rate
   against 75 % (run R4).
-* Flat timing of TF15 and F10 (FL13) misses on the top's own paths by
-  0.105 ns of setup at the slow corner (TF15's own worst path); every
-  slice port and hold close flat.
 * The directory SRAMs have no test access at the block boundary.
 
 Flat timing and port budgets
 ----------------------------
 
-The budget table after the rebudget is written from FL13, the flat
-timing of the delivered layouts at the end of this section. FL1 to FL5 read
-earlier layouts: the frozen RTL of commit cd69ccd (FL1 to FL3), the
-amended design (FL4, slice F8 and top TF6) and release 1.0 (FL5, top
-TF7, RTL 32f5fae).
+The budget table after the rebudget is written from FL14, the flat
+timing of the delivered layouts at the end of this section. FL1 to FL3
+read earlier layouts of the frozen RTL of commit cd69ccd, and the flat
+runs of the layouts in between are in the run records.
 
 We time the assembled block flat in OpenSTA with
 ``scripts/flat_timing.tcl``. A session reads the top's netlist, in which
@@ -687,8 +688,8 @@ slice). Both levels then close again on the new set, and the table is
 written once more to ``runs/budget_table_after.rst``. Its proposed
 column is not applied again.
 
-Runs so far
-~~~~~~~~~~~
+First flat runs and the rebudget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first flat run with extracted parasitics at both levels (FL1) read
 the routed top of run TF3 with the routed slice F1 whose views it was
@@ -794,160 +795,38 @@ top       -0.651                             -0.168
 
 Neither level closed flat on the new set in FL3.
 
-FL4 times the amended design's final layouts, slice F8 with the top of
-TF6, on the same constraint set (``make budget-table``).
+Delivered layouts
+~~~~~~~~~~~~~~~~~
+
+FL14 times the delivered layouts, F10 with TF16, on the same constraint
+set (``make budget-table FLAT_RUN=FL14`` on commit ec999fe, 11 minutes).
 
 =====================  ========  =========  ========  =========
-FL4 session            setup ns  setup TNS  hold ns   hold TNS
+FL14 session           setup ns  setup TNS  hold ns   hold TNS
 =====================  ========  =========  ========  =========
-flat, slow, func       -1.215    -208.9     -0.038    -0.06
-flat, fast, func       1.441     0          -0.011    -0.03
-flat, slow, shift      6.021     0          -0.038    -0.06
-flat, fast, shift      6.974     0          -0.011    -0.03
-slice alone, slow      -0.158    -0.5       0.136     0
-slice alone, fast      0.800     0          0.038     0
-=====================  ========  =========  ========  =========
-
-========  ============  ========  =========  ===========  =======  ========
-instance  setup inside  setup in  setup out  hold inside  hold in  hold out
-========  ============  ========  =========  ===========  =======  ========
-u_slice0  -0.158        1.119     1.258      0.065        0.137    0.127
-u_slice1  -0.158        0.015     0.374      0.065        0.219    0.024
-u_slice2  -0.158        0.739     1.413      0.065        0.140    0.111
-u_slice3  -0.158        0.024     0.550      0.065        0.133    0.103
-top       -1.215                             -0.011
-========  ============  ========  =========  ===========  =======  ========
-
-Setup is taken at the slow corner and hold at the fast corner. Every
-slice port has positive flat slack in all four instances, the least
-being the scan inputs of the east slices. The inside of each slice reads
--0.158 ns with the flow's extraction of F8, against +0.0001 ns in
-sign-off (SO9). The top's own paths miss by -1.215 ns, ST7's worst path.
-The design does not close flat, and the figures stand in
-``signoff/pending`` (``flat_timing``).
-
-FL5 times the final layouts of release 1.0, the slice of SO10 with the
-top of TF7, on the same constraint set (``make budget-table`` in the
-clean-checkout ``make signoff`` of commit e96c386).
-
-=====================  ========  =========  ========  =========
-FL5 session            setup ns  setup TNS  hold ns   hold TNS
-=====================  ========  =========  ========  =========
-flat, slow, func       -1.291    -118.4     0.031     0
-flat, fast, func       1.391     0          -0.033    -0.24
-flat, slow, shift      6.327     0          0.031     0
-flat, fast, shift      7.081     0          -0.033    -0.24
-slice alone, slow      -0.158    -0.5       0.136     0
-slice alone, fast      0.800     0          0.038     0
-=====================  ========  =========  ========  =========
-
-========  ============  ========  =========  ===========  =======  ========
-instance  setup inside  setup in  setup out  hold inside  hold in  hold out
-========  ============  ========  =========  ===========  =======  ========
-u_slice0  -0.158        1.209     0.898      0.065        0.252    0.195
-u_slice1  -0.158        0.214     0.321      0.065        0.249    0.246
-u_slice2  -0.158        -0.136    0.542      0.065        0.147    0.058
-u_slice3  -0.158        0.081     0.199      0.065        0.157    0.019
-top       -1.291                             -0.033
-========  ============  ========  =========  ===========  =======  ========
-
-Every slice port but one has positive flat slack in all four instances.
-The scan inputs of ``u_slice2`` miss by 0.136 ns in ``func``; their
-ports are on the west edge, and the path was not read further. The top's own paths miss by 1.291 ns
-in the flow's extraction, the lane class of ST8 (-1.112 ns in
-sign-off's), and by 0.033 ns of hold at the fast corner. The design
-does not close flat on the final layouts of release 1.0.
-
-FL9 timed the layouts of 6862a53, F9 with TF11, on the same constraint
-set (``make budget-table`` on commit db01e85, 25 minutes).
-
-=====================  ========  =========  ========  =========
-FL9 session            setup ns  setup TNS  hold ns   hold TNS
-=====================  ========  =========  ========  =========
-flat, slow, func       -0.091    -0.27      0.163     0
-flat, fast, func       1.435     0          -0.009    -0.01
-flat, slow, shift      5.945     0          0.163     0
-flat, fast, shift      6.939     0          -0.009    -0.01
-slice alone, slow      0.051     0          0.137     0
-slice alone, fast      0.800     0          0.038     0
-=====================  ========  =========  ========  =========
-
-Every slice port passes in both directions at both corners, the least
-by +0.109 ns of setup, and the paths inside
-each slice read +0.051 ns of setup and +0.063 ns of hold. The setup
-miss is TF11's own worst path, and the hold miss is
-``l2b1_rsp_data[29]`` into ``u_bank_port1.u_response_queue.entry[30]``.
-The sign-off reads both as met (ST17).
-
-FL10 times the layouts of 8e4ff09, F10 with TF12, on the same
-constraint set (``make budget-table FLAT_RUN=FL10`` on commit a7ac838,
-20 minutes).
-
-=====================  ========  =========  ========  =========
-FL10 session           setup ns  setup TNS  hold ns   hold TNS
-=====================  ========  =========  ========  =========
-flat, slow, func       -0.042    -0.28      0.133     0
-flat, fast, func       1.417     0          -0.022    -0.04
-flat, slow, shift      6.188     0          0.133     0
-flat, fast, shift      7.032     0          -0.022    -0.04
-slice alone, slow      0.051     0          0.137     0
-slice alone, fast      0.800     0          0.038     0
-=====================  ========  =========  ========  =========
-
-The setup miss is TF12's own worst path, the links' response valid into
-a core port's response register. The hold miss is ``l2b0_rsp_data[48]``
-into ``u_bank_port0.u_response_queue.entry[49]``. Two slice ports miss
-setup: ``rst_main_n`` of ``u_slice1`` (-0.041 ns) and of ``u_slice3``
-(-0.008 ns), the release of the top's reset synchronizer into each
-slice's own. Every other slice port passes in both directions at both
-corners, and the paths inside each slice read +0.051 ns of setup and
-+0.065 ns of hold. The sign-off reads all of these as met (ST19).
-
-FL11 times the layouts of bc1ac39, F10 with TF13 on the slice views
-without a port driver, on the same constraint set (``make budget-table
-FLAT_RUN=FL11`` on commit 18e84ba, 17 minutes).
-
-=====================  ========  =========  ========  =========
-FL11 session           setup ns  setup TNS  hold ns   hold TNS
-=====================  ========  =========  ========  =========
-flat, slow, func       -0.144    -0.38      0.191     0
-flat, fast, func       1.359     0          0.015     0
-flat, slow, shift      6.383     0          0.191     0
-flat, fast, shift      7.088     0          0.015     0
-slice alone, slow      0.051     0          0.137     0
-slice alone, fast      0.800     0          0.038     0
-=====================  ========  =========  ========  =========
-
-The setup miss is TF13's own worst path, the order queue of slice 0 into
-``core2_req_ready``. Every slice port passes in both directions at both
-corners, the ``rst_main_n`` pins included, the least by +0.144 ns of
-setup (``u_slice3`` inputs) and +0.015 ns of hold, and the paths inside
-each slice read +0.051 ns of setup and +0.064 ns of hold.
-
-FL12 and FL13 time the two later layouts of bc1ac39 with F10 on the
-same constraint set: TF14, TF13's routed layout taken through the ECO
-again with TopMetal1 kept free over the slices and with clock pads
-(``make budget-table FLAT_RUN=FL12`` on commit 716186e), and TF15, the
-layout of record, placed and routed again with the channels between the
-slice rows kept free at global placement (``FLAT_RUN=FL13`` on commit
-b013bfd), 17 minutes each.
-
-=====================  ========  =========  ========  =========
-FL13 session           setup ns  setup TNS  hold ns   hold TNS
-=====================  ========  =========  ========  =========
-flat, slow, func       -0.105    -0.85      0.199     0
-flat, fast, func       1.404     0          0.025     0
+flat, slow, func       0.031     0          0.199     0
+flat, fast, func       1.401     0          0.025     0
 flat, slow, shift      6.158     0          0.199     0
 flat, fast, shift      7.019     0          0.025     0
 slice alone, slow      0.051     0          0.137     0
 slice alone, fast      0.800     0          0.038     0
 =====================  ========  =========  ========  =========
 
-The setup miss is TF15's own worst path, a core port's header queue for
-slice 2 into the credit registers of that lane, clocked 0.60 ns earlier.
-Every slice port passes in both directions at both corners, the least
-by +0.137 ns of setup (``u_slice1`` outputs) and +0.025 ns of hold
-(``u_slice3`` inputs), and the top's own paths by +0.050 ns of hold.
-FL12 read -0.086 ns of setup on the top's own paths, +0.023 ns of hold
-and every slice port met; TF14 was not taken as the layout of record,
-since two of its nets cross a slice's corner (run records).
+Worst slack per group in ``func``, setup at the slow corner and hold at
+the fast corner:
+
+========  ============  ========  =========  ===========  =======  ========
+instance  setup inside  setup in  setup out  hold inside  hold in  hold out
+========  ============  ========  =========  ===========  =======  ========
+u_slice0  0.051         0.982     0.195      0.063        0.062    0.317
+u_slice1  0.051         0.359     0.137      0.065        0.051    0.398
+u_slice2  0.051         0.717     0.197      0.065        0.105    0.382
+u_slice3  0.051         0.179     0.214      0.065        0.025    0.279
+top       0.031                              0.050
+========  ============  ========  =========  ===========  =======  ========
+
+All four instances and the top close flat at both corners in both
+modes on the one constraint set. The top's own worst setup path is
+``slice2_wdat_data[50]`` (+0.031 ns), and the least slice port margins
+are the outputs of ``u_slice1`` (+0.137 ns setup) and the inputs of
+``u_slice3`` (+0.025 ns hold).

@@ -171,9 +171,9 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/8_route.stamp
 	$(call run_top_stage,flow/ccu_top/drt.tcl,8_route)
 
 # ECO
-# Sizing, hold buffers, driver buffers and further diode rounds on the routed database, in two rounds on the finished
-# slice's views. Only the nets that a round touches are routed again, and each round first extracts the database it
-# reads in a session of its own. The second round starts from the first one's routed wires, so it sees the
+# Sizing, hold buffers, driver buffers and further diode rounds on the routed database, in two sizing rounds on the
+# finished slice's views. Only the nets that a round touches are routed again, and each round first extracts the
+# database it reads in a session of its own. The second round starts from the first one's routed wires, so it sees the
 # detours that the first one's Steiner estimates missed (TE8 ended at +0.10 ns on its estimates and TF10 read
 # -0.103 ns). A third round only pads the clocks of registers that still miss on the second round's routed wires.
 eco-ccu_top: $(TOP_BUILD)/9_eco_3.odb

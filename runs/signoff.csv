@@ -32,16 +32,16 @@ ccu_top,bench_mean_open_cycles,31.3
 ccu_top,bench_open_requests_per_core,14.64
 ccu_top,bench_rsp_hold_kept_rate_pct,103.2
 ccu_top,bench_table_full_kept_rate_pct,0
-ccu_top,cell_area_um2,3.17642e+06
+ccu_top,cell_area_um2,3.17685e+06
 ccu_top,core_area_um2,9.37702e+06
 ccu_top,die_area_um2,9.51199e+06
 ccu_top,excepted_endpoints,4248
 ccu_top,exceptions,12
-ccu_top,hold_slack_ns,0.055959
+ccu_top,hold_slack_ns,0.064634
 ccu_top,max_delays_ns,27.5
 ccu_top,period_ns,7.5
-ccu_top,power_mw,292.74
-ccu_top,setup_slack_ns,0.063696
+ccu_top,power_mw,292.841
+ccu_top,setup_slack_ns,0.167057
 ccu_top,synth_cells,92546
 ccu_top,timed_endpoints,115306
-ccu_top,wire_length_um,1.28936e+07
+ccu_top,wire_length_um,1.28938e+07

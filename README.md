@@ -17,7 +17,7 @@ own Yosys and OpenROAD Tcl, driven by make.
 The picture is the routed slice of the amended RTL (run F8): the four
 SRAMs form a column over the west edge with their two pin channels, and
 every port is on the east edge. `runs/ccu_top_route.png` shows the
-routed top of the RTL bc1ac39 after both ECO rounds (run TF15), drawn
+routed top of the RTL bc1ac39 after its three ECO rounds (run TF16), drawn
 from its merged GDS with the four slices in place and the 1,950 um spine
 between them; `runs/ccu_top_place.png` shows its placement (run T28).
 
@@ -28,44 +28,39 @@ The design is **not signed off**. The slice RTL is unchanged since
 rebuilt from the committed files as F10 with the same layout and
 figures. The top RTL is that of commit bc1ac39, whose register file
 keeps a finished read's result through a main reset that reaches its
-flip-flops in any order (run R4). Its layout of record is TF15 (flow of
-commit b013bfd), on F10's views written without a port driver, after
-both ECO rounds. Global placement keeps out of the channels between the
+flip-flops in any order (run R4). Its layout of record is TF16 (flow of
+commit ec999fe), on F10's views written without a port driver, after
+three ECO rounds. Global placement keeps out of the channels between the
 slice rows, and the routers keep TopMetal1 free over the slices, so
-TF15 routes with no violation. It misses setup by 0.105 ns on its worst
-path in the flow's extraction and in flat timing.
+TF16 routes with no violation. The last ECO round pads the clocks of
+the registers that still miss on the routed wires, and TF16 meets setup
+and hold in the flow's extraction and in flat timing.
 
 * The benches pass at both levels (runs R4 and SO14), and so do the
-  four-state reset checks of the top RTL and of TF15's netlist, the
+  four-state reset checks of the top RTL and of TF16's netlist, the
   reset-domain crossing check and the main reset skew bench of the top
-  RTL. The top's mutant check passes its 70 % limit on bc1ac39 (ST22).
+  RTL. The top's mutant check passes its 70 % limit on bc1ac39 (ST24).
 * F10 is signed off (SO14, **SIGNOFF PASS**, 29 checks, the figures of
   F9's sign-off SO13).
-* The whole top sign-off of TF15 (ST22) ends **SIGNOFF FAIL** with 26
-  checks passed, among them slack (+0.064 ns setup, +0.056 ns hold),
+* The whole top sign-off of TF16 (ST24) ends **SIGNOFF OPEN** with 28
+  checks passed, among them slack (+0.167 ns setup, +0.065 ns hold),
   clocks (port skew 0.247 ns), electrical, DRC with the slices as black
-  boxes, antennas, static drop (0.507 %) and mutants. `routing` and
-  `lvs` find no short, open or rule violation, and fail only because
-  their pending rows from TF13 were still listed; the rows are removed,
-  and ST23 ran those two checks again, both passing (routing 6 of 6,
-  LVS 10 of 10 items); a whole sign-off without the rows was not run.
+  boxes, LVS, routing, antennas, static drop (0.507 %) and mutants.
   `size` and `goals` stay open on their pending rows. `runs/signoff.csv`
-  holds ST22's top figures.
-* Flat timing of F10 and TF15 (FL13) closes every slice port in both
-  directions at both corners (least +0.137 ns setup and +0.025 ns hold)
-  and hold on the top's own paths (+0.050 ns). The top's own setup
-  misses by TF15's worst path, -0.105 ns, 0.014 ns more than FL9's
-  -0.091 ns: credit registers of slice 2's request lane clocked
-  0.60 ns before the header queue that feeds them.
+  holds ST24's top figures.
+* Flat timing of F10 and TF16 (FL14) closes all four instances and the
+  top at both corners: the top's own paths +0.031 ns setup and
+  +0.050 ns hold, every slice port (least +0.137 ns setup and
+  +0.025 ns hold) and the paths inside the slices (+0.051 ns setup,
+  +0.063 ns hold).
 * The top's floorplan check, clock report, scan shift and `make handoff`
-  pass on TF15.
+  pass on TF16.
 * The links' response queues and the response crossbar form the same
   loop across the spine in one cycle that the request lanes formed
   before R2, and the core ports' queue heads reach the crossbar's order
   queues, credit counts and `req_ready` in the same cycle. They hold the
-  top layouts' worst setup paths and are the next change for the RTL. The
-  ECO's clock pads judge a register on the round's estimates, which had
-  TF15's worst paths met.
+  top layouts' worst setup paths, which TF16 meets only with clock pads
+  on 26 of their registers, and are the next change for the RTL.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -78,7 +73,7 @@ Every miss stands in `signoff/pending` with its figure.
 | other slices' rate with one slice held | 75 % | 0 % (open) | top bench `+test=stalls`, RTL bc1ac39 (R4) |
 | other cores' rate with one core's grants held | 80 % | 103.2 % | top bench `+test=stalls`, RTL bc1ac39 (R4) |
 | slice cells, estimate | 16,000 | 17,547 without buffers and ties, 3,257 flip-flops | synthesis of 0605c79 (F7) |
-| top cells, estimate | 12,000 | 68,012 without buffers and ties, 26,439 flip-flops (open) | synthesis of bc1ac39 (TF13 to TF15 chains) |
+| top cells, estimate | 12,000 | 68,012 without buffers and ties, 26,439 flip-flops (open) | synthesis of bc1ac39 (TF13 to TF16 chains) |
 | slice start utilization | 54 % | 53.9 % at the floorplan, 64 % routed | runs F7 and F9 |
 | slice outline | 1,068,400 um2 | 1,068,395 um2 | run SO14 on F10 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run SO14 on F10 (SO13 on F9 gave the same figures) |
@@ -86,20 +81,20 @@ Every miss stands in `signoff/pending` with its figure.
 | slice hold, fast corner, extracted | 0 ns | +0.040 ns | run SO14 on F10 |
 | slice static drop | 2.0 % | 0.078 % (bench activity) | run SO14 on F10 |
 | slice DRC, LVS, antennas | clean | clean | run SO14 on F10 |
-| top setup, slow corner, extracted | 0 ns | +0.064 ns | run ST22 on TF15 |
-| top hold, fast corner, extracted | 0 ns | +0.065 ns (fast), +0.056 ns (typical, the least) | run ST22 on TF15 |
-| top DRC | clean | clean, each slice as a black box after its own pass | run ST22 on TF15 |
-| top LVS, routing, antennas | clean | clean (LVS compared 343,707 instances) | runs ST22 and ST23 on TF15 |
-| top slew, capacitance and fanout | Liberty limits | met | run ST22 on TF15 |
-| top clock port skew | 0.5 ns | 0.247 ns, lane buffer slots listed as clocked apart | run ST22 on TF15 |
-| top power, `workload` activity | none | 292.7 mW (estimate) | run ST22 on TF15 |
-| top static drop | 1.0 % | 0.507 % (estimate) | run ST22 on TF15 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, failed `routing` and `lvs` on their stale pending rows alone (both pass in ST23 with the rows removed), open `size` and `goals` (pending rows) | runs ST22 and ST23 on TF15 |
-| flat timing, final layouts | 0 ns | top's own paths -0.105 ns setup (slow, open) and +0.050 ns hold (fast); every slice port met (least +0.137 ns setup, +0.025 ns hold); inside the slices +0.051 ns setup, +0.063 ns hold | run FL13 on TF15 and F10, commit b013bfd |
+| top setup, slow corner, extracted | 0 ns | +0.167 ns | run ST24 on TF16 |
+| top hold, fast corner, extracted | 0 ns | +0.065 ns (fast, the least), +0.145 ns (typical) | run ST24 on TF16 |
+| top DRC | clean | clean, each slice as a black box after its own pass | run ST24 on TF16 |
+| top LVS, routing, antennas | clean | clean | run ST24 on TF16 |
+| top slew, capacitance and fanout | Liberty limits | met | run ST24 on TF16 |
+| top clock port skew | 0.5 ns | 0.247 ns, lane buffer slots listed as clocked apart | run ST24 on TF16 |
+| top power, `workload` activity | none | 292.8 mW (estimate) | run ST24 on TF16 |
+| top static drop | 1.0 % | 0.507 % (estimate) | run ST24 on TF16 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, open `size` and `goals` (pending rows) | run ST24 on TF16 |
+| flat timing, final layouts | 0 ns | top's own paths +0.031 ns setup (slow) and +0.050 ns hold (fast); every slice port met (least +0.137 ns setup, +0.025 ns hold); inside the slices +0.051 ns setup, +0.063 ns hold | run FL14 on TF16 and F10, commit ec999fe |
 
 The bench figures come from the top RTL of commit bc1ac39 and the slice
 RTL of 0605c79 with the benches of this commit. The layout figures of the
-top come from TF15 and its sign-off ST22. Every run, the earlier
+top come from TF16 and its sign-off ST24. Every run, the earlier
 ones included, is recorded in the run records (Runs).
 Later RTL changes need a reason from a report, a review or a failing
 test, and CI judges coverage and mutants.
@@ -136,7 +131,7 @@ only) and the `signoff` command, which is the project's sign-off.
 | `make eco-ccu_slice` | repair of the routed slice on its extracted wires, routing only the changed nets; the slice's final stage reads its result |
 | `make views-ccu_slice`, `make abstract-ccu_slice`, `make final-views-ccu_slice` | the slice's LEF abstract and a Liberty view per corner, each corner in a session of its own; `abstract-ccu_slice` writes the views that the top is placed and routed on (the slice's route before its ECO), `final-views-ccu_slice` those of the finished slice, which the top's ECO, final stage and sign-off read |
 | `make place-ccu_top` | top from RTL through placement, with the slice's abstract |
-| `make gds-ccu_top`, `make views-ccu_top` | top through clock tree, routing, two ECO rounds, finish and the merged GDS; its abstract and a Liberty view per corner |
+| `make gds-ccu_top`, `make views-ccu_top` | top through clock tree, routing, three ECO rounds, finish and the merged GDS; its abstract and a Liberty view per corner |
 | `make picture-ccu_top` | the picture of the top's merged GDS that `runs/ccu_top_route.png` is copied from |
 | `make handoff`, `make handoff-ccu_slice`, `make handoff-ccu_top` | the views handed over for each level, collected in `build/handoff/` and checked (Poplar-CCU integration notes, Hand-off views) |
 | `make handoff-check-bad` | the hand-off check on a copy of the slice views with four of them spoiled, which must fail on exactly those four |
